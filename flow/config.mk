@@ -23,7 +23,11 @@ export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
 # multiple of 2.16 um, so that rows and the SRAMs' M4 pin tracks line up at the top of the core.
 export DIE_AREA         = 0 0 234.036 159.84
 export CORE_AREA        = 1.08 2.16 232.956 157.68
-export MACRO_BAND_DEPTH = 84
+# The SRAMs of a column stand MACRO_STACK_GAP apart. Abutted, the upper one's lowest M4 pin lies
+# 48 nm from the lower one's obstruction, where M4 needs 72 nm beside wide metal (run route-04),
+# so the band is one gap deeper than the 84 um of two stacked SRAMs.
+export MACRO_STACK_GAP  = 0.096
+export MACRO_BAND_DEPTH = 84.096
 export KEEPOUT_SIZE     = 25
 
 export FOOTPRINT_TCL       = flow/pins.tcl

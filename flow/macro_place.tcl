@@ -85,10 +85,10 @@ foreach item $band {
         set x [expr {$x + [dict get $widths $name]}]
         continue
     }
-    set y $core_ury
+    set y [expr {$core_ury + $::env(MACRO_STACK_GAP)}]
     foreach role $roles {
         set inst [find_sram $name $role]
-        set y [expr {$y - [[$inst getMaster] getHeight] / $dbu}]
+        set y [expr {$y - $::env(MACRO_STACK_GAP) - [[$inst getMaster] getHeight] / $dbu}]
         # The configuration tag sits at the foot of the band, next to the tag compare in channel V.
         if {$role eq "cfgtag"} { set y $band_bottom }
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

@@ -13,7 +13,7 @@ TARGET_UTILIZATION = 53.0
 # either way. Beyond 5 points the outline no longer fits the design and must be set again.
 UTILIZATION_TOLERANCE = 5.0
 KEEPOUT_SIZE = 25.0
-BAND_DEPTH = 84.0
+BAND_DEPTH = 84.096
 ROUTING_LAYERS = ("M2", "M7")
 CLOCK_CHAINS = 7
 # Chains 0 to 6 share the clk flops; each may differ from their mean by this share.
