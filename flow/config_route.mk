@@ -15,9 +15,12 @@ export FLOW_SDC               = constraints/func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/cts_setup.tcl
 export POST_CTS_TCL           = flow/cts_repair.tcl
-# The tree takes SLVT buffers, for 40 ps less insertion delay than LVT.
+# The tree takes SLVT buffers, for 40 ps less insertion delay than LVT. A sink slew limit of 55 ps
+# gives smaller leaf clusters and took 10 ps off the latest arrival at the tree stage (run cts-03).
 export CTS_BUFFER             = BUFx12_ASAP7_75t_SL
-export CTS_ARGS               = -buf_list $(CTS_BUFFER) -root_buf $(CTS_BUFFER) -max_skew 40 -apply_ndr none
+export CTS_ARGS               = -buf_list $(CTS_BUFFER) -root_buf $(CTS_BUFFER) -max_skew 40 -apply_ndr none \
+                                -max_sink_slew 55
+export CLOCK_GATE_CELL        = ICGx2_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 5
 

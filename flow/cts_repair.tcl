@@ -35,9 +35,11 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer of its own at its clock pin, fed from the net above the nearest leaf
-# buffer of its clock. Hung straight on a leaf net, the long wire to the SRAM delayed that
-# leaf's registers by over 100 ps.
+# Each SRAM gets a buffer of its own, fed from the net above the nearest leaf buffer of its
+# clock. Hung straight on a leaf net, the long wire to the SRAM delayed that leaf's registers by
+# over 100 ps. The buffer stands halfway along the way from that leaf buffer to the pin: placed
+# at the pin, the SRAMs up to 97 um away were the latest clock pins of the routed tree (run
+# cts-03).
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffer [[ord::get_db] findMaster $::env(CTS_BUFFER)]
 foreach entry $::sram_clock_pins {
@@ -63,7 +65,8 @@ foreach entry $::sram_clock_pins {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    lassign [$best getLocation] leaf_x leaf_y
+    $buffer setLocation [expr {int(($pin_x + $leaf_x) / 2)}] [expr {int(($pin_y + $leaf_y) / 2)}]
     $buffer setPlacementStatus PLACED
     puts [format "clock tree: %s fed from %s, %.1f um from %s" [$sram getName] [$feed getName] \
         [expr {$best_distance / double($dbu)}] [$best getName]]

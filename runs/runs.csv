@@ -12,3 +12,8 @@ route-02,dafbd54+,route,0.2028,0.0,0.0090,0,3,11381.5,75129,double-spacing trunk
 route-03,dafbd54+,route,0.2226,0.0,0.0079,0,3,11252.3,73673,SLVT tree; insertion 301.7 ps; routed repair padded 2171 hold buffers for one end
 route-04,dafbd54+,route,0.2214,0.0,0.0043,0,3,11136.3,71503,hold cells only at missed ends; GDS written; sign-off slack electrical and clocks pass with hold +5.2 ps at FF
 signoff-01,805607d,sign-off,0.2290,0.0,0.0052,0,3,,,whole run on route-04 cut short by the session; structure crossings and routing failed; see signoff-01.rst
+route-05,70609da+,route,0.2497,0.0,0.0052,0,0,11182.4,72316,SRAMs of a column 0.096 um apart; router spacing violations gone; insertion 300.0 ps
+cts-03,70609da+,route,0.2611,0.0,0.0053,0,0,11276.4,73173,sink slew aim 55 ps; insertion 299.1 ps with an SRAM and the gated summary branches latest
+route-06,70609da+,route,0.2501,0.0,0.0053,0,0,11282.0,73245,SRAM clock buffers halfway to the leaf; insertion 297.5 ps with the gated summary branches latest
+route-07,70609da+,route,0.2546,0.0,0.0057,0,0,10916.5,70218,clock gates ICGx2 SLVT; insertion 283.3 ps; skew 51.5 ps; port registers 23.9 ps from the mean
+route-07b,70609da+,route,0.2687,0.0,0.0054,0,0,10897.3,70186,clock gates ICGx4 SLVT instead; insertion 286.9 ps; not taken
