@@ -13,7 +13,7 @@ include model/model.mk
 
 # FUNCTION
 bench:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # CONSTRAINTS ON THE PLACED DESIGN
 early: place

@@ -1148,6 +1148,59 @@ module mysore_vlpi_tb;
       send_command(CMD_DESCHEDULE, page_owner);
     endtask
 
+    // Resident sets from eight vPEs, one a cycle, while a SCHEDULE walks a
+    // full page with every line cached. Events read the configuration arrays
+    // first and the recount wins them after 8 refusals in a row, so at most
+    // one cycle in nine goes without a presentation, and the walk takes at
+    // most 9 cycles a word. The window opens nine cycles after the first
+    // presentation and closes 40 cycles before the response, which leaves out
+    // the recount result.
+    task resident_stream_during_walk(bit [15:0] page_owner);
+      longint command_edge;
+      longint first_edge = -1;
+      longint window_start;
+      longint window_end;
+      int     window_count = 0;
+      real    walk_rate;
+
+      send_command(CMD_SCHEDULE, page_owner, 7'(random_below(128)));
+      wait_responses_taken();
+      command_edge = core_cycle;
+      measure_virqs.delete();
+      measure_on = 1;
+      for (int i = 0; i < 1600; i++)
+        send(OP_SET, residents[i % 8], intid_at(i % 4, random_below(64)));
+      wait_responses();
+      measure_on = 0;
+      if (event_queue.size() == 0)
+        bench_error("the resident stream ran out before the recount answered");
+
+      foreach (measure_virqs[i])
+        if (first_edge < 0 && measure_virqs[i] > command_edge)
+          first_edge = measure_virqs[i];
+      window_start = first_edge + 9;
+      window_end = core_cycle - 40;
+      foreach (measure_virqs[i])
+        if (measure_virqs[i] > window_start && measure_virqs[i] <= window_end)
+          window_count++;
+      if (first_edge < 0 || window_end - window_start < 600) begin
+        bench_error($sformatf("the walk under the resident stream left a window of %0d cycles, expected 600 or more",
+                              window_end - window_start));
+        return;
+      end
+      walk_rate = real'(window_count) / real'(window_end - window_start);
+      $display("resident stream during a walk of %0d cycles: %0d presented in %0d cycles", last_recount_cycles,
+               window_count, window_end - window_start);
+      $display("FIGURE walk_events_per_cycle %0.3f", walk_rate);
+      if (window_count * 9 < (window_end - window_start) * 8 - 27)
+        bench_error($sformatf("resident events lost more than one cycle in nine to the recount: %0d presented in %0d cycles",
+                              window_count, window_end - window_start));
+      if (last_recount_cycles > 9 * 128 + 40)
+        bench_error($sformatf("the walk under the resident stream took %0d cycles, bound %0d", last_recount_cycles, 9 * 128 + 40));
+      wait_quiet("resident stream during a walk");
+      send_command(CMD_DESCHEDULE, page_owner);
+    endtask
+
     task wait_responses_taken();
       while (command_queue.size() > 0 || command_open)
         @(posedge clk);
@@ -1253,6 +1306,8 @@ module mysore_vlpi_tb;
       sync_and_compare("entry of the long page");
       probes_during_recount(long_page, residents, 0, 4);
       sync_and_compare("resident run");
+
+      resident_stream_during_walk(long_page);
       print_latency();
     endtask
 
@@ -2404,6 +2459,41 @@ module mysore_vlpi_tb;
                               last_recount_cycles, 9 * 128 + 40));
       send_command(CMD_DESCHEDULE, a);
       finish_scenario("RECOUNT_UNDER_STREAM");
+
+      // A's checks wait behind a doorbell held at the stalled port while the
+      // SCHEDULE of A walks its page. The port opens once the recount result
+      // has gone, so the response follows as soon as the port drains, with
+      // the checks of A still to come. Disabled IDs in 24 lower words keep
+      // the checks busy before the enabled word, so a check that the SCHEDULE
+      // failed to clear rings well after its response.
+      scenario("SCHEDULE_BEHIND_CHECKS");
+      fill_doorbells();
+      b = fresh_vpe(0);
+      send(OP_SET, b, intid_at(1, 3));
+      repeat (60)
+        @(posedge clk);
+      a = fresh_vpe(0);
+      for (int w = 0; w < 24; w++)
+        send(OP_SET, a, intid_at(w, 40));
+      send(OP_SET, a, intid_at(100, 3));
+      send(OP_SET, a, intid_at(100, 5));
+      send_command(CMD_SCHEDULE, a, 7'd18);
+      wait_responses_taken();
+      waited = 0;
+      while (model.vpes[a].virqs.size() > 0 && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 5000)
+        bench_error("SCHEDULE_BEHIND_CHECKS: the recount result never left");
+      if (model.responses.size() == 0)
+        bench_error("SCHEDULE_BEHIND_CHECKS: the SCHEDULE answered while the doorbell port was stalled");
+      open_doorbells(20);
+      wait_responses();
+      repeat (600)
+        @(posedge clk);
+      send_command(CMD_DESCHEDULE, a);
+      finish_scenario("SCHEDULE_BEHIND_CHECKS");
 
       // The two reset cases come last, because the core reset clears the bases.
       for (int variant = 0; variant < 2; variant++) begin
