@@ -565,3 +565,5 @@ Scan and test
 
 ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]`` are for
 manufacturing test. In functional use ``scan_en`` and ``test_mode`` are low.
+Each ``scan_out`` is low while ``scan_en`` is low, and ``scan_in`` is read
+only while ``scan_en`` is high.

@@ -100,9 +100,13 @@ set_propagated_clock [all_clocks]
 # SHIFT PATHS
 # scan_en and test_mode are left free in the flow, so that hold repair also sees the shift paths
 # between chained flops. Their own paths are timed in shift mode at sign-off, not here.
+# With scan_en free, the scan ports' paths through their AND gates would be timed against the
+# functional period, which only shift mode's slower clocks have to meet.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 estimate_parasitics -placement
 file mkdir build/flow/cts

@@ -160,7 +160,15 @@ foreach flops $chains {
     if {$last < 0} { error "scan stitch: chain $chain holds first stages only" }
     set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Both ends of a chain pass an AND gate with scan_en, so that in functional mode the scan
+    # ports carry a constant and need no timing exception.
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    lassign [center [lindex $flops 0]] x y
+    set gate [new_instance AND2x2_ASAP7_75t_L scan_in_gate_$chain $x $y]
+    [$gate findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    [$gate findITerm B] connect $scan_enable
+    set previous [odb::dbNet_create $block scan_in_gated_$chain]
+    [$gate findITerm Y] connect $previous
     foreach flop $flops {
         [$flop findITerm SI] connect $previous
         set output [$flop findITerm QN]
@@ -173,9 +181,10 @@ foreach flops $chains {
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     drop_placeholder $port_net
     lassign [center [lindex $flops end]] x y
-    set buffer [new_instance BUFx2_ASAP7_75t_L scan_out_buffer_$chain $x $y]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $port_net
+    set gate [new_instance AND2x2_ASAP7_75t_L scan_out_gate_$chain $x $y]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $port_net
     puts "scan stitch: chain $chain, [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
     incr chain
 }

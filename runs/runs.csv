@@ -17,3 +17,5 @@ cts-03,70609da+,route,0.2611,0.0,0.0053,0,0,11276.4,73173,sink slew aim 55 ps; i
 route-06,70609da+,route,0.2501,0.0,0.0053,0,0,11282.0,73245,SRAM clock buffers halfway to the leaf; insertion 297.5 ps with the gated summary branches latest
 route-07,70609da+,route,0.2546,0.0,0.0057,0,0,10916.5,70218,clock gates ICGx2 SLVT; insertion 283.3 ps; skew 51.5 ps; port registers 23.9 ps from the mean
 route-07b,70609da+,route,0.2687,0.0,0.0054,0,0,10897.3,70186,clock gates ICGx4 SLVT instead; insertion 286.9 ps; not taken
+route-08,3fe5ac8+,route,0.3245,0.0,0.0051,0,0,11009.7,71254,scan ports gated by scan_en at the stitch and their functional multicycles removed; insertion 277.7 ps
+signoff-02,3fe5ac8+,sign-off,0.2692,0.0,0.0055,0,0,10916.5,70218,whole run on route-07: 27 checks passed; mutants failed only on a pending row left over; no record file yet

@@ -302,7 +302,7 @@ class Checker:
                 if component == "PIN":
                     return pin
                 master = master_of(component)
-                if re.match(r"(BUF|INV|HB)", master):
+                if re.match(r"(BUF|INV|HB|AND2)", master):
                     net = pin_of.get((component, "A"))
                 elif through_gates and master.startswith("ICG"):
                     net = pin_of.get((component, "CLK"))
@@ -315,6 +315,8 @@ class Checker:
             found = []
             for component, pin in loads.get(net, []):
                 if component != "PIN" and re.match(r"(BUF|INV|HB)", master_of(component)):
+                    found.extend(sinks(pin_of.get((component, "Y"))))
+                elif component != "PIN" and pin == "A" and master_of(component).startswith("AND2"):
                     found.extend(sinks(pin_of.get((component, "Y"))))
                 else:
                     found.append((component, pin))
