@@ -16,7 +16,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # CONSTRAINTS ON THE PLACED DESIGN
-early: place
+early: place sram-views
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
 # LANDING CHECKS
@@ -24,6 +24,8 @@ ci:
 	scripts/ci.sh
 
 # FULL SIGN-OFF
-# From a clean checkout this builds every stage to the merged GDS first.
-signoff: gds
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+# From a clean checkout this builds every stage to the merged GDS first, then runs the whole
+# sign-off and the project's own checks: floorplan, targets, scan flush, four-state reset,
+# hand-off views and the IR map.
+signoff: gds sram-views
+	SIGNOFF=$(SIGNOFF) CONFIG=$(CONFIG) JOBS=$(JOBS) scripts/signoff.sh

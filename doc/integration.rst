@@ -84,10 +84,10 @@ Test
 - ``shift`` mode holds ``scan_en`` and ``test_mode`` high and runs both
   clocks at 10 ns. Chains 0 to 6 are on ``clk`` and chain 7 on
   ``clk_ring``. Chains invert, because ASAP7 scan flops have only QN.
-- In functional mode ``scan_in`` is not read, and ``scan_out`` carries the
-  last flop of each chain, which has no functional meaning. The chip must not
-  sample ``scan_out`` outside shift mode. The constraints give those ports
-  four core periods in functional mode on that condition.
+- Every ``scan_in`` and ``scan_out`` passes an AND gate with ``scan_en``
+  inside the block, so in functional mode ``scan_in`` is not read and
+  ``scan_out`` is low. The functional constraints need no exception on
+  them.
 - Memory BIST is started and read back over the register ring
   (``BIST_CTRL`` and ``BIST_STATUS``).
 
@@ -99,3 +99,143 @@ VSS bumps on a 50 um pitch, the first site 25 um in from the southwest die
 corner. On this die seven VDD and seven VSS bumps serve the block. The site
 at (225 um, 125 um) lies over the keep-out's monitor and is not used. M8 and
 M9 straps under every pad are of the pad's own rail.
+
+Hand-off views
+--------------
+
+We hand the block over as the views below. ``make handoff`` writes them into
+``build/handoff/`` from the finished layout of the ``gds`` target (the flow's
+``6_final.odb`` and the merged GDS). On two threads it took three to three
+and a half minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Use at the top
+   * - ``mysore_vlpi.gds``
+     - merged layout, with the cells' and the SRAMs' own GDS
+     - chip assembly, DRC and LVS
+   * - ``mysore_vlpi.lef``
+     - abstract with every port, ``VDD`` and ``VSS`` on their M9 straps,
+       and M1 to M9 obstructed over the whole outline
+     - placement and routing
+   * - ``mysore_vlpi.v``
+     - routed netlist without taps, fillers and decaps
+     - flat timing with the SPEF, simulation and equivalence
+   * - ``mysore_vlpi_<corner>.spef``
+     - extracted wires of the routed layout
+     - flat timing (``read_spef -path``)
+   * - ``mysore_vlpi_<corner>.lib``
+     - timing model of the block as one cell, functional mode
+     - timing with the block as a macro
+   * - ``mysore_vlpi_func.sdc``, ``mysore_vlpi_shift.sdc``
+     - the block's constraints by mode
+     - the block's own timing and its port budgets
+
+Taps, fillers and decaps have no logic pins, so the netlist leaves them out
+and the GDS carries them.
+
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Supply
+     - Temperature
+   * - ``slow``
+     - SS
+     - 0.63 V
+     - 100 C
+   * - ``typical``
+     - TT
+     - 0.70 V
+     - 25 C
+   * - ``fast``
+     - FF
+     - 0.77 V
+     - 0 C
+
+The SRAMs have a typical view only, which goes into every corner with the
+doubled derate of the constraints. ASAP7 has one set of extraction rules, so
+the three SPEF files hold the same wires. They differ only in about 200
+coupling capacitances out of 3.7 million lines.
+
+How the views are built
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each timing model is written in a session of its own, with only its
+  corner's Liberty loaded. We wrote a fast model with the slow corner loaded
+  beside it, and it took the slow corner's minimum period (1003.7 ps for
+  632.4 ps on ``clk``, route-04).
+- In each session the wires are extracted with the platform's rules, written
+  as SPEF and read back, so that the model and the SPEF agree.
+- The models are written from the functional constraints without their
+  ``set_driving_cell`` line. The model would otherwise count the buffer's
+  delay into every arc from the clock ports.
+- The constraints' derates are counted in the models' setup and hold checks
+  and minimum periods, and not in the clock-to-output arcs. At slow, the setup
+  of ``its_evt_valid`` is 244.3 ps with them and 221.3 ps without, and the
+  clock-to-output of ``rd_virq_valid`` is 440.9 ps either way (route-04).
+- Only the functional mode has a model. Shift mode is timed flat, from the
+  netlist, the SPEF and ``mysore_vlpi_shift.sdc``.
+- Each SDC file stands alone for the routed block. The common constraints are
+  copied in, the clocks are propagated and ``clock_tree_built`` is set, so the
+  port budgets count from the tree's mean arrival. The files still source
+  the sign-off command's SDC procedures that find that arrival, so they must
+  be read where that command is installed.
+
+Figures of the route-08 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the view check of ``make handoff`` on route-08. The clock-to-output is
+taken at the least input slew and load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``rd_virq_valid`` clock-to-output
+     - ``clk`` minimum period
+     - ``clk_ring`` minimum period
+   * - ``slow``
+     - 361.4 ps
+     - 913.3 ps
+     - 645.1 ps
+   * - ``typical``
+     - 269.7 ps
+     - 700.6 ps
+     - 460.6 ps
+   * - ``fast``
+     - 219.4 ps
+     - 634.7 ps
+     - 360.2 ps
+
+On the route-04 layout, read with the routed layout and the slow and fast
+SPEF, the two SDC files gave the same slack as the flow's routed timing
+(+221.4 ps of setup at slow and +4.3 ps of hold at fast in functional mode,
++862.5 ps and +5.6 ps in shift mode). That comparison was not repeated on
+route-08.
+
+View check
+~~~~~~~~~~
+
+The target ends with ``scripts/check_views.py``. It takes the ports of the
+synthesized netlist as the reference and requires the following:
+
+- The netlist, every Liberty view and the abstract have exactly those ports,
+  in the same directions.
+- ``clk`` and ``clk_ring`` are clock pins in every model.
+- Each pin of the abstract lies on its edge and layers, as in the floorplan
+  check, and ``VDD`` and ``VSS`` are present.
+- From slow to typical to fast, the clock-to-output of every output timed from
+  ``clk`` and the minimum period of both clocks become shorter.
+
+Before it passes the views, the check must fail on three inputs written at run
+time. These are the abstract without ``rd_virq_valid``, the slow and fast
+models given in swapped order, and a fast model written with the slow corner
+loaded too.

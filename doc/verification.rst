@@ -182,9 +182,13 @@ Runs
      - ports and registers
    * - ``resident``
      - 600 resident sets on warm entries and lines, sinks always ready; then
-       hits while a recount fetches and walks a full page
-     - events per cycle, hit latency during the recount
-     - requirements, section Function (throughput); DR1
+       hits while a recount fetches and walks a full page; then resident sets
+       from eight vPEs, one a cycle, while the page is walked again with
+       every line cached
+     - events per cycle, hit latency during the recount, presentations
+       during the walk under the stream, walk duration
+     - requirements, section Function (throughput); DR1; starvation rule of
+       the configuration arrays
    * - ``bank``
      - 256 non-resident sets, each newly setting an ID, to distinct words of
        pending bank 0 in eight cached pages
@@ -250,10 +254,13 @@ Runs
      - all rules together
    * - ``models``
      - the 21 counterexamples of the protocol models, one after another, then
-       a page slot eviction after seven of eight pages were touched, and a
-       recount of a full page under a stream of resident events
-     - memory after each case, the written-back page, recount duration
-     - protocol models, page slot LRU, starvation rule
+       a page slot eviction after seven of eight pages were touched, a
+       recount of a full page under a stream of resident events, and a
+       SCHEDULE answered while checks of its page still wait
+     - memory after each case, the written-back page, recount duration, no
+       doorbell after the SCHEDULE response
+     - protocol models, page slot LRU, starvation rule, SCHEDULE clearing
+       the checks of its page
 
 Every run ends with a SYNC, a memory comparison and a check that nothing
 expected is missing. A watchdog ends a run after 400,000 core cycles, and each
@@ -290,6 +297,12 @@ Figures
        line, sent with nothing else in flight and ``rd_virq_ready`` high;
        probes over 7 also fail the run
      - 5
+   * - ``walk_events_per_cycle``
+     - ``resident``
+     - presentations per cycle of the eight-vPE stream while a cached page
+       is walked, from nine cycles after the first presentation to 40 cycles
+       before the response
+     - 0.889
    * - ``workload_overlap_cycles``
      - ``workload``
      - cycles that accept a non-resident event while a SCHEDULE waits for its
@@ -300,6 +313,10 @@ Figures
      - the window of the storm, for the power analysis
      - 11,277, 15,481
 
+Together the runs cover 98.8% of the RTL's lines and 98.3% of its branches
+(sign-off coverage check in ``build/signoff/bench``, against 90% for each).
+The landing checks run coverage with the bench from RTL freeze on.
+
 A recount measured from its command to its response holds a fixed cost for
 the vPE entry write and the result, so a full page alone would show 128 words
 in 150 cycles. The difference between the two pages removes that cost and
@@ -307,13 +324,25 @@ gives the walk rate, which the requirement states. Hit-latency probes during a
 recount start 16 cycles after the SCHEDULE is taken, with its vPE entry
 cached, because events taken after a command wait until it has taken effect.
 
+Under a resident stream the recount gets the configuration arrays only by
+the starvation rule, so a walk takes 9 cycles a word and the events keep 8
+cycles in 9. The ``resident`` run checks both sides of that rule on a page
+with every line cached. The presentations in the window must reach 8/9 of its
+cycles, less 3 for its edges, and the walk must end within 9 cycles a word
+plus 40 (1,192 cycles). The RTL presents 998 events in 1,122 cycles and walks
+the page in 1,185 cycles. The stream comes from eight vPEs. A stream from
+one vPE, as in RECOUNT_UNDER_STREAM, lets the same walk finish in 704 cycles,
+so it does not keep the arrays busy. In the RTL an event that loses the
+arrays while the skid register is full goes back to the queue with the
+younger events of its vPE, which leaves the arrays idle for a few cycles.
+
 With each set newly setting an ID, every event also leaves a doorbell check,
 and the one-bank stream depends on how the design shares the bank between
 events and checks. A stream that sets IDs already pending gives the bank rate
 without checks.
 
-All twelve runs take about 6 s of simulation on the RTL, of which
-``models`` takes 0.8 s.
+All twelve runs take about 5 s of simulation on the RTL (4.2 s in the
+landing checks' run folder ``build/signoff/bench``), of which ``models`` takes 0.7 s and ``random`` 1.1 s.
 
 Protocol model cases
 --------------------
@@ -379,6 +408,18 @@ recount must answer within 9 cycles a word plus 40 cycles for the pipeline
 held to the hit latency limit, because at one event a cycle every cycle the
 recount takes adds a cycle of queueing.
 
+SCHEDULE_BEHIND_CHECKS answers a fault that no run caught, a SCHEDULE that
+leaves the checks of its page. Two doorbells fill the stalled doorbell port
+and the check of a third vPE waits to push its own. vPE A then sets disabled
+IDs in words 0 to 23 and two enabled IDs in word 100, and a SCHEDULE of A
+follows. The SCHEDULE must not answer while the port is stalled, because
+doorbells are owed for older events. The port opens once the recount result
+has left, so the response follows as soon as the port drains, while the
+checks of A would still wait. A check that the SCHEDULE failed to clear
+reaches word 100 about 250 cycles later and rings for a resident vPE, which
+the doorbell rules refuse. A DESCHEDULE of A follows 600 cycles after the
+response.
+
 Readings of the specification
 -----------------------------
 
@@ -405,6 +446,65 @@ reading below.
 - A resident hit behind a miss of another vPE is presented within 20 cycles.
   The specification only allows the overtaking, and the design review
   requires it.
+
+Scan flush and four-state reset check
+-------------------------------------
+
+Two short simulations of our own cover what sign-off does not trace: the scan
+chains of the final netlist, and unknown values at the outputs after reset.
+Both run on the kit's behavioural cell models without timing, copied under
+the LVT and SLVT names, with the fakeram models corrected to store a written
+word instead of ORing it into the old one.
+
+``make scan-flush`` traces the eight chains through the netlist from each
+``scan_in`` pin to its ``scan_out`` pin, through the AND gates with
+``scan_en`` at both ends, and checks the lengths against the stitch. The testbench then holds ``scan_en`` and ``test_mode`` high and shifts
+a pseudo-random stream of its own into every chain at 100 MHz: first the core
+chains with ``clk`` alone, then chain 7 with ``clk_ring`` alone, then all of
+them together. A chain passes when its output repeats its input stream after
+exactly its length, inverted once for each flop, and when it held still while
+the other clock ran. The target must first see the flush fail on three copies
+of the netlist: chain 3 cut in its middle, the scan inputs of chains 0 and 2
+swapped, and a flop of chain 7 moved to ``clk``.
+
+.. list-table:: Scan flush on the routed netlist
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Output
+     - Result
+   * - 0, 2, 4
+     - ``clk``
+     - 1,987
+     - inverted
+     - pass
+   * - 1, 3, 5, 6
+     - ``clk``
+     - 1,988
+     - as sent
+     - pass
+   * - 7
+     - ``clk_ring``
+     - 119
+     - inverted
+     - pass
+
+``make four-state`` starts the block from unknown state, with every register
+and SRAM word unknown. ``rst_n``, ``rst_por_n`` and ``rst_ring_n`` are low
+from power-up for 64 core cycles with both clocks running, ``rst_por_n``
+rising 4 cycles after the others. After 300 idle cycles with the sinks not
+ready, a ring read of ``ID``, seven events and five commands follow
+(resident and non-resident events, a doorbell, SCHEDULE with its recount,
+RECOUNT, INV_CONFIG and two SYNCs) with random sink readiness. We treat every
+valid and ready of the west, east and AXI ports and ``ring_out_frame`` as
+control. These must be 0 or 1 at every sample from 16 cycles into the reset to
+the end of the run, and the outputs that the interface note holds low in reset
+must be low there. While a valid is high its payload must be known too (only
+strobed bytes of the write data). The scan outputs are not checked. The check runs on the RTL and on the
+final netlist, and must first fail on a copy of the command unit in which
+``its_rsp_valid`` has lost its reset.
 
 Checks seen to fail
 -------------------
@@ -441,6 +541,16 @@ Each of these faults, put into a copy of the RTL, made the named runs fail:
        third edge
    * - page slot victim taken as the most recently used candidate
      - ``models``: PAGE_SLOT_LRU, write-back of a touched page
+   * - configuration arrays given to the recount after 6 refusals instead
+       of 8 (``refused_recount >= 4'd5``)
+     - ``resident``: 742 presentations in 866 cycles (0.857 a cycle)
+   * - configuration arrays given to the recount after 9 refusals
+       (``refused_recount >= 4'd8``)
+     - ``resident``: walk of 1,313 cycles against the bound of 1,192
+   * - SCHEDULE that leaves the check bits of its page (no
+       ``check_clear_valid`` for SCHEDULE)
+     - ``models``: SCHEDULE_BEHIND_CHECKS, doorbell for the resident vPE
+       249 cycles after the response
 
 The power-on reset check was run on that copy with a random start state
 (``+verilator+rand+reset+2``) and seeds 1 to 6. Seeds 1, 3 and 6 failed at
@@ -450,13 +560,15 @@ committed RTL does with those seeds. With an all-ones start state the copy
 passes, because that state is the hold mode of the master. The committed RTL
 passes with seeds 1, 3, 6, 8 and 9 and with all-ones.
 
-The sign-off mutant check, run with the ``models`` run in the bench (run
-folder ``build/tb2/mutants``), catches 25 of the 30 mutants drawn over all
-modules, one more being proved equivalent, and 16 of the 20 in control logic.
-The check still fails its bar of 85% overall (83.3%). The ``models`` run catches the recount starvation mutant
-(``!recount_grant`` inverted), which stalls RECOUNT_UNDER_STREAM past its
-bound, and a held doorbell overwritten at the doorbell port. The survivors and
-why no port test answers them:
+The sign-off mutant check (run folder ``build/signoff/bench/mutants``) catches 26
+of the 30 mutants drawn over all modules, one more being proved equivalent,
+and 16 of the 20 in control logic, so both bars are met. The ``resident`` run
+catches the starvation count mutant (``refused_recount >= 4'd7`` with bit 1
+inverted, so the recount wins after 6 refusals), by the presentations during
+the walk under the resident stream. The ``models`` run catches the recount
+starvation mutant (``!recount_grant`` inverted), which stalls
+RECOUNT_UNDER_STREAM past its bound, and a held doorbell overwritten at the
+doorbell port. The survivors and why no port test answers them:
 
 .. list-table::
    :header-rows: 1
@@ -464,41 +576,44 @@ why no port test answers them:
 
    * - Mutant
      - Reason
+   * - case item ``2'd1`` of the memory port arbiter matched as ``2'd0``
+       (``rdq_grant``), and in the control draw ``last_grant`` updated in
+       every cycle
+     - With the first, the pending reads go first after a vPE read and the
+       vPE reads after a configuration read. With the second, an idle cycle
+       counts as a grant to the vPE reads. Every request is still served,
+       and only the order and timing of AR requests change. The
+       specification does not order the requesters of the AXI read queue.
+   * - doorbell check hold on the wrong slots while a check bit is written
+       (``check_hold``)
+     - For the one cycle between a pending write and its check bit, the hold
+       moves from the written slot to every other slot. The confirm step of
+       the slot allocation reads the holds a cycle after the pick, when the
+       new check bit already holds the slot, so the slot is never given away.
+       The other slots are held one cycle too long, which only delays an
+       allocation.
+   * - vPE fill lane index bit 8 (``fill_lane``)
+     - The index becomes 256 plus 64 times the lane, outside the 256-bit
+       beat. The simulator reduces a part-select index to the width of the
+       vector, so it reads the same lane as the design. The mutant is alike
+       in simulation, and no stimulus can tell it apart.
+   * - BIST flush count (``pair && !second_op`` stuck at 0 for
+       ``flush_count``)
+     - The flush count is loaded only when the march ends, in its last
+       element (r0), which has no read-write pairs. The condition is already
+       false there, so the mutant is equivalent, though the proof did not
+       finish in its minute.
    * - page slot victim taken in the idle state instead of the pick state
-       (``alloc_state == AL_PICK``)
+       (``alloc_state == AL_PICK``), control draw
      - The victim is then one cycle older, and differs only when a page is
        touched in the cycle the allocation starts. The specification keeps
        LRU bits but does not fix the LRU order to the cycle. PAGE_SLOT_LRU
        passes with this mutant, because its pages are touched long before.
-   * - configuration array override after 5 refusals instead of 8
-       (``refused_recount >= 4'd7``)
-     - The recount gets the arrays sooner, and the events lose no more than
-       the one cycle allowed. Telling 5 from 8 refusals at the ports needs a
-       lower bound on the walk time, which also depends on arbitration the
-       specification leaves open, so we hold the recount to the upper bound
-       only.
-   * - memory port arbitration order (``rdq_grant`` constant, ``last_grant``
-       update)
-     - The specification does not order the requesters of the AXI read queue.
-   * - doorbell check hold on the wrong slots while a check bit is written
-       (``check_hold``)
-     - For one cycle the hold moves from the slot being written to the other
-       slots, and the next cycle the set check bit holds the slot anyway. An
-       eviction would have to pick that slot in exactly that cycle, which no
-       port sequence can aim at.
    * - ring write crossing kept at a ring reset (``cross_write``), core side
-       mark on a request left from before a core reset (``stale``)
+       mark on a request left from before a core reset (``stale``), control
+       draw
      - The specification allows a write in flight at a ring reset to take
        effect, and the ring side drops the stale read as well.
-   * - vPE fill lane index bit 8, BIST flush count case
-     - No run shows a difference at the ports, and we found no specified
-       behaviour that depends on them. They are taken to be alike in
-       simulation, but this was not proved.
-
-A SCHEDULE that fails to clear the doorbell checks of its page was not caught.
-In the runs, such a check rang during the SCHEDULE's own recount, before its
-response, which the port rules allow. It shows only if the check is still
-waiting when the response goes out.
 
 Not checked
 -----------
@@ -518,8 +633,8 @@ Not checked
   is written back before its vPE's doorbell (EVICT_WITH_CHECKS). The model
   allows a doorbell while the condition holds, and the order of a doorbell
   and a write-back is not visible as a rule at the ports.
-- The exact starvation limit of the configuration arrays. The recount is held
-  to the upper bound only, and the one cycle an event may lose to the rule is
-  not measured under a saturated stream.
+- The starvation limits of fill writes and doorbell checks at the
+  configuration arrays. Only the recount's limit is measured, against a
+  stream of resident events.
 - The scan ports, held at zero. ``test_mode`` is raised only around one reset
   in ``reset_core``.

@@ -187,3 +187,233 @@ gds: $(ROUTED_GDS)
 $(ROUTED_GDS): $(ROUTED_DEF)
 	$(ORFS_ROUTE) do-finish do-gds > $(FLOW_DIR)/route/gds.log 2>&1 || { tail -30 $(FLOW_DIR)/route/gds.log; exit 1; }
 	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# SRAM POWER VIEWS
+# Sign-off adds each SRAM's power when active from the limits, so it reads a copy of the SRAMs'
+# Liberty without internal power. Their leakage stays. The generator must first refuse a view
+# that it cannot read.
+VIEWS_DIR  = build/views
+SRAM_VIEWS = $(foreach sram,fakeram_256x64 fakeram_256x128 fakeram7_256x34,$(VIEWS_DIR)/$(sram).lib)
+VIEWS_CASE = tests/cases/views/unclosed_group.lib
+
+.PHONY: sram-views
+sram-views: $(SRAM_VIEWS)
+
+$(VIEWS_DIR)/refused.txt: scripts/sram_power_views.py $(VIEWS_CASE)
+	mkdir -p $(@D)
+	rm -f $@ $(@D)/case.lib
+	$(PYTHON) scripts/sram_power_views.py $(VIEWS_CASE) $(@D)/case.lib 2> $@.tmp; test $$? -eq 1 \
+	    && grep -q "^sram_power_views: .*line [0-9]" $@.tmp && test ! -e $(@D)/case.lib \
+	    || { cat $@.tmp; echo "the view generator read a broken view"; exit 1; }
+	mv $@.tmp $@
+
+$(VIEWS_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/sram_power_views.py $(VIEWS_DIR)/refused.txt
+	$(PYTHON) scripts/sram_power_views.py $< $@
+
+# OWN TARGET CHECKS
+# The Vt mix, utilization and clock tree targets of the routed block, which sign-off does not
+# measure. The check must first be seen to fail on a cell mix with too many SLVT cells, and it
+# reads the routed stage as it stands, so run it after make route.
+TARGETS_DIR ?= build/targets
+TARGETS_CASE = tests/cases/targets/slvt_heavy.def tests/cases/targets/clock_tree.txt
+TARGETS_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+                   asap7sc7p5t_28_R_1x_220121a fakeram_256x64 fakeram_256x128 fakeram7_256x34, \
+                   --lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+
+.PHONY: check-targets
+check-targets:
+	mkdir -p $(TARGETS_DIR)
+	$(PYTHON) scripts/check_targets.py --def $(word 1,$(TARGETS_CASE)) --clock-report $(word 2,$(TARGETS_CASE)) \
+	    $(TARGETS_LEFS) > $(TARGETS_DIR)/bad_case.txt; test $$? -eq 1 && grep -q "^slvt_share .* FAIL$$" $(TARGETS_DIR)/bad_case.txt \
+	    || { cat $(TARGETS_DIR)/bad_case.txt; echo "the check passed a cell mix with too many SLVT cells"; exit 1; }
+	$(PYTHON) scripts/check_targets.py --def $(ROUTED_DEF) --clock-report $(FLOW_DIR)/route/clock_tree.txt \
+	    $(TARGETS_LEFS) > $(TARGETS_DIR)/targets.txt; status=$$?; cat $(TARGETS_DIR)/targets.txt; exit $$status
+
+# HAND-OFF VIEWS
+# Abstract, netlist, constraints, and each corner's parasitics and timing model of the finished
+# layout, for chip integration.
+HANDOFF_DIR     = build/handoff
+HANDOFF_ODB     = $(ORFS_RESULTS)/6_final.odb
+HANDOFF_GDS     = $(ROUTED_GDS)
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/mysore_vlpi,.gds .lef .v _func.sdc _shift.sdc \
+                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_TIMING  = $(HANDOFF_GDS) $(HANDOFF_DIR)/timing_view.sdc flow/config_handoff.mk flow/handoff_timing.tcl
+ORFS_HANDOFF    = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SDC=$(HANDOFF_DIR)/timing_view.sdc \
+                  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config_handoff.mk \
+                  WORK_HOME=$(HANDOFF_DIR)/orfs NUM_CORES=$(FLOW_THREADS) $(PNR_VARS)
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/checked
+
+$(HANDOFF_DIR)/mysore_vlpi.gds: $(HANDOFF_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# Each mode's file stands alone for the routed block: the common part is copied in and the clocks
+# are propagated, so that the port budgets count from the tree's mean arrival.
+$(HANDOFF_DIR)/mysore_vlpi_%.sdc: constraints/%.sdc constraints/common.sdc
+	mkdir -p $(@D)
+	{ echo "# Written by make handoff from $< and constraints/common.sdc"; \
+	  echo "set ::clock_tree_built 1"; \
+	  sed -e '/^source constraints\/common.sdc$$/{s/.*/set_propagated_clock [all_clocks]/;r constraints/common.sdc' -e '}' $<; \
+	} > $@
+	! grep -n "^source constraints/" $@
+
+# The timing models are written without the inputs' driving cell, because the model would
+# otherwise count its delay into every arc from the clock ports.
+$(HANDOFF_DIR)/timing_view.sdc: $(HANDOFF_DIR)/mysore_vlpi_func.sdc
+	grep -q "^set_driving_cell" $<
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -n "set_driving_cell" $@
+
+$(HANDOFF_DIR)/mysore_vlpi.lef $(HANDOFF_DIR)/mysore_vlpi.v &: $(HANDOFF_GDS) flow/config_handoff.mk flow/handoff_abstract.tcl
+	mkdir -p $(@D)
+	HANDOFF_DIR=$(@D) $(ORFS_HANDOFF) CORNERS=typical run RUN_SCRIPT=flow/handoff_abstract.tcl RUN_LOG_NAME_STEM=abstract \
+	    > $(@D)/abstract.log 2>&1 || { tail -30 $(@D)/abstract.log; exit 1; }
+
+# Every corner's view comes from a session with that corner loaded alone. With the slow corner
+# loaded beside it, the fast view took the slow corner's minimum period.
+$(HANDOFF_DIR)/mysore_vlpi_%.lib $(HANDOFF_DIR)/mysore_vlpi_%.spef: $(HANDOFF_TIMING)
+	HANDOFF_DIR=$(@D) HANDOFF_CORNER=$* $(ORFS_HANDOFF) CORNERS=$* \
+	    run RUN_SCRIPT=flow/handoff_timing.tcl RUN_LOG_NAME_STEM=timing_$* \
+	    > $(@D)/timing_$*.log 2>&1 || { tail -30 $(@D)/timing_$*.log; exit 1; }
+	grep "^handoff $*:" $(@D)/timing_$*.log
+
+# VIEW CHECK
+# Ports against the synthesized netlist, clock pins, pin sides and layers, and the order of the
+# corners. The check must first fail on an abstract without one pin, on corners given in the
+# wrong order and on a fast view written with the slow corner loaded too.
+CHECK_VIEWS  = $(PYTHON) scripts/check_views.py --top mysore_vlpi --ports $(SYNTH_NETLIST) \
+               --clock clk --clocks clk clk_ring --obstructed M1 M2 M3 M4 M5 M6 M7 M8 M9 \
+               --example rd_virq_valid --netlist $(HANDOFF_DIR)/mysore_vlpi.v
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/mysore_vlpi_$(corner).lib)
+HANDOFF_CASE = $(HANDOFF_DIR)/case
+
+$(HANDOFF_CASE)/mysore_vlpi_fast.lib: $(HANDOFF_TIMING)
+	mkdir -p $(@D)
+	HANDOFF_DIR=$(@D) HANDOFF_CORNER=fast $(ORFS_HANDOFF) CORNERS="slow fast" \
+	    run RUN_SCRIPT=flow/handoff_timing.tcl RUN_LOG_NAME_STEM=case_two_corners \
+	    > $(@D)/two_corners.log 2>&1 || { tail -30 $(@D)/two_corners.log; exit 1; }
+	rm -f $(@D)/mysore_vlpi_fast.spef
+
+$(HANDOFF_DIR)/checked: $(HANDOFF_VIEWS) $(HANDOFF_CASE)/mysore_vlpi_fast.lib scripts/check_views.py scripts/check_floorplan.py
+	rm -f $@
+	sed '/^  PIN rd_virq_valid$$/,/^  END rd_virq_valid$$/d' $(@D)/mysore_vlpi.lef > $(HANDOFF_CASE)/missing_pin.lef
+	$(CHECK_VIEWS) --lef $(HANDOFF_CASE)/missing_pin.lef --lib $(HANDOFF_LIBS) > $(HANDOFF_CASE)/missing_pin.txt; \
+	    test $$? -eq 1 && grep -q "^MISS LEF: no pin rd_virq_valid$$" $(HANDOFF_CASE)/missing_pin.txt \
+	    || { cat $(HANDOFF_CASE)/missing_pin.txt; echo "the check passed an abstract without rd_virq_valid"; exit 1; }
+	$(CHECK_VIEWS) --lef $(@D)/mysore_vlpi.lef --lib slow=$(@D)/mysore_vlpi_fast.lib fast=$(@D)/mysore_vlpi_slow.lib \
+	    > $(HANDOFF_CASE)/swapped_corners.txt; \
+	    test $$? -eq 1 && grep -q "^MISS corners: .* clock-to-output" $(HANDOFF_CASE)/swapped_corners.txt \
+	    || { cat $(HANDOFF_CASE)/swapped_corners.txt; echo "the check passed corners in the wrong order"; exit 1; }
+	$(CHECK_VIEWS) --lef $(@D)/mysore_vlpi.lef --lib $(filter-out fast=%,$(HANDOFF_LIBS)) \
+	    fast=$(HANDOFF_CASE)/mysore_vlpi_fast.lib > $(HANDOFF_CASE)/two_corners.txt; \
+	    test $$? -eq 1 && grep -q "^MISS corners: clk minimum period" $(HANDOFF_CASE)/two_corners.txt \
+	    || { cat $(HANDOFF_CASE)/two_corners.txt; echo "the check passed a fast view written beside the slow corner"; exit 1; }
+	$(CHECK_VIEWS) --lef $(@D)/mysore_vlpi.lef --lib $(HANDOFF_LIBS) > $(@D)/check.txt \
+	    || { cat $(@D)/check.txt; exit 1; }
+	cat $(@D)/check.txt
+	touch $@
+
+# SIMULATION CHECKS
+# The scan flush and the four-state reset check run on the final netlist, the reset check on the
+# RTL too. The kit has cell models for RVT alone and its fakeram models OR their writes, so
+# sim_models.py writes corrected copies for the netlist's cells into each check's folder. File
+# lists name the models last, because their timescale would otherwise hold for every file after
+# them.
+SIM_DIR     ?= build/sim
+ROUTED_NET   = $(FLOW_DIR)/route/mysore_vlpi.v
+SIM_NETLIST ?= $(ROUTED_NET)
+STITCH_LOG   = $(FLOW_DIR)/place/place.log
+sim_models   = $(1)/models/cells.v $(1)/models/srams.v
+make_models  = $(PYTHON) scripts/sim_models.py --platform $(FLOW_HOME)/platforms/asap7 \
+               --output $(1)/models --netlist $(SIM_NETLIST)
+
+.PHONY: scan-flush four-state
+$(ROUTED_NET): $(ROUTED_DEF)
+
+$(SIM_DIR)/stamps/%: TOOL_VERSIONS += ; $(SIM) --version
+
+# A run that must fail ends with a nonzero status and the line that names its fault, and a run
+# that must pass ends with status 0 and its pass line. Arguments: list, top, log, line, more lists.
+define must_fail
+	$(call simulate,$(1),$(2),$(3),$(5)); test $$? -ne 0 && grep -qx "$(4)" $(3) \
+	    || { tail -20 $(3); echo "the check did not fail on $(1) as expected"; exit 1; }
+	grep -x "$(4)" $(3)
+endef
+
+define must_pass
+	$(call simulate,$(1),$(2),$(3),$(5)); test $$? -eq 0 && grep -qx "$(4)" $(3) \
+	    || { tail -20 $(3); echo "the check failed on $(1)"; exit 1; }
+endef
+
+# SCAN FLUSH
+# Every chain is flushed on its own clock and compared with the stream sent in. The flush must
+# first fail on three copies of the netlist, with chain 3 cut in the middle, with the scan inputs
+# of chains 0 and 2 swapped, and with a flop of chain 7 on clk, and then pass on the netlist.
+SCAN_DIR   = $(SIM_DIR)/scan
+SCAN_CHAIN = $(PYTHON) scripts/scan_chains.py --netlist $(SIM_NETLIST) --stitch-log $(STITCH_LOG)
+
+scan-flush: $(SCAN_DIR)/passed
+
+$(SIM_DIR)/stamps/scan-flush: $(SIM_NETLIST) FORCE
+	@test -f $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)"; exit 1; }
+	@mkdir -p $(@D)
+	$(call stamp,$(SIM_NETLIST) $(STITCH_LOG) tb/scan_flush_tb.sv scripts/scan_chains.py scripts/sim_models.py)
+
+$(SCAN_DIR)/passed: $(SIM_DIR)/stamps/scan-flush
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	$(call make_models,$(SCAN_DIR))
+	$(SCAN_CHAIN) --plusargs $(SCAN_DIR)/chains.f
+	$(SCAN_CHAIN) --cut 3 --output $(SCAN_DIR)/cut.v
+	$(SCAN_CHAIN) --swap 0,2 --output $(SCAN_DIR)/swapped.v
+	$(SCAN_CHAIN) --reclock 7 --output $(SCAN_DIR)/reclocked.v
+	for netlist in cut swapped reclocked; do \
+	    printf '%s\n' $(SCAN_DIR)/$$netlist.v tb/scan_flush_tb.sv $(call sim_models,$(SCAN_DIR)) > $(SCAN_DIR)/$$netlist.f; \
+	done
+	printf '%s\n' $(SIM_NETLIST) tb/scan_flush_tb.sv $(call sim_models,$(SCAN_DIR)) > $(SCAN_DIR)/netlist.f
+	$(call must_fail,$(SCAN_DIR)/cut.f,scan_flush_tb,$(SCAN_DIR)/cut.log,SCAN FLUSH FAIL chains 3,$(SCAN_DIR)/chains.f)
+	$(call must_fail,$(SCAN_DIR)/swapped.f,scan_flush_tb,$(SCAN_DIR)/swapped.log,SCAN FLUSH FAIL chains 0 2,$(SCAN_DIR)/chains.f)
+	$(call must_fail,$(SCAN_DIR)/reclocked.f,scan_flush_tb,$(SCAN_DIR)/reclocked.log,SCAN FLUSH FAIL chains 7,$(SCAN_DIR)/chains.f)
+	$(call must_pass,$(SCAN_DIR)/netlist.f,scan_flush_tb,$(SCAN_DIR)/netlist.log,SCAN FLUSH PASS,$(SCAN_DIR)/chains.f)
+	grep "^chain \|^SCAN FLUSH" $(SCAN_DIR)/netlist.log
+	touch $@
+
+# FOUR-STATE RESET
+# From an unknown start, through the reset and the idle time and some traffic, no control output
+# may be unknown. The check must first fail on a copy of the command unit whose response valid
+# has lost its reset, then pass on the RTL and on the netlist.
+XCHECK_DIR   = $(SIM_DIR)/four_state
+XCHECK_BENCH = tb/tb_pkg.sv tb/axi_mem.sv tb/reset_xcheck_tb.sv
+
+four-state: $(XCHECK_DIR)/passed
+
+$(SIM_DIR)/stamps/four-state: $(SIM_NETLIST) FORCE
+	@test -f $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)"; exit 1; }
+	@mkdir -p $(@D)
+	$(call stamp,$(RTL_FILES) $(SIM_NETLIST) $(XCHECK_BENCH) scripts/drop_reset.py scripts/sim_models.py)
+
+$(XCHECK_DIR)/passed: $(SIM_DIR)/stamps/four-state
+	rm -rf $(XCHECK_DIR)
+	mkdir -p $(XCHECK_DIR)
+	$(call make_models,$(XCHECK_DIR))
+	$(PYTHON) scripts/drop_reset.py rtl/cmd_unit.sv its_rsp_valid $(XCHECK_DIR)/cmd_unit.sv
+	printf '%s\n' $$(cat $(RTL_LIST)) $(XCHECK_BENCH) $(call sim_models,$(XCHECK_DIR)) > $(XCHECK_DIR)/rtl.f
+	sed 's|^rtl/cmd_unit.sv$$|$(XCHECK_DIR)/cmd_unit.sv|' $(XCHECK_DIR)/rtl.f > $(XCHECK_DIR)/bad.f
+	grep -qx "$(XCHECK_DIR)/cmd_unit.sv" $(XCHECK_DIR)/bad.f
+	printf '%s\n' $(SIM_NETLIST) $(XCHECK_BENCH) $(call sim_models,$(XCHECK_DIR)) > $(XCHECK_DIR)/netlist.f
+	$(call must_fail,$(XCHECK_DIR)/bad.f,reset_xcheck_tb,$(XCHECK_DIR)/bad.log,UNKNOWN its_rsp_valid after reset: .*)
+	$(call must_pass,$(XCHECK_DIR)/rtl.f,reset_xcheck_tb,$(XCHECK_DIR)/rtl.log,FOUR-STATE PASS)
+	$(call must_pass,$(XCHECK_DIR)/netlist.f,reset_xcheck_tb,$(XCHECK_DIR)/netlist.log,FOUR-STATE PASS)
+	grep -h "^events \|^FOUR-STATE" $(XCHECK_DIR)/rtl.log $(XCHECK_DIR)/netlist.log
+	touch $@
+
+# IR MAP
+# The drop on each rail from a sign-off run that reached the ir check, for the hand-off.
+IR_RUN ?= build/signoff/mysore_vlpi
+
+.PHONY: ir-map
+ir-map:
+	$(PYTHON) scripts/ir_map.py $(IR_RUN) --sources signoff/mysore_vlpi.power.toml --output doc/ir_map.png

@@ -18,14 +18,26 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# SRAMs
+# Their power comes from the limits' power.macro_mw, so sign-off reads copies of their Liberty
+# without internal power, which make sram-views writes.
 [[macro]]
 name = "fakeram_256x64"
+lib = { typical = "build/views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
+lib = { typical = "build/views/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram7_256x34"
+lib = { typical = "build/views/fakeram7_256x34.lib" }
+
+# POWER
+# Activity over the workload's storm, the block's peak.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -35,8 +47,13 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 
 [[allow]]
 what = "constant_output"
-names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arsize", "axi_arburst"]
-reason = "every transfer is an INCR burst of 32-byte beats, one beat except two-beat configuration reads, so these AXI fields are fixed"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast", "axi_arsize", "axi_arburst"]
+reason = "every transfer is an INCR burst of 32-byte beats, and every write is one beat, so these AXI fields are fixed"
+
+[[allow]]
+what = "constant_output"
+names = ["its_rsp_data[1]", "its_rsp_data[2]", "its_rsp_data[3]", "its_rsp_data[4]", "its_rsp_data[5]", "its_rsp_data[6]", "its_rsp_data[7]"]
+reason = "bits 7:1 of every response word are zero by the response format"
 
 # CROSSINGS
 [[crossing]]
