@@ -346,7 +346,16 @@ cells with 13,617 flops and 8,906.5 um2 of cells, so the core at 53% is
 36,062 um2. At 3:2, with the core height a multiple of 2.16 um (the least
 common multiple of the row height and the M4 pitch, so that the SRAM pins
 land on M4 tracks), the core is 231.876 um by 155.52 um and the die 234.036
-um by 159.84 um. The outline is frozen at RTL freeze.
+um by 159.84 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen, with this outline: die 234.036 um by 159.84 um, core
+231.876 um by 155.52 um from (1.08, 2.16) um, at 53% utilization of the first
+full synthesis and an aspect ratio of 3:2. From here on an RTL change needs a
+reason from a report, a review case or a failing test, and its commit names
+that reason.
 
 ::
 
@@ -361,7 +370,10 @@ um by 159.84 um. The outline is frozen at RTL freeze.
    +-----------------------------------------------------------------------------------+
    west: its_                       south: axi_                              east: rd_
 
-- The macros form a band along the north edge, 84 um deep. Every macro's
+- The macros form a band along the north edge, 84.096 um deep. The two
+  SRAMs of a column stand 0.096 um apart, because abutted, the upper one's
+  lowest M4 pin lies 48 nm from the lower one's obstruction, where M4 needs
+  72 nm beside wide metal. Every macro's
   pins face a channel (V, A, B or C) that holds its address, write-data and
   read-capture registers. Macros are placed R0 or MY, never rotated, because
   their pins lie on M4 along one edge.
@@ -410,12 +422,18 @@ is 16.8 mV.
 Clocking
 --------
 
-One tree for ``clk`` is rooted at the centre of the south band. The SRAM
-clock pins are moved onto the register tree after the tree is built, so the
-macros are not clocked ahead of their capture flops. Clock gates are
+One tree for ``clk`` is rooted at the centre of the south band. The clock
+port's buffer at the west edge drives one trunk to the tree's first branch
+point there, at (103.2, 44.3) um in run route-08. The SRAM clock pins are
+moved onto the register tree after the tree is built, so the macros are not
+clocked ahead of their capture flops. Each SRAM gets a buffer of its own,
+halfway between the nearest leaf buffer and its pin. Clock gates are
 instantiated per enable group (queue entries, summary page slots, pipeline
-registers, check bits, register file). Trunks use double width and double
-spacing on M5 and M6. Targets: insertion delay at most 300 ps at the slow
+registers, check bits, register file), 1,343 in all. The RTL names the
+smallest LVT gate, and the layout uses ``ICGx2_ASAP7_75t_SL`` of the same
+function, because the small gate alone took 42 ps on the latest branch. The
+trunks are routed on M5 and M6 with double spacing. A double-width rule is
+not used, because M5 and M6 have no vias as wide as such a wire. Targets: insertion delay at most 300 ps at the slow
 corner, port registers within 62.5 ps (5% of the period) of the mean
 arrival, clock slew at most 60 ps at the typical corner. ``clk_ring`` has a
 small tree of its own in the north-west.
@@ -426,7 +444,9 @@ Test
 - Full scan with mux-D flops in eight chains, stitched by location after
   global placement: chains 0 to 6 on ``clk`` (about 1,960 flops each) and
   chain 7 on ``clk_ring`` (119 flops). No chain mixes clocks, so no lockup latch is
-  needed. ASAP7 scan flops have only QN, so chains invert.
+  needed. ASAP7 scan flops have only QN, so chains invert. Both ends of
+  every chain pass an AND gate with ``scan_en``, so the scan ports are
+  constant in functional mode and need no timing exception there.
 - Memory BIST is a March C- over all eleven SRAMs at ``clk`` speed, started
   and read back over the ring. Its start is a sequence that first closes the
   ``its_`` ports, retires every event, command and recount, makes every
