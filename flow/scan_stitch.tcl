@@ -161,11 +161,16 @@ foreach flops $chains {
     set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 
     # Both ends of a chain pass an AND gate with scan_en, so that in functional mode the scan
-    # ports carry a constant and need no timing exception.
+    # ports carry a constant and need no timing exception. A buffer stands between each gate and
+    # its port, as at every other port.
     set scan_enable [[$block findBTerm scan_en] getNet]
     lassign [center [lindex $flops 0]] x y
+    set buffer [new_instance BUFx2_ASAP7_75t_L scan_in_buffer_$chain $x $y]
+    [$buffer findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$buffer findITerm Y] connect $buffered
     set gate [new_instance AND2x2_ASAP7_75t_L scan_in_gate_$chain $x $y]
-    [$gate findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    [$gate findITerm A] connect $buffered
     [$gate findITerm B] connect $scan_enable
     set previous [odb::dbNet_create $block scan_in_gated_$chain]
     [$gate findITerm Y] connect $previous
@@ -184,7 +189,11 @@ foreach flops $chains {
     set gate [new_instance AND2x2_ASAP7_75t_L scan_out_gate_$chain $x $y]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect $port_net
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm Y] connect $gated
+    set buffer [new_instance BUFx2_ASAP7_75t_L scan_out_buffer_$chain $x $y]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $port_net
     puts "scan stitch: chain $chain, [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
     incr chain
 }

@@ -55,3 +55,19 @@ Global route left no gcell edge short of tracks. As in every run since
 route-05, about 110 edges (111 here) ended over the router's adjusted
 capacity, by 114 tracks in all, with physical tracks free on each, and
 detailed routing ended clean.
+
+The whole sign-off of route-08 (run signoff-03, on a clean clone) then failed
+one item:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 564 s
+         fail port_buffers: 14 ports meet logic with no buffer or pad between:
+         scan_in[0], scan_in[1], scan_in[2], scan_in[3], scan_in[4] and 9 more
+
+The AND gates sat straight on the ports. Run route-09 puts a ``BUFx2`` between
+each scan port and its gate, and sign-off's electrical check of route-09
+passed (13 of 13). Route-09 came to +310.6 ps of setup and +5.5 ps of hold in
+functional mode, +864.6 ps and +5.5 ps in shift mode, 286.0 ps of insertion
+delay, 11.5 ps from the mean arrival at the port registers, no router
+violation and 70,705 cells.

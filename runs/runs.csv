@@ -19,3 +19,4 @@ route-07,70609da+,route,0.2546,0.0,0.0057,0,0,10916.5,70218,clock gates ICGx2 SL
 route-07b,70609da+,route,0.2687,0.0,0.0054,0,0,10897.3,70186,clock gates ICGx4 SLVT instead; insertion 286.9 ps; not taken
 route-08,3fe5ac8+,route,0.3245,0.0,0.0051,0,0,11009.7,71254,scan ports gated by scan_en at the stitch and their functional multicycles removed; insertion 277.7 ps
 signoff-02,3fe5ac8+,sign-off,0.2692,0.0,0.0055,0,0,10916.5,70218,whole run on route-07: 27 checks passed; mutants failed only on a pending row left over; no record file yet
+route-09,1b889c8+,route,0.3106,0.0,0.0055,0,0,10963.6,70705,a buffer between each scan port and its AND gate for sign-off's port buffer rule; insertion 286.0 ps
