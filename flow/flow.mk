@@ -417,3 +417,10 @@ IR_RUN ?= build/signoff/mysore_vlpi
 .PHONY: ir-map
 ir-map:
 	$(PYTHON) scripts/ir_map.py $(IR_RUN) --sources signoff/mysore_vlpi.power.toml --output doc/ir_map.png
+
+# LAYOUT PICTURE
+# The README's picture of the routed block.
+.PHONY: picture
+picture: $(ROUTED_DEF)
+	DEF=$(ROUTED_DEF) PNG=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
+	    > $(FLOW_DIR)/route/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/route/picture.log; exit 1; }

@@ -1,6 +1,3 @@
-# Draws a DEF to a PNG: openroad -no_splash -exit scripts/layout_picture.tcl, with DEF and PNG
-# in the environment and QT_QPA_PLATFORM=offscreen.
-
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
