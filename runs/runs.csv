@@ -20,3 +20,4 @@ route-07b,70609da+,route,0.2687,0.0,0.0054,0,0,10897.3,70186,clock gates ICGx4 S
 route-08,3fe5ac8+,route,0.3245,0.0,0.0051,0,0,11009.7,71254,scan ports gated by scan_en at the stitch and their functional multicycles removed; insertion 277.7 ps
 signoff-02,3fe5ac8+,sign-off,0.2692,0.0,0.0055,0,0,10916.5,70218,whole run on route-07: 27 checks passed; mutants failed only on a pending row left over; no record file yet
 route-09,1b889c8+,route,0.3106,0.0,0.0055,0,0,10963.6,70705,a buffer between each scan port and its AND gate for sign-off's port buffer rule; insertion 286.0 ps
+signoff-03,6f0b0b5,sign-off,0.3236,0.0,0.0041,0,0,11009.7,71254,make signoff on a clean clone of route-08: 27 checks passed; electrical failed on 14 unbuffered scan ports; power 34.4 mW; drop 0.84%
