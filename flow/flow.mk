@@ -333,7 +333,13 @@ make_models  = $(PYTHON) scripts/sim_models.py --platform $(FLOW_HOME)/platforms
 .PHONY: scan-flush four-state
 $(ROUTED_NET): $(ROUTED_DEF)
 
-$(SIM_DIR)/stamps/%: TOOL_VERSIONS += ; $(SIM) --version
+# The simulator's version joins these stamps alone. A target-specific TOOL_VERSIONS would pass
+# down to the flow's own stamps behind the netlist and rebuild every stage.
+define sim_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); { $(TOOL_VERSIONS); $(SIM) --version; } 2>&1; } | sha256sum > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+endef
 
 # A run that must fail ends with a nonzero status and the line that names its fault, and a run
 # that must pass ends with status 0 and its pass line. Arguments: list, top, log, line, more lists.
@@ -360,7 +366,7 @@ scan-flush: $(SCAN_DIR)/passed
 $(SIM_DIR)/stamps/scan-flush: $(SIM_NETLIST) FORCE
 	@test -f $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)"; exit 1; }
 	@mkdir -p $(@D)
-	$(call stamp,$(SIM_NETLIST) $(STITCH_LOG) tb/scan_flush_tb.sv scripts/scan_chains.py scripts/sim_models.py)
+	$(call sim_stamp,$(SIM_NETLIST) $(STITCH_LOG) tb/scan_flush_tb.sv scripts/scan_chains.py scripts/sim_models.py)
 
 $(SCAN_DIR)/passed: $(SIM_DIR)/stamps/scan-flush
 	rm -rf $(SCAN_DIR)
@@ -393,7 +399,7 @@ four-state: $(XCHECK_DIR)/passed
 $(SIM_DIR)/stamps/four-state: $(SIM_NETLIST) FORCE
 	@test -f $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)"; exit 1; }
 	@mkdir -p $(@D)
-	$(call stamp,$(RTL_FILES) $(SIM_NETLIST) $(XCHECK_BENCH) scripts/drop_reset.py scripts/sim_models.py)
+	$(call sim_stamp,$(RTL_FILES) $(SIM_NETLIST) $(XCHECK_BENCH) scripts/drop_reset.py scripts/sim_models.py)
 
 $(XCHECK_DIR)/passed: $(SIM_DIR)/stamps/four-state
 	rm -rf $(XCHECK_DIR)
