@@ -100,6 +100,18 @@ corner. On this die seven VDD and seven VSS bumps serve the block. The site
 at (225 um, 125 um) lies over the keep-out's monitor and is not used. M8 and
 M9 straps under every pad are of the pad's own rail.
 
+In run signoff-04 the block drew 34.5 mW at the typical corner over the
+workload's storm (the 4.2 us window that the workload run marks),
+of which 21.8 mW in the SRAMs at their stated power when active, 5.6 mW in
+the clock and 1.6 mW of leakage. The worst static drop at that power was
+6.84 mV on VDD (0.98%) and 6.04 mV on VSS (0.86%), against 2.4%, which is 3%
+at 1.25 times the power. ``doc/ir_map.png`` shows the drop over the die for
+each rail, with the bump feed points, and ``make ir-map`` draws it again from
+a sign-off run. Both figures are estimates, since the SRAMs have typical
+views only and glitch power is left out.
+
+.. image:: ir_map.png
+
 Hand-off views
 --------------
 
@@ -189,11 +201,11 @@ How the views are built
   the sign-off command's SDC procedures that find that arrival, so they must
   be read where that command is installed.
 
-Figures of the route-08 layout
+Figures of the route-09 layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the view check of ``make handoff`` on route-08. The clock-to-output is
-taken at the least input slew and load.
+From the view check of ``make handoff`` in run signoff-04. The
+clock-to-output is taken at the least input slew and load.
 
 .. list-table::
    :header-rows: 1
@@ -203,23 +215,23 @@ taken at the least input slew and load.
      - ``clk`` minimum period
      - ``clk_ring`` minimum period
    * - ``slow``
-     - 361.4 ps
-     - 913.3 ps
-     - 645.1 ps
+     - 389.1 ps
+     - 925.5 ps
+     - 650.6 ps
    * - ``typical``
-     - 269.7 ps
-     - 700.6 ps
-     - 460.6 ps
+     - 289.4 ps
+     - 677.0 ps
+     - 462.8 ps
    * - ``fast``
-     - 219.4 ps
-     - 634.7 ps
-     - 360.2 ps
+     - 234.6 ps
+     - 624.6 ps
+     - 360.0 ps
 
 On the route-04 layout, read with the routed layout and the slow and fast
 SPEF, the two SDC files gave the same slack as the flow's routed timing
 (+221.4 ps of setup at slow and +4.3 ps of hold at fast in functional mode,
 +862.5 ps and +5.6 ps in shift mode). That comparison was not repeated on
-route-08.
+route-09.
 
 View check
 ~~~~~~~~~~
