@@ -67,9 +67,10 @@ Closed:
 - specification, interface, review table and protocol models (`make model`)
 - full-size RTL and self-checking testbench, twelve runs, coverage and
   mutants above their bars, in the landing checks
-- constraints by mode with no timing exception inside a clock; synthesis,
-  floorplan, power grid fed from the bumps, scan swap and eight-chain stitch,
-  placement, clock tree, routing with no router violation, GDS
+- constraints by mode, with no multicycle or false path inside a clock
+- synthesis, floorplan, power grid fed from the bumps, scan swap and
+  eight-chain stitch, placement, clock tree, routing with no router
+  violation, GDS
 - the whole sign-off in both modes at every corner (see Status)
 - the project's own checks, all passing in run signoff-04: floorplan and scan
   targets, Vt mix and insertion delay, scan flush of all eight chains on the
@@ -91,7 +92,7 @@ Open, and known weaknesses (each with its cause in `runs/` or `doc/`):
   capacity, all with physical tracks free, and detailed routing ends clean.
 - Power and IR drop rest on typical-only SRAM views and leave out glitch
   power, so they are estimates. The DRC deck ran on 77 of the die's 384
-  windows, and 90,113 markers in 15 rules that stock ASAP7 blocks also break
+  windows, and 90,646 markers in 15 rules that stock ASAP7 blocks also break
   are not judged.
 - Only the functional mode has a timing model among the hand-off views, and
   the three corners' SPEF files hold the same wires, since ASAP7 has one set
