@@ -82,3 +82,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 7
+
+# OUTLINE
+# Die at RTL freeze: 234.036 x 159.84 um, from 53% utilization at 3:2.
+[[goal]]
+figure = "die_area_um2"
+max = 37408.4
