@@ -43,6 +43,14 @@ Targets
      - 3% per rail at 1.25 times the peak workload's power, so 2.4% at the
        workload's own power
 
+Throughput is the number of events accepted over the number of cycles while
+the ingress queue is full, counted over whole periods of the pattern of
+stalls at ``its_evt_ready``. The queue frees its entries in acceptance
+order, so they come free in groups and a period can hold stalls of
+different lengths (1, 1, 2, 4 at 16 entries). A window that began after one
+stall and ended after another would count part of a period and misstate the
+rate (run bank-01). The figure is defined the same way at every queue depth.
+
 Clocks, resets and modes
 ------------------------
 

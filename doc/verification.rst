@@ -283,9 +283,10 @@ Figures
      - 1.000
    * - ``bank_events_per_cycle``
      - ``bank``
-     - acceptance rate after the first 48 events, from the start of one burst
-       of acceptances to the start of the last
-     - 0.501
+     - acceptance rate after the first 48 events, over whole periods of the
+       stall pattern, as the design specification's Targets section defines
+       throughput
+     - 0.500
    * - ``recount_words_per_cycle``
      - ``recount``
      - 127 over the difference in command-to-response cycles between the

@@ -416,6 +416,44 @@ $(XCHECK_DIR)/passed: $(SIM_DIR)/stamps/four-state
 	grep -h "^events \|^FOUR-STATE" $(XCHECK_DIR)/rtl.log $(XCHECK_DIR)/netlist.log
 	touch $@
 
+# THROUGHPUT AT EVERY QUEUE DEPTH
+# The bench's bank and resident runs at 16, 32 and 48 queue entries, held to the rates of the
+# specification, since sign-off runs the bench at the RTL's own depth only. The check must first
+# fail on a pending cache that loses one bank cycle in 64.
+RATES_DIR    = $(SIM_DIR)/throughput
+RATES_DEPTHS = 16 32 48
+RATES_BENCH  = tb/tb_pkg.sv tb/axi_mem.sv tb/axi_monitor.sv tb/mysore_vlpi_tb.sv
+RATES_CASE   = tests/cases/throughput/lost_bank_cycle.patch
+RATES_LIMITS = --least bank_events_per_cycle=0.5 --least resident_events_per_cycle=1.0
+
+.PHONY: throughput
+throughput: $(RATES_DIR)/passed
+
+$(SIM_DIR)/stamps/throughput: FORCE
+	@mkdir -p $(@D)
+	$(call sim_stamp,$(RTL_FILES) $(RATES_BENCH) $(RATES_CASE) scripts/check_rates.py scripts/sim_models.py)
+
+$(RATES_DIR)/passed: $(SIM_DIR)/stamps/throughput
+	rm -rf $(RATES_DIR)
+	mkdir -p $(RATES_DIR)/case
+	$(PYTHON) scripts/sim_models.py --platform $(FLOW_HOME)/platforms/asap7 --output $(RATES_DIR)/models
+	printf '%s\n' $$(cat $(RTL_LIST)) $(RATES_BENCH) $(call sim_models,$(RATES_DIR)) > $(RATES_DIR)/rtl.f
+	patch -s -o - rtl/pend_cache.sv $(RATES_CASE) > $(RATES_DIR)/case/pend_cache.sv
+	sed 's|^rtl/pend_cache.sv$$|$(RATES_DIR)/case/pend_cache.sv|' $(RATES_DIR)/rtl.f > $(RATES_DIR)/case/rtl.f
+	grep -qx "$(RATES_DIR)/case/pend_cache.sv" $(RATES_DIR)/case/rtl.f
+	printf '%s\n' +test=bank -DBENCH_INGRESS_DEPTH=16 > $(RATES_DIR)/case/run.f
+	$(call simulate,$(RATES_DIR)/case/rtl.f,mysore_vlpi_tb,$(RATES_DIR)/case/bank_16.log,$(RATES_DIR)/case/run.f)
+	$(PYTHON) scripts/check_rates.py $(RATES_LIMITS) $(RATES_DIR)/case/bank_16.log > $(RATES_DIR)/case/check.txt; \
+	    test $$? -eq 1 && grep -q "^MISS .*bank_events_per_cycle 0\.4" $(RATES_DIR)/case/check.txt \
+	    || { cat $(RATES_DIR)/case/check.txt; echo "the check passed a bank that loses cycles"; exit 1; }
+	cat $(RATES_DIR)/case/check.txt
+	for depth in $(RATES_DEPTHS); do for run in bank resident; do \
+	    printf '%s\n' +test=$$run -DBENCH_INGRESS_DEPTH=$$depth > $(RATES_DIR)/$${run}_$$depth.f; \
+	    $(call simulate,$(RATES_DIR)/rtl.f,mysore_vlpi_tb,$(RATES_DIR)/$${run}_$$depth.log,$(RATES_DIR)/$${run}_$$depth.f); \
+	done; done
+	$(PYTHON) scripts/check_rates.py $(RATES_LIMITS) $(foreach depth,$(RATES_DEPTHS),$(RATES_DIR)/bank_$(depth).log $(RATES_DIR)/resident_$(depth).log)
+	touch $@
+
 # IR MAP
 # The drop on each rail from a sign-off run that reached the ir check, for the hand-off.
 IR_RUN ?= build/signoff/mysore_vlpi

@@ -23,6 +23,8 @@ run() {
 # FUNCTION AND FLOW IN PARALLEL
 run bench make bench &
 bench_job=$!
+run throughput make throughput &
+throughput_job=$!
 run flow make place &
 flow_job=$!
 wait $flow_job
@@ -41,10 +43,10 @@ else
     echo "FAIL $name (flow did not reach global placement)" >"$log/$name.status"
   done
 fi
-wait $bench_job
+wait $bench_job $throughput_job
 
 # TALLY
-for name in bench flow equiv early floorplan; do
+for name in bench throughput flow equiv early floorplan; do
   line=$(cat "$log/$name.status" 2>/dev/null || echo "FAIL $name (no status)")
   echo "$line"
   case $line in
@@ -52,7 +54,7 @@ for name in bench flow equiv early floorplan; do
     *) failed=$((failed + 1)) ;;
   esac
 done
-for name in bench flow equiv early floorplan; do
+for name in bench throughput flow equiv early floorplan; do
   if ! grep -q '^PASS' "$log/$name.status" 2>/dev/null; then
     echo "---- tail of $name"
     tail -n 25 "$log/$name.log" 2>/dev/null

@@ -73,7 +73,12 @@ module mysore_vlpi_tb;
   logic         monitor_reopen = 0;
   logic         monitor_settled = 0;
 
+  // The throughput check builds the bench at other queue depths.
+`ifdef BENCH_INGRESS_DEPTH
+  mysore_vlpi #(.INGRESS_DEPTH(`BENCH_INGRESS_DEPTH)) dut (.*);
+`else
   mysore_vlpi dut (.*);
+`endif
 
   axi_mem u_memory (.*);
 
@@ -818,11 +823,16 @@ module mysore_vlpi_tb;
     return real'(edges.size() - 1 - skip) / real'(edges[$] - edges[skip]);
   endfunction
 
-  // Transfers that come in bursts are counted from the start of one burst to
-  // the start of the last one, so that the window holds whole periods.
+  // Transfers that come in bursts are counted over whole periods of their stall pattern, which
+  // is found at the last stall and followed back as far as it repeats, but not before the first
+  // stall after the warm-up. A queue that frees its entries in groups stalls more than once a
+  // period, and a window that ends on another stall than it began with gains or loses part of a
+  // burst. A stream without a period of at most 32 transfers is counted from its first stall.
   function automatic real steady_rate(longint edges [$], int skip);
     int first = -1;
     int last = -1;
+    int period = 0;
+    int start;
     for (int i = skip + 1; i < edges.size(); i++)
       if (edges[i] - edges[i - 1] > 1) begin
         if (first < 0)
@@ -831,7 +841,22 @@ module mysore_vlpi_tb;
       end
     if (first < 0 || last <= first)
       return rate(edges, skip);
-    return real'(last - first) / real'(edges[last] - edges[first]);
+    for (int p = 1; p <= 32 && period == 0 && last - 4 * p >= first; p++) begin
+      bit repeats = 1;
+      for (int i = last - 3 * p + 1; i <= last; i++)
+        if (edges[i] - edges[i - 1] != edges[i - p] - edges[i - p - 1])
+          repeats = 0;
+      if (repeats)
+        period = p;
+    end
+    start = first;
+    if (period != 0) begin
+      start = last - period;
+      while (start > first && edges[start] - edges[start - 1] == edges[start + period] - edges[start + period - 1])
+        start--;
+      start = last - (last - start) / period * period;
+    end
+    return real'(last - start) / real'(edges[last] - edges[start]);
   endfunction
 
   function automatic void all_sinks_ready();
