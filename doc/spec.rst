@@ -114,8 +114,8 @@ Units
      - Job
    * - ``ingress_queue``
      - ``u_ingress``
-     - ``INGRESS_DEPTH`` entries; keeps each event until it retires and parks
-       an event that missed until its fill is written
+     - ``INGRESS_DEPTH`` entries (16); keeps each event until it retires and
+       parks an event that missed until its fill is written
    * - ``cmd_unit``
      - ``u_cmd``
      - decodes commands, orders them against events, writes responses
@@ -349,21 +349,62 @@ Floorplan
 
 The plan's estimate was 48,000 instances with about 10,500 flops and 7,000
 um2 of cells, against 10,206 um2 of macros (six 16.72 x 42 um, four 16.72 x 84
-um and one 8.93 x 42 um). The first full synthesis (run synth-01) gave 61,731
-cells with 13,617 flops and 8,906.5 um2 of cells, so the core at 53% is
-36,062 um2. At 3:2, with the core height a multiple of 2.16 um (the least
-common multiple of the row height and the M4 pitch, so that the SRAM pins
-land on M4 tracks), the core is 231.876 um by 155.52 um and the die 234.036
-um by 159.84 um.
+um and one 8.93 x 42 um). The queue depth is the block's sizing parameter,
+and 16 entries comes nearest the estimate with every throughput target met
+(runs synth-02 and bank-01). Measured sizes at that depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - plan
+     - after synthesis (synth-03)
+     - after routing (route-10)
+   * - logic
+     - 37,500
+     - 41,498
+     - 44,847
+   * - flops
+     - 10,500
+     - 13,164
+     - 13,164
+   * - clock gates
+     - (in logic)
+     - 1,210
+     - 1,210
+   * - clock buffers
+     - (in logic)
+     - 0
+     - 631
+   * - hold cells
+     - (in logic)
+     - 0
+     - 6,439
+   * - taps
+     - (in logic)
+     - 0
+     - 4,578
+   * - instances
+     - 48,000
+     - 55,872
+     - 70,869
+
+Cells take 8,222.1 um2 after synthesis, so the core at 53% is 34,771 um2
+with the SRAMs' LEF outlines. At 3:2, with the core height a multiple of
+2.16 um (the least common multiple of the row height and the M4 pitch, so
+that the SRAM pins land on M4 tracks), the core is 229.986 um by 151.2 um
+and the die 232.146 um by 155.52 um.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen, with this outline: die 234.036 um by 159.84 um, core
-231.876 um by 155.52 um from (1.08, 2.16) um, at 53% utilization of the first
-full synthesis and an aspect ratio of 3:2. From here on an RTL change needs a
-reason from a report, a review case or a failing test, and its commit names
-that reason.
+The RTL is frozen, with this outline: die 232.146 um by 155.52 um, core
+229.986 um by 151.2 um from (1.08, 2.16) um, at 53% utilization of the
+synthesis with 16 queue entries and an aspect ratio of 3:2. The freeze was
+declared once before, with a die of 234.036 um by 159.84 um taken from a
+synthesis at 32 entries, before the sizing parameter was set. It is declared
+again for that reason. From here on an RTL change needs a reason from a
+report, a review case or a failing test, and its commit names that reason.
 
 ::
 
@@ -406,11 +447,12 @@ Power grid
 Bumps sit on a checkerboard of 50 um pitch from (25 um, 25 um) off the
 southwest die corner, VDD where the site indices add to an even number and
 VSS where they add to an odd one. A site serves the block when its 16 um pad
-lies inside the die. On the 234.036 um by 159.84 um die that gives five
-columns (x = 25, 75, 125, 175 and 225 um) and three rows (y = 25, 75 and 125
-um). The site at (225, 125) is nearest the keep-out and feeds the monitor,
-which leaves seven VDD and seven VSS bumps. Each bump is modelled as feed points on its
-own rail's M9 straps under its pad.
+lies inside the die. On the 232.146 um by 155.52 um die that gives four
+columns (x = 25, 75, 125 and 175 um) and three rows (y = 25, 75 and 125 um).
+No site lies over the keep-out. The site at (175, 125), a VSS site, is
+nearest it and feeds the monitor, which leaves six VDD and five VSS bumps.
+The east 57 um of the die has no bump of its own. Each bump is modelled as
+feed points on its own rail's M9 straps under its pad.
 
 - M9 (vertical) and M8 (horizontal) carry power only, as an interleaved
   fine-pitch mesh of VDD and VSS straps, so every pad covers straps of its
@@ -423,8 +465,8 @@ own rail's M9 straps under its pad.
 The SRAMs count at 1.5 mW for each 256x64, 2.5 mW for each 256x128 and 1.0
 mW for the 256x34, 20 mW in all. Their Liberty internal power is not counted
 on top. A first estimate of the total at the typical corner is 50 to 70 mW,
-so up to 100 mA per rail at 0.7 V, and about 14 mA per bump (18 mA at 1.25
-times). The drop budget at the workload's own power is 2.4% of 0.7 V, which
+so up to 100 mA per rail at 0.7 V, and about 20 mA per VSS bump (25 mA at
+1.25 times). The drop budget at the workload's own power is 2.4% of 0.7 V, which
 is 16.8 mV.
 
 Clocking

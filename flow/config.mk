@@ -19,10 +19,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
 
 # FLOORPLAN
-# 53% utilization at 3:2 from the first full synthesis (run synth-01). The core height is a
-# multiple of 2.16 um, so that rows and the SRAMs' M4 pin tracks line up at the top of the core.
-export DIE_AREA         = 0 0 234.036 159.84
-export CORE_AREA        = 1.08 2.16 232.956 157.68
+# 53% utilization at 3:2 from the first synthesis with 16 queue entries (run synth-03). The core
+# height is a multiple of 2.16 um, so that rows and the SRAMs' M4 pin tracks line up at the top
+# of the core.
+export DIE_AREA         = 0 0 232.146 155.52
+export CORE_AREA        = 1.08 2.16 231.066 153.36
 # The SRAMs of a column stand MACRO_STACK_GAP apart. Abutted, the upper one's lowest M4 pin lies
 # 48 nm from the lower one's obstruction, where M4 needs 72 nm beside wide metal (run route-04),
 # so the band is one gap deeper than the 84 um of two stacked SRAMs.

@@ -2,7 +2,7 @@
 module mysore_vlpi
   import vlpi_pkg::*;
 #(
-  parameter int INGRESS_DEPTH = 32
+  parameter int INGRESS_DEPTH = 16
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,

@@ -22,3 +22,4 @@ signoff-02,3fe5ac8+,sign-off,0.2692,0.0,0.0055,0,0,10916.5,70218,whole run on ro
 route-09,1b889c8+,route,0.3106,0.0,0.0055,0,0,10963.6,70705,a buffer between each scan port and its AND gate for sign-off's port buffer rule; insertion 286.0 ps
 signoff-03,6f0b0b5,sign-off,0.3236,0.0,0.0041,0,0,11009.7,71254,make signoff on a clean clone of route-08: 27 checks passed; electrical failed on 14 unbuffered scan ports; power 34.4 mW; drop 0.84%
 signoff-04,5cf7bc3,sign-off,0.3157,0.0,0.0053,0,0,10963.6,70705,make signoff on a clean clone of route-09: SIGNOFF PASS with 28 checks; all six own checks pass; power 34.5 mW; drop 0.98%
+synth-03,8f15f4c+,synthesis,,,,,,18219.2,55883,INGRESS_DEPTH 16; 13164 registers; outline derived again at 53% (cells 8222.1 um2 plus SRAMs 10206.4 um2): die 232.146 x 155.52 um
