@@ -23,6 +23,9 @@ export CTS_ARGS               = -buf_list $(CTS_BUFFER) -root_buf $(CTS_BUFFER) 
 export CLOCK_GATE_CELL        = ICGx2_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 5
+# Every port meets a buffer first, so later repairs keep the buffers they find, as the one after
+# the tree does (flow/cts_repair.tcl).
+export SKIP_BUFFER_REMOVAL    = 1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL  = flow/route_setup.tcl

@@ -114,7 +114,10 @@ source scripts/clock_report.tcl
 clock_report build/flow/cts/clock_tree.txt
 
 # REPAIR
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+# Every port meets a buffer first, and this repair had removed the one behind rd_db_ready (run
+# route-10), so it keeps the buffers it finds.
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 \
+    -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -25,5 +25,28 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst swapMaster $gate_master
     incr gates
 }
-detailed_placement
 puts "clock tree: $gates clock gates changed to $::env(CLOCK_GATE_CELL)"
+
+# PORT BUFFERS
+# Every input must meet a buffer first. Port buffering left rd_db_ready without one (run route-10),
+# so any input other than a clock that still drives logic directly gets its buffer here.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_ports $name] >= 0} continue
+    set buffered 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+    }
+    if {$buffered} continue
+    regsub -all {[^A-Za-z0-9_]} $name _ base
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx3_ASAP7_75t_SL \
+        -buffer_name port_buffer_$base -net_name ${base}_buffered
+    incr port_buffers
+}
+puts "clock tree: $port_buffers input ports buffered"
+detailed_placement

@@ -165,6 +165,22 @@ $(FLOW_DIR)/cts/checked: $(STAMPS)/cts
 # stage otherwise.
 route: $(ROUTED_DEF)
 
+# The five worst setup and hold endpoints of each mode, and the paths of the specification's known
+# risks, with where their time goes. Each corner is loaded in a session of its own, as sign-off
+# loads them. Arguments: stage, database.
+define worst_paths
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        MODE=$$mode STAGE_DIR=$(FLOW_DIR)/$(1) STAGE_ODB=$(2) $(ORFS_ROUTE) CORNERS=$$corner \
+	            run RUN_SCRIPT=flow/worst_paths.tcl RUN_LOG_NAME_STEM=$(1)_paths_$${mode}_$$corner \
+	            > $(FLOW_DIR)/$(1)/worst_paths_$${mode}_$$corner.log 2>&1 \
+	            || { tail -30 $(FLOW_DIR)/$(1)/worst_paths_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	cat $(foreach part,func_slow func_fast shift_slow shift_fast,$(FLOW_DIR)/$(1)/worst_paths_$(part).txt) \
+	    > $(FLOW_DIR)/$(1)/worst_paths.txt
+endef
+
 $(STAMPS)/route: $(FLOW_DIR)/cts/checked FORCE
 	$(call stamp,$(FLOW_DIR)/cts/clock_repaired.txt $(CONSTRAINTS) flow/config.mk $(CTS_TCL) $(ROUTE_TCL))
 
@@ -177,8 +193,14 @@ $(ROUTED_DEF): $(STAMPS)/route
 	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(FLOW_DIR)/route/route.log 2>&1 \
 	    || { tail -30 $(FLOW_DIR)/route/route.log; exit 1; }
 	$(call stage_timing,route,5_route.odb,extracted)
+	$(call worst_paths,route,5_route.odb)
 	$(ORFS_ROUTE) run RUN_SCRIPT=flow/write_routed.tcl RUN_LOG_NAME_STEM=write_routed > $(FLOW_DIR)/route/write.log 2>&1 \
 	    || { tail -30 $(FLOW_DIR)/route/write.log; exit 1; }
+
+# The report alone, again on the routed stage as it stands, for a changed report script.
+.PHONY: worst-paths
+worst-paths: $(ROUTED_DEF)
+	$(call worst_paths,route,5_route.odb)
 
 # GDS
 # The stock finish streams the routed layout with the cells' and SRAMs' own GDS.
@@ -463,8 +485,14 @@ ir-map:
 	$(PYTHON) scripts/ir_map.py $(IR_RUN) --sources signoff/mysore_vlpi.power.toml --output doc/ir_map.png
 
 # LAYOUT PICTURE
-# The README's picture of the routed block.
+# The README's picture of the routed block: SRAMs, cells, the M8 and M9 straps, the keep-out and
+# the pins. It is drawn in the build folder and then copied into doc/.
+PICTURE = $(FLOW_DIR)/route/layout.png
+
 .PHONY: picture
 picture: $(ROUTED_DEF)
-	DEF=$(ROUTED_DEF) PNG=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
+	rm -f $(PICTURE)
+	FLOW_HOME=$(FLOW_HOME) DEF=$(ROUTED_DEF) PNG=$(PICTURE) PICTURE_DIR=$(FLOW_DIR)/route/picture \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
 	    > $(FLOW_DIR)/route/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/route/picture.log; exit 1; }
+	cp $(PICTURE) doc/layout.png
