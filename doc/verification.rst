@@ -2,7 +2,8 @@ Verification
 ============
 
 The top-level testbench ``mysore_vlpi_tb`` holds the block once as ``dut``,
-with default parameters, and drives it only at its ports. Every output
+with default parameters, and drives it only at its ports. The one exception
+is the stuck bit of the SRAM models (section SRAM models). Every output
 transfer is compared with a reference model written from the interface
 specification (Mysore-VLPI interface), with the requirements and the design
 specification as background. The testbench never looks inside the design. Each
@@ -23,6 +24,11 @@ bench plusargs in ``design.json``, adding ``+period_ns=1.25``.
      - AXI4 protocol monitor, present in every run
    * - ``tb/mysore_vlpi_tb.sv``
      - clocks and resets, port agents, register ring agent, runs, watchdog
+   * - ``tb/fakeram_256x64.sv``, ``tb/fakeram_256x128.sv``,
+       ``tb/fakeram7_256x34.sv``
+     - SRAM models that sign-off uses in place of the kit's
+   * - ``tb/sram_fault_pkg.sv``
+     - stuck bit of the SRAM models
 
 Reference model
 ---------------
@@ -163,6 +169,62 @@ reset two edges after ``rst_ring_n`` rises, and the first byte at the next edge
 must be handled. What is left of a packet cut by the reset must pass
 unchanged.
 
+SRAM models
+-----------
+
+Sign-off simulates the three macros with our own models in ``tb/``, named in
+the macro entries of the sign-off configuration. They have the kit's ports
+and behaviour, except that a write replaces the word instead of being ORed
+into it. A read takes the old word when it meets a write, a cycle without
+chip enable leaves the output unknown, and an unknown write enable or address
+spoils the whole array.
+
+Every model enrolls its hierarchical name in ``sram_fault_pkg`` at time zero.
+The testbench sticks one bit of one word by naming the SRAM wrapper instance
+(``u_cfg_tag``, for example), and the stuck value then shows on every read of
+that word. The name must match exactly one model, or the run fails. This keeps
+the testbench out of the design's hierarchy, and it works on the netlists too,
+where the wrapper name survives in the flattened macro name. No stuck bit is
+set unless a run asks for one.
+
+The ``bist`` run sets each stuck bit at a quiet point after a SYNC, so no
+dirty line is left for the write-back before the march, and releases it when
+``BIST_STATUS`` shows done, before traffic resumes.
+
+.. list-table:: Stuck bits of the ``bist`` run
+   :header-rows: 1
+
+   * - Macro
+     - Word
+     - Bit
+     - Stuck at
+     - ``BIST_STATUS``
+   * - ``u_pend_bank2`` (256x64)
+     - 0xFF
+     - 63
+     - 1
+     - 0x0200_0002
+   * - ``u_cfg_bank1`` (256x128)
+     - 0x00
+     - 0
+     - 0
+     - 0x0008_0002
+   * - ``u_cfg_tag`` (256x34)
+     - 0x5A
+     - 33
+     - 1
+     - 0x0040_0002
+   * - ``u_vpe_way1`` (256x64)
+     - 0x81
+     - 17
+     - 0
+     - 0x0002_0002
+   * - none
+     -
+     -
+     -
+     - 0x0000_0006
+
 Runs
 ----
 
@@ -237,10 +299,13 @@ Runs
      - reset rules
    * - ``bist``
      - BIST started over the ring during traffic, with checks waiting behind
-       a recount; a second start while it runs
+       a recount; a second start while it runs; then four more with one
+       stuck bit each, in a pending bank, a configuration bank, the
+       configuration tag and a vPE way, and a last one with none
      - ports closed for at least 2,560 cycles, doorbells and memory complete
-       at reopen, busy then done and pass, traffic afterwards
-     - DR8
+       at reopen, busy then done and pass, traffic afterwards; with a stuck
+       bit, done with exactly the failing macro's bit in the failing map
+     - DR8; requirements, section Targets (BIST read back over the ring)
    * - ``workload``
      - non-resident sets over six cached pages, one pending bank after
        another, while six SCHEDULEs recount cold pages
@@ -342,8 +407,11 @@ and the one-bank stream depends on how the design shares the bank between
 events and checks. A stream that sets IDs already pending gives the bank rate
 without checks.
 
-All twelve runs take about 5 s of simulation on the RTL (4.2 s in the
-landing checks' run folder ``build/signoff/bench``), of which ``models`` takes 0.7 s and ``random`` 1.1 s.
+All twelve runs take about 4 to 5 s of simulation on the RTL (3.9 to 4.5 s
+in the landing checks' run folder ``build/signoff/bench``), of which
+``random`` takes up to 1 s, and ``bist`` and ``models`` 0.5 to 0.9 s each.
+The ``bist`` run covers 30,400 cycles, of which the five starts with and
+without stuck bits take 17,300.
 
 Protocol model cases
 --------------------
@@ -552,6 +620,12 @@ Each of these faults, put into a copy of the RTL, made the named runs fail:
        ``check_clear_valid`` for SCHEDULE)
      - ``models``: SCHEDULE_BEHIND_CHECKS, doorbell for the resident vPE
        249 cycles after the response
+   * - BIST failing map that keeps only the last cycle's compare results
+       (``fail_map <= bist_fail``)
+     - ``bist``: done and pass (0x6) with each of the four stuck bits
+   * - failing map rotated by one bit in ``BIST_STATUS``
+     - ``bist``: the neighbouring macro's bit, 0x0100_0002 for pending
+       bank 2
 
 The power-on reset check was run on that copy with a random start state
 (``+verilator+rand+reset+2``) and seeds 1 to 6. Seeds 1, 3 and 6 failed at
@@ -625,8 +699,10 @@ Not checked
   was busy is judged from the last moment the port was empty.
 - STATUS during traffic, and the recount and check bits of STATUS beyond the
   idle value.
-- BIST with a failing macro, because no SRAM fault can be injected from the
-  ports.
+- The failing address of a BIST, which the interface does not report. The
+  stuck bits sit at four different addresses, but only the macro is read back.
+- SRAM faults other than one stuck bit in one macro, such as coupling faults
+  or two failing macros in one BIST.
 - A drain that ends on its 1,024-cycle limit: the memory never holds a
   response that long.
 - ``rst_por_n`` after power-up, which the specification rules out.

@@ -441,10 +441,12 @@ $(XCHECK_DIR)/passed: $(SIM_DIR)/stamps/four-state
 # THROUGHPUT AT EVERY QUEUE DEPTH
 # The bench's bank and resident runs at 16, 32 and 48 queue entries, held to the rates of the
 # specification, since sign-off runs the bench at the RTL's own depth only. The check must first
-# fail on a pending cache that loses one bank cycle in 64.
+# fail on a pending cache that loses one bank cycle in 63. The bench's own SRAM models stand in
+# for the kit's, as in sign-off's bench.
 RATES_DIR    = $(SIM_DIR)/throughput
 RATES_DEPTHS = 16 32 48
-RATES_BENCH  = tb/tb_pkg.sv tb/axi_mem.sv tb/axi_monitor.sv tb/mysore_vlpi_tb.sv
+RATES_BENCH  = tb/sram_fault_pkg.sv $(wildcard tb/fakeram*.sv) tb/tb_pkg.sv tb/axi_mem.sv tb/axi_monitor.sv \
+               tb/mysore_vlpi_tb.sv
 RATES_CASE   = tests/cases/throughput/lost_bank_cycle.patch
 RATES_LIMITS = --least bank_events_per_cycle=0.5 --least resident_events_per_cycle=1.0
 
@@ -459,7 +461,7 @@ $(RATES_DIR)/passed: $(SIM_DIR)/stamps/throughput
 	rm -rf $(RATES_DIR)
 	mkdir -p $(RATES_DIR)/case
 	$(PYTHON) scripts/sim_models.py --platform $(FLOW_HOME)/platforms/asap7 --output $(RATES_DIR)/models
-	printf '%s\n' $$(cat $(RTL_LIST)) $(RATES_BENCH) $(call sim_models,$(RATES_DIR)) > $(RATES_DIR)/rtl.f
+	printf '%s\n' $$(cat $(RTL_LIST)) $(RATES_BENCH) $(RATES_DIR)/models/cells.v > $(RATES_DIR)/rtl.f
 	patch -s -o - rtl/pend_cache.sv $(RATES_CASE) > $(RATES_DIR)/case/pend_cache.sv
 	sed 's|^rtl/pend_cache.sv$$|$(RATES_DIR)/case/pend_cache.sv|' $(RATES_DIR)/rtl.f > $(RATES_DIR)/case/rtl.f
 	grep -qx "$(RATES_DIR)/case/pend_cache.sv" $(RATES_DIR)/case/rtl.f

@@ -20,18 +20,22 @@ sdc = ["constraints/shift.sdc"]
 
 # SRAMs
 # Their power comes from the limits' power.macro_mw, so sign-off reads copies of their Liberty
-# without internal power, which make sram-views writes.
+# without internal power, which make sram-views writes. The simulation models are the testbench's
+# own, so that the bist run can stick a bit in one macro.
 [[macro]]
 name = "fakeram_256x64"
 lib = { typical = "build/views/fakeram_256x64.lib" }
+model = ["tb/sram_fault_pkg.sv", "tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
 lib = { typical = "build/views/fakeram_256x128.lib" }
+model = ["tb/sram_fault_pkg.sv", "tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x34"
 lib = { typical = "build/views/fakeram7_256x34.lib" }
+model = ["tb/sram_fault_pkg.sv", "tb/fakeram7_256x34.sv"]
 
 # POWER
 # Activity over the workload's storm, the block's peak.

@@ -1959,12 +1959,57 @@ module mysore_vlpi_tb;
       check_counters("after the ring resets");
     endtask
 
+    // One BIST from its start over the ring to the end of the polls, with the
+    // port closure around it. Returns the last BIST_STATUS read.
+    task bist_once(output bit [31:0] value);
+      bit [3:0] status;
+      int       polls = 0;
+
+      write_register(REG_BIST_CTRL, 1, "BIST_CTRL");
+      bist_mark = core_cycle;
+      bist_state = 1;
+      reg_read(REG_BIST_STATUS, value, status);
+      if (status != 0 || value[1:0] != 2'b01)
+        bench_error($sformatf("BIST_STATUS %h right after the start, expected busy", value));
+      write_register(REG_BIST_CTRL, 1, "BIST_CTRL while BIST runs");
+      do begin
+        repeat (100)
+          @(posedge clk);
+        reg_read(REG_BIST_STATUS, value, status);
+        polls++;
+      end while (status == 0 && value[0] && polls < 200);
+      if (status != 0)
+        bench_error($sformatf("BIST_STATUS read with status %0d at the end", status));
+      if (bist_state != 3)
+        bench_error("the ports did not close and reopen around BIST");
+      $display("BIST: ports closed for %0d cycles", bist_closed_cycles);
+      if (bist_closed_cycles < 2560)
+        bench_error("the ports were closed for less than the 2,560 operations of the march");
+      bist_state = 0;
+    endtask
+
+    // A stuck bit in one macro, named by its wrapper instance. The status must
+    // show done, no pass and that macro's bit alone in the failing map.
+    task bist_stuck_bit(string wrapper, int map_bit, int address, int position, bit level);
+      bit [31:0] value;
+      bit [31:0] expected = 32'h0000_0002 | (32'h1 << (16 + map_bit));
+
+      if (sram_fault_pkg::stick({wrapper, "."}, address, position, level) != 1) begin
+        bench_error($sformatf("no single SRAM model matches %s", wrapper));
+        return;
+      end
+      $display("BIST: %s word %h bit %0d stuck at %0d", sram_fault_pkg::faulty_name(), address, position, level);
+      bist_once(value);
+      sram_fault_pkg::release_all();
+      $display("BIST: BIST_STATUS %h with %s failing, expected %h", value, wrapper, expected);
+      if (value != expected)
+        bench_error($sformatf("BIST_STATUS %h with a stuck bit in %s, expected %h", value, wrapper, expected));
+    endtask
+
     task run_bist();
       bit [15:0] all [$];
       bit [15:0] long_page = vpe_id(140);
       bit [31:0] value;
-      bit [3:0]  status;
-      int        polls = 0;
 
       program_bases(CONFIG_FIELD, ENTRY_FIELD);
       define_config(VM_A, 75, 64);
@@ -1993,27 +2038,9 @@ module mysore_vlpi_tb;
       send_command(CMD_DESCHEDULE, long_page);
       repeat (30)
         @(posedge clk);
-      write_register(REG_BIST_CTRL, 1, "BIST_CTRL");
-      bist_mark = core_cycle;
-      bist_state = 1;
-      reg_read(REG_BIST_STATUS, value, status);
-      if (status != 0 || value[1:0] != 2'b01)
-        bench_error($sformatf("BIST_STATUS %h right after the start, expected busy", value));
-      write_register(REG_BIST_CTRL, 1, "BIST_CTRL while BIST runs");
-      do begin
-        repeat (100)
-          @(posedge clk);
-        reg_read(REG_BIST_STATUS, value, status);
-        polls++;
-      end while (status == 0 && value[0] && polls < 200);
-      if (status != 0 || value != 32'h0000_0006)
+      bist_once(value);
+      if (value != 32'h0000_0006)
         bench_error($sformatf("BIST_STATUS %h at the end, expected done and pass", value));
-      if (bist_state != 3)
-        bench_error("the ports did not close and reopen around BIST");
-      $display("BIST: ports closed for %0d cycles", bist_closed_cycles);
-      if (bist_closed_cycles < 2560)
-        bench_error("the ports were closed for less than the 2,560 operations of the march");
-      bist_state = 0;
 
       for (int i = 0; i < 200; i++)
         if (chance(90))
@@ -2023,6 +2050,28 @@ module mysore_vlpi_tb;
       sync_and_compare("after BIST");
       expect_register(REG_BIST_STATUS, 32'h0000_0006, "BIST_STATUS after traffic resumed");
       check_counters("after BIST");
+
+      // Failing macros. Each stuck bit is set at a quiet point after a SYNC,
+      // with no dirty line left, so that no write-back before the march reads
+      // the faulty word, and released before traffic resumes. The failing-map
+      // bits follow the order of BIST_STATUS in the interface.
+      bist_stuck_bit("u_pend_bank2", 9, 255, 63, 1);
+      bist_stuck_bit("u_cfg_bank1", 3, 0, 0, 0);
+      bist_stuck_bit("u_cfg_tag", 6, 8'h5A, 33, 1);
+      bist_stuck_bit("u_vpe_way1", 1, 8'h81, 17, 0);
+
+      // clean again
+      bist_once(value);
+      $display("BIST: BIST_STATUS %h with every stuck bit released", value);
+      if (value != 32'h0000_0006)
+        bench_error($sformatf("BIST_STATUS %h after the stuck bits were released, expected done and pass", value));
+      for (int i = 0; i < 100; i++)
+        if (chance(90))
+          random_event(all, 32);
+        else
+          random_command(all);
+      sync_and_compare("after the failing BIST runs");
+      check_counters("after the failing BIST runs");
     endtask
 
     // The peak: a doorbell storm over warm pages in every pending bank while
