@@ -252,91 +252,190 @@ check-targets:
 	    $(TARGETS_LEFS) > $(TARGETS_DIR)/targets.txt; status=$$?; cat $(TARGETS_DIR)/targets.txt; exit $$status
 
 # HAND-OFF VIEWS
-# Abstract, netlist, constraints, and each corner's parasitics and timing model of the finished
-# layout, for chip integration.
+# Abstract, netlists, parasitics, standalone constraints, timing models and the scan chains of the
+# finished layout, for chip integration. Every session loads one corner alone: with the slow
+# corner loaded beside it, a fast model took the slow corner's minimum period.
 HANDOFF_DIR     = build/handoff
 HANDOFF_ODB     = $(ORFS_RESULTS)/6_final.odb
 HANDOFF_GDS     = $(ROUTED_GDS)
 HANDOFF_CORNERS = slow typical fast
-HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/mysore_vlpi,.gds .lef .v _func.sdc _shift.sdc \
-                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
-HANDOFF_TIMING  = $(HANDOFF_GDS) $(HANDOFF_DIR)/timing_view.sdc flow/config_handoff.mk flow/handoff_timing.tcl
-ORFS_HANDOFF    = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SDC=$(HANDOFF_DIR)/timing_view.sdc \
+HANDOFF_MODES   = func shift
+HANDOFF_CASES   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_LIBS    = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/mysore_vlpi_$(case).lib)
+HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/mysore_vlpi,.gds .lef .v _physical.v _scan_chains.csv \
+                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach case,$(HANDOFF_CASES),_$(case).sdc)) \
+                  $(HANDOFF_LIBS)
+ORFS_HANDOFF    = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
                   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config_handoff.mk \
                   WORK_HOME=$(HANDOFF_DIR)/orfs NUM_CORES=$(FLOW_THREADS) $(PNR_VARS)
+HANDOFF_SPEFS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mysore_vlpi_$(corner).spef)
+mode_of         = $(word 1,$(subst _, ,$(1)))
+corner_of       = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: handoff
+# One session of the flow: script, log stem, corner, then its environment.
+define handoff_session
+	mkdir -p $(HANDOFF_DIR)/log
+	$(4) $(ORFS_HANDOFF) CORNERS="$(3)" run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) \
+	    > $(HANDOFF_DIR)/log/$(2).log 2>&1 || { tail -30 $(HANDOFF_DIR)/log/$(2).log; exit 1; }
+endef
+
+.PHONY: handoff release-views
 handoff: $(HANDOFF_DIR)/checked
 
 $(HANDOFF_DIR)/mysore_vlpi.gds: $(HANDOFF_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-# Each mode's file stands alone for the routed block: the common part is copied in and the clocks
-# are propagated, so that the port budgets count from the tree's mean arrival.
-$(HANDOFF_DIR)/mysore_vlpi_%.sdc: constraints/%.sdc constraints/common.sdc
-	mkdir -p $(@D)
-	{ echo "# Written by make handoff from $< and constraints/common.sdc"; \
-	  echo "set ::clock_tree_built 1"; \
-	  sed -e '/^source constraints\/common.sdc$$/{s/.*/set_propagated_clock [all_clocks]/;r constraints/common.sdc' -e '}' $<; \
-	} > $@
-	! grep -n "^source constraints/" $@
+# ABSTRACT AND NETLISTS
+$(HANDOFF_DIR)/mysore_vlpi.lef $(HANDOFF_DIR)/mysore_vlpi.v $(HANDOFF_DIR)/mysore_vlpi_physical.v &: \
+        $(HANDOFF_GDS) flow/config_handoff.mk flow/handoff_abstract.tcl
+	$(call handoff_session,flow/handoff_abstract.tcl,abstract,typical)
+	grep "^abstract:" $(HANDOFF_DIR)/log/abstract.log
 
-# The timing models are written without the inputs' driving cell, because the model would
-# otherwise count its delay into every arc from the clock ports.
-$(HANDOFF_DIR)/timing_view.sdc: $(HANDOFF_DIR)/mysore_vlpi_func.sdc
+# PARASITICS
+$(HANDOFF_DIR)/mysore_vlpi_%.spef: $(HANDOFF_GDS) flow/config_handoff.mk flow/handoff_parasitics.tcl
+	$(call handoff_session,flow/handoff_parasitics.tcl,parasitics_$*,$*,HANDOFF_CORNER=$*)
+
+# CLOCK ARRIVALS AND SIGN-OFF SLACK
+# The committed constraints of one mode at one corner give each clock's mean arrival at its
+# registers and the slack that the standalone constraints must reproduce.
+HANDOFF_MEASURE_TCL = flow/handoff_measure.tcl flow/handoff_slack.tcl scripts/clock_report.tcl
+
+$(HANDOFF_DIR)/measure/%.txt: $(HANDOFF_SPEFS) $(CONSTRAINTS) $(HANDOFF_MEASURE_TCL)
+	mkdir -p $(@D)
+	$(call handoff_session,flow/handoff_measure.tcl,measure_$*,$(call corner_of,$*), \
+	    HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) HANDOFF_MEASURE=$@)
+	grep -v "^liberty" $@
+
+# STANDALONE CONSTRAINTS
+# One file for each mode and corner, with the clock arrivals written as numbers, so that it reads
+# without the sign-off command's SDC procedures.
+$(HANDOFF_DIR)/mysore_vlpi_%.sdc: $(HANDOFF_DIR)/measure/%.txt $(CONSTRAINTS) scripts/handoff_sdc.py
+	$(PYTHON) scripts/handoff_sdc.py --sdc constraints/$(call mode_of,$*).sdc --measure $< --output $@
+	! grep -n "^source \|at_mean_arrival\|mean_clock_arrival" $@
+
+# TIMING MODELS
+# The models are written without the inputs' driving cell, since the top's own drivers take its
+# place. Each session also writes the flat port timing that the view check compares the model's
+# arcs with. The tool's own first line is replaced by one that names the generator.
+HANDOFF_TIMING = flow/config_handoff.mk flow/handoff_timing.tcl
+
+$(HANDOFF_DIR)/model/%.sdc: $(HANDOFF_DIR)/mysore_vlpi_%.sdc
+	mkdir -p $(@D)
 	grep -q "^set_driving_cell" $<
 	sed '/^set_driving_cell/d' $< > $@
-	! grep -n "set_driving_cell" $@
 
-$(HANDOFF_DIR)/mysore_vlpi.lef $(HANDOFF_DIR)/mysore_vlpi.v &: $(HANDOFF_GDS) flow/config_handoff.mk flow/handoff_abstract.tcl
-	mkdir -p $(@D)
-	HANDOFF_DIR=$(@D) $(ORFS_HANDOFF) CORNERS=typical run RUN_SCRIPT=flow/handoff_abstract.tcl RUN_LOG_NAME_STEM=abstract \
-	    > $(@D)/abstract.log 2>&1 || { tail -30 $(@D)/abstract.log; exit 1; }
+$(HANDOFF_DIR)/mysore_vlpi_%.lib $(HANDOFF_DIR)/flat/%.txt &: $(HANDOFF_DIR)/model/%.sdc \
+        $(HANDOFF_SPEFS) $(HANDOFF_TIMING)
+	mkdir -p $(HANDOFF_DIR)/flat
+	$(call handoff_session,flow/handoff_timing.tcl,timing_$*,$(call corner_of,$*), \
+	    HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) HANDOFF_SDC=$< \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/mysore_vlpi_$(call corner_of,$*).spef HANDOFF_LIB=$(HANDOFF_DIR)/model/$*.lib \
+	    HANDOFF_FLAT=$(HANDOFF_DIR)/flat/$*.txt)
+	grep "^handoff $(call mode_of,$*) $(call corner_of,$*):" $(HANDOFF_DIR)/log/timing_$*.log
+	head -1 $(HANDOFF_DIR)/model/$*.lib | grep -q "^/\*.*\*/$$"
+	{ echo "/* Written by make handoff with flow/handoff_timing.tcl from the routed block, $(call mode_of,$*) mode, $(call corner_of,$*) corner */"; \
+	  tail -n +2 $(HANDOFF_DIR)/model/$*.lib; } > $(HANDOFF_DIR)/mysore_vlpi_$*.lib
 
-# Every corner's view comes from a session with that corner loaded alone. With the slow corner
-# loaded beside it, the fast view took the slow corner's minimum period.
-$(HANDOFF_DIR)/mysore_vlpi_%.lib $(HANDOFF_DIR)/mysore_vlpi_%.spef: $(HANDOFF_TIMING)
-	HANDOFF_DIR=$(@D) HANDOFF_CORNER=$* $(ORFS_HANDOFF) CORNERS=$* \
-	    run RUN_SCRIPT=flow/handoff_timing.tcl RUN_LOG_NAME_STEM=timing_$* \
-	    > $(@D)/timing_$*.log 2>&1 || { tail -30 $(@D)/timing_$*.log; exit 1; }
-	grep "^handoff $*:" $(@D)/timing_$*.log
+# STANDALONE CONSTRAINTS CHECK
+# Each standalone file is read with the routed netlist and the corner's parasitics in a plain
+# timing session, at the slow and fast corners. Reading the views takes most of a session and
+# runs on one thread, so the four sessions run side by side on one thread each.
+HANDOFF_CHECK_CASES = $(foreach mode,$(HANDOFF_MODES),$(mode)_slow $(mode)_fast)
+HANDOFF_SLACKS      = $(foreach case,$(HANDOFF_CHECK_CASES),$(HANDOFF_DIR)/sdc_check/$(case).txt)
+
+$(HANDOFF_SLACKS) &: $(foreach case,$(HANDOFF_CHECK_CASES),$(HANDOFF_DIR)/mysore_vlpi_$(case).sdc $(HANDOFF_DIR)/measure/$(case).txt) \
+        $(HANDOFF_DIR)/mysore_vlpi.v $(HANDOFF_SPEFS) flow/handoff_sdc_check.tcl flow/handoff_slack.tcl
+	mkdir -p $(HANDOFF_DIR)/sdc_check $(HANDOFF_DIR)/log
+	pids=""; \
+	for case in $(HANDOFF_CHECK_CASES); do \
+	    DESIGN_NAME=mysore_vlpi HANDOFF_MODE=$${case%_*} HANDOFF_CORNER=$${case#*_} \
+	        HANDOFF_MEASURE=$(HANDOFF_DIR)/measure/$$case.txt HANDOFF_NETLIST=$(HANDOFF_DIR)/mysore_vlpi.v \
+	        HANDOFF_SPEF=$(HANDOFF_DIR)/mysore_vlpi_$${case#*_}.spef HANDOFF_SDC=$(HANDOFF_DIR)/mysore_vlpi_$$case.sdc \
+	        HANDOFF_SLACK=$(HANDOFF_DIR)/sdc_check/$$case.txt \
+	        sta -no_init -no_splash -threads 1 -exit flow/handoff_sdc_check.tcl > $(HANDOFF_DIR)/log/sdc_check_$$case.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status -eq 0 || { tail -5 $(HANDOFF_DIR)/log/sdc_check_*.log; exit 1; }
+
+# SCAN CHAINS
+# For the test team: each chain's ports, clock, length and flops in shift order.
+$(HANDOFF_DIR)/mysore_vlpi_scan_chains.csv: $(HANDOFF_DIR)/mysore_vlpi.v $(FLOW_DIR)/place/place.log scripts/scan_chains.py
+	$(PYTHON) scripts/scan_chains.py --netlist $< --stitch-log $(FLOW_DIR)/place/place.log --describe $@
 
 # VIEW CHECK
-# Ports against the synthesized netlist, clock pins, pin sides and layers, and the order of the
-# corners. The check must first fail on an abstract without one pin, on corners given in the
-# wrong order and on a fast view written with the slow corner loaded too.
+# Ports against the synthesized netlist, clock pins, pin sides and layers, the keep-out and the
+# supply straps of the abstract, the order of the corners, each model's arcs against the flat
+# timing, and the slack of the standalone constraints. The check must first fail on an abstract
+# without one pin, one with a pin off its edge, one without supply pins and one that closes the
+# keep-out, on corners given in the wrong order, on a fast model written with the slow corner
+# loaded too, and on a model whose clock-to-output of rd_virq_valid is 3% longer than flat.
 CHECK_VIEWS  = $(PYTHON) scripts/check_views.py --top mysore_vlpi --ports $(SYNTH_NETLIST) \
-               --clock clk --clocks clk clk_ring --obstructed M1 M2 M3 M4 M5 M6 M7 M8 M9 \
-               --example rd_virq_valid --netlist $(HANDOFF_DIR)/mysore_vlpi.v
-HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/mysore_vlpi_$(corner).lib)
+               --clock clk --clocks clk clk_ring --example rd_virq_valid --netlist $(HANDOFF_DIR)/mysore_vlpi.v \
+               --exempt rst_n rst_por_n rst_ring_n
+mode_libs    = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/mysore_vlpi_$(1)_$(corner).lib)
+mode_flat    = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/flat/$(1)_$(corner).txt)
+mode_slack   = $(foreach corner,slow fast,$(corner)=$(HANDOFF_DIR)/measure/$(1)_$(corner).txt,$(HANDOFF_DIR)/sdc_check/$(1)_$(corner).txt)
 HANDOFF_CASE = $(HANDOFF_DIR)/case
 
-$(HANDOFF_CASE)/mysore_vlpi_fast.lib: $(HANDOFF_TIMING)
-	mkdir -p $(@D)
-	HANDOFF_DIR=$(@D) HANDOFF_CORNER=fast $(ORFS_HANDOFF) CORNERS="slow fast" \
-	    run RUN_SCRIPT=flow/handoff_timing.tcl RUN_LOG_NAME_STEM=case_two_corners \
-	    > $(@D)/two_corners.log 2>&1 || { tail -30 $(@D)/two_corners.log; exit 1; }
-	rm -f $(@D)/mysore_vlpi_fast.spef
+# A bad case must end with status 1 and name its fault: case name, arguments, expected line.
+define view_case
+	$(CHECK_VIEWS) $(2) > $(HANDOFF_CASE)/$(1).txt; test $$? -eq 1 && grep -q "$(strip $(3))" $(HANDOFF_CASE)/$(1).txt \
+	    || { cat $(HANDOFF_CASE)/$(1).txt; echo "the view check passed the case $(1)"; exit 1; }
+endef
 
-$(HANDOFF_DIR)/checked: $(HANDOFF_VIEWS) $(HANDOFF_CASE)/mysore_vlpi_fast.lib scripts/check_views.py scripts/check_floorplan.py
+$(HANDOFF_CASE)/two_corners/mysore_vlpi_func_fast.lib: $(HANDOFF_DIR)/model/func_fast.sdc $(HANDOFF_DIR)/mysore_vlpi_fast.spef \
+        $(HANDOFF_TIMING)
+	mkdir -p $(@D)
+	$(call handoff_session,flow/handoff_timing.tcl,case_two_corners,slow fast, \
+	    HANDOFF_MODE=func HANDOFF_CORNER=fast HANDOFF_SDC=$< HANDOFF_SPEF=$(HANDOFF_DIR)/mysore_vlpi_fast.spef \
+	    HANDOFF_LIB=$@ HANDOFF_FLAT=$(@D)/flat.txt)
+	sed -i '1s|.*|/* Written by make handoff as a bad case, with the slow corner loaded too */|' $@
+
+HANDOFF_CHECKED = $(HANDOFF_VIEWS) $(HANDOFF_SLACKS) \
+                  $(foreach case,$(HANDOFF_CASES),$(addprefix $(HANDOFF_DIR)/,flat/$(case).txt measure/$(case).txt model/$(case).sdc)) \
+                  $(HANDOFF_CASE)/two_corners/mysore_vlpi_func_fast.lib \
+                  scripts/check_views.py scripts/check_floorplan.py
+
+$(HANDOFF_DIR)/checked: $(HANDOFF_CHECKED)
 	rm -f $@
+	mkdir -p $(HANDOFF_CASE)
 	sed '/^  PIN rd_virq_valid$$/,/^  END rd_virq_valid$$/d' $(@D)/mysore_vlpi.lef > $(HANDOFF_CASE)/missing_pin.lef
-	$(CHECK_VIEWS) --lef $(HANDOFF_CASE)/missing_pin.lef --lib $(HANDOFF_LIBS) > $(HANDOFF_CASE)/missing_pin.txt; \
-	    test $$? -eq 1 && grep -q "^MISS LEF: no pin rd_virq_valid$$" $(HANDOFF_CASE)/missing_pin.txt \
-	    || { cat $(HANDOFF_CASE)/missing_pin.txt; echo "the check passed an abstract without rd_virq_valid"; exit 1; }
-	$(CHECK_VIEWS) --lef $(@D)/mysore_vlpi.lef --lib slow=$(@D)/mysore_vlpi_fast.lib fast=$(@D)/mysore_vlpi_slow.lib \
-	    > $(HANDOFF_CASE)/swapped_corners.txt; \
-	    test $$? -eq 1 && grep -q "^MISS corners: .* clock-to-output" $(HANDOFF_CASE)/swapped_corners.txt \
-	    || { cat $(HANDOFF_CASE)/swapped_corners.txt; echo "the check passed corners in the wrong order"; exit 1; }
-	$(CHECK_VIEWS) --lef $(@D)/mysore_vlpi.lef --lib $(filter-out fast=%,$(HANDOFF_LIBS)) \
-	    fast=$(HANDOFF_CASE)/mysore_vlpi_fast.lib > $(HANDOFF_CASE)/two_corners.txt; \
-	    test $$? -eq 1 && grep -q "^MISS corners: clk minimum period" $(HANDOFF_CASE)/two_corners.txt \
-	    || { cat $(HANDOFF_CASE)/two_corners.txt; echo "the check passed a fast view written beside the slow corner"; exit 1; }
-	$(CHECK_VIEWS) --lef $(@D)/mysore_vlpi.lef --lib $(HANDOFF_LIBS) > $(@D)/check.txt \
-	    || { cat $(@D)/check.txt; exit 1; }
-	cat $(@D)/check.txt
+	$(call view_case,missing_pin,--lef $(HANDOFF_CASE)/missing_pin.lef --lib $(call mode_libs,func),^MISS LEF: no pin rd_virq_valid$$)
+	sed '/^  PIN rd_virq_valid$$/,/^  END rd_virq_valid$$/s/RECT [-0-9.]* \([-0-9.]*\) [-0-9.]* \([-0-9.]*\) ;/RECT 100 \1 100.024 \2 ;/' \
+	    $(@D)/mysore_vlpi.lef > $(HANDOFF_CASE)/moved_pin.lef
+	$(call view_case,moved_pin,--lef $(HANDOFF_CASE)/moved_pin.lef --lib $(call mode_libs,func),^MISS LEF: rd_virq_valid is not on the east edge$$)
+	sed '/^  PIN VDD$$/,/^  END VDD$$/d; /^  PIN VSS$$/,/^  END VSS$$/d' $(@D)/mysore_vlpi.lef > $(HANDOFF_CASE)/no_supply.lef
+	$(call view_case,no_supply,--lef $(HANDOFF_CASE)/no_supply.lef --lib $(call mode_libs,func),^MISS LEF: no supply pin VDD$$)
+	sed -e '/^  OBS$$/,/^  END$$/{/^    LAYER M3 ;$$/a\        RECT 0 0 10000 10000 ;' -e '}' $(@D)/mysore_vlpi.lef > $(HANDOFF_CASE)/closed_keepout.lef
+	$(call view_case,closed_keepout,--lef $(HANDOFF_CASE)/closed_keepout.lef --lib $(call mode_libs,func),^MISS LEF: obstruction on M3 reaches into the keep-out$$)
+	$(call view_case,swapped_corners,--lef $(@D)/mysore_vlpi.lef \
+	    --lib slow=$(@D)/mysore_vlpi_func_fast.lib fast=$(@D)/mysore_vlpi_func_slow.lib,^MISS corners: .* clock-to-output)
+	$(call view_case,two_corners,--lef $(@D)/mysore_vlpi.lef \
+	    --lib $(filter-out fast=%,$(call mode_libs,func)) fast=$(HANDOFF_CASE)/two_corners/mysore_vlpi_func_fast.lib, \
+	    ^MISS corners: clk minimum period)
+	awk '/^    pin\("rd_virq_valid"\)/ { pin = 1 } pin && !done && /values\("/ { rest = $$0; line = ""; \
+	    while (match(rest, /[0-9]+\.[0-9]+/)) { line = line substr(rest, 1, RSTART - 1) sprintf("%.2f", 1.03 * substr(rest, RSTART, RLENGTH)); \
+	    rest = substr(rest, RSTART + RLENGTH) } $$0 = line rest; done = 1 } { print }' \
+	    $(@D)/mysore_vlpi_func_slow.lib > $(HANDOFF_CASE)/drifted.lib
+	$(call view_case,drifted,--lef $(@D)/mysore_vlpi.lef \
+	    --lib slow=$(HANDOFF_CASE)/drifted.lib $(filter-out slow=%,$(call mode_libs,func)) \
+	    --flat slow=$(@D)/flat/func_slow.txt,^MISS arcs func slow: early of rd_virq_valid from clk (rise))
+	for mode in $(HANDOFF_MODES); do \
+	    $(CHECK_VIEWS) --mode $$mode --lef $(@D)/mysore_vlpi.lef --lib $(call mode_libs,$${mode}) \
+	        --flat $(call mode_flat,$${mode}) --slack $(call mode_slack,$${mode}) > $(@D)/check_$$mode.txt \
+	        || { cat $(@D)/check_$$mode.txt; exit 1; }; \
+	    cat $(@D)/check_$$mode.txt; \
+	done
 	touch $@
+
+# RELEASE VIEWS
+# The abstract and the timing models are committed in views/, and sign-off compares them with the
+# ones built from the same layout.
+release-views: $(HANDOFF_DIR)/checked
+	mkdir -p views
+	cp $(HANDOFF_DIR)/mysore_vlpi.lef $(HANDOFF_LIBS) views/
 
 # SIMULATION CHECKS
 # The scan flush and the four-state reset check run on the final netlist, the reset check on the

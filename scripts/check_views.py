@@ -5,11 +5,20 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import PIN_SIDES  # noqa: E402
+from check_floorplan import KEEPOUT_SIZE, PIN_SIDES  # noqa: E402
 
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SUPPLY_LAYERS = ["M8", "M9"]
 # Pins end on the die edge; a shape within this distance of it counts as on that side.
 EDGE_TOLERANCE = 0.01
+# A model's arc may differ from the flat timing by 1% or 1 ps, whichever is larger.
+ARC_SHARE = 0.01
+ARC_PS = 1.0
+# The standalone constraints' slack may differ from sign-off's by 2% of the main clock's period.
+# A share of the slack itself would be meaningless for hold, which closes within a few ps.
+SLACK_SHARE_OF_PERIOD = 0.02
+ARC_KINDS = ("setup", "hold", "late", "early")
 
 
 def read_ports(path, top):
@@ -53,6 +62,41 @@ def first_value(body, table):
     return float(match.group(1)) if match else None
 
 
+def numbers(text):
+    return [float(value) for value in text.split(",")]
+
+
+def read_table(body, table, templates):
+    """(index_2, first row) of a Liberty table, or None where the arc has no such table. The first
+    row and, for a constraint, its first entry stand for zero slews, as the flat timing is taken."""
+    found = list(groups(body, table))
+    if not found:
+        return None
+    template, content = found[0]
+    indexes = {key: numbers(value) for key, value in re.findall(r'(index_\d)\s*\(\s*"([^"]*)"', content)}
+    indexes = {**templates.get(template, {}), **indexes}
+    values = re.search(r"values\s*\((.*?)\)\s*;", content, re.S)
+    if not values:
+        raise ValueError(f"table {table} without values")
+    rows = [numbers(row) for row in re.findall(r'"([^"]*)"', values.group(1))]
+    if indexes.get("index_1", [None])[0] != 0.0:
+        raise ValueError(f"table {table} does not start at zero slew")
+    if table.endswith("_constraint") and indexes.get("index_2", [None])[0] != 0.0:
+        raise ValueError(f"table {table} does not start at zero slew")
+    return indexes.get("index_2"), rows[0]
+
+
+def interpolate(xs, ys, x):
+    """Linear interpolation along a table row, extrapolated from the end segments."""
+    if not xs or len(xs) != len(ys):
+        raise ValueError("table row and index differ in length")
+    if len(xs) == 1:
+        return ys[0]
+    segment = next((index for index in range(len(xs) - 1) if x <= xs[index + 1]), len(xs) - 2)
+    low, high = xs[segment], xs[segment + 1]
+    return ys[segment] + (ys[segment + 1] - ys[segment]) * (x - low) / (high - low)
+
+
 class Liberty:
     def __init__(self, path, top, clock):
         with open(path) as handle:
@@ -64,20 +108,44 @@ class Liberty:
         self.library = library.group(1)
         self.voltage = float(re.search(r"nom_voltage\s*:\s*([\d.]+)", text).group(1))
         self.temperature = float(re.search(r"nom_temperature\s*:\s*([-\d.]+)", text).group(1))
+        first = text.split("\n", 1)[0].strip()
+        self.header = first if first.startswith("/*") and first.endswith("*/") else None
+        templates = {}
+        for name, body in groups(text, "lu_table_template"):
+            templates[name] = {key: numbers(value) for key, value in re.findall(r'(index_\d)\s*\(\s*"([^"]*)"', body)}
         cells = dict(groups(text, "cell"))
         if top not in cells:
             raise ValueError(f"{path}: no cell {top}")
         self.pins = {}
+        self.capacitance = {}
         self.clocks = set()
         self.clock_to_output = {}
         self.min_period = {}
+        # (pin, clock, kind): (rise, fall), where a constraint is read at zero slews and a
+        # clock-to-output arc is kept as (load index, first row) for each edge.
+        self.arcs = {}
         for name, body in groups(cells[top], "pin"):
             own = re.sub(r"timing\s*\(\s*\)\s*\{.*", "", body, flags=re.S)
             direction = re.search(r"direction\s*:\s*(\w+)", own)
             self.pins[name] = direction.group(1) if direction else None
+            capacitance = re.search(r"(?<![\w_])capacitance\s*:\s*([-\d.eE+]+)", own)
+            self.capacitance[name] = float(capacitance.group(1)) if capacitance else 0.0
             if re.search(r"clock\s*:\s*true", own):
                 self.clocks.add(name)
             for _, arc in groups(body, "timing"):
+                related = re.search(r"related_pin\s*:\s*\"(\w+)\"", arc)
+                kind = re.search(r"timing_type\s*:\s*(\w+)", arc)
+                kind = kind.group(1) if kind else "combinational"
+                arc_kind = {"setup_rising": "setup", "hold_rising": "hold"}.get(kind)
+                if kind == "rising_edge":
+                    arc_kind = "early" if "sdf_cond" in arc else "late"
+                if related and arc_kind:
+                    tables = ("rise_constraint", "fall_constraint") if arc_kind in ("setup", "hold") \
+                        else ("cell_rise", "cell_fall")
+                    edges = tuple(read_table(arc, table, templates) for table in tables)
+                    if arc_kind in ("setup", "hold"):
+                        edges = tuple(edge[1][0] if edge else None for edge in edges)
+                    self.arcs[(name, related.group(1), arc_kind)] = edges
                 if re.search(r"timing_type\s*:\s*minimum_period", arc):
                     self.min_period[name] = first_value(arc, "rise_constraint")
                 # The late arc is the one without sdf_cond; the early one carries it.
@@ -92,6 +160,7 @@ class Abstract:
     def __init__(self, path, top):
         with open(path) as handle:
             text = handle.read()
+        self.header = text.split("\n", 1)[0]
         macro = re.search(rf"^MACRO\s+{re.escape(top)}\s*$(.*?)^END\s+{re.escape(top)}\s*$", text, re.S | re.M)
         if not macro:
             raise ValueError(f"{path}: no MACRO {top}")
@@ -115,7 +184,20 @@ class Abstract:
                     shapes.append((layer, *map(float, found.groups())))
             self.pins[name] = (direction.group(1) if direction else None, use.group(1) if use else "SIGNAL", shapes)
         obstructions = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
-        self.obstructed = set(re.findall(r"LAYER\s+(\S+)", obstructions.group(1))) if obstructions else set()
+        self.obstructions = {}
+        layer = None
+        for line in (obstructions.group(1).splitlines() if obstructions else []):
+            found = re.match(r"\s*LAYER\s+(\S+)\s*;\s*$", line)
+            if found:
+                layer = found.group(1)
+                self.obstructions.setdefault(layer, [])
+                continue
+            found = re.match(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$", line)
+            if found and layer:
+                self.obstructions[layer].append(tuple(map(float, found.groups())))
+            elif line.strip():
+                raise ValueError(f"{path}: unread obstruction line: {line.strip()}")
+        self.obstructed = set(self.obstructions)
 
     def side(self, shape):
         _, llx, lly, urx, ury = shape
@@ -129,6 +211,37 @@ class Abstract:
         if ury >= self.height - EDGE_TOLERANCE:
             sides.append("north")
         return sides
+
+
+def overlap(first, second):
+    """Area that two rectangles share."""
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    return width * height if width > 0 and height > 0 else 0.0
+
+
+def clip(rect, window):
+    clipped = (max(rect[0], window[0]), max(rect[1], window[1]), min(rect[2], window[2]), min(rect[3], window[3]))
+    return clipped if clipped[0] < clipped[2] and clipped[1] < clipped[3] else None
+
+
+def union_area(rects):
+    """Area that a set of rectangles covers together, from vertical slabs at every edge."""
+    edges = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    area = 0.0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] < right and rect[2] > left)
+        covered = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
 
 
 class Checker:
@@ -158,6 +271,8 @@ class Checker:
                 self.miss(f"{corner} Liberty: {name} is {liberty.pins[name]}, not {direction}")
         for name in sorted(set(liberty.pins) - set(ports)):
             self.miss(f"{corner} Liberty: pin {name} is not a port")
+        if not liberty.header or not liberty.header.startswith("/* Written by "):
+            self.miss(f"{corner} Liberty: the first line does not name the generator")
         for clock in self.args.clocks:
             if clock not in liberty.clocks:
                 self.miss(f"{corner} Liberty: {clock} is not a clock pin")
@@ -196,6 +311,8 @@ class Checker:
 
     def check_abstract(self, ports):
         abstract = Abstract(self.args.lef, self.args.top)
+        if not abstract.header.startswith("# Written by "):
+            self.miss("LEF: the first line does not name the generator")
         for name, direction in sorted(ports.items()):
             if name not in abstract.pins:
                 self.miss(f"LEF: no pin {name}")
@@ -218,15 +335,128 @@ class Checker:
         for name, use in SUPPLY_PINS.items():
             if name not in abstract.pins:
                 self.miss(f"LEF: no supply pin {name}")
-            elif abstract.pins[name][1] != use:
+                continue
+            if abstract.pins[name][1] != use:
                 self.miss(f"LEF: {name} has USE {abstract.pins[name][1]}, not {use}")
+            for layer in SUPPLY_LAYERS:
+                if not any(shape[0] == layer for shape in abstract.pins[name][2]):
+                    self.miss(f"LEF: {name} has no strap on {layer}")
         for name in sorted(set(abstract.pins) - set(ports) - set(SUPPLY_PINS)):
             self.miss(f"LEF: pin {name} is not a port")
-        missing = sorted(layer for layer in self.args.obstructed if layer not in abstract.obstructed)
-        if missing:
-            self.miss(f"LEF: no obstruction on {', '.join(missing)}")
+        self.check_obstructions(abstract)
         self.notes.append(f"LEF: {abstract.width} by {abstract.height} um, {len(abstract.pins)} pins, "
                           f"obstructions on {len(abstract.obstructed)} layers")
+
+    def check_obstructions(self, abstract):
+        """Signal layers closed over the outline but the keep-out, supply layers open over the straps."""
+        width, height = abstract.width, abstract.height
+        keepout = (width - KEEPOUT_SIZE, height - KEEPOUT_SIZE, width, height)
+        outside = [(0.0, 0.0, width, keepout[1]), (0.0, keepout[1], keepout[0], height)]
+        needed = union_area(outside)
+        for layer in SIGNAL_LAYERS:
+            rects = abstract.obstructions.get(layer)
+            if not rects:
+                self.miss(f"LEF: no obstruction on {layer}")
+                continue
+            if any(overlap(rect, keepout) > 0 for rect in rects):
+                self.miss(f"LEF: obstruction on {layer} reaches into the keep-out")
+            covered = union_area([piece for rect in rects for window in outside
+                                  for piece in [clip(rect, window)] if piece])
+            if covered < needed * (1 - 1e-9):
+                self.miss(f"LEF: {layer} is open over {needed - covered:.3f} um2 outside the keep-out")
+        straps = [shape for name in SUPPLY_PINS if name in abstract.pins for shape in abstract.pins[name][2]]
+        for layer in SUPPLY_LAYERS:
+            rects = abstract.obstructions.get(layer, [])
+            if any(overlap(rect, strap[1:]) > 0 for rect in rects for strap in straps if strap[0] == layer):
+                self.miss(f"LEF: obstruction on {layer} covers a supply strap")
+        for layer in sorted(set(abstract.obstructions) - set(SIGNAL_LAYERS) - set(SUPPLY_LAYERS)):
+            self.miss(f"LEF: obstruction on {layer}, which is no routing layer of the block")
+        self.notes.append(f"LEF: keep-out {keepout[0]:.3f} {keepout[1]:.3f} {keepout[2]:.3f} {keepout[3]:.3f} open on "
+                          f"{SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
+
+    def check_arcs(self, corner, liberty, path):
+        """The model's port arcs against the flat timing of the session that wrote it."""
+        flat = {}
+        load = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words or words[0] in ("mode", "corner"):
+                    continue
+                if words[0] == "load" and len(words) == 2:
+                    load = float(words[1])
+                elif words[0] in ARC_KINDS and len(words) == 5:
+                    flat[(words[1], words[2], words[0])] = tuple(None if value == "-" else float(value) for value in words[3:])
+                else:
+                    raise ValueError(f"{path}: unread line: {line.strip()}")
+        if load is None or not flat:
+            raise ValueError(f"{path}: no load or no port times")
+        exempt = set(self.args.exempt)
+        compared = 0
+        worst = (0.0, "")
+        misses = []
+        for key in sorted(set(flat) | set(liberty.arcs)):
+            pin, clock, kind = key
+            if pin in exempt:
+                continue
+            if key not in liberty.arcs:
+                misses.append(f"model has no {kind} arc of {pin} from {clock}")
+                continue
+            if key not in flat:
+                misses.append(f"{kind} arc of {pin} from {clock} has no flat path")
+                continue
+            for edge, model, measured in zip(("rise", "fall"), liberty.arcs[key], flat[key]):
+                if model is None and measured is None:
+                    continue
+                if model is None or measured is None:
+                    misses.append(f"{kind} of {pin} from {clock} ({edge}) is only in the "
+                                  f"{'flat timing' if model is None else 'model'}")
+                    continue
+                if kind in ("late", "early"):
+                    model = interpolate(model[0], model[1], load + liberty.capacitance[pin])
+                compared += 1
+                difference = model - measured
+                if abs(difference) > abs(worst[0]):
+                    worst = (difference, f"{kind} of {pin} ({edge})")
+                if abs(difference) > max(ARC_PS, ARC_SHARE * abs(measured)):
+                    misses.append(f"{kind} of {pin} from {clock} ({edge}) is {model:.1f} ps in the model "
+                                  f"and {measured:.1f} ps flat")
+        for text in misses[:10]:
+            self.miss(f"arcs {self.args.mode} {corner}: {text}")
+        if len(misses) > 10:
+            self.miss(f"arcs {self.args.mode} {corner}: {len(misses) - 10} more as above")
+        if not compared:
+            self.miss(f"arcs {self.args.mode} {corner}: no arc compared")
+        self.notes.append(f"arcs {self.args.mode} {corner}: {compared} compared with the flat timing at {load:g} fF, "
+                          f"largest difference {worst[0]:+.2f} ps ({worst[1] or 'none'})")
+
+    def check_slack(self, corner, signoff_path, standalone_path):
+        """Slack of the standalone constraints against the committed ones in the same corner."""
+        figures = []
+        period = None
+        for path in (signoff_path, standalone_path):
+            slacks = {}
+            with open(path) as handle:
+                for line in handle:
+                    words = line.split()
+                    if words[:1] == ["slack"] and len(words) == 3:
+                        slacks[words[1]] = float(words[2])
+                    elif words[:2] == ["clock", self.args.clock]:
+                        period = float(words[words.index("period") + 1])
+            figures.append(slacks)
+        if period is None:
+            raise ValueError(f"{signoff_path}: no period of {self.args.clock}")
+        limit = SLACK_SHARE_OF_PERIOD * period
+        for kind in ("setup", "hold"):
+            if kind not in figures[0] or kind not in figures[1]:
+                self.miss(f"slack {self.args.mode} {corner}: no {kind} slack in both files")
+        for kind in sorted(set(figures[0]) & set(figures[1])):
+            signoff, standalone = figures[0][kind], figures[1][kind]
+            if abs(standalone - signoff) > limit:
+                self.miss(f"slack {self.args.mode} {corner}: {kind} {standalone:.1f} ps with the standalone constraints, "
+                          f"{signoff:.1f} ps with the committed ones")
+            self.notes.append(f"slack {self.args.mode} {corner} {kind}: committed {signoff:.2f} ps, standalone {standalone:.2f} ps, "
+                              f"difference {standalone - signoff:+.2f} ps (limit {limit:.0f})")
 
     def run(self):
         ports = read_ports(self.args.ports, self.args.top)
@@ -243,6 +473,18 @@ class Checker:
         if len(libraries) < 2:
             raise ValueError("at least two corners are needed to compare them")
         self.check_corners(libraries)
+        models = dict(libraries)
+        for entry in self.args.flat:
+            corner, _, path = entry.partition("=")
+            if corner not in models or not path:
+                raise ValueError(f"--flat takes CORNER=FILE for a corner of --lib, not {entry}")
+            self.check_arcs(corner, models[corner], path)
+        for entry in self.args.slack:
+            corner, _, paths = entry.partition("=")
+            files = paths.split(",")
+            if len(files) != 2:
+                raise ValueError(f"--slack takes CORNER=COMMITTED,STANDALONE, not {entry}")
+            self.check_slack(corner, *files)
         self.check_abstract(ports)
         return not self.misses
 
@@ -256,7 +498,11 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True, help="CORNER=FILE, from the slowest corner to the fastest")
     parser.add_argument("--clock", required=True, help="clock of the clock-to-output comparison")
     parser.add_argument("--clocks", nargs="+", required=True, help="ports that must be clock pins")
-    parser.add_argument("--obstructed", nargs="+", default=[], help="layers that must be obstructed")
+    parser.add_argument("--mode", default="func", help="mode of the models, for the messages")
+    parser.add_argument("--flat", nargs="+", default=[], help="CORNER=FILE, the flat port timing of the model's session")
+    parser.add_argument("--exempt", nargs="*", default=[], help="ports whose arcs are not compared")
+    parser.add_argument("--slack", nargs="+", default=[],
+                        help="CORNER=COMMITTED,STANDALONE, slack files of the committed and the standalone constraints")
     parser.add_argument("--example", default="", help="output whose clock-to-output is printed")
     args = parser.parse_args()
     checker = Checker(args)

@@ -13,6 +13,9 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "rd_out"}
 INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)[ \t]*\((.*?)\);", re.MULTILINE | re.DOTALL)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 STITCH = re.compile(r"scan stitch: chain (\d+), (\d+) flops, from (\S+) to (\S+)")
+CLOCK_PORTS = ("clk", "clk_ring")
+# A clock net is followed back through buffers, inverters and clock gates to its port.
+CLOCK_STAGES = {re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_"): "A", re.compile(r"^ICG\w*_ASAP7_75t_"): "CLK"}
 
 
 def fail(message):
@@ -25,6 +28,8 @@ class Netlist:
             self.text = handle.read()
         self.instances = {}
         self.loads = defaultdict(list)
+        self.drivers = {}
+        self.clock_roots = {}
         for match in INSTANCE.finditer(self.text):
             master, name, body = match.groups()
             if master in ("module", "input", "output", "inout", "wire", "assign"):
@@ -34,6 +39,26 @@ class Netlist:
             for pin, net in pins.items():
                 if pin not in OUTPUT_PINS and net:
                     self.loads[net].append((name, pin))
+                elif net:
+                    self.drivers[net] = name
+
+    # The clock port that a clock net comes from.
+    def clock_root(self, net):
+        path = []
+        while net not in CLOCK_PORTS and net not in self.clock_roots:
+            path.append(net)
+            driver = self.drivers.get(net)
+            if driver is None:
+                fail(f"clock net {net} has no driver and is no clock port")
+            master, pins, _ = self.instances[driver]
+            stage = next((pin for pattern, pin in CLOCK_STAGES.items() if pattern.match(master)), None)
+            if stage is None or not pins.get(stage):
+                fail(f"clock net {net} is driven by {driver} ({master}), which is no clock buffer or gate")
+            net = pins[stage]
+        root = self.clock_roots.get(net, net)
+        for step in path:
+            self.clock_roots[step] = root
+        return root
 
     def scan_flops(self):
         return [name for name, (master, _, _) in self.instances.items() if SCAN_FLOP.match(master)]
@@ -110,6 +135,7 @@ def main():
     parser.add_argument("--swap", metavar="A,B", help="swap the scan inputs of chains A and B")
     parser.add_argument("--reclock", type=int, metavar="CHAIN", help="clock the middle flop of CHAIN from the other clock port")
     parser.add_argument("--output", help="netlist copy with the fault")
+    parser.add_argument("--describe", help="write each chain's ports, clock, length and flops in shift order as CSV")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist)
@@ -127,6 +153,27 @@ def main():
     if len(set(on_chains)) != len(on_chains) or set(on_chains) != set(scan_flops):
         fail(f"{len(set(on_chains))} flops on the chains against {len(scan_flops)} scan flops")
     print(f"scan chains: {len(scan_flops)} scan flops, all on exactly one chain")
+
+    if args.describe:
+        with open(args.describe, "w") as handle:
+            handle.write(f"# Written by scripts/scan_chains.py from {args.netlist}. Position 0 is next to scan_in; "
+                         "inversions count from scan_in to the flop's SI pin.\n")
+            handle.write("chain,scan_in,scan_out,clock,length,position,flop,inversions\n")
+            for chain, (flops, _) in enumerate(chains):
+                clocks = {netlist.clock_root(netlist.instances[flop][1].get("CLK", "")) for flop in flops}
+                if len(clocks) != 1:
+                    fail(f"chain {chain} has flops on {sorted(clocks)}")
+                clock = clocks.pop()
+                inversions = 0
+                net = f"scan_in[{chain}]"
+                for position, flop in enumerate(flops):
+                    stage = [found for found in netlist.next_stage(net, chain, 0) if found[0] == flop]
+                    inversions += stage[0][1]
+                    handle.write(f"{chain},scan_in[{chain}],scan_out[{chain}],{clock},{len(flops)},{position},"
+                                 f"{flop.lstrip(chr(92))},{inversions}\n")
+                    inversions += 1
+                    net = netlist.instances[flop][1]["QN"]
+        print(f"scan chains: described in {args.describe}")
 
     if args.plusargs:
         with open(args.plusargs, "w") as handle:

@@ -25,6 +25,11 @@ record() {
   fi
 }
 
+# HAND-OFF VIEWS
+# Sign-off holds the committed abstract and timing models to the ones built here, so they come first.
+make --no-print-directory handoff >"$log/handoff.log" 2>&1
+record handoff $?
+
 # SIGN-OFF
 # OPEN, with every miss on the pending list, exits 0 and counts as a pass here; the verdict line
 # below says whether the design is signed off.
@@ -32,7 +37,7 @@ ${SIGNOFF:-signoff} run "$config" -j "$jobs" --out "$out" ${SIGNOFF_ARGS:-} 2>&1
 record signoff "${PIPESTATUS[0]}"
 
 # OWN CHECKS
-for target in check-floorplan check-targets scan-flush four-state handoff ir-map; do
+for target in check-floorplan check-targets scan-flush four-state ir-map; do
   make --no-print-directory "$target" >"$log/$target.log" 2>&1
   record "$target" $?
 done

@@ -37,6 +37,16 @@ name = "fakeram7_256x34"
 lib = { typical = "build/views/fakeram7_256x34.lib" }
 model = ["tb/sram_fault_pkg.sv", "tb/fakeram7_256x34.sv"]
 
+# HAND-OFF VIEWS
+# make release-views copies the abstract and the six timing models of the last make handoff here.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
 # POWER
 # Activity over the workload's storm, the block's peak.
 [power]
