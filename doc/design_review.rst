@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work. Each
 finding below was shown by a failing case worked through the plan, and the
 plan was fixed. The second group came from a later reading of the fixed plan.
-Run names refer to the testbench runs (``+test=NAME``) described in the
+The third group (AR) came from a review of the changed architecture (16 queue
+entries, the outline derived again, the clock gate swap), worked from the
+requirements and the two specifications alone and then checked against the
+RTL. Run names refer to the testbench runs (``+test=NAME``) described in the
 verification note.
 
 .. list-table::
@@ -149,3 +152,180 @@ verification note.
      - The core reset, and with it the closed ports, is held until the drain
        has ended and the AXI master has been reset.
      - ``reset_core``: short reset with reads outstanding
+   * - AR1
+     - A configuration miss parks at the head of the queue and resident hits
+       to another vPE follow, or a set to vPE 5 waits behind the recount of
+       its SCHEDULE. Entries are freed in order, so at 16 entries only 15
+       younger hits are accepted until the fill lands or the recount ends,
+       half as many as at 32.
+     - moderate
+     - None in the RTL. The streaming hit rate is one a cycle at 16, 32 and 48
+       entries, and the hits taken while the oldest event waits are burst
+       absorption, which the requirements let scale with the depth. The
+       interface specification states the bound.
+     - ``make throughput`` (``resident`` and ``bank`` at 16, 32 and 48
+       entries). The bound behind a waiting event is not tested.
+   * - AR2
+     - ``rst_por_n`` is asserted after power-up while an AW owes its W beat.
+       The AXI master resets without a drain, the beat is never sent and the
+       running mesh stop pairs the next W with the old AW.
+     - serious
+     - ``rst_por_n`` is asserted only while the mesh stop is in reset too
+       (power-up, after test, a reset of the mesh stop). A reset of the block
+       alone is ``rst_n``, which drains.
+     - ``reset_core`` and ``make four-state`` for the drain under ``rst_n``.
+       ``rst_por_n`` after power-up is not tested.
+   * - AR3
+     - Scan leaves the AXI master with owed W beats. Test mode is left and
+       only ``rst_n`` is pulsed, so the drain sends W beats for no address.
+     - serious
+     - Test mode is left with ``scan_en`` low, then ``test_mode`` low, then
+       all three resets with the mesh stop in reset, as at power-up.
+     - ``make four-state`` on the netlist: that order passes, and with
+       ``rst_por_n`` high the AXI valids are unknown through the reset. The
+       RTL passes both, because its mode decode resolves an unknown state.
+   * - AR4
+     - Power-up with the clocks stopped: the outputs are unknown until clock
+       edges arrive, and no reset length is stated. Released together after 5
+       ``clk`` edges, the netlist leaves ``its_evt_ready`` unknown, because the
+       ring crossing request reaches the core before the ring side was
+       clocked in its reset.
+     - serious
+     - All three resets are asserted at power-up and held for at least 16
+       ``clk`` and 2 ``clk_ring`` edges with both clocks running. The outputs
+       are low from the second ``clk`` edge and ``ring_out_frame`` from the
+       first ``clk_ring`` edge. The mesh stop is reset with the block.
+     - ``make four-state``: clocks held high for 200 ns, outputs checked from
+       the second edge, resets released after 16 edges, RTL and netlist
+   * - AR5
+     - A write or read crosses the ring interface when only one of its two
+       halves is reset. The old write could apply after the reset, status 4
+       could last for ever, or an old read's data could answer a new read.
+     - moderate
+     - The interface specification states the outcomes: a write is cleared
+       by the core reset or dropped, or, when the core reset is shorter than
+       the ring side can see, takes effect after it. A read is dropped and
+       starts again. Status 4 ends within eight ``clk_ring`` cycles.
+     - ``reset_ring`` and ``reset_core`` for reads crossing at a reset. The
+       offset sweep and the bound on status 4 are not tested.
+   * - AR6
+     - No bump site lies over the keep-out, so the monitor's bump is a guess,
+       and the IR result depends on which site is given away.
+     - moderate
+     - On the 232.146 by 155.52 um die there are 12 sites. The nearest to the
+       keep-out, (175, 125), is taken as the monitor's and left out of the
+       feed list, which leaves six VDD and five VSS bumps. The integrator must
+       confirm the site.
+     - Sign-off's IR check with the generated feed list. Not yet run on this
+       outline.
+   * - AR7
+     - The AND gate at each chain's output makes ``scan_en`` to ``scan_out``
+       a combinational path, against the rule that no output depends
+       combinationally on an input.
+     - minor
+     - The interface specification names it as the one exception.
+       ``scan_en`` is constant in both timed modes, so it needs no timing
+       exception.
+     - Not tested.
+   * - AR8
+     - ``scan_en`` is high while a functional reset runs. Every scan flop takes
+       its scan input, so no register is reset.
+     - serious
+     - ``scan_en`` and ``test_mode`` are low for every counted edge of a
+       reset.
+     - ``make four-state`` on the netlist: with both held high through the
+       reset, port readies and valids are unknown or high and the check
+       fails, and with the stated exit order it passes
+   * - AR9
+     - At-speed capture with ``test_mode`` high is timed by no constraints
+       file, and pulsing both clocks in one pattern crosses the
+       synchronizers.
+     - minor
+     - Capture is launch-on-capture with ``scan_en`` low and one clock a
+       pattern. ``test_mode`` reaches only the three reset synchronizer
+       outputs, and the reset pins are held to one core period in both
+       modes.
+     - Sign-off timing in ``func`` and ``shift`` for the reset pin bound.
+       Capture itself is not tested.
+   * - AR10
+     - The outline was derived at 32 queue entries and was not 3:2.
+     - minor
+     - The outline is derived again from the synthesis at 16 entries. The die
+       is 1.493:1, 0.5% short of 3:2.
+     - Not tested. The floorplan check does not compute the aspect ratio.
+   * - AR11
+     - The clock gates are changed to SLVT cells, whose delay scales
+       differently from LVT between corners, so gated and ungated sinks drift
+       apart at FF.
+     - moderate
+     - The swap comes before the clock tree is built, so the tree is balanced
+       with the x2 gates, and hold at FF is signed off with them in place.
+     - Sign-off timing at SS and FF (run signoff-04)
+   * - AR12
+     - The IR result rests on the workload at 16 entries, with head-of-line
+       blocking, and the power estimate leaves out the SLVT gates.
+     - moderate
+     - The IR analysis uses the ``workload`` run at the depth that is built,
+       and its power from the routed netlist, gates included. The bank rate
+       is the same at 16, 32 and 48 entries.
+     - ``make throughput`` for the bank rate. Sign-off's IR check is not yet
+       run on the 16-entry layout.
+   * - AR13
+     - The routed netlist holds a different gate cell from the RTL, and the
+       landing checks prove only the netlist at global placement.
+     - minor
+     - Sign-off's equivalence check proves the routed netlist with the swap.
+       The check is not tested with crossed gate pins, because the project
+       does not test sign-off's checks.
+     - Sign-off equivalence (run signoff-04)
+   * - AR14
+     - The SLVT share after the swap and repair is not stated, nor whether
+       physical cells count.
+     - minor
+     - The targets check counts the share on the routed netlist without fill,
+       decap and tap cells and SRAMs. The leakage of the gates is not
+       reported.
+     - Targets check, 3.5% on route-09
+   * - AR15
+     - ``INGRESS_DEPTH`` has no value in either specification, so a bench
+       cannot check when ``its_evt_ready`` falls.
+     - minor
+     - The interface specification states 16 entries, and 21 resident hits
+       accepted with ``rd_virq_ready`` low.
+     - ``make four-state``: 21 events on the RTL and the netlist, and 37 on a
+       copy with 32 entries, which fails
+   * - AR16
+     - ``rst_n`` and ``rst_por_n`` released together resolve in different
+       cycles. In ``test_mode`` the bypass of ``rst_por_n`` is not stated,
+       nor what a runt pulse does.
+     - minor
+     - Each reset has its own synchronizer and its own pin bypass. The AXI
+       master leaves hold only when both resets are released and drains only
+       from the running state, so the order is free. A pulse shorter than a
+       period is ignored or gives a full reset.
+     - ``make four-state`` with ``rst_por_n`` released one edge before, at
+       and one edge after ``rst_n``. A runt pulse is not tested.
+   * - AR17
+     - The BIST result across a core reset, a reset during the march, and a
+       read of ``BIST_CTRL`` while the core is in reset are not stated.
+     - minor
+     - A core reset clears the result and stops the march. A ring reset does
+       not touch it. Status 2 comes before every other status.
+     - Not tested.
+   * - AR18
+     - During shift the AXI valids, ``its_evt_ready`` and ``ring_out_frame``
+       toggle with the scan data, and the mesh stop is not reset with the
+       block.
+     - moderate
+     - The neighbours are in test or in reset while the block is in test
+       mode, and test mode is left through the power-up sequence with the
+       mesh stop in reset.
+     - Not tested.
+   * - AR19
+     - ``rst_n`` falls again while the drain runs, and a B response arrives
+       after 1,024 cycles from the first fall.
+     - minor
+     - The bound counts from the first edge at which the synchronized
+       ``rst_n`` is low, and a new fall neither restarts nor extends it.
+     - ``make four-state``: the ports reopen 1,028 cycles after the first
+       fall, and 1,306 on a copy whose bound starts again, which fails

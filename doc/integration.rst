@@ -7,6 +7,11 @@ its east edge toward the redistributor fabric and its south edge toward the
 mesh stop. The port behaviour is stated in the interface specification
 (Mysore-VLPI interface), and the structure in the design specification.
 
+Figures below come from the route-09 layout. Power and drop come from
+sign-off run signoff-04, and clock arrivals, model checks and slack
+comparisons from ``make handoff`` on the same layout. They will be replaced by
+those of the final run.
+
 Outline and pins
 ----------------
 
@@ -16,109 +21,258 @@ Outline and pins
    * - Item
      - Value
    * - die
-     - 234.036 um by 159.84 um (run place-03)
+     - 234.036 um by 159.84 um
    * - core
      - 231.876 um by 155.52 um
    * - keep-out
-     - 25 um by 25 um in the northeast corner; no cells and no wiring on
-       M1 to M7, M8 and M9 may cross it
+     - 25 um by 25 um in the northeast corner, from (209.036, 134.84) um to
+       the corner
    * - signal layers
-     - M1 to M7; M8 and M9 carry power only
-   * - west pins
-     - ``its_*``, ``clk``, ``rst_n``, ``rst_por_n`` on M4 and M6
-   * - east pins
-     - ``rd_*`` on M4 and M6
-   * - south pins
-     - ``axi_*`` on M5 and M7
-   * - north pins
-     - ``ring_*``, ``clk_ring``, ``rst_ring_n``, ``scan_*``, ``test_mode``
-       on M5 and M7
+     - M1 to M7
+   * - supply layers
+     - M8 (horizontal) and M9 (vertical), power only
 
-Port budgets
-------------
-
-Budgets count from the mean clock arrival at the block's registers, in both
-modes. Every input is taken as driven by ``BUFx2_ASAP7_75t_L`` and every
-output as loaded with 10 fF.
+Every input is taken as driven by ``BUFx2_ASAP7_75t_L`` and every output as
+loaded with 10 fF. Outside delays count from the mean arrival of the port's
+clock at the block's registers (see Clocks).
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
+   * - Edge
+     - Ports
+     - Layers
      - Clock
-     - Outside delay
-   * - ``its_*``
+     - Outside delay, in and out
+   * - west
+     - ``its_evt_*``, ``its_cmd_*``, ``its_rsp_*``
+     - M4, M6
      - ``clk``
      - 450 ps
-   * - ``rd_*``
+   * - west
+     - ``clk``, ``rst_n``, ``rst_por_n``
+     - M4, M6
+     - 
+     - resets bounded to 1.25 ns
+   * - east
+     - ``rd_virq_*``, ``rd_db_*``
+     - M4, M6
      - ``clk``
      - 680 ps
-   * - ``axi_*``
+   * - south
+     - ``axi_*``
+     - M5, M7
      - ``clk``
      - 560 ps
-   * - ``ring_*``, ``scan_in[7]``, ``scan_out[7]``
+   * - north
+     - ``ring_in_*``, ``ring_out_*``, ``scan_in[7]``, ``scan_out[7]``
+     - M5, M7
      - ``clk_ring``
      - 4.5 ns
-   * - ``scan_*``, ``test_mode``
+   * - north
+     - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - M5, M7
      - ``clk``
      - 4.5 ns
+   * - north
+     - ``clk_ring``, ``rst_ring_n``
+     - M5, M7
+     - 
+     - reset bounded to 1.25 ns
 
-Clocks and resets
------------------
+Clocks
+------
 
-- ``clk`` is 1.25 ns and ``clk_ring`` 10 ns, asynchronous to each other.
-- ``rst_por_n`` must be low from power-up together with ``rst_n``, with
-  ``clk`` running for at least four cycles, and must not rise before
-  ``rst_n``. It is never asserted again on its own. It resets the AXI master
-  without a drain, because the drain state is random at power-up.
-- ``rst_n`` alone resets the core after the AXI master has drained, so the
-  mesh stop may stay out of reset.
-- ``rst_ring_n`` resets the ring side alone. ``clk_ring`` must run while it
-  is low.
-- The three reset inputs are bounded to one core period from the pin to the
-  synchronizer and have no hold relation to either clock.
+``clk`` is 1.25 ns and ``clk_ring`` 10 ns, asynchronous to each other. Both
+are 10 ns in shift mode. The mean arrival is the average, over the clock's
+rising-edge registers (clock gates and SRAMs aside), of the midpoint of each
+register's early and late arrival, with the constraints' derates. The early
+and late means are what the standalone constraints add to the budgets.
+
+.. list-table:: ``clk``, 13,928 registers
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay
+     - Mean arrival
+     - Early mean
+     - Late mean
+   * - slow
+     - 286.0 ps
+     - 235.9 ps
+     - 218.1 ps
+     - 253.6 ps
+   * - typical
+     - 227.3 ps
+     - 182.7 ps
+     - 169.3 ps
+     - 196.2 ps
+   * - fast
+     - 195.3 ps
+     - 153.6 ps
+     - 142.6 ps
+     - 164.7 ps
+
+.. list-table:: ``clk_ring``, 121 registers
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay
+     - Mean arrival
+     - Early mean
+     - Late mean
+   * - slow
+     - 130.7 ps
+     - 119.3 ps
+     - 110.4 ps
+     - 128.3 ps
+   * - typical
+     - 101.6 ps
+     - 92.6 ps
+     - 85.9 ps
+     - 99.3 ps
+   * - fast
+     - 85.6 ps
+     - 77.7 ps
+     - 72.3 ps
+     - 83.2 ps
+
+Resets
+------
+
+All three resets are active low, asserted asynchronously and released through
+a two-stage synchronizer on their own clock.
+
+1. At power-up, and again after manufacturing test, ``rst_n``, ``rst_por_n``
+   and ``rst_ring_n`` are low together for at least 16 ``clk`` edges and 2
+   ``clk_ring`` edges, with both clocks running, ``scan_en`` and
+   ``test_mode`` low and the mesh stop in reset.
+2. ``rst_n`` and ``rst_por_n`` are released in either order. ``rst_por_n``
+   resets the AXI master without a drain, so it is asserted only while the
+   mesh stop is in reset too.
+3. The core leaves reset once both are high and the AXI master has drained,
+   which ends within 1,024 cycles of the first fall of ``rst_n``. The ports
+   open then.
+
+The interface specification (section Reset) gives the sequence and the
+outputs in reset. ``rst_n`` alone later resets the core after the AXI master
+has drained, so the mesh stop may stay out of reset. ``rst_ring_n`` resets the
+ring side alone, in any order with the other two, and ``clk_ring`` must run
+while it is low. The core keeps running and its registers keep their values.
 
 Test
 ----
 
-- ``shift`` mode holds ``scan_en`` and ``test_mode`` high and runs both
-  clocks at 10 ns. Chains 0 to 6 are on ``clk`` and chain 7 on
-  ``clk_ring``. Chains invert, because ASAP7 scan flops have only QN.
-- Every ``scan_in`` and ``scan_out`` passes an AND gate with ``scan_en``
-  inside the block, so in functional mode ``scan_in`` is not read and
-  ``scan_out`` is low. The functional constraints need no exception on
-  them.
-- Memory BIST is started and read back over the register ring
-  (``BIST_CTRL`` and ``BIST_STATUS``).
+``shift`` mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at
+10 ns. With ``test_mode`` high the reset pins bypass the synchronizers, so scan
+controls every reset. Chains invert, because ASAP7 scan flops have only QN.
+Every ``scan_in`` and ``scan_out`` passes an AND gate with ``scan_en``, so in
+functional mode ``scan_in`` is not read and ``scan_out`` is low. ``scan_en`` to
+``scan_out`` is the block's only combinational path. During shift every
+functional output toggles with the scan data, so the mesh stop, the ITS stage,
+the redistributor fabric and the ring neighbours are in test or in reset while
+the block is in test mode, and test mode is left through the power-up reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0, 2, 4
+     - ``clk``
+     - 1,987
+   * - 1, 3, 5, 6
+     - ``clk``
+     - 1,988
+   * - 7
+     - ``clk_ring``
+     - 119
+
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
+``mysore_vlpi_scan_chains.csv`` lists every flop of every chain in shift order,
+with the number of inversions between ``scan_in`` and that flop. The 41 first
+stages of the synchronizers are kept off the chain ends.
+
+Memory BIST is started and read back over the register ring. A write of 1 to
+bit 0 of ``BIST_CTRL`` (0x0A) closes the event and command ports, drains the
+pipeline and the AXI master, runs a March C- over all eleven SRAMs at ``clk``
+speed and clears the caches. ``BIST_STATUS`` (0x0B) reads busy (bit 0), done
+(bit 1), pass (bit 2) and one failing bit for each SRAM (bits 26:16).
 
 Power
 -----
 
-The block's grid is fed from the chip's bump array: a checkerboard of VDD and
-VSS bumps on a 50 um pitch, the first site 25 um in from the southwest die
-corner. On this die seven VDD and seven VSS bumps serve the block. The site
-at (225 um, 125 um) lies over the keep-out's monitor and is not used. M8 and
-M9 straps under every pad are of the pad's own rail.
+The block's grid is fed from the chip's bump array, a checkerboard of VDD and
+VSS bumps on a 50 um pitch with the first site 25 um in from the southwest
+die corner. Fourteen sites lie on the block. The site at (225, 125) um is left
+to the monitor in the keep-out, so the block uses these:
 
-In run signoff-04 the block drew 34.5 mW at the typical corner over the
-workload's storm (the 4.2 us window that the workload run marks),
-of which 21.8 mW in the SRAMs at their stated power when active, 5.6 mW in
-the clock and 1.6 mW of leakage. The worst static drop at that power was
-6.84 mV on VDD (0.98%) and 6.04 mV on VSS (0.86%), against 2.4%, which is 3%
-at 1.25 times the power. ``doc/ir_map.png`` shows the drop over the die for
-each rail, with the bump feed points, and ``make ir-map`` draws it again from
-a sign-off run. Both figures are estimates, since the SRAMs have typical
-views only and glitch power is left out.
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps (um)
+   * - VDD
+     - (25, 25), (125, 25), (225, 25), (75, 75), (175, 75), (25, 125),
+       (125, 125)
+   * - VSS
+     - (75, 25), (175, 25), (25, 75), (125, 75), (225, 75), (75, 125),
+       (175, 125)
+
+M8 and M9 straps under every pad are of the pad's own rail.
+
+.. list-table:: Peak workload, run signoff-04
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - power at the typical corner, workload storm window
+     - 34.5 mW (21.8 mW SRAMs, 5.6 mW clock, 1.6 mW leakage)
+     -
+   * - static drop, VDD
+     - 6.84 mV (0.98%)
+     - 2.4%, which is 3% at 1.25 times the power
+   * - static drop, VSS
+     - 6.04 mV (0.86%)
+     - 2.4%
+
+At 1.25 times the power the drop scales to 1.2% on VDD and 1.1% on VSS.
+``doc/ir_map.png`` shows the drop over the die for each rail, with the bump
+feed points, and ``make ir-map`` draws it again from a sign-off run.
 
 .. image:: ir_map.png
+
+What the block expects of its neighbours
+----------------------------------------
+
+- Drivers no weaker than ``BUFx2_ASAP7_75t_L`` on every input and at most
+  10 fF on every output, with the outside delays above.
+- Clock edges at ``clk`` and ``clk_ring`` no sharper than such a driver gives.
+  Hold inside the block depends on it in shift mode: with an ideal edge at
+  the clock ports, shift hold read -1.1 ps at slow and -4.3 ps at fast,
+  against +19.9 ps and +5.5 ps with the driver.
+- Every valid/ready port transfers on a rising ``clk`` edge at which both are
+  high. A valid, once high, holds with its data until the transfer. No output
+  depends combinationally on an input.
+- The mesh stop takes INCR bursts of 32-byte beats, at most two beats, with
+  responses of different IDs in any order. It is not reset with the block.
+- The ring delivers byte-wide packets framed by ``ring_in_frame``, with at
+  least one idle byte between packets. Every packet leaves the block 2
+  ``clk_ring`` cycles later, changed or not.
+- The keep-out is the monitor's. The block has no cell and no M1 to M7
+  wiring there, and only its own M8 and M9 straps cross it.
 
 Hand-off views
 --------------
 
-We hand the block over as the views below. ``make handoff`` writes them into
-``build/handoff/`` from the finished layout of the ``gds`` target (the flow's
-``6_final.odb`` and the merged GDS). On two threads it took three to three
-and a half minutes.
+``make handoff`` writes the views into ``build/handoff/`` from the finished
+layout of the ``gds`` target (the flow's ``6_final.odb`` and the merged GDS),
+and ends with the view check. On four threads it takes five to seven minutes.
+``make release-views`` then copies the abstract and the six timing models into
+``views/``, where they are committed. Sign-off compares those with the ones
+just built.
 
 .. list-table::
    :header-rows: 1
@@ -130,124 +284,160 @@ and a half minutes.
      - merged layout, with the cells' and the SRAMs' own GDS
      - chip assembly, DRC and LVS
    * - ``mysore_vlpi.lef``
-     - abstract with every port, ``VDD`` and ``VSS`` on their M9 straps,
-       and M1 to M9 obstructed over the whole outline
+     - abstract
      - placement and routing
    * - ``mysore_vlpi.v``
      - routed netlist without taps, fillers and decaps
      - flat timing with the SPEF, simulation and equivalence
+   * - ``mysore_vlpi_physical.v``
+     - routed netlist with every instance and the supply connections
+     - LVS
    * - ``mysore_vlpi_<corner>.spef``
      - extracted wires of the routed layout
      - flat timing (``read_spef -path``)
-   * - ``mysore_vlpi_<corner>.lib``
-     - timing model of the block as one cell, functional mode
+   * - ``mysore_vlpi_<mode>_<corner>.lib``
+     - timing model of the block as one cell
      - timing with the block as a macro
-   * - ``mysore_vlpi_func.sdc``, ``mysore_vlpi_shift.sdc``
-     - the block's constraints by mode
-     - the block's own timing and its port budgets
+   * - ``mysore_vlpi_<mode>_<corner>.sdc``
+     - the block's constraints for one mode and corner
+     - the block's own timing, and its port budgets
+   * - ``mysore_vlpi_scan_chains.csv``
+     - ports, clock, length and flops in shift order of each chain
+     - pattern generation and test
 
-Taps, fillers and decaps have no logic pins, so the netlist leaves them out
-and the GDS carries them.
+Modes are ``func`` and ``shift``. Corners are ``slow`` (SS, 0.63 V, 100 C),
+``typical`` (TT, 0.70 V, 25 C) and ``fast`` (FF, 0.77 V, 0 C). The SRAMs have
+a typical view only, which goes into every corner with the doubled derate of
+the constraints. ASAP7 has one set of extraction rules, so the three SPEF
+files hold the same wires.
 
-Corners
-~~~~~~~
+Abstract
+~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+The abstract is written from the routed database by script, not by the
+router's own abstract writer.
 
-   * - Corner
-     - Cells
-     - Supply
-     - Temperature
-   * - ``slow``
-     - SS
-     - 0.63 V
-     - 100 C
-   * - ``typical``
-     - TT
-     - 0.70 V
-     - 25 C
-   * - ``fast``
-     - FF
-     - 0.77 V
-     - 0 C
+- Every signal pin has its shape on its edge and layer as the floorplan
+  placed it.
+- ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) are pins whose ports
+  are the block's M8 and M9 straps, so the top connects to them directly.
+- M1 to M7 are obstructed over the outline except the keep-out, which stays
+  open. The keep-out's box is read from the database's placement blockage and
+  must equal its routing blockages.
+- On M8 and M9 the space between the straps is obstructed, except over the
+  keep-out.
 
-The SRAMs have a typical view only, which goes into every corner with the
-doubled derate of the constraints. ASAP7 has one set of extraction rules, so
-the three SPEF files hold the same wires. They differ only in about 200
-coupling capacitances out of 3.7 million lines.
+Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~
 
-How the views are built
-~~~~~~~~~~~~~~~~~~~~~~~
+The committed constraints find each clock's mean arrival through the sign-off
+command's SDC procedures. The hand-off files need no such procedure. There is
+one file for each mode and corner, because the arrivals differ by corner, and
+each holds the numbers of its corner as plain ``set`` lines ahead of the port
+budgets. An integrator reads one file into a session with that corner alone.
 
-- Each timing model is written in a session of its own, with only its
-  corner's Liberty loaded. We wrote a fast model with the slow corner loaded
-  beside it, and it took the slow corner's minimum period (1003.7 ps for
-  632.4 ps on ``clk``, route-04).
-- In each session the wires are extracted with the platform's rules, written
-  as SPEF and read back, so that the model and the SPEF agree.
-- The models are written from the functional constraints without their
-  ``set_driving_cell`` line. The model would otherwise count the buffer's
-  delay into every arc from the clock ports.
-- The constraints' derates are counted in the models' setup and hold checks
-  and minimum periods, and not in the clock-to-output arcs. At slow, the setup
-  of ``its_evt_valid`` is 244.3 ps with them and 221.3 ps without, and the
-  clock-to-output of ``rd_virq_valid`` is 440.9 ps either way (route-04).
-- Only the functional mode has a model. Shift mode is timed flat, from the
-  netlist, the SPEF and ``mysore_vlpi_shift.sdc``.
-- Each SDC file stands alone for the routed block. The common constraints are
-  copied in, the clocks are propagated and ``clock_tree_built`` is set, so the
-  port budgets count from the tree's mean arrival. The files still source
-  the sign-off command's SDC procedures that find that arrival, so they must
-  be read where that command is installed.
+The committed constraints count an input's latest arrival from a reference
+register's late clock arrival and its earliest from the early one, and an
+output's setup check from the early arrival and its hold check from the late
+one. The files do the same with the late and early means. The reference register also gives the
+output paths credit for the clock path they share with it, which a number
+cannot give, so the files' output slack is up to about 10 ps lower than
+sign-off's.
 
-Figures of the route-09 layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing models
+~~~~~~~~~~~~~
 
-From the view check of ``make handoff`` in run signoff-04. The
-clock-to-output is taken at the least input slew and load.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - ``rd_virq_valid`` clock-to-output
-     - ``clk`` minimum period
-     - ``clk_ring`` minimum period
-   * - ``slow``
-     - 389.1 ps
-     - 925.5 ps
-     - 650.6 ps
-   * - ``typical``
-     - 289.4 ps
-     - 677.0 ps
-     - 462.8 ps
-   * - ``fast``
-     - 234.6 ps
-     - 624.6 ps
-     - 360.0 ps
-
-On the route-04 layout, read with the routed layout and the slow and fast
-SPEF, the two SDC files gave the same slack as the flow's routed timing
-(+221.4 ps of setup at slow and +4.3 ps of hold at fast in functional mode,
-+862.5 ps and +5.6 ps in shift mode). That comparison was not repeated on
-route-09.
+- Each model is written in a session with only its corner's Liberty loaded.
+  A fast model written with the slow corner loaded beside it took the slow
+  corner's minimum period.
+- The models are written from the standalone constraints without their
+  ``set_driving_cell`` line, since the top's own drivers take its place. A
+  slow model written with that line kept had the same arcs within 0.6 ps.
+- The constraints' derates are counted in the setup and hold arcs and not in
+  the clock-to-output arcs, which the top derates itself.
+- Each model's first line names its generator in place of the tool's own.
 
 View check
 ~~~~~~~~~~
 
-The target ends with ``scripts/check_views.py``. It takes the ports of the
-synthesized netlist as the reference and requires the following:
+``scripts/check_views.py`` takes the ports of the synthesized netlist as the
+reference and requires the following of each mode's views:
 
-- The netlist, every Liberty view and the abstract have exactly those ports,
-  in the same directions.
-- ``clk`` and ``clk_ring`` are clock pins in every model.
-- Each pin of the abstract lies on its edge and layers, as in the floorplan
-  check, and ``VDD`` and ``VSS`` are present.
+- The netlist, every model and the abstract have exactly those ports, in the
+  same directions, and ``clk`` and ``clk_ring`` are clock pins of every model.
+- Each pin of the abstract lies on its edge and layers, ``VDD`` and ``VSS`` have
+  straps on M8 and M9, M1 to M7 are obstructed everywhere but the keep-out,
+  and no M8 or M9 obstruction covers a strap.
 - From slow to typical to fast, the clock-to-output of every output timed from
   ``clk`` and the minimum period of both clocks become shorter.
+- Every setup, hold and clock-to-output arc of each model is within 1% or 1 ps
+  of the flat timing measured in the session that wrote it, at zero input and
+  clock slew and 10 fF. The three reset inputs are left out, because their
+  paths are bounded by ``set_max_delay`` from the pin, which the model does
+  not carry.
+- The worst setup and hold slack, over all paths and over the port paths, of
+  each standalone file read with the routed netlist and the corner's SPEF in
+  a plain OpenSTA session, is within 2% of the clock period of the flow's
+  sign-off slack. That slack is taken from the committed constraints in a
+  session with the same corner alone. A share of the slack itself would mean
+  nothing for hold, which closes within a few ps.
 
-Before it passes the views, the check must fail on three inputs written at run
-time. These are the abstract without ``rd_virq_valid``, the slow and fast
-models given in swapped order, and a fast model written with the slow corner
-loaded too.
+Before it passes the views, the check must fail on seven inputs written at
+run time: an abstract without ``rd_virq_valid``, one with that pin moved off
+the east edge, one without supply pins, one with an M3 obstruction over the
+keep-out, the slow and fast models in swapped order, a fast model written with
+the slow corner loaded too, and a slow model whose clock-to-output of
+``rd_virq_valid`` is 3% longer than flat.
+
+.. list-table:: Model arcs against flat timing, route-09
+   :header-rows: 1
+
+   * - Mode
+     - Arcs at each corner
+     - Largest difference, slow / typical / fast
+   * - ``func``
+     - 3,568
+     - -0.53 / +0.33 / -0.25 ps
+   * - ``shift``
+     - 3,632
+     - -0.64 / +0.33 / -0.26 ps
+
+.. list-table:: Standalone constraints against sign-off slack, route-09
+   :header-rows: 1
+
+   * - Mode, corner
+     - Check
+     - Committed
+     - Standalone
+   * - ``func``, slow
+     - setup, all paths / outputs
+     - +309.9 / +324.2 ps
+     - +310.9 / +315.5 ps
+   * - ``func``, fast
+     - hold, all paths / outputs
+     - +5.5 / +31.4 ps
+     - +5.4 / +24.5 ps
+   * - ``shift``, slow
+     - setup, all paths / outputs
+     - +864.6 / +5,194.6 ps
+     - +864.4 / +5,221.6 ps
+   * - ``shift``, fast
+     - hold, all paths / outputs
+     - +5.5 / +31.4 ps
+     - +6.8 / +26.5 ps
+
+The committed slacks are the flow's own. Sign-off itself gave +315.7 ps of
+setup and +5.3 ps of hold in run signoff-04. In shift mode the plain session
+leaves the registers behind clock gates untimed, because OpenSTA passes no edge
+through a gate whose test enable is held at 1. Its worst output path is then
+``ring_out_data[7]`` rather than ``scan_out[3]``, which is why its output
+slack reads 27 ps above the committed one. The router's timer, which times
+those registers, gives +5,185.8 ps with the same standalone file.
+
+Typical-only SRAM views
+-----------------------
+
+The SRAMs have typical views only. Every figure that involves them is an
+estimate: timing through the SRAMs at the slow and fast corners (taken at
+typical with a doubled derate), the SRAM share of the power, the static drop
+and the IR map, and those arcs of the models whose paths pass through an SRAM.

@@ -32,20 +32,23 @@ Clocks and resets
        two-stage synchronizer on ``clk``.
    * - ``rst_por_n``
      - in
-     - Power-on reset, active low, asserted from power-up with ``rst_n`` and
-       released no earlier than ``rst_n``. Never asserted later on its own.
+     - Power-on reset, active low, released through a two-stage synchronizer
+       on ``clk``. Asserted with ``rst_n`` at power-up, after manufacturing
+       test and whenever the mesh stop is reset, and never while the mesh stop
+       runs.
    * - ``clk_ring``
      - in
      - Register ring clock, 100 MHz, asynchronous to ``clk``.
    * - ``rst_ring_n``
      - in
-     - Ring reset, active low, released through a two-stage synchronizer on
-       ``clk_ring``.
+     - Ring reset, active low, asserted asynchronously and released through a
+       two-stage synchronizer on ``clk_ring``. Asserted at power-up with the
+       others.
 
 Every valid/ready port transfers on a rising edge at which both valid and ready
 are high. A valid, once high, stays high with its data unchanged until the
 transfer. Ready may change at any time. No output depends combinationally on an
-input.
+input, except ``scan_out`` on ``scan_en`` (see Scan and test).
 
 Event port (west)
 -----------------
@@ -89,10 +92,20 @@ An event with a rejected op or an INTID below 8192 is accepted, dropped and
 counted in ``EVENTS_REJECTED``. It has no other effect. Every other event is
 counted in ``EVENTS_ACCEPTED`` and takes effect as below.
 
-The ingress queue holds ``INGRESS_DEPTH`` events. Entries are freed in
-acceptance order, so ``its_evt_ready`` can fall before the queue holds that
-many waiting events when younger ones retired first. ``its_evt_ready`` is also
-low while the core is in reset and while memory BIST runs.
+The ingress queue holds ``INGRESS_DEPTH`` events, 16 in this block. Entries
+are freed in acceptance order, so ``its_evt_ready`` can fall before the queue
+holds that many waiting events when younger ones retired first. The virtual
+interrupt queue at the east port holds 5, so with ``rd_virq_ready`` low the
+port accepts exactly 21 resident hits before ``its_evt_ready`` falls.
+``its_evt_ready`` is also low while the core is in reset and while memory
+BIST runs.
+
+An event that waits for a fill, or behind a recount of its own vPE, holds its
+entry, and no younger entry is freed before it retires. Events of other vPEs
+are still accepted and presented behind it, but only until the queue is full,
+which at 16 entries is after 15 younger events. The rate of one resident hit a
+cycle therefore holds only while no accepted event waits, and behind a waiting
+event the rest of a stream waits for the fill or the recount.
 
 Every event of one vPE must carry the same VM ID, because doorbell checks of
 the vPE's page use the VM ID of the latest set to it.
@@ -378,7 +391,8 @@ A read is answered with status 1 the first time, and with the data (status 0)
 by a later read of the same address once the value has crossed. A read answered
 with its data ends that read, so the next read of the address starts a new one.
 A read of another address, or an accepted write, in between also ends a read
-whose data were not collected. A read of ``BIST_CTRL`` returns 0 with status 0.
+whose data were not collected. A read of ``BIST_CTRL`` follows the same protocol
+and returns 0.
 
 A write is answered with status 0 when it is accepted for the crossing. Its
 data follow the status byte, so it is passed to the core clock domain after its
@@ -386,8 +400,24 @@ last byte and takes effect within a few core cycles. A write still crossing
 when the core is reset may be lost.
 
 The ring side sees the core reset through a two-stage synchronizer, so status 2
-can start and end up to three ``clk_ring`` cycles after the core reset does. A
-read crossing at the reset is dropped and answered with status 1 again.
+can start and end up to three ``clk_ring`` cycles after the core reset does.
+Status 2 comes before every other status, so a read of ``BIST_CTRL`` and a
+request to an unknown address also get status 2 while the core is in reset.
+
+An access crossing when either side is reset ends in one of these ways, and in
+no other:
+
+- A write that reaches the core before the core reset is cleared by it. A
+  write still crossing is dropped. A core reset can be shorter than a
+  ``clk_ring`` period, and the ring side can then miss it and answer no status
+  2. A write accepted around such a reset can take effect after it, as if it
+  had been made after the reset.
+- A read crossing at a core reset or a ring reset is dropped, and the next read
+  of the address is answered with status 1 again. The data of an old read are
+  never returned for a later one.
+- Status 4 is not returned for a request that starts more than eight
+  ``clk_ring`` cycles after either reset has ended, unless a newer access is
+  crossing.
 
 ``ring_out_frame`` is low from the first ``clk_ring`` edge after ``rst_ring_n``
 falls, so ``clk_ring`` must run during the reset. The rest of a packet cut by
@@ -495,6 +525,12 @@ included.
 
 A BIST start while BIST runs is ignored.
 
+A core reset clears ``BIST_STATUS``, so the result must be read before any
+core reset. A core reset during the march stops it, ``BIST_STATUS`` then reads
+0 (neither busy nor done) and the caches start empty, as after any core reset.
+A ring reset alone does not touch the march, and its status can be read once
+the ring is out of reset.
+
 AXI4 master (south)
 -------------------
 
@@ -552,13 +588,53 @@ the drain has ended, so the first event is accepted only then. Cached state,
 registers and counters return to their reset values, and pending lines that were
 not written back are lost.
 
+The bound of 1,024 cycles counts from the first ``clk`` edge at which the
+synchronized ``rst_n`` is seen low. ``rst_n`` falling again while the drain
+runs neither restarts nor extends it. When the drain ends the core stays in
+reset for as long as ``rst_n`` is low.
+
 At power-up the AXI master's state is random, so a drain could send W beats
 that belong to no address. ``rst_por_n`` low therefore resets the AXI master
-at once, without a drain, and holds the core in reset like ``rst_n``. A later
-``rst_n`` alone drains as above.
+without a drain, by the second ``clk`` edge, and holds the core in reset like
+``rst_n``. A later ``rst_n`` alone drains as above.
 
 A ring reset alone clears the ring interface and any access in flight on the
 ring side. The core keeps running, and its registers keep their values.
+
+A later ``rst_n`` or ``rst_ring_n`` pulse must last at least one period of its
+clock. The synchronizer stretches it to a reset of at least two cycles, so a
+pulse that reaches the synchronizer gives a full reset, and a shorter one is
+either ignored or gives a full reset.
+
+Power-up and reset sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resets of the core are synchronous, so the outputs are unknown until the
+clocks have run with the resets asserted.
+
+- At power-up ``rst_n``, ``rst_por_n`` and ``rst_ring_n`` are asserted
+  together and held, with both clocks running and ``scan_en`` and
+  ``test_mode`` low, for at least 16 rising edges of ``clk`` and 2 of
+  ``clk_ring``. The ring side must see its reset before the core leaves its
+  own, because the crossing request reaches the core through an unreset
+  synchronizer.
+- ``its_evt_ready``, ``its_cmd_ready``, ``its_rsp_valid``, ``rd_virq_valid``,
+  ``rd_db_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` are low
+  from the second rising ``clk`` edge of the reset, and ``ring_out_frame`` from
+  the first ``clk_ring`` edge. Before that they are unknown. The mesh stop is
+  reset with the block at power-up, so that no transfer completes at the first
+  two edges.
+- ``rst_n`` and ``rst_por_n`` may be released in either order and at any
+  edges. The AXI master leaves its hold state only when both are released, and
+  a drain starts only from the running state.
+- ``rst_por_n`` resets the AXI master without a drain. An AW whose W beat is
+  still owed is abandoned, and R beats and B responses of transfers issued
+  before the reset can be taken for new ones. ``rst_por_n`` is therefore
+  asserted only while the mesh stop is also in reset, and a reset of the block
+  alone while the mesh stop runs is ``rst_n`` alone.
+- ``scan_en`` and ``test_mode`` must be low for every ``clk`` edge of a reset
+  that is counted above. With ``scan_en`` high the registers take their scan
+  inputs instead of their reset values.
 
 Scan and test
 -------------
@@ -566,4 +642,25 @@ Scan and test
 ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]`` are for
 manufacturing test. In functional use ``scan_en`` and ``test_mode`` are low.
 Each ``scan_out`` is low while ``scan_en`` is low, and ``scan_in`` is read
-only while ``scan_en`` is high.
+only while ``scan_en`` is high. Each ``scan_out`` is the last flop of its chain
+gated by ``scan_en``, so it follows ``scan_en`` combinationally. This is the
+only path from an input to an output. ``scan_en`` is constant in both timed
+modes, so the path needs no timing exception. Chains 0 to 6 shift on ``clk``
+and chain 7 on ``clk_ring``.
+
+While ``test_mode`` is high each reset pin drives its own reset directly,
+without its synchronizer. During shift every functional output toggles with
+the shifted data, ``axi_awvalid``, ``axi_wvalid``, ``its_evt_ready`` and
+``ring_out_frame`` included. The mesh stop, the ITS stage, the redistributor
+fabric and the ring neighbours must therefore be in test or in reset
+themselves while the block is in test mode.
+
+Scan leaves every register in an arbitrary state, the AXI master's included.
+Test mode is left in this order:
+
+1. ``scan_en`` falls, then ``test_mode`` falls.
+2. ``rst_n``, ``rst_por_n`` and ``rst_ring_n`` are asserted, or kept
+   asserted, with the mesh stop in reset, and the power-up sequence above
+   follows from the fall of ``test_mode``. A reset with
+   ``rst_n`` alone here would start a drain from the scanned state and could
+   send W beats that belong to no address.

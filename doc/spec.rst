@@ -68,11 +68,18 @@ Clocks, resets and modes
      - ring packets, asynchronous to ``clk``
 
 Each reset is asserted asynchronously and released through a two-stage
-reset synchronizer of its own clock. The synchronizer flops are the only
-registers with an asynchronous reset and the only non-scan flops, because no
-ASAP7 scan flop has one. Every other register resets synchronously. In
-``test_mode`` the synchronizer output is bypassed by the reset pin, so scan
-controls the reset.
+reset synchronizer of its own clock. ``rst_n`` and ``rst_por_n`` have one
+each on ``clk``, and ``rst_ring_n`` one on ``clk_ring``. The synchronizer
+flops are the only registers with an asynchronous reset and the only non-scan
+flops, because no ASAP7 scan flop has one. Every other register resets
+synchronously, so a reset acts only with its clock running. In ``test_mode``
+each synchronizer output is bypassed by its own reset pin, so scan controls
+the reset.
+
+The AXI master's mode register resets on the power-on reset alone. It enters
+the drain only from the running state and leaves its hold state only when
+both synchronized resets are released. So the two core synchronizers may
+resolve a common release in either order without starting a drain.
 
 The core reset is the synchronized ``rst_n`` held until the AXI master has
 drained. The mesh stop is not reset with the block and AXI write data carries
@@ -101,7 +108,12 @@ each register behind it sees the reset. The test enable of every gate is
      - 1
      - both 10 ns
 
-Capture runs in ``func`` timing. Each mode has its own constraints file.
+Each mode has its own constraints file. Capture is launch-on-capture with
+``scan_en`` low and ``test_mode`` high, and pulses one clock per pattern,
+because the crossings between ``clk`` and ``clk_ring`` are asynchronous.
+``test_mode`` reaches only the three reset synchronizer outputs, and the paths
+from the reset pins are held to one core period in both modes. So capture at
+speed is covered by the ``func`` timing and that bound.
 
 Units
 -----
@@ -451,8 +463,10 @@ lies inside the die. On the 232.146 um by 155.52 um die that gives four
 columns (x = 25, 75, 125 and 175 um) and three rows (y = 25, 75 and 125 um).
 No site lies over the keep-out. The site at (175, 125), a VSS site, is
 nearest it and feeds the monitor, which leaves six VDD and five VSS bumps.
-The east 57 um of the die has no bump of its own. Each bump is modelled as
-feed points on its own rail's M9 straps under its pad.
+The east 57 um of the die has no bump of its own. The integrator must
+confirm the monitor's site and its net. The block's M8 and M9 straps run
+under that pad and get no feed point there. Each bump is modelled as feed
+points on its own rail's M9 straps under its pad.
 
 - M9 (vertical) and M8 (horizontal) carry power only, as an interleaved
   fine-pitch mesh of VDD and VSS straps, so every pad covers straps of its
@@ -466,8 +480,10 @@ The SRAMs count at 1.5 mW for each 256x64, 2.5 mW for each 256x128 and 1.0
 mW for the 256x34, 20 mW in all. Their Liberty internal power is not counted
 on top. A first estimate of the total at the typical corner is 50 to 70 mW,
 so up to 100 mA per rail at 0.7 V, and about 20 mA per VSS bump (25 mA at
-1.25 times). The drop budget at the workload's own power is 2.4% of 0.7 V, which
-is 16.8 mV.
+1.25 times). The drop budget at the workload's own power is 2.4% of 0.7 V,
+which is 16.8 mV. The peak workload is the testbench's ``workload`` run at the
+queue depth that is built, 16 entries, and its power comes from the routed
+netlist, so the x2 SLVT clock gates are in it.
 
 Clocking
 --------
@@ -479,14 +495,23 @@ moved onto the register tree after the tree is built, so the macros are not
 clocked ahead of their capture flops. Each SRAM gets a buffer of its own,
 halfway between the nearest leaf buffer and its pin. Clock gates are
 instantiated per enable group (queue entries, summary page slots, pipeline
-registers, check bits, register file), 1,343 in all. The RTL names the
-smallest LVT gate, and the layout uses ``ICGx2_ASAP7_75t_SL`` of the same
-function, because the small gate alone took 42 ps on the latest branch. The
+registers, check bits, register file), 1,343 in all at 32 queue entries and
+1,210 in the routed netlist at 16. The RTL names the smallest LVT gate, and the
+layout uses ``ICGx2_ASAP7_75t_SL`` of the same function, because the small
+gate alone took 42 ps on the latest branch. The
 trunks are routed on M5 and M6 with double spacing. A double-width rule is
 not used, because M5 and M6 have no vias as wide as such a wire. Targets: insertion delay at most 300 ps at the slow
 corner, port registers within 62.5 ps (5% of the period) of the mean
 arrival, clock slew at most 60 ps at the typical corner. ``clk_ring`` has a
 small tree of its own in the north-west.
+
+The gates are swapped after placement and before the tree is built, so the
+tree is balanced with the x2 gates and hold at FF is signed off with them in
+place. The landing checks prove the netlist at global placement, which still
+has the RTL's gate, and sign-off's equivalence check proves the routed netlist
+with the swap (run signoff-04). Each swapped gate is an SLVT instance. The
+targets check counts the SLVT share on the routed netlist without fill, decap
+and tap cells and SRAMs (3.5% on route-09, against 28%).
 
 Test
 ----
@@ -496,7 +521,13 @@ Test
   chain 7 on ``clk_ring`` (119 flops). No chain mixes clocks, so no lockup latch is
   needed. ASAP7 scan flops have only QN, so chains invert. Both ends of
   every chain pass an AND gate with ``scan_en``, so the scan ports are
-  constant in functional mode and need no timing exception there.
+  constant in functional mode and need no timing exception there. The gate at
+  the output end makes ``scan_en`` to ``scan_out`` a combinational path, the
+  only one of the block. ``scan_en`` is constant in both timed modes, so the
+  path is never timed, and the hand-off timing models carry no arc for it.
+- During shift every functional output toggles with the scan data, and the
+  AXI master's state is arbitrary afterwards. The interface specification
+  gives the order in which test mode is left, with the power-on reset.
 - Memory BIST is a March C- over all eleven SRAMs at ``clk`` speed, started
   and read back over the ring. Its start is a sequence that first closes the
   ``its_`` ports, retires every event, command and recount, makes every

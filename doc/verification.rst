@@ -507,7 +507,6 @@ reading below.
 - DESCHEDULE keeps the target field of the entry.
 - A write response keeps the data bytes of its request, and a response keeps
   bits 5:4 of the type byte.
-- A read of ``BIST_CTRL`` follows the read protocol and returns 0.
 - ``STATUS`` reads exactly 0x5 when the block is idle.
 - The recount result is presented no later than the response, because the
   specification lists the presentation, the clear and the answer in that
@@ -561,19 +560,68 @@ swapped, and a flop of chain 7 moved to ``clk``.
      - pass
 
 ``make four-state`` starts the block from unknown state, with every register
-and SRAM word unknown. ``rst_n``, ``rst_por_n`` and ``rst_ring_n`` are low
-from power-up for 64 core cycles with both clocks running, ``rst_por_n``
-rising 4 cycles after the others. After 300 idle cycles with the sinks not
-ready, a ring read of ``ID``, seven events and five commands follow
-(resident and non-resident events, a doorbell, SCHEDULE with its recount,
-RECOUNT, INV_CONFIG and two SYNCs) with random sink readiness. We treat every
-valid and ready of the west, east and AXI ports and ``ring_out_frame`` as
-control. These must be 0 or 1 at every sample from 16 cycles into the reset to
-the end of the run, and the outputs that the interface note holds low in reset
+and SRAM word unknown. Both clocks stand still and high for 200 ns, which
+leaves every clock gate's latch unknown, and ``rst_n``, ``rst_por_n`` and
+``rst_ring_n`` fall just after time zero, so that the synchronizer flops take
+their asynchronous reset as in silicon. The clocks then run, and all three
+resets are released after 16 ``clk`` edges, the least the interface
+specification allows. After 300 idle cycles with the sinks not ready, a ring
+read of ``ID``, a burst of resident events against a stalled virtual
+interrupt port, seven events and five commands follow (resident and
+non-resident events, a doorbell, SCHEDULE with its recount, RECOUNT,
+INV_CONFIG and two SYNCs) with random sink readiness. Then a DESCHEDULE writes
+its vPE entry through while the memory holds the B response for 1,300 cycles,
+and ``rst_n`` falls, rises after 500 cycles, falls after 100 more and rises
+after 100 more, all inside the drain. An event and a SYNC follow the reset. We
+treat every valid and
+ready of the west, east and AXI ports and ``ring_out_frame`` as control. These
+must be 0 or 1 at every sample from the second ``clk`` edge of the reset to the
+end of the run, and the outputs that the interface note holds low in reset
 must be low there. While a valid is high its payload must be known too (only
-strobed bytes of the write data). The scan outputs are not checked. The check runs on the RTL and on the
-final netlist, and must first fail on a copy of the command unit in which
-``its_rsp_valid`` has lost its reset.
+strobed bytes of the write data). The burst must be taken whole, exactly 21
+events (16 queue entries and 5 in the virtual interrupt queue). The ports
+must reopen 1,024 to 1,040 cycles after the first fall of ``rst_n``, because
+the drain bound counts from that fall, and the ``its_`` and ``rd_`` outputs
+must stay low until then. The scan outputs are not checked.
+
+The check runs on the RTL and on the final netlist, and on the netlist again
+with ``rst_por_n`` released one edge before and one edge after the other
+resets. On the netlist it also starts from scan shift: 200 edges with ``scan_en`` and ``test_mode`` high and
+random scan inputs, then test mode left in the order the interface
+specification gives, which must pass. The RTL has no scan muxes, and its
+decode of the AXI master's mode turns an unknown state into the hold state,
+so only the netlist shows a wrong exit. The target must first see the check
+fail on five bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - View
+     - Failure
+   * - command unit whose ``its_rsp_valid`` has lost its reset
+     - RTL
+     - ``its_rsp_valid`` unknown after the reset
+   * - top with 32 queue entries
+     - RTL
+     - burst of 37 events
+   * - AXI master whose drain bound starts again while ``rst_n`` is low
+       (``tests/cases/four_state``)
+     - RTL
+     - ports reopened 1,306 cycles after the first fall
+   * - test mode left with ``rst_por_n`` high
+     - netlist
+     - ``axi_wvalid`` unknown in the reset, from cycle 203
+   * - ``scan_en`` and ``test_mode`` high through the reset
+     - netlist
+     - port readies and valids unknown or high in the reset
+
+Shorter resets were tried on the netlist. With the clocks starting together,
+``rst_n`` and ``rst_por_n`` released at one edge after 5 ``clk`` edges leave
+``its_evt_ready`` unknown after the reset, and after 6 they pass. The crossing
+request of the ring interface reaches the core through an unreset
+synchronizer, and the first ``clk_ring`` edge comes at about the eighth
+``clk`` edge. The 16 edges of the rule include two ``clk_ring`` edges.
 
 Checks seen to fail
 -------------------
@@ -703,9 +751,16 @@ Not checked
   stuck bits sit at four different addresses, but only the macro is read back.
 - SRAM faults other than one stuck bit in one macro, such as coupling faults
   or two failing macros in one BIST.
-- A drain that ends on its 1,024-cycle limit: the memory never holds a
-  response that long.
-- ``rst_por_n`` after power-up, which the specification rules out.
+- A drain that ends on its 1,024-cycle limit, in the testbench runs. The
+  four-state check covers it with one write outstanding.
+- ``rst_por_n`` after power-up, which the specification allows only with the
+  mesh stop in reset.
+- A reset pulse shorter than a clock period.
+- Ring accesses crossing at a reset at every offset, and the bound on status 4
+  after a reset.
+- BIST status across a core reset or a ring reset, and what the neighbours
+  see during shift.
+- That hits behind a waiting event stop after 15 younger events.
 - That a vPE gets exactly one doorbell for a burst of sets, and that no page
   is written back before its vPE's doorbell (EVICT_WITH_CHECKS). The model
   allows a doorbell while the condition holds, and the order of a doorbell

@@ -510,17 +510,26 @@ $(SCAN_DIR)/passed: $(SIM_DIR)/stamps/scan-flush
 
 # FOUR-STATE RESET
 # From an unknown start, through the reset and the idle time and some traffic, no control output
-# may be unknown. The check must first fail on a copy of the command unit whose response valid
-# has lost its reset, then pass on the RTL and on the netlist.
+# may be unknown, a burst against a stalled virtual interrupt port must fill exactly the ingress
+# queue and the virtual interrupt queue, and a core reset pulsed twice inside the AXI drain must
+# end on the bound counted from its first fall. The check must first fail on a copy of the
+# command unit whose response valid has lost its reset, on a copy of the top with 32 queue
+# entries and on an AXI master whose drain bound starts again, then pass on the RTL and on the
+# netlist, also with rst_por_n released one edge before and one edge after rst_n. The netlist
+# then leaves scan shift for the power-up reset, once as the interface note states, which must
+# pass, once with rst_por_n left high, which must fail on the AXI write valid, and once with
+# scan_en and test_mode high through the reset, which must leave outputs that are not low in the
+# reset. The RTL cannot tell these apart, because it has no scan muxes.
 XCHECK_DIR   = $(SIM_DIR)/four_state
 XCHECK_BENCH = tb/tb_pkg.sv tb/axi_mem.sv tb/reset_xcheck_tb.sv
+XCHECK_CASE  = tests/cases/four_state/drain_restart.patch
 
 four-state: $(XCHECK_DIR)/passed
 
 $(SIM_DIR)/stamps/four-state: $(SIM_NETLIST) FORCE
 	@test -f $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)"; exit 1; }
 	@mkdir -p $(@D)
-	$(call sim_stamp,$(RTL_FILES) $(SIM_NETLIST) $(XCHECK_BENCH) scripts/drop_reset.py scripts/sim_models.py)
+	$(call sim_stamp,$(RTL_FILES) $(SIM_NETLIST) $(XCHECK_BENCH) $(XCHECK_CASE) scripts/drop_reset.py scripts/sim_models.py)
 
 $(XCHECK_DIR)/passed: $(SIM_DIR)/stamps/four-state
 	rm -rf $(XCHECK_DIR)
@@ -532,9 +541,27 @@ $(XCHECK_DIR)/passed: $(SIM_DIR)/stamps/four-state
 	grep -qx "$(XCHECK_DIR)/cmd_unit.sv" $(XCHECK_DIR)/bad.f
 	printf '%s\n' $(SIM_NETLIST) $(XCHECK_BENCH) $(call sim_models,$(XCHECK_DIR)) > $(XCHECK_DIR)/netlist.f
 	$(call must_fail,$(XCHECK_DIR)/bad.f,reset_xcheck_tb,$(XCHECK_DIR)/bad.log,UNKNOWN its_rsp_valid after reset: .*)
+	sed 's/INGRESS_DEPTH = 16$$/INGRESS_DEPTH = 32/' rtl/mysore_vlpi.sv > $(XCHECK_DIR)/mysore_vlpi.sv
+	sed 's|^rtl/mysore_vlpi.sv$$|$(XCHECK_DIR)/mysore_vlpi.sv|' $(XCHECK_DIR)/rtl.f > $(XCHECK_DIR)/deep.f
+	grep -q "INGRESS_DEPTH = 32$$" $(XCHECK_DIR)/mysore_vlpi.sv && grep -qx "$(XCHECK_DIR)/mysore_vlpi.sv" $(XCHECK_DIR)/deep.f
+	$(call must_fail,$(XCHECK_DIR)/deep.f,reset_xcheck_tb,$(XCHECK_DIR)/deep.log,BURST FAIL .*)
+	patch -s -o - rtl/axi_master.sv $(XCHECK_CASE) > $(XCHECK_DIR)/axi_master.sv
+	sed 's|^rtl/axi_master.sv$$|$(XCHECK_DIR)/axi_master.sv|' $(XCHECK_DIR)/rtl.f > $(XCHECK_DIR)/restart.f
+	grep -qx "$(XCHECK_DIR)/axi_master.sv" $(XCHECK_DIR)/restart.f
+	$(call must_fail,$(XCHECK_DIR)/restart.f,reset_xcheck_tb,$(XCHECK_DIR)/restart.log,DRAIN FAIL .*)
 	$(call must_pass,$(XCHECK_DIR)/rtl.f,reset_xcheck_tb,$(XCHECK_DIR)/rtl.log,FOUR-STATE PASS)
 	$(call must_pass,$(XCHECK_DIR)/netlist.f,reset_xcheck_tb,$(XCHECK_DIR)/netlist.log,FOUR-STATE PASS)
-	grep -h "^events \|^FOUR-STATE" $(XCHECK_DIR)/rtl.log $(XCHECK_DIR)/netlist.log
+	echo +test_exit=2 > $(XCHECK_DIR)/exit_without_por.f
+	echo +test_exit=3 > $(XCHECK_DIR)/scan_in_reset.f
+	echo +test_exit=1 > $(XCHECK_DIR)/exit.f
+	echo +por_lag=-1 > $(XCHECK_DIR)/por_first.f
+	echo +por_lag=1 > $(XCHECK_DIR)/por_last.f
+	$(call must_fail,$(XCHECK_DIR)/netlist.f,reset_xcheck_tb,$(XCHECK_DIR)/exit_without_por.log,UNKNOWN axi_wvalid in reset: .*,$(XCHECK_DIR)/exit_without_por.f)
+	$(call must_fail,$(XCHECK_DIR)/netlist.f,reset_xcheck_tb,$(XCHECK_DIR)/scan_in_reset.log,unknown control or payload samples .* outputs not low in reset [1-9].*,$(XCHECK_DIR)/scan_in_reset.f)
+	$(call must_pass,$(XCHECK_DIR)/netlist.f,reset_xcheck_tb,$(XCHECK_DIR)/exit.log,FOUR-STATE PASS,$(XCHECK_DIR)/exit.f)
+	$(call must_pass,$(XCHECK_DIR)/netlist.f,reset_xcheck_tb,$(XCHECK_DIR)/por_first.log,FOUR-STATE PASS,$(XCHECK_DIR)/por_first.f)
+	$(call must_pass,$(XCHECK_DIR)/netlist.f,reset_xcheck_tb,$(XCHECK_DIR)/por_last.log,FOUR-STATE PASS,$(XCHECK_DIR)/por_last.f)
+	grep -h "^burst\|^drain\|^events \|^FOUR-STATE" $(XCHECK_DIR)/rtl.log $(XCHECK_DIR)/netlist.log $(XCHECK_DIR)/exit.log
 	touch $@
 
 # THROUGHPUT AT EVERY QUEUE DEPTH

@@ -3,19 +3,16 @@ module reset_xcheck_tb;
 
   localparam real CLK_PERIOD_NS = 1.25;
   localparam real RING_PERIOD_NS = 10.0;
-  localparam int  RESET_CYCLES = 64;      // rst_n low from power-up
-  localparam int  POR_LAG_CYCLES = 4;     // rst_por_n rises this much after rst_n
-  localparam int  SETTLE_CYCLES = 16;     // the reset reaches every register within this
   localparam int  IDLE_CYCLES = 300;
   localparam int  WATCHDOG_CYCLES = 40000;
   localparam int  REPORT_LIMIT = 20;
 
   // PORTS
-  logic         clk = 0;
-  logic         clk_ring = 0;
-  logic         rst_n = 0;
-  logic         rst_por_n = 0;
-  logic         rst_ring_n = 0;
+  logic         clk = 1;
+  logic         clk_ring = 1;
+  logic         rst_n;
+  logic         rst_por_n;
+  logic         rst_ring_n;
   logic         its_evt_valid = 0;
   logic         its_evt_ready;
   logic [47:0]  its_evt_data = 0;
@@ -74,8 +71,17 @@ module reset_xcheck_tb;
   axi_mem u_memory (.*);
 
   // CLOCKS
-  always #(CLK_PERIOD_NS / 2) clk = !clk;
-  always #(RING_PERIOD_NS / 2) clk_ring = !clk_ring;
+  // Both clocks stand still and high at power-up, which leaves the latch of every clock gate
+  // holding an unknown enable until the first falling edge.
+  localparam real CLOCK_HOLD_NS = 200.0;
+
+  initial begin
+    #(CLOCK_HOLD_NS);
+    fork
+      forever #(CLK_PERIOD_NS / 2) clk = !clk;
+      forever #(RING_PERIOD_NS / 2) clk_ring = !clk_ring;
+    join
+  end
 
   always @(posedge clk)
     core_cycle++;
@@ -245,6 +251,107 @@ module reset_xcheck_tb;
     commands_sent++;
   endtask
 
+  // BURST
+  // With the virtual interrupt port stalled, resident events fill the ingress queue and the
+  // virtual interrupt queue, and its_evt_ready then stays low.
+  localparam int INGRESS_DEPTH = 16;
+  localparam int VIRQ_QUEUE = 5;
+  localparam int BURST_QUIET_CYCLES = 200;
+
+  task automatic burst(bit [15:0] vpe, int intid);
+    int taken = 0;
+    int quiet_cycles = 0;
+    @(posedge clk);
+    #(drive_delay_ns);
+    its_evt_valid = 1;
+    its_evt_data = {OP_SET, VM, vpe, 14'(intid)};
+    while (quiet_cycles < BURST_QUIET_CYCLES) begin
+      @(negedge clk);
+      if (its_evt_ready === 1'b1) begin
+        taken++;
+        quiet_cycles = 0;
+      end else begin
+        quiet_cycles++;
+      end
+    end
+    @(posedge clk);
+    #(drive_delay_ns);
+    its_evt_valid = 0;
+    events_sent += taken;
+    if (taken == INGRESS_DEPTH + VIRQ_QUEUE) begin
+      $display("burst: %0d events taken with rd_virq_ready low", taken);
+    end else begin
+      $display("BURST FAIL %0d events taken with rd_virq_ready low, expected %0d", taken, INGRESS_DEPTH + VIRQ_QUEUE);
+      bench_error("burst absorption");
+    end
+  endtask
+
+  // DRAIN
+  // A DESCHEDULE writes its vPE entry through, and the memory holds the B response past the drain
+  // bound. rst_n falls, rises, falls and rises again inside the drain. The bound counts from the
+  // first fall, so the ports reopen just after it, and the late B is dropped.
+  localparam int DRAIN_LIMIT = 1024;
+  localparam int DRAIN_SLACK = 16;
+  localparam int B_DELAY = 1300;
+  localparam bit [15:0] DRAIN_VPE = 16'd6;
+
+  int w_beats = 0;
+
+  always @(negedge clk)
+    if (axi_wvalid === 1'b1 && axi_wready === 1'b1)
+      w_beats++;
+
+  task automatic drain_reset();
+    longint fall;
+    int     reopen = -1;
+    u_memory.write_latency_min = B_DELAY;
+    u_memory.write_latency_max = B_DELAY;
+    int     w_before = w_beats;
+    send_command(CMD_DESCHEDULE, DRAIN_VPE);
+    while (!(responses == commands_sent && w_beats > w_before))
+      @(posedge clk);
+    #(drive_delay_ns);
+    rst_n = 0;
+    fall = core_cycle;
+    fork
+      begin
+        repeat (500) @(posedge clk);
+        #(drive_delay_ns);
+        rst_n = 1;
+        repeat (100) @(posedge clk);
+        #(drive_delay_ns);
+        rst_n = 0;
+        repeat (100) @(posedge clk);
+        #(drive_delay_ns);
+        rst_n = 1;
+      end
+      begin
+        repeat (2) @(posedge clk);
+        while (reopen < 0 && core_cycle - fall < 2 * B_DELAY) begin
+          @(negedge clk);
+          if (its_evt_ready === 1'b1) begin
+            reopen = int'(core_cycle - fall);
+          end else begin
+            low_in_reset("its_cmd_ready", its_cmd_ready);
+            low_in_reset("its_rsp_valid", its_rsp_valid);
+            low_in_reset("rd_virq_valid", rd_virq_valid);
+            low_in_reset("rd_db_valid", rd_db_valid);
+          end
+        end
+      end
+    join
+    u_memory.write_latency_min = 4;
+    u_memory.write_latency_max = 24;
+    if (reopen >= DRAIN_LIMIT && reopen <= DRAIN_LIMIT + DRAIN_SLACK) begin
+      $display("drain: ports reopened %0d cycles after the first fall of rst_n", reopen);
+    end else begin
+      $display("DRAIN FAIL ports reopened %0d cycles after the first fall of rst_n, expected %0d to %0d", reopen,
+               DRAIN_LIMIT, DRAIN_LIMIT + DRAIN_SLACK);
+      bench_error("drain bound");
+    end
+    repeat (B_DELAY) @(posedge clk);
+  endtask
+
   // RING
   // The first answer to a read asks for the read again, and a later one carries the value.
   bit [7:0] ring_packet [$];
@@ -300,25 +407,98 @@ module reset_xcheck_tb;
     memory.write_qword(48'(SLEEPING_VPE) * 8, {8'h00, 1'b0, 7'd0, 32'h0002, 16'h2002});
   endfunction
 
+  // RESET OPTIONS
+  // The interface note holds the outputs low from the second clk edge of a reset, and at power-up
+  // asks for 16 clk edges, with both clocks running and scan_en and test_mode low, before the
+  // resets rise. A negative lag releases rst_por_n first. Test exit 1 leaves scan shift as the
+  // note states. Test exit 2 keeps rst_por_n high and test exit 3 keeps scan_en and test_mode high
+  // through the reset, both of which the note forbids.
+  localparam real RESET_FALL_NS = 0.1;
+  localparam int  SHIFT_EDGES = 200;
+  int settle_edges = 2;
+  int reset_edges = 16;
+  int por_lag = 0;
+  int test_exit = 0;
+
+  // RESULT
+  task automatic finish_run();
+    $display("events %0d, commands %0d, responses %0d (%0d found), virtual interrupts %0d (%0d recount), doorbells %0d, cycles %0d",
+             events_sent, commands_sent, responses, responses_found, virqs, virqs_recount, doorbells, core_cycle);
+    if (responses != commands_sent)
+      bench_error("not every command was answered");
+    if (virqs < 4 || virqs_recount < 1 || doorbells < 1)
+      bench_error("the traffic did not reach every output");
+    foreach (unknown_samples[key])
+      $display("UNKNOWN %s: %0d samples from cycle %0d", key, unknown_samples[key], unknown_first[key]);
+    $display("unknown control or payload samples %0d, outputs not low in reset %0d", unknown_count, level_count);
+    if (unknown_count == 0 && level_count == 0 && error_count == 0) begin
+      $display("FOUR-STATE PASS");
+    end else begin
+      $display("FOUR-STATE FAIL");
+      $error("four-state check failed");
+    end
+    $finish;
+  endtask
+
   // SEQUENCE
   initial begin
     bit [3:0]  status;
     bit [31:0] value;
     int        attempts;
 
+    void'($value$plusargs("settle_edges=%d", settle_edges));
+    void'($value$plusargs("reset_edges=%d", reset_edges));
+    void'($value$plusargs("por_lag=%d", por_lag));
+    void'($value$plusargs("test_exit=%d", test_exit));
     random_seed(1);
     fill_memory();
 
-    // power-up reset, clocks running
-    repeat (SETTLE_CYCLES) @(posedge clk);
-    in_reset = 1;
-    repeat (RESET_CYCLES - SETTLE_CYCLES) @(posedge clk);
+    // power-up
+    // The reset pins fall just after time zero, so that the synchronizer flops take their
+    // asynchronous reset before the clocks start, as they do in silicon.
+    if (test_exit != 0) begin
+      test_mode = 1;
+      scan_en = 1;
+    end
+    #(RESET_FALL_NS);
+    rst_n = 0;
+    rst_por_n = test_exit == 2;
+    rst_ring_n = 0;
+
+    // scan shift, then test mode left as the interface note states
+    if (test_exit != 0) begin
+      repeat (SHIFT_EDGES) begin
+        @(posedge clk);
+        #(drive_delay_ns);
+        scan_in = 8'(random_below(256));
+      end
+      if (test_exit != 3) begin
+        scan_en = 0;
+        scan_in = 0;
+        @(posedge clk);
+        #(drive_delay_ns);
+        test_mode = 0;
+      end
+    end
+
+    // reset edges with the clocks running
+    for (int edge_count = 1; edge_count <= reset_edges; edge_count++) begin
+      @(posedge clk);
+      if (edge_count == settle_edges)
+        in_reset = 1;
+    end
     #(drive_delay_ns);
     in_reset = 0;
-    rst_n = 1;
+    scan_en = 0;
+    test_mode = 0;
     rst_ring_n = 1;
-    repeat (POR_LAG_CYCLES) @(posedge clk);
+    if (por_lag < 0)
+      rst_por_n = 1;
+    else
+      rst_n = 1;
+    repeat (por_lag < 0 ? -por_lag : por_lag) @(posedge clk);
     #(drive_delay_ns);
+    rst_n = 1;
     rst_por_n = 1;
     @(posedge clk);
     after_reset = 1;
@@ -327,8 +507,17 @@ module reset_xcheck_tb;
 
     // idle, sinks not ready
     repeat (IDLE_CYCLES) @(posedge clk);
-    if (its_evt_ready !== 1'b1 || its_cmd_ready !== 1'b1)
+    if (its_evt_ready !== 1'b1 || its_cmd_ready !== 1'b1) begin
       bench_error("ports not open after the idle time");
+      finish_run();
+    end
+
+    // burst on a warm vPE entry and line
+    sinks_on = 1;
+    send_event(OP_SET, VM, RESIDENT_VPE, 8300);
+    repeat (IDLE_CYCLES) @(posedge clk);
+    sinks_on = 0;
+    burst(RESIDENT_VPE, 8301);
 
     // traffic
     sinks_on = 1;
@@ -356,33 +545,24 @@ module reset_xcheck_tb;
     while (responses < commands_sent && core_cycle < WATCHDOG_CYCLES)
       @(posedge clk);
     repeat (200) @(posedge clk);
+
+    // core reset in mid-traffic, then traffic again
+    drain_reset();
+    send_event(OP_SET, VM, RESIDENT_VPE, 8204);
+    send_command(CMD_SYNC, 0);
+    while (responses < commands_sent && core_cycle < WATCHDOG_CYCLES)
+      @(posedge clk);
+    repeat (200) @(posedge clk);
     sinks_on = 0;
     repeat (100) @(posedge clk);
 
-    // RESULT
-    $display("events %0d, commands %0d, responses %0d (%0d found), virtual interrupts %0d (%0d recount), doorbells %0d, cycles %0d",
-             events_sent, commands_sent, responses, responses_found, virqs, virqs_recount, doorbells, core_cycle);
-    if (responses != commands_sent)
-      bench_error("not every command was answered");
-    if (virqs < 4 || virqs_recount < 1 || doorbells < 1)
-      bench_error("the traffic did not reach every output");
-    foreach (unknown_samples[key])
-      $display("UNKNOWN %s: %0d samples from cycle %0d", key, unknown_samples[key], unknown_first[key]);
-    $display("unknown control or payload samples %0d, outputs not low in reset %0d", unknown_count, level_count);
-    if (unknown_count == 0 && level_count == 0 && error_count == 0) begin
-      $display("FOUR-STATE PASS");
-    end else begin
-      $display("FOUR-STATE FAIL");
-      $error("four-state check failed");
-    end
-    $finish;
+    finish_run();
   end
 
   initial begin
     #(CLK_PERIOD_NS * (WATCHDOG_CYCLES + 1000));
-    $display("FOUR-STATE FAIL: watchdog");
-    $error("watchdog");
-    $finish;
+    bench_error("watchdog");
+    finish_run();
   end
 
 endmodule
