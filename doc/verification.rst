@@ -726,6 +726,22 @@ doorbell port. The survivors and why no port test answers them:
        element (r0), which has no read-write pairs. The condition is already
        false there, so the mutant is equivalent, though the proof did not
        finish in its minute.
+   * - clock of the summary register of page slot 3 inverted at its clock
+       gate (``g_summary[3].u_gate``)
+     - The register then loads at the falling edge with the value that the
+       design loads at the next rising edge, because its enable and data all
+       come from flops. Its one reader is the recount's copy of the summary,
+       loaded while the recount holds the slot. No write or allocation clear
+       of a slot's summary falls in such a cycle, and a core reset clears the
+       copy at the same edge. A command waits for the read-modify-write queue
+       to drain, events of its vPE wait for the recount result, the
+       recount's own clear is written two cycles after the hold ends, and a
+       held slot is not allocated. A fill during the walk changes only the
+       bits of a line that the recount's copy of the present bits still
+       shows as missing, and the walk treats such words alike whatever their
+       summary. The mutant is equivalent for every stimulus that the
+       interface allows. With it on every slot, all runs give the same port
+       values in every cycle as the design, in both simulators.
    * - page slot victim taken in the idle state instead of the pick state
        (``alloc_state == AL_PICK``), control draw
      - The victim is then one cycle older, and differs only when a page is
