@@ -516,15 +516,25 @@ and tap cells and SRAMs (3.5% on route-09, against 28%).
 Test
 ----
 
-- Full scan with mux-D flops in eight chains, stitched by location after
-  global placement: chains 0 to 6 on ``clk`` (about 1,960 flops each) and
-  chain 7 on ``clk_ring`` (119 flops). No chain mixes clocks, so no lockup latch is
-  needed. ASAP7 scan flops have only QN, so chains invert. Both ends of
-  every chain pass an AND gate with ``scan_en``, so the scan ports are
-  constant in functional mode and need no timing exception there. The gate at
-  the output end makes ``scan_en`` to ``scan_out`` a combinational path, the
-  only one of the block. ``scan_en`` is constant in both timed modes, so the
-  path is never timed, and the hand-off timing models carry no arc for it.
+- Full scan with mux-D flops in eight chains, stitched after global
+  placement: chains 0 to 6 on ``clk`` (about 1,960 flops each) and chain 7
+  on ``clk_ring`` (119 flops). ASAP7 scan flops have only QN, so chains
+  invert. Both ends of every chain pass an AND gate with ``scan_en``, so the
+  scan ports are constant in functional mode and need no timing exception
+  there. The gate at the output end makes ``scan_en`` to ``scan_out`` a
+  combinational path, the only one of the block. ``scan_en`` is constant in
+  both timed modes, so the path is never timed, and the hand-off timing
+  models carry no arc for it.
+- Within a chain, the flops behind one clock gate are consecutive and are
+  ordered by location. Each chain passes its gated groups first and its
+  ungated flops after them, so that a shift path crosses from one gate to
+  another only once per group. In shift mode every gate is open, and a
+  shift path between two gates sees their skew. Stitched by location alone,
+  such crossings took about 70% of the block's hold buffers (run
+  scan-01).
+- No chain mixes clocks. The skew between two gates of ``clk`` is some tens
+  of ps at most, so hold repair covers the remaining crossings and no
+  lockup latch is used.
 - During shift every functional output toggles with the scan data, and the
   AXI master's state is arbitrary afterwards. The interface specification
   gives the order in which test mode is left, with the power-on reset.
@@ -556,3 +566,7 @@ Timing budget
      - 1.25 - 0.68 - 0.04 = 0.53 ns for clock-to-output and wire
    * - south, either way
      - 1.25 - 0.56 - 0.04 = 0.65 ns
+
+Hold is repaired at both corners to 2 ps beyond the 8 ps hold uncertainty.
+Sign-off has read hold at FF at most 1.0 ps below the flow's final figure
+(runs route-08 and route-09), and the margin is twice that gap.

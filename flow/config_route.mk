@@ -22,7 +22,12 @@ export CTS_ARGS               = -buf_list $(CTS_BUFFER) -root_buf $(CTS_BUFFER) 
                                 -max_sink_slew 55
 export CLOCK_GATE_CELL        = ICGx2_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 5
+# Sign-off has read fast-corner hold at most 1 ps below the flow's final figure (1.0 ps on
+# route-08, 0.2 ps on route-09 and scan-03), so the flow keeps twice that gap in hand on top of
+# the hold uncertainty. The stock flow drops HOLD_SLACK_MARGIN before detailed routing, so the
+# routed repair reads HOLD_MARGIN_PS.
+export HOLD_MARGIN_PS         = 2
+export HOLD_SLACK_MARGIN      = $(HOLD_MARGIN_PS)
 # Every port meets a buffer first, so later repairs keep the buffers they find, as the one after
 # the tree does (flow/cts_repair.tcl).
 export SKIP_BUFFER_REMOVAL    = 1

@@ -113,11 +113,16 @@ file mkdir build/flow/cts
 source scripts/clock_report.tcl
 clock_report build/flow/cts/clock_tree.txt
 
+# TREE BEFORE REPAIR
+write_db $::env(RESULTS_DIR)/4_0_tree.odb
+
 # REPAIR
-# Every port meets a buffer first, and this repair had removed the one behind rd_db_ready (run
-# route-10), so it keeps the buffers it finds.
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 \
-    -skip_buffer_removal -verbose
+# HOLD_REPAIR_ARGS carries the router's own options for hold repair, set with the tool. Every port
+# meets a buffer first, and this repair had removed the one behind rd_db_ready (run route-10), so
+# it keeps the buffers it finds.
+set hold_options [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_options \
+    -repair_tns 100 -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -202,6 +202,21 @@ $(ROUTED_DEF): $(STAMPS)/route
 worst-paths: $(ROUTED_DEF)
 	$(call worst_paths,route,5_route.odb)
 
+# HOLD CLASSES
+# Hold-critical endpoints and hold cells by class at each stage, with the fast corner loaded alone:
+# placed (ideal clocks), the tree before repair, the repaired tree and the routed layout.
+HOLD_STAGES ?= place:3_place.odb tree:4_0_tree.odb cts:4_cts.odb route:5_route.odb
+
+.PHONY: hold-classes
+hold-classes:
+	for entry in $(HOLD_STAGES); do \
+	    stage=$${entry%%:*}; odb=$${entry#*:}; mkdir -p $(FLOW_DIR)/hold/$$stage; \
+	    HOLD_STAGE=$$stage STAGE_ODB=$$odb STAGE_DIR=$(FLOW_DIR)/hold/$$stage $(ORFS_ROUTE) CORNERS=fast \
+	        run RUN_SCRIPT=flow/hold_classes.tcl RUN_LOG_NAME_STEM=hold_$$stage \
+	        > $(FLOW_DIR)/hold/$$stage/hold.log 2>&1 || { tail -30 $(FLOW_DIR)/hold/$$stage/hold.log; exit 1; }; \
+	    cat $(FLOW_DIR)/hold/$$stage/hold_classes.txt; \
+	done
+
 # GDS
 # The stock finish streams the routed layout with the cells' and SRAMs' own GDS.
 gds: $(ROUTED_GDS)

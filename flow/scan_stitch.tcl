@@ -50,13 +50,28 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# North to south in bands, alternating west and east, or south to north with upward set.
-proc serpentine {flops band upward} {
+# The clock gate whose output clocks a flop, or "" for a flop on the ungated tree.
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return "" }
+        set cell [$driver getInst]
+        if {[string match ICG* [[$cell getMaster] getName]]} { return [$cell getName] }
+        if {![is_repeater [$cell getMaster]]} { return "" }
+        set net [[$cell findITerm A] getNet]
+    }
+    return ""
+}
+
+# North to south in bands, alternating west and east, or south to north with upward set. An item
+# is its x, its y and what it stands for.
+proc serpentine {items band upward} {
     set keyed {}
-    foreach flop $flops {
-        lassign [center $flop] x y
+    foreach item $items {
+        lassign $item x y
         set row [expr {int($y / $band)}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [lindex $item 2]]
     }
     set order [expr {$upward ? "-increasing" : "-decreasing"}]
     set sorted [lsort -integer $order -index 0 [lsort -integer -increasing -index 1 $keyed]]
@@ -64,12 +79,85 @@ proc serpentine {flops band upward} {
 }
 
 # Down the west half of a strip and up the east half.
-proc chain_order {flops band} {
-    set by_x [lsort -integer -index 0 [lmap flop $flops { list [lindex [center $flop] 0] $flop }]]
+proc sweep {items band} {
+    set by_x [lsort -integer -index 0 $items]
     set half [expr {[llength $by_x] / 2}]
-    set west [lmap entry [lrange $by_x 0 [expr {$half - 1}]] { lindex $entry 1 }]
-    set east [lmap entry [lrange $by_x $half end] { lindex $entry 1 }]
-    concat [serpentine $west $band 0] [serpentine $east $band 1]
+    set west [serpentine [lrange $by_x 0 [expr {$half - 1}]] $band 0]
+    concat $west [serpentine [lrange $by_x $half end] $band 1]
+}
+
+# The flops of one clock gate, each the nearest to the one before.
+proc nearest_first {flops x y} {
+    set order {}
+    while {[llength $flops]} {
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach flop $flops {
+            lassign [center $flop] flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$distance < $best_distance} { set best $index; set best_distance $distance }
+            incr index
+        }
+        set flop [lindex $flops $best]
+        lappend order $flop
+        lassign [center $flop] x y
+        set flops [lreplace $flops $best $best]
+    }
+    return $order
+}
+
+# Flops behind one clock gate form a group at its centroid, and each ungated flop stands alone.
+proc stitch_units {flops} {
+    set groups {}
+    set units {}
+    foreach flop $flops {
+        set gate [clock_gate $flop]
+        if {$gate eq ""} {
+            lappend units [list {*}[center $flop] free [list $flop]]
+        } else {
+            dict lappend groups $gate $flop
+        }
+    }
+    dict for {gate members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach flop $members {
+            lassign [center $flop] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members]
+        lappend units [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] gated $members]
+    }
+    return $units
+}
+
+# One sweep over the gated groups, then one over the ungated flops, so that consecutive flops
+# share a clock gate or sit near each other on the ungated tree.
+proc chain_order {units band} {
+    set gated {}
+    set free {}
+    foreach unit $units {
+        lassign $unit x y kind members
+        if {$kind eq "gated"} {
+            lappend gated [list $x $y $members]
+        } else {
+            lappend free [list $x $y [lindex $members 0]]
+        }
+    }
+    set flops {}
+    set groups [sweep $gated $band]
+    if {[llength $groups]} {
+        set x [lindex [center [lindex $groups 0 0]] 0]
+        set y [[[ord::get_db_block] getCoreArea] yMax]
+        foreach members $groups {
+            set ordered [nearest_first $members $x $y]
+            lappend flops {*}$ordered
+            lassign [center [lindex $ordered end]] x y
+        }
+    }
+    concat $flops [sweep $free $band]
 }
 
 # Drops the buffers and tie cells that drove a port before the stitch.
@@ -133,22 +221,37 @@ foreach inst [concat $clock_flops $ring_flops] {
 }
 set first_stages [lsort -unique $first_stages]
 
+# CLOCK GATES
+set gate_sizes {}
+set ungated 0
+foreach unit [stitch_units [concat $clock_flops $ring_flops]] {
+    if {[lindex $unit 2] eq "gated"} { lappend gate_sizes [llength [lindex $unit 3]] } else { incr ungated }
+}
+puts "scan stitch: [llength $gate_sizes] clock gates of 1 to [tcl::mathfunc::max 1 {*}$gate_sizes] flops,\
+    $ungated ungated flops"
+
 # CHAINS
-# Chains 0 to 6 share the clk flops in strips of equal count from west to east, chain 7 takes the
-# clk_ring flops. Each chain runs south along the west half of its strip and back north along the
-# east half, so that it starts and ends near the scan ports on the north edge. QN feeds the next
-# SI, so every stage inverts.
+# Chains 0 to 6 share the clk flops in strips of equal count from west to east, and chain 7 takes
+# the clk_ring flops. The strips are cut from the clock gates' groups in order of x, so a group is
+# split only where a strip ends. Each chain runs south along the west half of its strip and back
+# north along the east half, once over the gated groups and once over the ungated flops, so that
+# it starts and ends near the scan ports on the north edge. Neighbours behind different gates see
+# the skew between the gates in shift, and a chain stitched by location alone took most of the
+# design's hold buffers there. QN feeds the next SI, so every stage inverts.
 set clock_chains 7
 set band [expr {5 * $dbu}]
-set by_x [lsort -integer -index 0 [lmap flop $clock_flops { list [lindex [center $flop] 0] $flop }]]
+set by_x {}
+foreach unit [lsort -integer -index 0 [stitch_units $clock_flops]] {
+    lappend by_x {*}[lindex $unit 3]
+}
 set count [llength $by_x]
 set chains {}
 for {set chain 0} {$chain < $clock_chains} {incr chain} {
     set from [expr {$count * $chain / $clock_chains}]
     set to [expr {$count * ($chain + 1) / $clock_chains - 1}]
-    lappend chains [chain_order [lmap entry [lrange $by_x $from $to] { lindex $entry 1 }] $band]
+    lappend chains [chain_order [stitch_units [lrange $by_x $from $to]] $band]
 }
-lappend chains [chain_order $ring_flops $band]
+lappend chains [chain_order [stitch_units $ring_flops] $band]
 
 set chain 0
 foreach flops $chains {
@@ -195,6 +298,16 @@ foreach flops $chains {
     [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $port_net
     puts "scan stitch: chain $chain, [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+    set changes 0
+    set length 0
+    foreach previous [lrange $flops 0 end-1] flop [lrange $flops 1 end] {
+        if {[clock_gate $flop] ne [clock_gate $previous]} { incr changes }
+        lassign [center $previous] from_x from_y
+        lassign [center $flop] to_x to_y
+        incr length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    }
+    puts [format "scan stitch: chain %d, %d changes of clock gate, %.0f um between flops" $chain $changes \
+        [expr {double($length) / $dbu}]]
     incr chain
 }
 puts "scan stitch: [llength $first_stages] synchronizer first stages kept off the chain ends"

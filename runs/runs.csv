@@ -23,3 +23,8 @@ route-09,1b889c8+,route,0.3106,0.0,0.0055,0,0,10963.6,70705,a buffer between eac
 signoff-03,6f0b0b5,sign-off,0.3236,0.0,0.0041,0,0,11009.7,71254,make signoff on a clean clone of route-08: 27 checks passed; electrical failed on 14 unbuffered scan ports; power 34.4 mW; drop 0.84%
 signoff-04,5cf7bc3,sign-off,0.3157,0.0,0.0053,0,0,10963.6,70705,make signoff on a clean clone of route-09: SIGNOFF PASS with 28 checks; all six own checks pass; power 34.5 mW; drop 0.98%
 synth-03,8f15f4c+,synthesis,,,,,,18219.2,55883,INGRESS_DEPTH 16; 13164 registers; outline derived again at 53% (cells 8222.1 um2 plus SRAMs 10206.4 um2): die 232.146 x 155.52 um
+scan-01,034afb5+,route,0.3220,0.0,0.0067,0,0,10779.2,68483,chains stitched by clock gate then location; 1895 hold buffers at the tree against 4153; 759 of 3190 hold cells on shift paths
+scan-02,034afb5+,route,0.3350,0.0,0.0067,0,0,10804.2,68468,hold margin 2 ps from the flow to sign-off gap; 1909 hold buffers at the tree
+scan-03,034afb5+,route,0.3060,0.0,0.0060,0,0,10746.3,67900,tree repair on missed ends only; 1035 hold buffers at the tree and 2606 hold cells routed; sign-off slack +5.8 ps hold at FF
+scan-04,034afb5+,global route,0.3028,0.0,-0.0061,,,,,incremental repair at global route skipped; stopped at the global-route gate
+scan-05,034afb5+,route,0.2893,0.0,0.0022,0,0,10831.3,69016,strips by flop x in 20 um stripes; 1943 gate changes and 3763 hold cells; not taken
