@@ -5,8 +5,10 @@ SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 
 # PLACE AND ROUTE
 # The layout flow runs on laypnr, which takes OpenROAD's commands and the stock flow's variables.
+# The repair after the clock tree adds hold cells only at ends under the margin, as the routed
+# repair does. Without -hold_missed_only it kept slack in hand at every end near the margin.
 PNR          ?= $(shell command -v laypnr)
-PNR_VARS      = OPENROAD_EXE=$(PNR) TIMING_HOOK=tools/failing_paths.tcl
+PNR_VARS      = OPENROAD_EXE=$(PNR) TIMING_HOOK=tools/failing_paths.tcl HOLD_REPAIR_ARGS=-hold_missed_only
 
 # EQUIVALENCE
 EQUIV        ?= eqcheck
