@@ -41,5 +41,5 @@ export ROUTE_HOLD_LIMIT_PS   = -5
 
 # DETAILED ROUTE AND FINISH
 export DETAILED_ROUTE_END_ITERATION = 64
-export POST_DETAIL_ROUTE_TCL        = flow/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL        = tools/route_repair.tcl
 export SKIP_REPORT_METRICS          = 1

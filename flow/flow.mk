@@ -132,7 +132,7 @@ ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
              NUM_CORES=$(FLOW_THREADS) $(PNR_VARS)
 CTS_TCL    = flow/config_route.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/stage_timing.tcl \
              scripts/clock_report.tcl
-ROUTE_TCL  = flow/route_setup.tcl flow/route_report.tcl flow/route_repair.tcl flow/write_routed.tcl
+ROUTE_TCL  = flow/route_setup.tcl flow/route_report.tcl tools/route_repair.tcl flow/write_routed.tcl
 ROUTED_DEF = $(FLOW_DIR)/route/mysore_vlpi.def
 ROUTED_GDS = $(FLOW_DIR)/route/mysore_vlpi.gds
 
