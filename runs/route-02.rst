@@ -8,14 +8,9 @@ left the three M4 spacing violations at the SRAM pins of route-01.
 
 The stage timing script now passes the extracted wires to the timer. On
 them, and before any further repair, hold came out at +2.4 ps, under the
-5 ps margin of the earlier stages:
-
-.. code-block:: text
-
-   [INFO RCX-0910] Routed: setup slack 210.403, total 0.000, hold slack 2.404, pins at or over limits 0.
-   [INFO RSZ-0046] Found 8 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 1870 hold buffers.
-   [INFO RCX-0911] Round 1 kept: setup slack 210.228, total 0.000, hold slack 8.990, pins at or over limits 0.
+5 ps margin of the earlier stages. The repair found 8 endpoints short and
+inserted 1,870 hold buffers, after which hold read +8.99 ps and setup +210.2
+ps. The router's lines are kept with the tools (``tools/logs/route-02.txt``).
 
 The worst hold paths end at the SRAM data inputs, whose Liberty asks for
 50 ps of hold. The flow therefore repairs once more after detailed route, on

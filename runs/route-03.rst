@@ -12,14 +12,10 @@ now use ``BUFx12_ASAP7_75t_SL``. The tree builder's own figures for ``clk``:
 
 The first run with this tree (route-03) came to +5.0 ps of hold on extracted
 wires, 0.007 ps short of the margin, and the repair after detailed route
-still added 2,171 hold buffers. Given ``-hold_missed_only``, the repair of
-the same layout (route-04) added one buffer:
-
-.. code-block:: text
-
-   [INFO RCX-0910] Routed: setup slack 225.788, total 0.000, hold slack 4.993, pins at or over limits 0.
-   [INFO RSZ-0046] Found 1 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 1 hold buffers.
+still added 2,171 hold buffers. Limited to the ends that miss, the repair of
+the same layout (route-04) added one buffer for the one end found short of
+the margin (+4.993 ps). The router's lines are kept with the tools
+(``tools/logs/route-03.txt``).
 
 Both runs routed with the same three M4 spacing violations at the SRAM pins
 as route-01, and global route again ended without overflow. The make target
