@@ -18,12 +18,8 @@ the SRAMs fill the north band and the registers sit below it. The long wires
 loaded seven leaf nets and delayed their registers, so the register tree
 read 129 ps of skew (``scripts/clock_report.tcl``). Hold repair with a margin
 of 15 ps then found 10,327 endpoints short, most of them shift paths between
-chained flops, and stopped at its buffer cap:
-
-.. code-block:: text
-
-   [INFO RSZ-0046] Found 10327 endpoints with hold violations.
-   [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 14090 buffers
+chained flops, and stopped at its buffer cap after 14,090 buffers. The
+router's lines are kept with the tools (``tools/logs/cts-01.txt``).
 
 Each SRAM now has a BUFx12 of its own at its clock pin, fed from the net
 above the nearest leaf buffer, so the leaf nets keep their own loads. The hold

@@ -9,13 +9,13 @@ M5 and M6 and were kept to those layers.
 Global route removed its overflow in seven extra passes. About 60 gcell
 edges remain over the adjusted capacity, all with free tracks left, so the
 route has no overflow. Timing was met at both corners, and repair on the
-global routes added 2,042 hold buffers for 422 endpoints.
+global routes added 2,042 hold buffers for 422 endpoints. The first routes
+overflowed 12,139 gcell edges, 4,581 of them short of tracks, and the last
+pass left 59 edges with 62 tracks over, none short of tracks. The router's
+lines are kept with the tools (``tools/logs/route-01.txt``).
 
 .. code-block:: text
 
-   [INFO GRT-9038] Overflow of the first routes: 28480 tracks on 12139 gcell edges, 4581 edges short of tracks.
-   [INFO GRT-9038] Overflow: 62 tracks on 59 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9010] 49 gcell edges exceed the adjusted capacity by 51 tracks; all have free tracks.
    slow  wns_ps    213.2 tns_ps        0.0 hold_ps     17.0
    fast  wns_ps    310.7 tns_ps        0.0 hold_ps      7.8
 
@@ -26,14 +26,9 @@ at y = 115.68 um). The router reports the same three pins as reachable only
 through a blockage, so they need a change in the floorplan, not more
 routing passes.
 
-The router did not keep the trunk rule:
-
-.. code-block:: text
-
-   [WARNING DRT-9973] Wires of wide rules on M5 M6 keep the least width and are written as taper,
-   without the rule's spacing, since the cuts under them have to be as wide as the metal, or the
-   layer's table of widths lacks theirs.
-   [INFO DRT-9922] 8062 um of the wire of nets with a non-default rule are written as TAPER.
+The router did not keep the trunk rule. It kept the least width on M5 and
+M6 for the 8,062 um of trunk wire and wrote it as taper without the rule's
+spacing, since the cuts under such wires must be as wide as the metal.
 
 The trunks now take double spacing alone, which the router keeps (route-02).
 The double width of the specification's clocking section is not met.
