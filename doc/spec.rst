@@ -258,6 +258,10 @@ Arbitration
 - Configuration arrays: an event's read, then fill writes, then the recount,
   then doorbell checks. A requester refused 8 cycles in a row wins the next
   cycle, so nothing starves. An event loses at most one cycle to that rule.
+- AXI read queue: the vPE, configuration and pending caches round robin in
+  that order, from the vPE cache after reset and moving on only when the queue
+  takes a read, so that a recount fetching its page cannot hold back a vPE or
+  configuration fill.
 
 Pending read-modify-write
 -------------------------

@@ -320,12 +320,13 @@ Runs
    * - ``models``
      - the 21 counterexamples of the protocol models, one after another, then
        a page slot eviction after seven of eight pages were touched, a
-       recount of a full page under a stream of resident events, and a
-       SCHEDULE answered while checks of its page still wait
+       recount of a full page under a stream of resident events, a
+       SCHEDULE answered while checks of its page still wait, and reads of
+       all three caches waiting while ARREADY is low
      - memory after each case, the written-back page, recount duration, no
-       doorbell after the SCHEDULE response
+       doorbell after the SCHEDULE response, order of the AXI reads
      - protocol models, page slot LRU, starvation rule, SCHEDULE clearing
-       the checks of its page
+       the checks of its page, round robin of the AXI read queue
 
 Every run ends with a SYNC, a memory comparison and a check that nothing
 expected is missing. A watchdog ends a run after 400,000 core cycles, and each
@@ -379,8 +380,8 @@ Figures
      - the window of the storm, for the power analysis
      - 11,277, 15,481
 
-Together the runs cover 98.8% of the RTL's lines and 98.3% of its branches
-(sign-off coverage check in ``build/signoff/bench``, against 90% for each).
+Together the runs cover 98.6% of the RTL's lines and 98.2% of its branches
+(sign-off coverage check, against 90% for each).
 The landing checks run coverage with the bench from RTL freeze on.
 
 A recount measured from its command to its response holds a fixed cost for
@@ -488,6 +489,30 @@ checks of A would still wait. A check that the SCHEDULE failed to clear
 reaches word 100 about 250 cycles later and rings for a resident vPE, which
 the doorbell rules refuse. A DESCHEDULE of A follows 600 cycles after the
 response.
+
+READ_ROUND_ROBIN checks the order in which the AXI read queue takes the three
+caches (design specification, section Arbitration). The memory holds ARREADY
+low, and events 40 cycles apart bring one read from each cache: a vPE entry
+that is not cached, a pending line that is not present and a configuration
+line dropped by INV_CONFIG. The block holds these three in its AR register and
+read queue. Three more events then leave one read waiting in each cache, and
+40 cycles later ARREADY rises. The testbench names each AR by its table
+address, and the six must come in this order:
+
+- vPE entry, pending line and configuration line, as they were asked for.
+- Pending line, vPE entry and configuration line, which is the round robin
+  after a configuration read.
+
+An arbiter that moves on in a cycle without an accepted read turns while the
+reads wait, so its order depends on the cycle of the release. The case
+therefore runs three times, with the release one cycle later each time.
+Pending lines are read for non-resident clears, which leave no doorbell check
+and so no configuration read of their own, and the memory answers reads after
+40 cycles, so no fill starts a new request before the six ARs have gone. The
+case relies on the block holding exactly three reads behind a low ARREADY. A
+deeper read path would take the second three in the order they came, and the
+case would fail until it sends more reads ahead of them. The three rounds add
+about 1,450 cycles to the ``models`` run.
 
 Readings of the specification
 -----------------------------
@@ -674,6 +699,13 @@ Each of these faults, put into a copy of the RTL, made the named runs fail:
    * - failing map rotated by one bit in ``BIST_STATUS``
      - ``bist``: the neighbouring macro's bit, 0x0100_0002 for pending
        bank 2
+   * - case item ``2'd1`` of the AXI read arbiter matched as ``2'd0``, so
+       a configuration read is followed by the order after reset
+     - ``models``: READ_ROUND_ROBIN, vPE entry, configuration line, pending
+       line after the configuration read, at all three release cycles
+   * - ``last_grant`` of the AXI read arbiter loaded in every cycle
+     - ``models``: READ_ROUND_ROBIN, a different wrong order at each of the
+       three release cycles
 
 The power-on reset check was run on that copy with a random start state
 (``+verilator+rand+reset+2``) and seeds 1 to 6. Seeds 1, 3 and 6 failed at
@@ -683,15 +715,18 @@ committed RTL does with those seeds. With an all-ones start state the copy
 passes, because that state is the hold mode of the master. The committed RTL
 passes with seeds 1, 3, 6, 8 and 9 and with all-ones.
 
-The sign-off mutant check (run folder ``build/signoff/bench/mutants``) catches 26
-of the 30 mutants drawn over all modules, one more being proved equivalent,
-and 16 of the 20 in control logic, so both bars are met. The ``resident`` run
-catches the starvation count mutant (``refused_recount >= 4'd7`` with bit 1
-inverted, so the recount wins after 6 refusals), by the presentations during
-the walk under the resident stream. The ``models`` run catches the recount
-starvation mutant (``!recount_grant`` inverted), which stalls
-RECOUNT_UNDER_STREAM past its bound, and a held doorbell overwritten at the
-doorbell port. The survivors and why no port test answers them:
+The sign-off mutant check catches 26 of the 30 mutants drawn over all
+modules, and 17 of the 20 in control logic, where one more was proved
+equivalent, so both bars are met. The ``resident`` run catches the starvation
+count mutant (``refused_recount >= 4'd7`` with bit 1 inverted, so the recount
+wins after 6 refusals), by the presentations during the walk under the
+resident stream. The ``models`` run catches the recount starvation mutant
+(``!recount_grant`` inverted), which stalls RECOUNT_UNDER_STREAM past its
+bound, and a held doorbell overwritten at the doorbell port. It also catches
+both mutants of the AXI read arbiter, case item ``2'd1`` of ``rdq_grant``
+matched as ``2'd0`` and ``last_grant`` loaded in every cycle, by the AR order
+of READ_ROUND_ROBIN at every release cycle. The survivors and why no port test
+answers them:
 
 .. list-table::
    :header-rows: 1
@@ -699,14 +734,6 @@ doorbell port. The survivors and why no port test answers them:
 
    * - Mutant
      - Reason
-   * - case item ``2'd1`` of the memory port arbiter matched as ``2'd0``
-       (``rdq_grant``), and in the control draw ``last_grant`` updated in
-       every cycle
-     - With the first, the pending reads go first after a vPE read and the
-       vPE reads after a configuration read. With the second, an idle cycle
-       counts as a grant to the vPE reads. Every request is still served,
-       and only the order and timing of AR requests change. The
-       specification does not order the requesters of the AXI read queue.
    * - doorbell check hold on the wrong slots while a check bit is written
        (``check_hold``)
      - For the one cycle between a pending write and its check bit, the hold

@@ -40,6 +40,7 @@ module axi_mem
   int          write_latency_max = 24;
   int          ready_percent = 100;    // each request channel, each cycle
   int          w_ready_percent = 100;  // W alone, to hold write data behind its AW
+  bit          ar_hold = 0;            // ARREADY low while set
   int          error_percent = 0;      // R beats and B responses with SLVERR
   bit          interleave = 0;         // R beats of different IDs may interleave
   bit          quiet = 1;              // no handshake at all, until the first reset has acted
@@ -205,7 +206,8 @@ module axi_mem
     end
 
     // NEXT OUTPUTS
-    next_arready = !quiet && chance(ready_percent);
+    // The draw is made while AR is held too, so that the hold leaves the random sequence alone.
+    next_arready = !quiet && chance(ready_percent) && !ar_hold;
     next_awready = !quiet && chance(ready_percent);
     next_wready = !quiet && chance(ready_percent) && chance(w_ready_percent);
 

@@ -955,6 +955,14 @@ module mysore_vlpi_tb;
     if (write_log_on && axi_awvalid && axi_awready)
       write_log.push_back(axi_awaddr);
 
+  // READ ADDRESS LOG
+  bit       read_log_on = 0;
+  address_t read_log [$];
+
+  always @(negedge clk)
+    if (read_log_on && axi_arvalid && axi_arready)
+      read_log.push_back(axi_araddr);
+
   // TEST PROGRAM
   // The sequences live in a class, so that the simulator keeps each task out
   // of line instead of copying it into every caller.
@@ -2227,6 +2235,99 @@ module mysore_vlpi_tb;
         send(OP_SET, fresh_vpe(0), intid_at(word, 40 + i));
     endtask
 
+    // With ARREADY low the block holds three reads, in the AR register and a
+    // read queue of two. A vPE, a pending and a configuration read fill them,
+    // and then one more read waits in each cache. After the configuration read
+    // the round robin must take the pending, vPE and configuration reads in
+    // that order. A cache asks for one read at a time, so events go 40 cycles
+    // apart.
+    task read_round_robin(int offset);
+      bit [15:0] entry_first = fresh_vpe(1);
+      bit [15:0] pending_first = fresh_vpe(0);
+      bit [15:0] config_first = fresh_vpe(1);
+      bit [15:0] pending_second = fresh_vpe(0);
+      bit [15:0] config_second = fresh_vpe(1);
+      bit [15:0] entry_second = fresh_vpe(1);
+      address_t  expected [$];
+      string     kinds [$];
+      string     seen = "";
+      string     wanted = "";
+      bit        wrong = 0;
+      int        waited = 0;
+
+      // entries and pages cached, configuration dropped
+      send(OP_CLEAR, pending_first, intid_at(0, 40));
+      send(OP_CLEAR, pending_second, intid_at(0, 41));
+      send(OP_SET, config_first, intid_at(1, 1));
+      send(OP_SET, config_second, intid_at(1, 2));
+      wait_quiet("READ_ROUND_ROBIN warm-up");
+      send_command(CMD_INV_CONFIG, 16'h0);
+      wait_quiet("READ_ROUND_ROBIN invalidation");
+
+      expected.push_back(model.entry_address(entry_first) & ~address_t'(31));
+      expected.push_back((model.page_address(model.vpes[pending_first]) + address_t'((intid_at(8, 40) - FIRST_INTID) / 8))
+                         & ~address_t'(31));
+      expected.push_back(model.config_address(VM_A, intid_at(3, 4)) & ~address_t'(63));
+      expected.push_back((model.page_address(model.vpes[pending_second]) + address_t'((intid_at(8, 41) - FIRST_INTID) / 8))
+                         & ~address_t'(31));
+      expected.push_back(model.entry_address(entry_second) & ~address_t'(31));
+      expected.push_back(model.config_address(VM_A, intid_at(4, 6)) & ~address_t'(63));
+      kinds = '{"vPE entry 1", "pending line 1", "configuration line 1", "pending line 2", "vPE entry 2",
+                "configuration line 2"};
+
+      // three reads taken, three waiting
+      u_memory.read_latency_min = 40;
+      u_memory.read_latency_max = 40;
+      u_memory.ar_hold = 1;
+      read_log.delete();
+      read_log_on = 1;
+      send(OP_SET, entry_first, intid_at(2, 3));
+      repeat (40)
+        @(posedge clk);
+      send(OP_CLEAR, pending_first, intid_at(8, 40));
+      repeat (40)
+        @(posedge clk);
+      send(OP_SET, config_first, intid_at(3, 4));
+      repeat (40)
+        @(posedge clk);
+      send(OP_SET, entry_second, intid_at(2, 5));
+      repeat (40)
+        @(posedge clk);
+      send(OP_CLEAR, pending_second, intid_at(8, 41));
+      repeat (40)
+        @(posedge clk);
+      send(OP_SET, config_second, intid_at(4, 6));
+      repeat (40 + offset)
+        @(posedge clk);
+      if (read_log.size() != 0)
+        bench_error($sformatf("READ_ROUND_ROBIN: AR %h accepted while ARREADY was low", read_log[0]));
+
+      // release and compare
+      u_memory.ar_hold = 0;
+      while (read_log.size() < 6 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      read_log_on = 0;
+
+      for (int i = 0; i < 6; i++) begin
+        string kind = "none";
+        if (i < read_log.size()) begin
+          kind = $sformatf("%h", read_log[i]);
+          foreach (expected[k])
+            if (read_log[i] == expected[k])
+              kind = kinds[k];
+        end
+        seen = {seen, i > 0 ? ", " : "", kind};
+        wanted = {wanted, i > 0 ? ", " : "", kinds[i]};
+        if (i >= read_log.size() || read_log[i] != expected[i])
+          wrong = 1;
+      end
+      if (wrong)
+        bench_error($sformatf("READ_ROUND_ROBIN, release offset %0d: AR order %s, expected %s", offset, seen, wanted));
+      finish_scenario("READ_ROUND_ROBIN");
+    endtask
+
     task run_models();
       bit [15:0] a;
       bit [15:0] b;
@@ -2568,6 +2669,12 @@ module mysore_vlpi_tb;
         @(posedge clk);
       send_command(CMD_DESCHEDULE, a);
       finish_scenario("SCHEDULE_BEHIND_CHECKS");
+
+      // An arbiter that moves its last grant in a cycle without an accepted
+      // read turns while the reads wait, so the release comes at three offsets.
+      scenario("READ_ROUND_ROBIN");
+      for (int offset = 0; offset < 3; offset++)
+        read_round_robin(offset);
 
       // The two reset cases come last, because the core reset clears the bases.
       for (int variant = 0; variant < 2; variant++) begin
