@@ -431,7 +431,7 @@ $(HANDOFF_DIR)/checked: $(HANDOFF_CHECKED)
 	    --lib $(filter-out fast=%,$(call mode_libs,func)) fast=$(HANDOFF_CASE)/two_corners/mysore_vlpi_func_fast.lib, \
 	    ^MISS corners: clk minimum period)
 	awk '/^    pin\("rd_virq_valid"\)/ { pin = 1 } pin && !done && /values\("/ { rest = $$0; line = ""; \
-	    while (match(rest, /[0-9]+\.[0-9]+/)) { line = line substr(rest, 1, RSTART - 1) sprintf("%.2f", 1.03 * substr(rest, RSTART, RLENGTH)); \
+	    while (match(rest, /[0-9]+(\.[0-9]+)?/)) { line = line substr(rest, 1, RSTART - 1) sprintf("%.2f", 1.03 * substr(rest, RSTART, RLENGTH)); \
 	    rest = substr(rest, RSTART + RLENGTH) } $$0 = line rest; done = 1 } { print }' \
 	    $(@D)/mysore_vlpi_func_slow.lib > $(HANDOFF_CASE)/drifted.lib
 	$(call view_case,drifted,--lef $(@D)/mysore_vlpi.lef \
