@@ -28,3 +28,6 @@ scan-02,034afb5+,route,0.3350,0.0,0.0067,0,0,10804.2,68468,hold margin 2 ps from
 scan-03,034afb5+,route,0.3060,0.0,0.0060,0,0,10746.3,67900,tree repair on missed ends only; 1035 hold buffers at the tree and 2606 hold cells routed; sign-off slack +5.8 ps hold at FF
 scan-04,034afb5+,global route,0.3028,0.0,-0.0061,,,,,incremental repair at global route skipped; stopped at the global-route gate
 scan-05,034afb5+,route,0.2893,0.0,0.0022,0,0,10831.3,69016,strips by flop x in 20 um stripes; 1943 gate changes and 3763 hold cells; not taken
+route-10,49e4000,route,0.2934,0.0,0.0055,0,0,10197.4,66291,first layout of the depth-16 outline; sign-off electrical failed: rd_db_ready without a port buffer
+route-11,f435c57,route,0.2901,0.0,0.0002,0,0,10224.4,66969,every input buffered ahead of the tree and port buffers kept in repair; sign-off hold +2.97 ps; drop 1.00% at eleven bumps
+route-12,32386b9,route,0.2794,0.0,0.0064,0,0,9979.6,63841,chains stitched by clock gate; tree repair on missed ends; hold margin 2 ps; 3309 hold cells (5495 on route-09)
