@@ -192,5 +192,6 @@ in hand and needs nothing.
      - not recorded
      - 136
 
-Not run on route-10 and route-11: the own checks and the hand-off views. The
-sign-off figures of route-12 are those of the final sign-off run.
+Sign-off's slack and electrical checks on route-12 alone (run slack12)
+passed, with +286.7 ps of setup and +6.28 ps of hold. Not run on route-10
+and route-11: the own checks and the hand-off views.
