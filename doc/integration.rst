@@ -7,10 +7,10 @@ its east edge toward the redistributor fabric and its south edge toward the
 mesh stop. The port behaviour is stated in the interface specification
 (Mysore-VLPI interface), and the structure in the design specification.
 
-Figures below come from the route-09 layout. Power and drop come from
-sign-off run signoff-04, and clock arrivals, model checks and slack
-comparisons from ``make handoff`` on the same layout. They will be replaced by
-those of the final run.
+Figures below come from the route-12 layout. Clock arrivals, model checks and
+slack comparisons come from ``make handoff`` on route-12, and sign-off's own
+slack from run slack12 on the same layout. Power and drop come from run ir11
+on route-11, which has the same outline and bumps.
 
 Outline and pins
 ----------------
@@ -21,11 +21,11 @@ Outline and pins
    * - Item
      - Value
    * - die
-     - 234.036 um by 159.84 um
+     - 232.146 um by 155.52 um
    * - core
-     - 231.876 um by 155.52 um
+     - 229.986 um by 151.2 um from (1.08, 2.16) um
    * - keep-out
-     - 25 um by 25 um in the northeast corner, from (209.036, 134.84) um to
+     - 25 um by 25 um in the northeast corner, from (207.146, 130.52) um to
        the corner
    * - signal layers
      - M1 to M7
@@ -87,9 +87,12 @@ Clocks
 are 10 ns in shift mode. The mean arrival is the average, over the clock's
 rising-edge registers (clock gates and SRAMs aside), of the midpoint of each
 register's early and late arrival, with the constraints' derates. The early
-and late means are what the standalone constraints add to the budgets.
+and late means are what the standalone constraints add to the budgets. The
+insertion delay is the latest arrival at a register. The router's clock
+report on route-12 gives 40.6 ps of skew on ``clk`` at slow and 33.1 ps at
+fast.
 
-.. list-table:: ``clk``, 13,928 registers
+.. list-table:: ``clk``, 13,054 registers, make handoff on route-12
    :header-rows: 1
 
    * - Corner
@@ -98,22 +101,22 @@ and late means are what the standalone constraints add to the budgets.
      - Early mean
      - Late mean
    * - slow
-     - 286.0 ps
-     - 235.9 ps
-     - 218.1 ps
-     - 253.6 ps
+     - 264.3 ps
+     - 221.7 ps
+     - 204.6 ps
+     - 238.8 ps
    * - typical
-     - 227.3 ps
-     - 182.7 ps
-     - 169.3 ps
-     - 196.2 ps
+     - 207.1 ps
+     - 170.9 ps
+     - 158.1 ps
+     - 183.8 ps
    * - fast
-     - 195.3 ps
-     - 153.6 ps
-     - 142.6 ps
-     - 164.7 ps
+     - 176.9 ps
+     - 143.5 ps
+     - 133.0 ps
+     - 154.1 ps
 
-.. list-table:: ``clk_ring``, 121 registers
+.. list-table:: ``clk_ring``, 121 registers, make handoff on route-12
    :header-rows: 1
 
    * - Corner
@@ -122,19 +125,19 @@ and late means are what the standalone constraints add to the budgets.
      - Early mean
      - Late mean
    * - slow
-     - 130.7 ps
-     - 119.3 ps
-     - 110.4 ps
-     - 128.3 ps
+     - 131.1 ps
+     - 119.1 ps
+     - 110.7 ps
+     - 127.6 ps
    * - typical
-     - 101.6 ps
+     - 102.6 ps
      - 92.6 ps
-     - 85.9 ps
-     - 99.3 ps
+     - 86.3 ps
+     - 99.0 ps
    * - fast
-     - 85.6 ps
-     - 77.7 ps
-     - 72.3 ps
+     - 87.4 ps
+     - 78.0 ps
+     - 72.8 ps
      - 83.2 ps
 
 Resets
@@ -179,12 +182,12 @@ the block is in test mode, and test mode is left through the power-up reset.
    * - Chains
      - Clock
      - Flops in each
-   * - 0, 2, 4
+   * - 0, 3
      - ``clk``
-     - 1,987
-   * - 1, 3, 5, 6
+     - 1,862
+   * - 1, 2, 4, 5, 6
      - ``clk``
-     - 1,988
+     - 1,863
    * - 7
      - ``clk_ring``
      - 119
@@ -205,8 +208,9 @@ Power
 
 The block's grid is fed from the chip's bump array, a checkerboard of VDD and
 VSS bumps on a 50 um pitch with the first site 25 um in from the southwest
-die corner. Fourteen sites lie on the block. The site at (225, 125) um is left
-to the monitor in the keep-out, so the block uses these:
+die corner. Twelve sites lie on the block. The site at (175, 125) um, a VSS
+site and the nearest to the keep-out, is left to the monitor, so the block
+uses these:
 
 .. list-table::
    :header-rows: 1
@@ -214,31 +218,29 @@ to the monitor in the keep-out, so the block uses these:
    * - Rail
      - Bumps (um)
    * - VDD
-     - (25, 25), (125, 25), (225, 25), (75, 75), (175, 75), (25, 125),
-       (125, 125)
+     - (25, 25), (125, 25), (75, 75), (175, 75), (25, 125), (125, 125)
    * - VSS
-     - (75, 25), (175, 25), (25, 75), (125, 75), (225, 75), (75, 125),
-       (175, 125)
+     - (75, 25), (175, 25), (25, 75), (125, 75), (75, 125)
 
 M8 and M9 straps under every pad are of the pad's own rail.
 
-.. list-table:: Peak workload, run signoff-04
+.. list-table:: Peak workload, run ir11 on route-11, estimates
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - power at the typical corner, workload storm window
-     - 34.5 mW (21.8 mW SRAMs, 5.6 mW clock, 1.6 mW leakage)
+     - 33.8 mW (21.7 mW SRAMs, 5.3 mW clock, 1.6 mW leakage)
      -
    * - static drop, VDD
-     - 6.84 mV (0.98%)
-     - 2.4%, which is 3% at 1.25 times the power
-   * - static drop, VSS
-     - 6.04 mV (0.86%)
+     - 4.76 mV (0.68%)
      - 2.4%
+   * - static drop, VSS
+     - 7.03 mV (1.00%)
+     - 2.4%, which is 3% at 1.25 times the power
 
-At 1.25 times the power the drop scales to 1.2% on VDD and 1.1% on VSS.
+At 1.25 times the power the drop scales to 0.85% on VDD and 1.26% on VSS.
 ``doc/ir_map.png`` shows the drop over the die for each rail, with the bump
 feed points, and ``make ir-map`` draws it again from a sign-off run.
 
@@ -250,9 +252,9 @@ What the block expects of its neighbours
 - Drivers no weaker than ``BUFx2_ASAP7_75t_L`` on every input and at most
   10 fF on every output, with the outside delays above.
 - Clock edges at ``clk`` and ``clk_ring`` no sharper than such a driver gives.
-  Hold inside the block depends on it in shift mode: with an ideal edge at
-  the clock ports, shift hold read -1.1 ps at slow and -4.3 ps at fast,
-  against +19.9 ps and +5.5 ps with the driver.
+  Hold inside the block depends on it in shift mode. On route-09, with an
+  ideal edge at the clock ports, shift hold read -1.1 ps at slow and -4.3 ps
+  at fast, against +19.9 ps and +5.5 ps with the driver.
 - Every valid/ready port transfers on a rising ``clk`` edge at which both are
   high. A valid, once high, holds with its data until the transfer. No output
   depends combinationally on an input.
@@ -270,9 +272,9 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the finished
 layout of the ``gds`` target (the flow's ``6_final.odb`` and the merged GDS),
 and ends with the view check. On four threads it takes five to seven minutes.
-``make release-views`` then copies the abstract and the six timing models into
-``views/``, where they are committed. Sign-off compares those with the ones
-just built.
+``make release-views`` then copies the abstract and the six timing models
+(``func`` and ``shift`` at slow, typical and fast) into ``views/``, where those
+of route-12 are committed. Sign-off compares those with the ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +353,9 @@ Timing models
   A fast model written with the slow corner loaded beside it took the slow
   corner's minimum period.
 - The models are written from the standalone constraints without their
-  ``set_driving_cell`` line, since the top's own drivers take its place. A
-  slow model written with that line kept had the same arcs within 0.6 ps.
+  ``set_driving_cell`` line, since the top's own drivers take its place. On
+  route-09 a slow model written with that line kept had the same arcs within
+  0.6 ps.
 - The constraints' derates are counted in the setup and hold arcs and not in
   the clock-to-output arcs, which the top derates itself.
 - Each model's first line names its generator in place of the tool's own.
@@ -389,7 +392,7 @@ keep-out, the slow and fast models in swapped order, a fast model written with
 the slow corner loaded too, and a slow model whose clock-to-output of
 ``rd_virq_valid`` is 3% longer than flat.
 
-.. list-table:: Model arcs against flat timing, route-09
+.. list-table:: Model arcs against flat timing, make handoff on route-12
    :header-rows: 1
 
    * - Mode
@@ -397,12 +400,12 @@ the slow corner loaded too, and a slow model whose clock-to-output of
      - Largest difference, slow / typical / fast
    * - ``func``
      - 3,568
-     - -0.53 / +0.33 / -0.25 ps
+     - -0.49 / -0.35 / -0.28 ps
    * - ``shift``
      - 3,632
-     - -0.64 / +0.33 / -0.26 ps
+     - -0.70 / -0.35 / -0.28 ps
 
-.. list-table:: Standalone constraints against sign-off slack, route-09
+.. list-table:: Standalone constraints against sign-off slack, make handoff on route-12
    :header-rows: 1
 
    * - Mode, corner
@@ -411,33 +414,32 @@ the slow corner loaded too, and a slow model whose clock-to-output of
      - Standalone
    * - ``func``, slow
      - setup, all paths / outputs
-     - +309.9 / +324.2 ps
-     - +310.9 / +315.5 ps
+     - +279.4 / +316.5 ps
+     - +279.9 / +307.3 ps
    * - ``func``, fast
      - hold, all paths / outputs
-     - +5.5 / +31.4 ps
-     - +5.4 / +24.5 ps
+     - +6.4 / +26.0 ps
+     - +6.3 / +20.1 ps
    * - ``shift``, slow
      - setup, all paths / outputs
-     - +864.6 / +5,194.6 ps
-     - +864.4 / +5,221.6 ps
+     - +856.1 / +5,212.3 ps
+     - +859.1 / +5,202.6 ps
    * - ``shift``, fast
      - hold, all paths / outputs
-     - +5.5 / +31.4 ps
-     - +6.8 / +26.5 ps
+     - +6.4 / +26.0 ps
+     - +8.5 / +41.2 ps
 
-The committed slacks are the flow's own. Sign-off itself gave +315.7 ps of
-setup and +5.3 ps of hold in run signoff-04. In shift mode the plain session
+The committed slacks are the flow's own. Sign-off itself gave +286.7 ps of
+setup and +6.28 ps of hold in run slack12. In shift mode the plain session
 leaves the registers behind clock gates untimed, because OpenSTA passes no edge
-through a gate whose test enable is held at 1. Its worst output path is then
-``ring_out_data[7]`` rather than ``scan_out[3]``, which is why its output
-slack reads 27 ps above the committed one. The router's timer, which times
-those registers, gives +5,185.8 ps with the same standalone file.
+through a gate whose test enable is held at 1. Its shift slacks can therefore
+read above the committed ones, as the output hold at fast does here by 15 ps.
 
 Typical-only SRAM views
 -----------------------
 
 The SRAMs have typical views only. Every figure that involves them is an
 estimate: timing through the SRAMs at the slow and fast corners (taken at
-typical with a doubled derate), the SRAM share of the power, the static drop
-and the IR map, and those arcs of the models whose paths pass through an SRAM.
+typical with a doubled derate), the power of run ir11 (21.7 mW of it in the
+SRAMs), the static drop and the IR map, and those arcs of the models whose
+paths pass through an SRAM.
