@@ -648,6 +648,44 @@ request of the ring interface reaches the core through an unreset
 synchronizer, and the first ``clk_ring`` edge comes at about the eighth
 ``clk`` edge. The 16 edges of the rule include two ``clk_ring`` edges.
 
+Own checks under sign-off
+-------------------------
+
+Sign-off's faults check plants one fault for each own check in its copy of
+the project and build. The check must pass on a clean copy and fail on the
+fault with the line below. There the checks run with ``BUILT_ONLY=1``, so that
+make reads the built files as they stand and remakes no flow stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - Line printed
+   * - chain 5 of the routed netlist cut in its middle
+     - ``make scan-flush``
+     - ``scan_chains: chain 5: 0 scan paths leave net ...``
+   * - ``rd_db_valid`` without its reset in the output queue RTL
+     - ``make four-state``
+     - ``UNKNOWN rd_db_valid after reset: ...``
+   * - every LVT cell of the routed DEF changed to its SLVT twin
+     - ``make check-targets``
+     - ``TARGETS FAIL (slvt_share)``
+   * - the first SRAM of the placed DEF turned to S
+     - ``make check-floorplan``
+     - ``MISS ... is S, not R0 (N) or MY (FN)``
+   * - ``MAX_ROUTING_LAYER`` set to M9 in the flow settings
+     - ``make check-floorplan``
+     - ``MISS routing layers M2..M9, not M2..M7``
+   * - pin ``rd_db_valid`` removed from the hand-off LEF
+     - ``make handoff`` (view check)
+     - ``MISS LEF: no pin rd_db_valid``
+
+The cut chain is found by the trace before any flush is simulated, so the
+flush itself is seen to fail only on the three cases of its target. The
+dropped reset is found by the RTL run, and no fault reaches the four-state run
+on the netlist.
+
 Checks seen to fail
 -------------------
 

@@ -33,6 +33,12 @@ endef
 .PHONY: synth floorplan place equiv check-floorplan FORCE
 FORCE:
 
+# OWN CHECKS ON BUILT FILES
+# With BUILT_ONLY=1 an own check runs again on the files already built and remakes nothing before
+# it. The fault items of the sign-off configuration call the checks so, because a planted fault
+# changes a source or a built file, and make would remake the stages behind it in sign-off's copy.
+built = $(if $(BUILT_ONLY),FORCE,$(1))
+
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
@@ -102,7 +108,7 @@ FLOORPLAN_CASE = tests/cases/floorplan/turned_macro.def tests/cases/floorplan/wr
 $(STAMPS)/check-floorplan: $(FLOW_DIR)/place/checked FORCE
 	$(call stamp,$(PLACED_DEF) flow/config.mk scripts/check_floorplan.py $(FLOORPLAN_CASE))
 
-$(FLOW_DIR)/check/passed: $(STAMPS)/check-floorplan
+$(FLOW_DIR)/check/passed: $(call built,$(STAMPS)/check-floorplan)
 	mkdir -p $(@D)
 	$(PYTHON) scripts/check_floorplan.py --def $(word 1,$(FLOORPLAN_CASE)) --config $(word 2,$(FLOORPLAN_CASE)) \
 	    > $(@D)/bad_case.txt; test $$? -eq 1 || { cat $(@D)/bad_case.txt; echo "the check passed a bad floorplan"; exit 1; }
@@ -413,7 +419,7 @@ HANDOFF_CHECKED = $(HANDOFF_VIEWS) $(HANDOFF_SLACKS) \
                   $(HANDOFF_CASE)/two_corners/mysore_vlpi_func_fast.lib \
                   scripts/check_views.py scripts/check_floorplan.py
 
-$(HANDOFF_DIR)/checked: $(HANDOFF_CHECKED)
+$(HANDOFF_DIR)/checked: $(call built,$(HANDOFF_CHECKED))
 	rm -f $@
 	mkdir -p $(HANDOFF_CASE)
 	sed '/^  PIN rd_virq_valid$$/,/^  END rd_virq_valid$$/d' $(@D)/mysore_vlpi.lef > $(HANDOFF_CASE)/missing_pin.lef
@@ -504,7 +510,7 @@ $(SIM_DIR)/stamps/scan-flush: $(SIM_NETLIST) FORCE
 	@mkdir -p $(@D)
 	$(call sim_stamp,$(SIM_NETLIST) $(STITCH_LOG) tb/scan_flush_tb.sv scripts/scan_chains.py scripts/sim_models.py)
 
-$(SCAN_DIR)/passed: $(SIM_DIR)/stamps/scan-flush
+$(SCAN_DIR)/passed: $(call built,$(SIM_DIR)/stamps/scan-flush)
 	rm -rf $(SCAN_DIR)
 	mkdir -p $(SCAN_DIR)
 	$(call make_models,$(SCAN_DIR))
@@ -546,7 +552,7 @@ $(SIM_DIR)/stamps/four-state: $(SIM_NETLIST) FORCE
 	@mkdir -p $(@D)
 	$(call sim_stamp,$(RTL_FILES) $(SIM_NETLIST) $(XCHECK_BENCH) $(XCHECK_CASE) scripts/drop_reset.py scripts/sim_models.py)
 
-$(XCHECK_DIR)/passed: $(SIM_DIR)/stamps/four-state
+$(XCHECK_DIR)/passed: $(call built,$(SIM_DIR)/stamps/four-state)
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)
 	$(call make_models,$(XCHECK_DIR))

@@ -157,7 +157,7 @@ def main():
     results = []
 
     def line(name, figure, limit, passed):
-        results.append(passed)
+        results.append((name, passed))
         verdict = "INFO" if passed is None else ("PASS" if passed else "FAIL")
         print(f"{name:<28} {figure:>28}  {limit:<30} {verdict}")
 
@@ -177,7 +177,9 @@ def main():
     print(f"instances: {by_vt['SLVT']} SLVT, {by_vt['LVT']} LVT, {by_vt['RVT']} RVT, without fill, decap, taps "
           f"and SRAMs; area {cell_area:.1f} um2 of cells and {macro_area:.1f} um2 of SRAMs in {core_area:.1f} um2 "
           f"of core")
-    return 1 if False in results else 0
+    failed = [name for name, passed in results if passed is False]
+    print(f"TARGETS FAIL ({', '.join(failed)})" if failed else "TARGETS PASS")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
