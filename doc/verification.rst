@@ -374,11 +374,11 @@ Figures
      - ``workload``
      - cycles that accept a non-resident event while a SCHEDULE waits for its
        response and an AXI read is outstanding
-     - 1,457
+     - 1,421
    * - ``workload_start_ns``, ``workload_end_ns``
      - ``workload``
      - the window of the storm, for the power analysis
-     - 11,277, 15,481
+     - 12,609, 16,507
 
 Together the runs cover 98.6% of the RTL's lines and 98.2% of its branches
 (sign-off coverage check, against 90% for each).
