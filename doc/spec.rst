@@ -375,11 +375,11 @@ and 16 entries comes nearest the estimate with every throughput target met
    * - Class
      - plan
      - after synthesis (synth-03)
-     - after routing (route-10)
+     - after routing (route-12)
    * - logic
      - 37,500
      - 41,498
-     - 44,847
+     - 45,534
    * - flops
      - 10,500
      - 13,164
@@ -391,11 +391,11 @@ and 16 entries comes nearest the estimate with every throughput target met
    * - clock buffers
      - (in logic)
      - 0
-     - 631
+     - 624
    * - hold cells
      - (in logic)
      - 0
-     - 6,439
+     - 3,309
    * - taps
      - (in logic)
      - 0
@@ -403,7 +403,11 @@ and 16 entries comes nearest the estimate with every throughput target met
    * - instances
      - 48,000
      - 55,872
-     - 70,869
+     - 68,419
+
+The routed figures count taps and leave out the 85,580 fill and decap cells
+(``scripts/cell_classes.py``). Logic grows in layout by port, repair and
+scan-enable buffers.
 
 Cells take 8,222.1 um2 after synthesis, so the core at 53% is 34,771 um2
 with the SRAMs' LEF outlines. At 3:2, with the core height a multiple of
