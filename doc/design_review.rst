@@ -216,8 +216,8 @@ verification note.
        keep-out, (175, 125), is taken as the monitor's and left out of the
        feed list, which leaves six VDD and five VSS bumps. The integrator must
        confirm the site.
-     - Sign-off's IR check with the generated feed list. Not yet run on this
-       outline.
+     - Sign-off's IR check with the generated feed list: 0.64% VDD and 1.11%
+       VSS against 2.4% (run signoff-05).
    * - AR7
      - The AND gate at each chain's output makes ``scan_en`` to ``scan_out``
        a combinational path, against the rule that no output depends
@@ -260,7 +260,7 @@ verification note.
      - moderate
      - The swap comes before the clock tree is built, so the tree is balanced
        with the x2 gates, and hold at FF is signed off with them in place.
-     - Sign-off timing at SS and FF (run signoff-04)
+     - Sign-off timing at SS and FF (runs signoff-04 and signoff-05)
    * - AR12
      - The IR result rests on the workload at 16 entries, with head-of-line
        blocking, and the power estimate leaves out the SLVT gates.
@@ -268,8 +268,8 @@ verification note.
      - The IR analysis uses the ``workload`` run at the depth that is built,
        and its power from the routed netlist, gates included. The bank rate
        is the same at 16, 32 and 48 entries.
-     - ``make throughput`` for the bank rate. Sign-off's IR check is not yet
-       run on the 16-entry layout.
+     - ``make throughput`` for the bank rate. Sign-off's power and IR checks
+       on the 16-entry layout (run signoff-05: 33.7 mW, 1.11% worst drop).
    * - AR13
      - The routed netlist holds a different gate cell from the RTL, and the
        landing checks prove only the netlist at global placement.
@@ -277,7 +277,7 @@ verification note.
      - Sign-off's equivalence check proves the routed netlist with the swap.
        The check is not tested with crossed gate pins, because the project
        does not test sign-off's checks.
-     - Sign-off equivalence (run signoff-04)
+     - Sign-off equivalence (runs signoff-04 and signoff-05)
    * - AR14
      - The SLVT share after the swap and repair is not stated, nor whether
        physical cells count.

@@ -8,9 +8,8 @@ mesh stop. The port behaviour is stated in the interface specification
 (Mysore-VLPI interface), and the structure in the design specification.
 
 Figures below come from the route-12 layout. Clock arrivals, model checks and
-slack comparisons come from ``make handoff`` on route-12, and sign-off's own
-slack from run slack12 on the same layout. Power and drop come from run ir11
-on route-11, which has the same outline and bumps.
+slack comparisons come from ``make handoff`` on route-12, and sign-off's
+slack, power and drop from run signoff-05 on the same layout (release 1.0).
 
 Outline and pins
 ----------------
@@ -224,23 +223,26 @@ uses these:
 
 M8 and M9 straps under every pad are of the pad's own rail.
 
-.. list-table:: Peak workload, run ir11 on route-11, estimates
+.. list-table:: Peak workload, run signoff-05, estimates
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - power at the typical corner, workload storm window
-     - 33.8 mW (21.7 mW SRAMs, 5.3 mW clock, 1.6 mW leakage)
+     - 33.7 mW (21.7 mW SRAMs, 5.2 mW clock, 1.6 mW leakage)
      -
    * - static drop, VDD
-     - 4.76 mV (0.68%)
+     - 4.45 mV (0.64%)
      - 2.4%
    * - static drop, VSS
-     - 7.03 mV (1.00%)
+     - 7.74 mV (1.11%)
      - 2.4%, which is 3% at 1.25 times the power
 
-At 1.25 times the power the drop scales to 0.85% on VDD and 1.26% on VSS.
+At 1.25 times the power the drop scales to 0.80% on VDD and 1.38% on VSS.
+The worst point of both rails is the clock buffer of configuration bank 3's
+SRAM (187.7, 105.8 um), at the east end of the SRAM band, which has no bump
+of its own.
 ``doc/ir_map.png`` shows the drop over the die for each rail, with the bump
 feed points, and ``make ir-map`` draws it again from a sign-off run.
 
@@ -430,7 +432,7 @@ the slow corner loaded too, and a slow model whose clock-to-output of
      - +8.5 / +41.2 ps
 
 The committed slacks are the flow's own. Sign-off itself gave +286.7 ps of
-setup and +6.28 ps of hold in run slack12. In shift mode the plain session
+setup and +6.28 ps of hold in run signoff-05. In shift mode the plain session
 leaves the registers behind clock gates untimed, because OpenSTA passes no edge
 through a gate whose test enable is held at 1. Its shift slacks can therefore
 read above the committed ones, as the output hold at fast does here by 15 ps.
@@ -440,6 +442,6 @@ Typical-only SRAM views
 
 The SRAMs have typical views only. Every figure that involves them is an
 estimate: timing through the SRAMs at the slow and fast corners (taken at
-typical with a doubled derate), the power of run ir11 (21.7 mW of it in the
+typical with a doubled derate), the power of run signoff-05 (21.7 mW of it in the
 SRAMs), the static drop and the IR map, and those arcs of the models whose
 paths pass through an SRAM.
