@@ -31,3 +31,5 @@ scan-05,034afb5+,route,0.2893,0.0,0.0022,0,0,10831.3,69016,strips by flop x in 2
 route-10,49e4000,route,0.2934,0.0,0.0055,0,0,10197.4,66291,first layout of the depth-16 outline; sign-off electrical failed: rd_db_ready without a port buffer
 route-11,f435c57,route,0.2901,0.0,0.0002,0,0,10224.4,66969,every input buffered ahead of the tree and port buffers kept in repair; sign-off hold +2.97 ps; drop 1.00% at eleven bumps
 route-12,32386b9,route,0.2794,0.0,0.0064,0,0,9979.6,63841,chains stitched by clock gate; tree repair on missed ends; hold margin 2 ps; 3309 hold cells (5495 on route-09)
+signoff-05,1ba242a,sign-off,0.2867,0.0,0.0063,0,0,9979.6,63841,make signoff --record on a clean clone of route-12: SIGNOFF PASS with 30 checks; all seven own checks pass; faults 6 of 6; power 33.7 mW; drop 1.11%
+release-1.0,d27b8b1,sign-off,0.2867,0.0,0.0063,0,0,9979.6,63841,signoff run --release on the signoff-05 build: SIGNOFF PASS with 31 checks; record holds 24 figures
