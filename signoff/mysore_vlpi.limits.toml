@@ -84,7 +84,7 @@ figure = "bench_max_hit_latency_cycles"
 max = 7
 
 # OUTLINE
-# Die at RTL freeze: 234.036 x 159.84 um, from 53% utilization at 3:2.
+# Die at RTL freeze with 16 queue entries: 232.146 x 155.52 um, from 53% utilization at 3:2.
 [[goal]]
 figure = "die_area_um2"
-max = 37408.4
+max = 36103.4
