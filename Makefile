@@ -9,6 +9,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include model/model.mk
 
 # FUNCTION
