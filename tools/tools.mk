@@ -27,3 +27,7 @@ simulate      = timeout $(SIM_TIMEOUT) $(SIM) sim $(foreach list,$(1) $(4),-f $(
 
 # VERSIONS
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(EQUIV) --version
+
+# ECO SYNTHESIS
+SYNTH_ECO_SCRIPT = tools/synth_eco.tcl
+SYNTH_ECO_RUN    = $(SYNTH) $(SYNTH_ECO_SCRIPT)
