@@ -496,10 +496,16 @@ Registers
      - read
      - 0
      - bit 0 busy, bit 1 done, bit 2 pass, bits 26:16 failing macros
+   * - 0x0C
+     - ``BIST_FAIL``
+     - read
+     - 0
+     - first failing compare of memory BIST
 
 Counters are 32 bits wide and wrap. The failing-macro bits are, from bit 16
 up: vPE ways 0 and 1, configuration banks 0 to 3, configuration tag, pending
-banks 0 to 3.
+banks 0 to 3. Addresses 0x0D to 0xFF are unknown. Release 1.0 has no
+``BIST_FAIL``, and 0x0C is unknown there.
 
 Memory BIST
 -----------
@@ -523,13 +529,98 @@ A command whose first beat was accepted before step 1 still has its second
 beat accepted. The march starts only when the AXI master is idle, reads
 included.
 
-A BIST start while BIST runs is ignored.
+A BIST start while BIST runs is ignored and clears nothing.
 
-A core reset clears ``BIST_STATUS``, so the result must be read before any
-core reset. A core reset during the march stops it, ``BIST_STATUS`` then reads
-0 (neither busy nor done) and the caches start empty, as after any core reset.
-A ring reset alone does not touch the march, and its status can be read once
-the ring is out of reset.
+A core reset clears ``BIST_STATUS`` and ``BIST_FAIL``, so the result must be
+read before any core reset. A core reset during the march stops it, both
+registers then read 0 and the caches start empty, as after any core reset.
+A ring reset alone does not touch the march or either register, and they can
+be read once the ring is out of reset.
+
+First failure
+~~~~~~~~~~~~~
+
+``BIST_FAIL`` holds the first failing compare since the last BIST start. The
+march runs the same operation on all eleven SRAMs in the same cycle, in this
+order:
+
+.. list-table:: March elements
+   :header-rows: 1
+
+   * - Element
+     - Addresses
+     - At each address
+   * - 0
+     - 0 up to 255
+     - write 0
+   * - 1
+     - 0 up to 255
+     - read 0, write 1
+   * - 2
+     - 0 up to 255
+     - read 1, write 0
+   * - 3
+     - 255 down to 0
+     - read 0, write 1
+   * - 4
+     - 255 down to 0
+     - read 1, write 0
+   * - 5
+     - 0 up to 255
+     - read 0
+
+A read fails when any bit of the word differs from the expected value.
+
+.. list-table:: ``BIST_FAIL``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 31
+     - ``valid``
+     - a read has failed since the last BIST start
+   * - 30:17
+     -
+     - reserved, read as 0
+   * - 16
+     - ``several``
+     - more than one SRAM failed on that read
+   * - 15:12
+     - ``macro``
+     - the failing SRAM, numbered as the failing-macro bits of
+       ``BIST_STATUS`` (0 for bit 16 up to 10 for bit 26), the lowest number
+       when several failed
+   * - 11
+     - ``background``
+     - 0 when the failing read expected all zeros, 1 when it expected all
+       ones
+   * - 10:8
+     - ``element``
+     - element of the failing read, 1 to 5
+   * - 7:0
+     - ``address``
+     - word address of the failing read
+
+All fields are 0 while ``valid`` is 0. For example, a bit of word 0x5A of the
+configuration tag stuck at 1 first fails in element 1, and ``BIST_FAIL`` then
+reads 0x8000615A. A bit of word 0x81 of vPE way 1 stuck at 0 first fails in
+element 2 and gives 0x80001A81.
+
+- A BIST start clears ``BIST_FAIL`` in the same core cycle in which it clears
+  the failing-macro bits and sets busy.
+- The first failing read of the march is captured in the core cycle in which
+  its SRAM's failing-macro bit is set. Later failures, in any SRAM, leave the
+  register unchanged until the next start.
+- A read of ``BIST_FAIL`` returns the value held in one core cycle, the one in
+  which the read reaches the core after the request answered with status 1.
+  During the march it returns either 0 or the complete first failure, never a
+  mix of the two.
+- The value is stable from the cycle after the capture until the next BIST
+  start or core reset, so a read made after ``BIST_STATUS`` shows done returns
+  the final value.
+- Once ``BIST_STATUS`` shows done, ``valid`` is 1 exactly when pass is 0, and
+  the failing-macro bit named by ``macro`` is set.
 
 AXI4 master (south)
 -------------------

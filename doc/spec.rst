@@ -552,6 +552,39 @@ Test
   doorbell check and writes back every dirty pending line, because the march
   overwrites all cache contents.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only ring register ``BIST_FAIL`` at 0x0C, which
+keeps the first failing compare of a memory BIST march (interface
+specification, section Memory BIST). We make the change as an ECO on the
+routed layout of release 1.0. The frozen RTL in ``rtl/`` and the testbench in
+``tb/`` stay as they are, and release 1.0 still rebuilds from them. The RTL
+change is a patch in ``eco/``, which make applies to a copy under
+``build/eco``.
+
+A read in the SRAM test bundle in cycle t is compared in its wrapper in cycle
+t+1, and the compare result reaches the BIST controller in cycle t+2. The
+controller carries the read's address, element and expected value along that
+pipeline and captures them at the edge at which the failing-macro map takes
+the failure, so the record names the read that failed and not the operation
+being issued at the time.
+
+- The patch adds 41 flops, all in the BIST controller and all named
+  ``record_*``. Of these, 23 form the pipeline (address 2 x 8, element 2 x 3,
+  expected value 1), load every cycle and have no reset. The other 18 hold
+  the record (valid, several, macro, background, element, address) and
+  reset synchronously with the core reset.
+- The register file gets no new flop. Only the input logic of its read data
+  and error response registers changes. The ring interface accepts reads up
+  to 0x0C, which changes a compare in its status decode on ``clk_ring`` and
+  adds no flop.
+- The new flops are clocked from an existing ungated leaf of the ``clk``
+  tree, and no clock gate is added. Synthesis of the patched copy therefore
+  keeps the ``record_*`` registers out of clock gating.
+- They are scan flops with no asynchronous reset, like every ASAP7 scan flop,
+  and join one ``clk`` chain, which becomes 41 flops longer.
+
 Timing budget
 -------------
 
