@@ -23,3 +23,114 @@ $(ECO_DIR)/sources: $(STAMPS)/eco-sources
 # FUNCTION OF THE PATCHED COPY
 eco-bench: $(ECO_DIR)/sources
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/eco_bench
+
+# RESYNTHESIS
+ECO_SYNTH = $(ECO_DIR)/synth/mysore_vlpi.v
+
+.PHONY: eco-synth eco-route eco
+eco-synth: $(ECO_SYNTH)
+
+$(STAMPS)/eco-synth: $(ECO_DIR)/sources FORCE
+	$(call stamp,$(ECO_RTL_LIST) $(shell cat $(ECO_RTL_LIST) 2>/dev/null) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(SYNTH_ECO_SCRIPT))
+
+$(ECO_SYNTH): $(STAMPS)/eco-synth
+	rm -rf $(ECO_DIR)/synth
+	THREADS=$(FLOW_THREADS) $(SYNTH_ECO_RUN) $(ECO_RTL_LIST) constraints/func.sdc $(ECO_DIR)/synth > $(ECO_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/synth.log; exit 1; }
+	mv $(ECO_DIR)/synth.log $(ECO_DIR)/synth/synth.log
+	cat $(ECO_DIR)/synth/results.txt
+
+# CONES
+# The registers whose input logic the patch changes: the register file's read data and error,
+# and on the ring side every register behind the readable-address compare (the status byte, the
+# start of a read and its delivery). The new registers of the failure record are found by name.
+# Their input logic is taken from the new netlist, and where it equals logic that the layout
+# already holds, that logic is used, so only the difference is copied. A register missed here
+# fails the equivalence of the ECO's layout with the new netlist.
+ECO_CONES   = $(ECO_DIR)/cones.tcl
+ECO_CHANGED = u_regs.reg_rdata* u_regs.reg_error* u_ring.ring_out_data* u_ring.packet_insert* \
+              u_ring.cross_state* u_ring.cross_request* u_ring.cross_write* u_ring.cross_addr* \
+              u_ring.read_state* u_ring.read_addr*
+
+$(ECO_CONES): $(ECO_SYNTH) $(SYNTH_NETLIST) $(ROUTED_NET) scripts/eco_cones.py flow/eco.mk
+	$(PYTHON) scripts/eco_cones.py --netlist $(ECO_SYNTH) --start $(SYNTH_NETLIST) --layout $(ROUTED_NET) \
+	    --changed $(ECO_CHANGED) --output $@
+
+# ECO STAGE
+# The routed database of release 1.0 takes the cones, the new flops join the clock tree and a
+# scan chain, hold is repaired on the new paths, and the touched nets are routed again. Each step
+# writes its database into the ECO's own results; the stock finish then streams the GDS.
+ECO_WORK    = $(ECO_DIR)/orfs
+ECO_RESULTS = $(ECO_WORK)/results/asap7/mysore_vlpi/base
+ECO_ROUTE   = $(ECO_DIR)/route
+ECO_DEF     = $(ECO_ROUTE)/mysore_vlpi.def
+ECO_GDS     = $(ECO_ROUTE)/mysore_vlpi.gds
+ORFS_ECO    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config_route.mk \
+              WORK_HOME=$(ECO_WORK) NUM_CORES=$(FLOW_THREADS) $(PNR_VARS)
+
+eco-route: $(ECO_DEF)
+eco: $(ECO_GDS) $(ECO_ROUTE)/frozen.checked
+
+$(STAMPS)/eco-route: $(ROUTED_GDS) $(ECO_CONES) FORCE
+	$(call stamp,$(ROUTED_DEF) $(ECO_CONES) $(STITCH_LOG) flow/config.mk flow/config_route.mk flow/eco.tcl scripts/clock_report.tcl \
+	    tools/route_repair.tcl $(CONSTRAINTS))
+
+$(ECO_DEF): $(STAMPS)/eco-route
+	rm -rf $(ECO_WORK) $(ECO_ROUTE)
+	mkdir -p $(ECO_RESULTS) $(ECO_ROUTE)
+	cp $(ORFS_RESULTS)/5_route.odb $(ECO_RESULTS)/eco_0_start.odb
+	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_CONES=$(ECO_CONES) ECO_STITCH_LOG=$(STITCH_LOG) ECO_REPORT_DIR=$(ECO_ROUTE) \
+	    $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco > $(ECO_ROUTE)/eco.log 2>&1 \
+	    || { tail -30 $(ECO_ROUTE)/eco.log; exit 1; }
+	cat $(ECO_ROUTE)/eco.txt
+
+$(ECO_GDS): $(ECO_DEF)
+	$(ORFS_ECO) do-finish do-gds > $(ECO_ROUTE)/gds.log 2>&1 || { tail -30 $(ECO_ROUTE)/gds.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# FROZEN LAYOUT EXCEPTIONS
+# Sign-off compares the ECO's layout with release 1.0's and takes only the changes that the
+# generated file lists. make eco-route fails when the list written from this build differs from
+# the committed one, so a changed patch is seen at once; make eco-frozen then writes it again.
+ECO_FROZEN     = signoff/mysore_vlpi_eco.frozen.toml
+ECO_NEW_FLOPS  = u_mbist.record_*
+eco_frozen_run = $(PYTHON) scripts/eco_frozen.py --removed $(ECO_ROUTE)/removed_cells.txt --added $(ECO_NEW_FLOPS)
+
+.PHONY: eco-frozen
+eco-frozen: $(ECO_DEF)
+	$(eco_frozen_run) --output $(ECO_FROZEN)
+
+$(ECO_ROUTE)/frozen.checked: $(ECO_DEF) $(ECO_FROZEN) scripts/eco_frozen.py
+	$(eco_frozen_run) --output $(ECO_ROUTE)/frozen.toml
+	cmp -s $(ECO_ROUTE)/frozen.toml $(ECO_FROZEN) || { echo "$(ECO_FROZEN) differs from this build's; run make eco-frozen"; exit 1; }
+	touch $@
+
+# OWN CHECKS ON THE ECO
+# The release 1.0 checks run again on the ECO's netlist, with the stitch lines that the ECO wrote
+# for the longer chain, and the four-state check also on the patched RTL.
+ECO_NETLIST = $(ECO_ROUTE)/mysore_vlpi.v
+ECO_SIM     = SIM_DIR=$(ECO_DIR)/sim SIM_NETLIST=$(ECO_NETLIST) STITCH_LOG=$(ECO_ROUTE)/stitch.log
+
+.PHONY: eco-scan-flush eco-four-state eco-check-targets eco-check-floorplan eco-ir-map
+eco-scan-flush: $(call built,$(ECO_DEF))
+	$(MAKE) --no-print-directory $(ECO_SIM) BUILT_ONLY=$(BUILT_ONLY) scan-flush
+
+eco-four-state: $(call built,$(ECO_DEF))
+	$(MAKE) --no-print-directory $(ECO_SIM) RTL_LIST=$(ECO_RTL_LIST) XCHECK_RTL=$(ECO_DIR)/rtl XCHECK_TB=$(ECO_DIR)/tb \
+	    BUILT_ONLY=$(BUILT_ONLY) four-state
+
+eco-check-targets: $(call built,$(ECO_DEF))
+	$(MAKE) --no-print-directory ROUTED_DEF=$(ECO_DEF) TARGETS_DIR=$(ECO_DIR)/targets \
+	    TARGETS_CLOCK_REPORT=$(ECO_ROUTE)/clock_tree.txt check-targets
+
+# The outline, pins, macros and layers are frozen, so the ECO's routed DEF is held to the placed
+# targets of release 1.0. The check first fails on the same bad floorplan as there.
+eco-check-floorplan: $(call built,$(ECO_DEF))
+	mkdir -p $(ECO_DIR)/check
+	$(PYTHON) scripts/check_floorplan.py --def $(word 1,$(FLOORPLAN_CASE)) --config $(word 2,$(FLOORPLAN_CASE)) \
+	    > $(ECO_DIR)/check/bad_case.txt; test $$? -eq 1 || { cat $(ECO_DIR)/check/bad_case.txt; echo "the check passed a bad floorplan"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_DEF) --config flow/config.mk
+
+eco-ir-map:
+	$(MAKE) --no-print-directory IR_RUN=build/signoff/mysore_vlpi_eco IR_MAP=doc/ir_map.png ir-map

@@ -8,6 +8,7 @@ SYNTH_NETLIST = $(FLOW_DIR)/synth/mysore_vlpi.v
 FLOORPLAN_DEF = $(FLOW_DIR)/floorplan/mysore_vlpi.def
 PLACED_DEF    = $(FLOW_DIR)/place/mysore_vlpi.def
 PLACED_NET    = $(FLOW_DIR)/place/mysore_vlpi.v
+STITCH_LOG    = $(FLOW_DIR)/place/place.log
 
 RTL_LIST     ?= rtl/files.f
 RTL_FILES     = $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null)
@@ -258,6 +259,7 @@ $(VIEWS_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/sram_pow
 # measure. The check must first be seen to fail on a cell mix with too many SLVT cells, and it
 # reads the routed stage as it stands, so run it after make route.
 TARGETS_DIR ?= build/targets
+TARGETS_CLOCK_REPORT ?= $(FLOW_DIR)/route/clock_tree.txt
 TARGETS_CASE = tests/cases/targets/slvt_heavy.def tests/cases/targets/clock_tree.txt
 TARGETS_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
                    asap7sc7p5t_28_R_1x_220121a fakeram_256x64 fakeram_256x128 fakeram7_256x34, \
@@ -269,7 +271,7 @@ check-targets:
 	$(PYTHON) scripts/check_targets.py --def $(word 1,$(TARGETS_CASE)) --clock-report $(word 2,$(TARGETS_CASE)) \
 	    $(TARGETS_LEFS) > $(TARGETS_DIR)/bad_case.txt; test $$? -eq 1 && grep -q "^slvt_share .* FAIL$$" $(TARGETS_DIR)/bad_case.txt \
 	    || { cat $(TARGETS_DIR)/bad_case.txt; echo "the check passed a cell mix with too many SLVT cells"; exit 1; }
-	$(PYTHON) scripts/check_targets.py --def $(ROUTED_DEF) --clock-report $(FLOW_DIR)/route/clock_tree.txt \
+	$(PYTHON) scripts/check_targets.py --def $(ROUTED_DEF) --clock-report $(TARGETS_CLOCK_REPORT) \
 	    $(TARGETS_LEFS) > $(TARGETS_DIR)/targets.txt; status=$$?; cat $(TARGETS_DIR)/targets.txt; exit $$status
 
 # HAND-OFF VIEWS
@@ -382,8 +384,8 @@ $(HANDOFF_SLACKS) &: $(foreach case,$(HANDOFF_CHECK_CASES),$(HANDOFF_DIR)/mysore
 
 # SCAN CHAINS
 # For the test team: each chain's ports, clock, length and flops in shift order.
-$(HANDOFF_DIR)/mysore_vlpi_scan_chains.csv: $(HANDOFF_DIR)/mysore_vlpi.v $(FLOW_DIR)/place/place.log scripts/scan_chains.py
-	$(PYTHON) scripts/scan_chains.py --netlist $< --stitch-log $(FLOW_DIR)/place/place.log --describe $@
+$(HANDOFF_DIR)/mysore_vlpi_scan_chains.csv: $(HANDOFF_DIR)/mysore_vlpi.v $(STITCH_LOG) scripts/scan_chains.py
+	$(PYTHON) scripts/scan_chains.py --netlist $< --stitch-log $(STITCH_LOG) --describe $@
 
 # VIEW CHECK
 # Ports against the synthesized netlist, clock pins, pin sides and layers, the keep-out and the
@@ -467,7 +469,6 @@ release-views: $(HANDOFF_DIR)/checked
 SIM_DIR     ?= build/sim
 ROUTED_NET   = $(FLOW_DIR)/route/mysore_vlpi.v
 SIM_NETLIST ?= $(ROUTED_NET)
-STITCH_LOG   = $(FLOW_DIR)/place/place.log
 sim_models   = $(1)/models/cells.v $(1)/models/srams.v
 make_models  = $(PYTHON) scripts/sim_models.py --platform $(FLOW_HOME)/platforms/asap7 \
                --output $(1)/models --netlist $(SIM_NETLIST)
@@ -542,7 +543,10 @@ $(SCAN_DIR)/passed: $(call built,$(SIM_DIR)/stamps/scan-flush)
 # scan_en and test_mode high through the reset, which must leave outputs that are not low in the
 # reset. The RTL cannot tell these apart, because it has no scan muxes.
 XCHECK_DIR   = $(SIM_DIR)/four_state
-XCHECK_BENCH = tb/tb_pkg.sv tb/axi_mem.sv tb/reset_xcheck_tb.sv
+# The ECO runs the check on its patched copy with XCHECK_RTL, XCHECK_TB and RTL_LIST set to it.
+XCHECK_RTL  ?= rtl
+XCHECK_TB   ?= tb
+XCHECK_BENCH = $(XCHECK_TB)/tb_pkg.sv $(XCHECK_TB)/axi_mem.sv $(XCHECK_TB)/reset_xcheck_tb.sv
 XCHECK_CASE  = tests/cases/four_state/drain_restart.patch
 
 four-state: $(XCHECK_DIR)/passed
@@ -556,18 +560,18 @@ $(XCHECK_DIR)/passed: $(call built,$(SIM_DIR)/stamps/four-state)
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)
 	$(call make_models,$(XCHECK_DIR))
-	$(PYTHON) scripts/drop_reset.py rtl/cmd_unit.sv its_rsp_valid $(XCHECK_DIR)/cmd_unit.sv
+	$(PYTHON) scripts/drop_reset.py $(XCHECK_RTL)/cmd_unit.sv its_rsp_valid $(XCHECK_DIR)/cmd_unit.sv
 	printf '%s\n' $$(cat $(RTL_LIST)) $(XCHECK_BENCH) $(call sim_models,$(XCHECK_DIR)) > $(XCHECK_DIR)/rtl.f
-	sed 's|^rtl/cmd_unit.sv$$|$(XCHECK_DIR)/cmd_unit.sv|' $(XCHECK_DIR)/rtl.f > $(XCHECK_DIR)/bad.f
+	sed 's|^$(XCHECK_RTL)/cmd_unit.sv$$|$(XCHECK_DIR)/cmd_unit.sv|' $(XCHECK_DIR)/rtl.f > $(XCHECK_DIR)/bad.f
 	grep -qx "$(XCHECK_DIR)/cmd_unit.sv" $(XCHECK_DIR)/bad.f
 	printf '%s\n' $(SIM_NETLIST) $(XCHECK_BENCH) $(call sim_models,$(XCHECK_DIR)) > $(XCHECK_DIR)/netlist.f
 	$(call must_fail,$(XCHECK_DIR)/bad.f,reset_xcheck_tb,$(XCHECK_DIR)/bad.log,UNKNOWN its_rsp_valid after reset: .*)
-	sed 's/INGRESS_DEPTH = 16$$/INGRESS_DEPTH = 32/' rtl/mysore_vlpi.sv > $(XCHECK_DIR)/mysore_vlpi.sv
-	sed 's|^rtl/mysore_vlpi.sv$$|$(XCHECK_DIR)/mysore_vlpi.sv|' $(XCHECK_DIR)/rtl.f > $(XCHECK_DIR)/deep.f
+	sed 's/INGRESS_DEPTH = 16$$/INGRESS_DEPTH = 32/' $(XCHECK_RTL)/mysore_vlpi.sv > $(XCHECK_DIR)/mysore_vlpi.sv
+	sed 's|^$(XCHECK_RTL)/mysore_vlpi.sv$$|$(XCHECK_DIR)/mysore_vlpi.sv|' $(XCHECK_DIR)/rtl.f > $(XCHECK_DIR)/deep.f
 	grep -q "INGRESS_DEPTH = 32$$" $(XCHECK_DIR)/mysore_vlpi.sv && grep -qx "$(XCHECK_DIR)/mysore_vlpi.sv" $(XCHECK_DIR)/deep.f
 	$(call must_fail,$(XCHECK_DIR)/deep.f,reset_xcheck_tb,$(XCHECK_DIR)/deep.log,BURST FAIL .*)
-	patch -s -o - rtl/axi_master.sv $(XCHECK_CASE) > $(XCHECK_DIR)/axi_master.sv
-	sed 's|^rtl/axi_master.sv$$|$(XCHECK_DIR)/axi_master.sv|' $(XCHECK_DIR)/rtl.f > $(XCHECK_DIR)/restart.f
+	patch -s -o - $(XCHECK_RTL)/axi_master.sv $(XCHECK_CASE) > $(XCHECK_DIR)/axi_master.sv
+	sed 's|^$(XCHECK_RTL)/axi_master.sv$$|$(XCHECK_DIR)/axi_master.sv|' $(XCHECK_DIR)/rtl.f > $(XCHECK_DIR)/restart.f
 	grep -qx "$(XCHECK_DIR)/axi_master.sv" $(XCHECK_DIR)/restart.f
 	$(call must_fail,$(XCHECK_DIR)/restart.f,reset_xcheck_tb,$(XCHECK_DIR)/restart.log,DRAIN FAIL .*)
 	$(call must_pass,$(XCHECK_DIR)/rtl.f,reset_xcheck_tb,$(XCHECK_DIR)/rtl.log,FOUR-STATE PASS)
@@ -628,10 +632,11 @@ $(RATES_DIR)/passed: $(SIM_DIR)/stamps/throughput
 # IR MAP
 # The drop on each rail from a sign-off run that reached the ir check, for the hand-off.
 IR_RUN ?= build/signoff/mysore_vlpi
+IR_MAP ?= doc/ir_map.png
 
 .PHONY: ir-map
 ir-map:
-	$(PYTHON) scripts/ir_map.py $(IR_RUN) --sources signoff/mysore_vlpi.power.toml --output doc/ir_map.png
+	$(PYTHON) scripts/ir_map.py $(IR_RUN) --sources signoff/mysore_vlpi.power.toml --output $(IR_MAP)
 
 # LAYOUT PICTURE
 # The README's picture of the routed block: SRAMs, cells, the M8 and M9 straps, the keep-out and

@@ -1,4 +1,5 @@
-include = ["signoff/mysore_vlpi.limits.toml", "signoff/mysore_vlpi.power.toml", "signoff/mysore_vlpi.common.toml"]
+include = ["signoff/mysore_vlpi.limits.toml", "signoff/mysore_vlpi.power.toml", "signoff/mysore_vlpi.common.toml",
+           "signoff/mysore_vlpi_eco.frozen.toml"]
 design = "eco/design.json"
 
 [vars]
@@ -26,3 +27,29 @@ model = ["build/eco/tb/sram_fault_pkg.sv", "build/eco/tb/fakeram_256x128.sv"]
 name = "fakeram7_256x34"
 lib = { typical = "build/views/fakeram7_256x34.lib" }
 model = ["build/eco/tb/sram_fault_pkg.sv", "build/eco/tb/fakeram7_256x34.sv"]
+
+# FROZEN LAYOUT
+[frozen]
+start = "build/flow/route/mysore_vlpi.def"
+keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
+
+# ECO TARGETS
+# The patch needs 532 new logic cells in the copied input logic of the changed registers
+# (build/eco/cones.tcl) and the 41 flops of the failure record. Hold repair may add up to one
+# cell for each new flop's data and scan input, so at most 573 + 82 = 655 cells come in.
+[[goal]]
+figure = "cells_added"
+max = 655
+
+# The ECO rewires the nets of the new cells, the start points they read, the changed registers'
+# data nets, the clock and scan_en leaves that take the new flops and the chain links, about
+# 1,300 nets. The router may move up to half as many neighbours aside again, so the ceiling is
+# 2,000.
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
+
+# Every cell of release 1.0 stays where it was.
+[[goal]]
+figure = "cells_moved"
+max = 0
