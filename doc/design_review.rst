@@ -212,12 +212,15 @@ verification note.
      - No bump site lies over the keep-out, so the monitor's bump is a guess,
        and the IR result depends on which site is given away.
      - moderate
-     - On the 232.146 by 155.52 um die there are 12 sites. The nearest to the
-       keep-out, (175, 125), is taken as the monitor's and left out of the
-       feed list, which leaves six VDD and five VSS bumps. The integrator must
-       confirm the site.
-     - Sign-off's IR check with the generated feed list: 0.64% VDD and 1.11%
-       VSS against 2.4% (run signoff-05).
+     - A site counts when its pad lands on a strap of its own rail, also
+       where the pad hangs past the die edge, which gives 15 sites on the
+       232.146 by 155.52 um die. The pad at (225, 125) reaches 2.48 um over
+       the keep-out, so its bump is the monitor's, and seven VDD and seven VSS
+       bumps remain. Release 1.0 counted only pads wholly on the die and gave
+       the monitor (175, 125) instead.
+     - Sign-off's IR check with the generated feed list: 0.61% VDD and 0.59%
+       VSS against 2.4% (run grid-02). ``make power-sources`` first refuses
+       a die whose keep-out lies clear of every pad.
    * - AR7
      - The AND gate at each chain's output makes ``scan_en`` to ``scan_out``
        a combinational path, against the rule that no output depends

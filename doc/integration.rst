@@ -8,8 +8,9 @@ mesh stop. The port behaviour is stated in the interface specification
 (Mysore-VLPI interface), and the structure in the design specification.
 
 Figures below come from the route-12 layout. Clock arrivals, model checks and
-slack comparisons come from ``make handoff`` on route-12, and sign-off's
-slack, power and drop from run signoff-05 on the same layout (release 1.0).
+slack comparisons come from ``make handoff`` on route-12, sign-off's slack and
+power from run signoff-05 on the same layout (release 1.0), and the drop from
+run grid-02, which fed that layout from the bumps listed under Power.
 
 Outline and pins
 ----------------
@@ -207,23 +208,64 @@ Power
 
 The block's grid is fed from the chip's bump array, a checkerboard of VDD and
 VSS bumps on a 50 um pitch with the first site 25 um in from the southwest
-die corner. Twelve sites lie on the block. The site at (175, 125) um, a VSS
-site and the nearest to the keep-out, is left to the monitor, so the block
-uses these:
+die corner. A site is VDD where its column and row indices add to an even
+number. Fifteen sites have a 16 um pad over the die, in five columns (x = 25
+to 225 um) and three rows (y = 25, 75 and 125 um). The pads of the x = 225 um
+column hang 0.854 um past the east edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
+   * - Use
      - Bumps (um)
-   * - VDD
-     - (25, 25), (125, 25), (75, 75), (175, 75), (25, 125), (125, 125)
-   * - VSS
-     - (75, 25), (175, 25), (25, 75), (125, 75), (75, 125)
+   * - block VDD
+     - (25, 25), (125, 25), (225, 25), (75, 75), (175, 75), (25, 125),
+       (125, 125)
+   * - block VSS
+     - (75, 25), (175, 25), (25, 75), (125, 75), (225, 75), (75, 125),
+       (175, 125)
+   * - monitor
+     - (225, 125)
 
-M8 and M9 straps under every pad are of the pad's own rail.
+The pad at (225, 125) runs from y = 117 um to 133 um and so reaches 2.48 um
+over the keep-out, whose south edge is at 130.52 um. It is the only pad that
+reaches the keep-out, so this bump is the monitor's. In the checkerboard it
+is a VDD site. The block draws nothing from it, but its own straps run under
+the pad, each 2 um wide and across the whole die:
 
-.. list-table:: Peak workload, run signoff-05, estimates
+.. list-table:: Block straps under the monitor's pad
+   :header-rows: 1
+
+   * - Layer
+     - VDD
+     - VSS
+   * - M9, vertical
+     - x = 220.312 and 226.562 um
+     - x = 217.187, 223.437 and 229.687 um
+   * - M8, horizontal
+     - y = 120.312, 126.562 and 132.812 um
+     - y = 117.187, 123.437 and 129.687 um
+
+Each rail's M8 and M9 straps are joined by vias at every crossing, also
+under this pad. At the monitor's site the top must meet these rules:
+
+- No via of the monitor's bump lands on these straps. The pad covers straps
+  of both rails, and a via on either would join the monitor's supply to the
+  block's grid.
+- The monitor's supply reaches the monitor without touching the straps,
+  either through the top's redistribution from outside the block or down
+  through the 1.125 um gaps between the straps over the keep-out, which the
+  abstract leaves open.
+
+At each of the block's fourteen sites the pad's vias land on the M9 straps of
+the pad's own rail inside the die. The pad at (225, 25) covers two VDD
+straps, and every other pad three of its own rail.
+Sign-off's drop analysis feeds each of the fourteen bumps at three points
+along every M9 strap of its rail under the pad.
+``signoff/mysore_vlpi.power.toml`` holds these points and
+``make power-sources`` writes it from the placed design.
+
+.. list-table:: Peak workload, runs signoff-05 and grid-02, estimates
    :header-rows: 1
 
    * - Figure
@@ -233,16 +275,17 @@ M8 and M9 straps under every pad are of the pad's own rail.
      - 33.7 mW (21.7 mW SRAMs, 5.2 mW clock, 1.6 mW leakage)
      -
    * - static drop, VDD
-     - 4.45 mV (0.64%)
+     - 4.30 mV (0.61%)
      - 2.4%
    * - static drop, VSS
-     - 7.74 mV (1.11%)
+     - 4.11 mV (0.59%)
      - 2.4%, which is 3% at 1.25 times the power
 
-At 1.25 times the power the drop scales to 0.80% on VDD and 1.38% on VSS.
-The worst point of both rails is the clock buffer of configuration bank 3's
-SRAM (187.7, 105.8 um), at the east end of the SRAM band, which has no bump
-of its own.
+At 1.25 times the power the drop scales to 0.77% on VDD and 0.73% on VSS.
+The worst VDD point is the clock buffer of configuration bank 3's SRAM
+(187.7, 105.6 um), at the east end of the SRAM band, 33 um from the nearest
+VDD bump at (175, 75). The worst VSS point is a leaf buffer of the ``clk``
+tree at (46.5, 48.1 um).
 ``doc/ir_map.png`` shows the drop over the die for each rail, with the bump
 feed points, and ``make ir-map`` draws it again from a sign-off run.
 
@@ -267,6 +310,8 @@ What the block expects of its neighbours
   ``clk_ring`` cycles later, changed or not.
 - The keep-out is the monitor's. The block has no cell and no M1 to M7
   wiring there, and only its own M8 and M9 straps cross it.
+- The bump at (225, 125) is the monitor's and has no via onto the block's
+  straps under its pad (see Power).
 
 Hand-off views
 --------------
@@ -348,6 +393,58 @@ output paths credit for the clock path they share with it, which a number
 cannot give, so the files' output slack is up to about 10 ps lower than
 sign-off's.
 
+In shift mode the constraints hold ``scan_en`` at 1, and with it the test
+enable (SE) of all 1,210 clock gates. OpenSTA then passes no rising edge
+through the kit's ICG cell. The condition of the cell's falling-only arc from
+CLK to GCLK becomes true, and OpenSTA then disables the cell's unconditional
+arc, the only one with a rising edge. The registers behind the gates are left
+without a clock. Sign-off and the router's timer both time them. Each shift
+file therefore follows the case analysis with a ``set_logic_dc`` on the gates'
+SE pins, found by cell type:
+
+.. code-block:: tcl
+
+   set_logic_dc [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input && name == SE"]
+
+The gates still pass the clock, as they do with SE at 1, and no other pin
+changes value. On route-12 at the slow corner, a plain session with this
+line gave the same endpoints and the same slack, to the hundredth of a ps, as
+one without it that read a copy of the cell library with the gate's falling
+arc made unconditional. OpenSTA warns once for each gate (Warning 1521) that
+the propagated 1 differs from the X on the pin. These 1,210 warnings are
+expected.
+
+An integrator reads the shift file as it is, with the kit's stock Liberty, and
+needs no copy of the cell library. A top that times this block flat in shift
+mode must set the same ``set_logic_dc`` on the block's gates, with
+``get_cells -hierarchical``, and on any gates of its own whose test enable it
+holds at 1. Otherwise its flat timing leaves the same registers untimed. The
+block's timing models hold no clock gate and need nothing.
+
+.. list-table:: Timed endpoints, make handoff on route-12 (setup / hold)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Committed constraints
+     - Standalone file
+     - Release 1.0 shift file
+   * - ``func``, slow
+     - 29,028 / 28,975
+     - 29,028 / 28,975
+     - 
+   * - ``func``, fast
+     - 29,028 / 28,975
+     - 29,028 / 28,975
+     - 
+   * - ``shift``, slow
+     - 29,038 / 28,991
+     - 29,038 / 28,991
+     - 7,633 / 7,616
+   * - ``shift``, fast
+     - 29,038 / 28,991
+     - 29,038 / 28,991
+     - 7,633 / 7,616
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -386,13 +483,24 @@ reference and requires the following of each mode's views:
   sign-off slack. That slack is taken from the committed constraints in a
   session with the same corner alone. A share of the slack itself would mean
   nothing for hold, which closes within a few ps.
+- The same plain session times exactly as many endpoints, for setup and for
+  hold, as the committed constraints do in the flow's session. An endpoint is
+  timed when its slack is finite. Endpoints on cell outputs are not counted,
+  because the router's timer also times the unloaded CON outputs of three
+  full adders, which OpenSTA does not.
 
-Before it passes the views, the check must fail on seven inputs written at
+Before it passes the views, the check must fail on eight inputs written at
 run time: an abstract without ``rd_virq_valid``, one with that pin moved off
 the east edge, one without supply pins, one with an M3 obstruction over the
 keep-out, the slow and fast models in swapped order, a fast model written with
-the slow corner loaded too, and a slow model whose clock-to-output of
-``rd_virq_valid`` is 3% longer than flat.
+the slow corner loaded too, a slow model whose clock-to-output of
+``rd_virq_valid`` is 3% longer than flat, and the slow shift file written as
+release 1.0 wrote it, without the ``set_logic_dc`` line. The last must end in
+a line that names the missing endpoints:
+
+.. code-block:: text
+
+   MISS endpoints shift slow: setup times 7633 endpoints with the standalone constraints and 29038 with the committed ones (21405 fewer)
 
 .. list-table:: Model arcs against flat timing, make handoff on route-12
    :header-rows: 1
@@ -429,13 +537,14 @@ the slow corner loaded too, and a slow model whose clock-to-output of
    * - ``shift``, fast
      - hold, all paths / outputs
      - +6.4 / +26.0 ps
-     - +8.5 / +41.2 ps
+     - +6.3 / +20.1 ps
 
 The committed slacks are the flow's own. Sign-off itself gave +286.7 ps of
-setup and +6.28 ps of hold in run signoff-05. In shift mode the plain session
-leaves the registers behind clock gates untimed, because OpenSTA passes no edge
-through a gate whose test enable is held at 1. Its shift slacks can therefore
-read above the committed ones, as the output hold at fast does here by 15 ps.
+setup and +6.28 ps of hold in run signoff-05. The release 1.0 shift files,
+which left the registers behind clock gates untimed, read +8.5 / +41.2 ps of
+hold at fast and +29.2 / +92.0 ps at slow, up to 28 ps above the committed
+figures. With every endpoint timed, the shift slacks lie within 10 ps of the
+committed ones, as those of ``func`` do.
 
 Typical-only SRAM views
 -----------------------

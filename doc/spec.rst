@@ -467,14 +467,16 @@ Power grid
 Bumps sit on a checkerboard of 50 um pitch from (25 um, 25 um) off the
 southwest die corner, VDD where the site indices add to an even number and
 VSS where they add to an odd one. A site serves the block when its 16 um pad
-lies inside the die. On the 232.146 um by 155.52 um die that gives four
-columns (x = 25, 75, 125 and 175 um) and three rows (y = 25, 75 and 125 um).
-No site lies over the keep-out. The site at (175, 125), a VSS site, is
-nearest it and feeds the monitor, which leaves six VDD and five VSS bumps.
-The east 57 um of the die has no bump of its own. The integrator must
-confirm the monitor's site and its net. The block's M8 and M9 straps run
-under that pad and get no feed point there. Each bump is modelled as feed
-points on its own rail's M9 straps under its pad.
+lands on an M9 strap of its own rail inside the die, also where part of the
+pad lies past the die edge. On the 232.146 um by 155.52 um die that gives
+five columns (x = 25, 75, 125, 175 and 225 um) and three rows (y = 25, 75 and
+125 um), and the pads at x = 225 um hang 0.854 um past the east edge. The
+pad at (225, 125), a VDD site, reaches 2.48 um over the keep-out's south edge
+and is the only one over the keep-out, so its bump feeds the monitor. That
+leaves seven VDD and seven VSS bumps. The block's M8 and M9 straps run under
+the monitor's pad and get no feed point there, and the integration notes
+(section Power) say what the top must do at that site. Each bump is modelled
+as feed points on its own rail's M9 straps under its pad.
 
 - M9 (vertical) and M8 (horizontal) carry power only, as an interleaved
   fine-pitch mesh of VDD and VSS straps, so every pad covers straps of its
@@ -487,7 +489,7 @@ points on its own rail's M9 straps under its pad.
 The SRAMs count at 1.5 mW for each 256x64, 2.5 mW for each 256x128 and 1.0
 mW for the 256x34, 20 mW in all. Their Liberty internal power is not counted
 on top. A first estimate of the total at the typical corner is 50 to 70 mW,
-so up to 100 mA per rail at 0.7 V, and about 20 mA per VSS bump (25 mA at
+so up to 100 mA per rail at 0.7 V, and about 14 mA per bump (18 mA at
 1.25 times). The drop budget at the workload's own power is 2.4% of 0.7 V,
 which is 16.8 mV. The peak workload is the testbench's ``workload`` run at the
 queue depth that is built, 16 entries, and its power comes from the routed

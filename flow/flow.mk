@@ -117,11 +117,19 @@ $(FLOW_DIR)/check/passed: $(call built,$(STAMPS)/check-floorplan)
 	touch $@
 
 # BUMP FEEDS
-# Sign-off's supply sources follow the die and the M9 straps of the placed design.
+# Sign-off's supply sources follow the die and the M9 straps of the placed design. The generator
+# must first refuse a die on which no bump pad reaches over the keep-out, where it would have to
+# guess the monitor's bump.
 .PHONY: power-sources
 power-sources: signoff/mysore_vlpi.power.toml
 
-signoff/mysore_vlpi.power.toml: $(FLOW_DIR)/place/checked scripts/power_sources.py
+POWER_CASE = tests/cases/power/keepout_clear_of_pads.def
+
+signoff/mysore_vlpi.power.toml: $(FLOW_DIR)/place/checked scripts/power_sources.py $(POWER_CASE)
+	$(PYTHON) scripts/power_sources.py --def $(POWER_CASE) --output $(FLOW_DIR)/place/power_case.toml \
+	    > $(FLOW_DIR)/place/power_case.txt 2>&1; \
+	    test $$? -eq 1 && grep -q "0 bump pads reach over the keep-out" $(FLOW_DIR)/place/power_case.txt \
+	    || { cat $(FLOW_DIR)/place/power_case.txt; echo "the generator guessed the monitor's bump"; exit 1; }
 	$(PYTHON) scripts/power_sources.py --def $(PLACED_DEF) --output $@
 
 # DROP ESTIMATE
@@ -332,9 +340,10 @@ $(HANDOFF_DIR)/measure/%.txt: $(HANDOFF_SPEFS) $(CONSTRAINTS) $(HANDOFF_MEASURE_
 
 # STANDALONE CONSTRAINTS
 # One file for each mode and corner, with the clock arrivals written as numbers, so that it reads
-# without the sign-off command's SDC procedures.
+# without the sign-off command's SDC procedures. Where scan_en is held at 1, the clock gates' test
+# enables are left unknown, so that a plain OpenSTA session passes the clock through the gates.
 $(HANDOFF_DIR)/mysore_vlpi_%.sdc: $(HANDOFF_DIR)/measure/%.txt $(CONSTRAINTS) scripts/handoff_sdc.py
-	$(PYTHON) scripts/handoff_sdc.py --sdc constraints/$(call mode_of,$*).sdc --measure $< --output $@
+	$(PYTHON) scripts/handoff_sdc.py --sdc constraints/$(call mode_of,$*).sdc --measure $< --output $@ --test-enable scan_en
 	! grep -n "^source \|at_mean_arrival\|mean_clock_arrival" $@
 
 # TIMING MODELS
@@ -362,25 +371,30 @@ $(HANDOFF_DIR)/mysore_vlpi_%.lib $(HANDOFF_DIR)/flat/%.txt &: $(HANDOFF_DIR)/mod
 
 # STANDALONE CONSTRAINTS CHECK
 # Each standalone file is read with the routed netlist and the corner's parasitics in a plain
-# timing session, at the slow and fast corners. Reading the views takes most of a session and
-# runs on one thread, so the four sessions run side by side on one thread each.
+# timing session, at the slow and fast corners, which writes its slack and its count of timed
+# endpoints. Reading the views takes most of a session and runs on one thread, so the four
+# sessions run side by side on one thread each.
 HANDOFF_CHECK_CASES = $(foreach mode,$(HANDOFF_MODES),$(mode)_slow $(mode)_fast)
 HANDOFF_SLACKS      = $(foreach case,$(HANDOFF_CHECK_CASES),$(HANDOFF_DIR)/sdc_check/$(case).txt)
+HANDOFF_SDC_CHECK   = flow/handoff_sdc_check.tcl flow/handoff_slack.tcl
+
+# One plain session: mode, corner, constraints, slack file, log.
+sdc_check_session = DESIGN_NAME=mysore_vlpi HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+                    HANDOFF_MEASURE=$(HANDOFF_DIR)/measure/$(1)_$(2).txt HANDOFF_NETLIST=$(HANDOFF_DIR)/mysore_vlpi.v \
+                    HANDOFF_SPEF=$(HANDOFF_DIR)/mysore_vlpi_$(2).spef HANDOFF_SDC=$(strip $(3)) HANDOFF_SLACK=$(strip $(4)) \
+                    sta -no_init -no_splash -threads 1 -exit flow/handoff_sdc_check.tcl > $(strip $(5)) 2>&1
 
 $(HANDOFF_SLACKS) &: $(foreach case,$(HANDOFF_CHECK_CASES),$(HANDOFF_DIR)/mysore_vlpi_$(case).sdc $(HANDOFF_DIR)/measure/$(case).txt) \
-        $(HANDOFF_DIR)/mysore_vlpi.v $(HANDOFF_SPEFS) flow/handoff_sdc_check.tcl flow/handoff_slack.tcl
+        $(HANDOFF_DIR)/mysore_vlpi.v $(HANDOFF_SPEFS) $(HANDOFF_SDC_CHECK)
 	mkdir -p $(HANDOFF_DIR)/sdc_check $(HANDOFF_DIR)/log
 	pids=""; \
 	for case in $(HANDOFF_CHECK_CASES); do \
-	    DESIGN_NAME=mysore_vlpi HANDOFF_MODE=$${case%_*} HANDOFF_CORNER=$${case#*_} \
-	        HANDOFF_MEASURE=$(HANDOFF_DIR)/measure/$$case.txt HANDOFF_NETLIST=$(HANDOFF_DIR)/mysore_vlpi.v \
-	        HANDOFF_SPEF=$(HANDOFF_DIR)/mysore_vlpi_$${case#*_}.spef HANDOFF_SDC=$(HANDOFF_DIR)/mysore_vlpi_$$case.sdc \
-	        HANDOFF_SLACK=$(HANDOFF_DIR)/sdc_check/$$case.txt \
-	        sta -no_init -no_splash -threads 1 -exit flow/handoff_sdc_check.tcl > $(HANDOFF_DIR)/log/sdc_check_$$case.log 2>&1 & \
+	    $(call sdc_check_session,$${case%_*},$${case#*_},$(HANDOFF_DIR)/mysore_vlpi_$$case.sdc, \
+	        $(HANDOFF_DIR)/sdc_check/$$case.txt,$(HANDOFF_DIR)/log/sdc_check_$$case.log) & \
 	    pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	test $$status -eq 0 || { tail -5 $(HANDOFF_DIR)/log/sdc_check_*.log; exit 1; }
+	test $$status -eq 0 || { tail -n 5 $(HANDOFF_DIR)/log/sdc_check_*.log; exit 1; }
 
 # SCAN CHAINS
 # For the test team: each chain's ports, clock, length and flops in shift order.
@@ -390,10 +404,11 @@ $(HANDOFF_DIR)/mysore_vlpi_scan_chains.csv: $(HANDOFF_DIR)/mysore_vlpi.v $(STITC
 # VIEW CHECK
 # Ports against the synthesized netlist, clock pins, pin sides and layers, the keep-out and the
 # supply straps of the abstract, the order of the corners, each model's arcs against the flat
-# timing, and the slack of the standalone constraints. The check must first fail on an abstract
-# without one pin, one with a pin off its edge, one without supply pins and one that closes the
-# keep-out, on corners given in the wrong order, on a fast model written with the slow corner
-# loaded too, and on a model whose clock-to-output of rd_virq_valid is 3% longer than flat.
+# timing, and the slack and timed endpoints of the standalone constraints. The check must first
+# fail on an abstract without one pin, one with a pin off its edge, one without supply pins and
+# one that closes the keep-out, on corners given in the wrong order, on a fast model written with
+# the slow corner loaded too, on a model whose clock-to-output of rd_virq_valid is 3% longer than
+# flat, and on the shift constraints as release 1.0 wrote them.
 CHECK_VIEWS  = $(PYTHON) scripts/check_views.py --top mysore_vlpi --ports $(SYNTH_NETLIST) \
                --clock clk --clocks clk clk_ring --example rd_virq_valid --netlist $(HANDOFF_DIR)/mysore_vlpi.v \
                --exempt rst_n rst_por_n rst_ring_n
@@ -416,9 +431,22 @@ $(HANDOFF_CASE)/two_corners/mysore_vlpi_func_fast.lib: $(HANDOFF_DIR)/model/func
 	    HANDOFF_LIB=$@ HANDOFF_FLAT=$(@D)/flat.txt)
 	sed -i '1s|.*|/* Written by make handoff as a bad case, with the slow corner loaded too */|' $@
 
+# The shift view as release 1.0 wrote it, with the clock gates' test enables held at 1 like
+# scan_en, in its plain session at the slow corner.
+HELD_GATES       = $(HANDOFF_CASE)/held_gates
+HELD_GATES_SLACK = slow=$(HANDOFF_DIR)/measure/shift_slow.txt,$(HELD_GATES)/sdc_check.txt
+
+$(HELD_GATES)/sdc_check.txt: $(HANDOFF_DIR)/measure/shift_slow.txt $(CONSTRAINTS) scripts/handoff_sdc.py \
+        $(HANDOFF_DIR)/mysore_vlpi.v $(HANDOFF_DIR)/mysore_vlpi_slow.spef $(HANDOFF_SDC_CHECK)
+	mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_sdc.py --sdc constraints/shift.sdc --measure $< --output $(@D)/mysore_vlpi_shift_slow.sdc
+	! grep -n "set_logic_dc" $(@D)/mysore_vlpi_shift_slow.sdc
+	$(call sdc_check_session,shift,slow,$(@D)/mysore_vlpi_shift_slow.sdc,$@,$(@D)/sdc_check.log) \
+	    || { tail -n 5 $(@D)/sdc_check.log; exit 1; }
+
 HANDOFF_CHECKED = $(HANDOFF_VIEWS) $(HANDOFF_SLACKS) \
                   $(foreach case,$(HANDOFF_CASES),$(addprefix $(HANDOFF_DIR)/,flat/$(case).txt measure/$(case).txt model/$(case).sdc)) \
-                  $(HANDOFF_CASE)/two_corners/mysore_vlpi_func_fast.lib \
+                  $(HANDOFF_CASE)/two_corners/mysore_vlpi_func_fast.lib $(HELD_GATES)/sdc_check.txt \
                   scripts/check_views.py scripts/check_floorplan.py
 
 $(HANDOFF_DIR)/checked: $(call built,$(HANDOFF_CHECKED))
@@ -445,6 +473,9 @@ $(HANDOFF_DIR)/checked: $(call built,$(HANDOFF_CHECKED))
 	$(call view_case,drifted,--lef $(@D)/mysore_vlpi.lef \
 	    --lib slow=$(HANDOFF_CASE)/drifted.lib $(filter-out slow=%,$(call mode_libs,func)) \
 	    --flat slow=$(@D)/flat/func_slow.txt,^MISS arcs func slow: early of rd_virq_valid from clk (rise))
+	$(call view_case,held_gates,--mode shift --lef $(@D)/mysore_vlpi.lef --lib $(call mode_libs,shift) \
+	    --slack $(HELD_GATES_SLACK), \
+	    ^MISS endpoints shift slow: setup times [0-9]* endpoints with the standalone constraints and [0-9]* with the committed ones ([0-9]* fewer)$$)
 	for mode in $(HANDOFF_MODES); do \
 	    $(CHECK_VIEWS) --mode $$mode --lef $(@D)/mysore_vlpi.lef --lib $(call mode_libs,$${mode}) \
 	        --flat $(call mode_flat,$${mode}) --slack $(call mode_slack,$${mode}) > $(@D)/check_$$mode.txt \

@@ -10,6 +10,21 @@ proc worst_path_slack {args} {
     return [format %.2f $worst]
 }
 
+# Timed endpoints, as lines "endpoints KIND COUNT": those with a finite setup or hold slack. The
+# router's timer also times a cell output that drives no load (the CON pin of three full adders),
+# which OpenSTA does not, so endpoints on cell outputs are not counted.
+proc endpoint_lines {} {
+    set setup 0
+    set hold 0
+    foreach pin [sta::endpoints] {
+        if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} continue
+        if {[get_property $pin slack_max] < 1e20} { incr setup }
+        if {[get_property $pin slack_min] < 1e20} { incr hold }
+    }
+    if {!$setup || !$hold} { error "no timed endpoint" }
+    return [list "endpoints setup $setup" "endpoints hold $hold"]
+}
+
 proc slack_lines {} {
     set lines {}
     foreach {check delay} {setup max hold min} {
@@ -17,5 +32,5 @@ proc slack_lines {} {
         lappend lines "slack input_$check [worst_path_slack -path_delay $delay -from [all_inputs -no_clocks]]"
         lappend lines "slack output_$check [worst_path_slack -path_delay $delay -to [all_outputs]]"
     }
-    return $lines
+    return [concat $lines [endpoint_lines]]
 }

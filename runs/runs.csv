@@ -33,3 +33,4 @@ route-11,f435c57,route,0.2901,0.0,0.0002,0,0,10224.4,66969,every input buffered 
 route-12,32386b9,route,0.2794,0.0,0.0064,0,0,9979.6,63841,chains stitched by clock gate; tree repair on missed ends; hold margin 2 ps; 3309 hold cells (5495 on route-09)
 signoff-05,1ba242a,sign-off,0.2867,0.0,0.0063,0,0,9979.6,63841,make signoff --record on a clean clone of route-12: SIGNOFF PASS with 30 checks; all seven own checks pass; faults 6 of 6; power 33.7 mW; drop 1.11%
 release-1.0,d27b8b1,sign-off,0.2867,0.0,0.0063,0,0,9979.6,63841,signoff run --release on the signoff-05 build: SIGNOFF PASS with 31 checks; record holds 24 figures
+grid-02,ff12451+,sign-off,,,,,,,,power and ir on the release 1.0 build with the corrected feed list: 7 VDD and 7 VSS bumps and the monitor at (225 125); drop 0.61% VDD and 0.59% VSS (0.64% and 1.11% before)

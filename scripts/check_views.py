@@ -431,19 +431,25 @@ class Checker:
                           f"largest difference {worst[0]:+.2f} ps ({worst[1] or 'none'})")
 
     def check_slack(self, corner, signoff_path, standalone_path):
-        """Slack of the standalone constraints against the committed ones in the same corner."""
+        """Slack and timed endpoints of the standalone constraints against the committed ones in the same corner."""
         figures = []
+        counts = []
         period = None
         for path in (signoff_path, standalone_path):
             slacks = {}
+            endpoints = {}
             with open(path) as handle:
                 for line in handle:
                     words = line.split()
                     if words[:1] == ["slack"] and len(words) == 3:
                         slacks[words[1]] = float(words[2])
+                    elif words[:1] == ["endpoints"] and len(words) == 3:
+                        endpoints[words[1]] = int(words[2])
                     elif words[:2] == ["clock", self.args.clock]:
                         period = float(words[words.index("period") + 1])
             figures.append(slacks)
+            counts.append(endpoints)
+        self.check_endpoints(corner, *counts)
         if period is None:
             raise ValueError(f"{signoff_path}: no period of {self.args.clock}")
         limit = SLACK_SHARE_OF_PERIOD * period
@@ -457,6 +463,20 @@ class Checker:
                           f"{signoff:.1f} ps with the committed ones")
             self.notes.append(f"slack {self.args.mode} {corner} {kind}: committed {signoff:.2f} ps, standalone {standalone:.2f} ps, "
                               f"difference {standalone - signoff:+.2f} ps (limit {limit:.0f})")
+
+    def check_endpoints(self, corner, signoff, standalone):
+        """The plain session must time exactly as many endpoints as the committed constraints do."""
+        for kind in ("setup", "hold"):
+            if kind not in signoff or kind not in standalone:
+                self.miss(f"endpoints {self.args.mode} {corner}: no {kind} count in both files")
+                continue
+            difference = standalone[kind] - signoff[kind]
+            if difference:
+                self.miss(f"endpoints {self.args.mode} {corner}: {kind} times {standalone[kind]} endpoints with the standalone "
+                          f"constraints and {signoff[kind]} with the committed ones "
+                          f"({abs(difference)} {'fewer' if difference < 0 else 'more'})")
+            self.notes.append(f"endpoints {self.args.mode} {corner} {kind}: committed {signoff[kind]}, "
+                              f"standalone {standalone[kind]}")
 
     def run(self):
         ports = read_ports(self.args.ports, self.args.top)

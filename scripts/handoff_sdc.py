@@ -7,6 +7,11 @@ SOURCE_COMMON = re.compile(r"^source\s+(constraints/\S+\.sdc)\s*$")
 SOURCE_HELPER = re.compile(r"^source\s+/opt/signoff/\S+\s*$")
 AT_MEAN = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 PORT_DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+([-\d.]+)\s+(.*)$")
+HELD_HIGH = re.compile(r"^set_case_analysis\s+1\s+\[get_ports\s+(\w+)\]\s*$")
+
+# The kit's clock gate and its test enable
+GATE_CELLS = "ICG*"
+GATE_TEST_PIN = "SE"
 
 # With a reference pin, sign-off counts an input's latest arrival from the reference register's
 # late clock and its earliest from the early one. An output's setup check counts from the early
@@ -39,7 +44,7 @@ def read_measure(path):
     return corner, clocks
 
 
-def expand(path, corner, clocks, variables, out):
+def expand(path, corner, clocks, variables, out, test_enable=None):
     with open(path) as handle:
         lines = handle.read().splitlines()
     for number, line in enumerate(lines, 1):
@@ -50,7 +55,7 @@ def expand(path, corner, clocks, variables, out):
         if common:
             out.append("set_propagated_clock [all_clocks]")
             out.append("")
-            expand(common.group(1), corner, clocks, variables, out)
+            expand(common.group(1), corner, clocks, variables, out, test_enable)
             continue
         if line.startswith("source"):
             fail(f"{where}: unexpected {line}")
@@ -77,6 +82,13 @@ def expand(path, corner, clocks, variables, out):
         if "at_mean_arrival" in line or "mean_clock_arrival" in line or "{*}$" in line:
             fail(f"{where}: cannot rewrite {line}")
         out.append(line)
+        held = HELD_HIGH.match(line)
+        if held and held.group(1) == test_enable:
+            out.append("# OpenSTA passes no rising edge through a clock gate whose test enable it sees held at 1,")
+            out.append("# which would leave the registers behind the gates untimed. The gates' test enables are")
+            out.append("# therefore left unknown. The gates still pass the clock, as they do with the enable at 1.")
+            out.append(f'set_logic_dc [get_pins -of_objects [get_cells -filter "ref_name =~ {GATE_CELLS}"] '
+                       f'-filter "direction == input && name == {GATE_TEST_PIN}"]')
 
 
 def main():
@@ -84,11 +96,12 @@ def main():
     parser.add_argument("--sdc", required=True, help="the mode's committed constraints")
     parser.add_argument("--measure", required=True, help="the corner's clock arrivals")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--test-enable", help="port on the clock gates' test enables, whose value 1 is kept from them")
     args = parser.parse_args()
 
     corner, clocks = read_measure(args.measure)
     out = [f"# Written by scripts/handoff_sdc.py from {args.sdc} with the clock arrivals of the routed block at the {corner} corner"]
-    expand(args.sdc, corner, clocks, {}, out)
+    expand(args.sdc, corner, clocks, {}, out, args.test_enable)
     with open(args.output, "w") as handle:
         handle.write("\n".join(out) + "\n")
 

@@ -66,7 +66,7 @@ unless the last column names another run.
 | utilization | 53% at start | 53.0% of the core at synthesis, 58.0% routed | synth-03, route-12 |
 | die area | at most 37,408.4 um2 | 36,103 um2 | signoff-05 |
 | signal layers | M1 to M7 | M2 to M7 | route-12 |
-| static IR drop at the workload's power | at most 2.4% (3% at 1.25 times) | 0.64% VDD (4.45 mV), 1.11% VSS (7.74 mV) | signoff-05 |
+| static IR drop at the workload's power | at most 2.4% (3% at 1.25 times) | 0.61% VDD (4.30 mV), 0.59% VSS (4.11 mV) from seven VDD and seven VSS bumps | grid-02 |
 | power, workload window, TT | none | 33.7 mW, of which 21.7 mW in the SRAMs and 5.2 mW in the clock | signoff-05 |
 | router violations, DRC | 0 | 0 and 0 (86,288 markers of stock-block rules not judged) | signoff-05 |
 | coverage | 90% of lines and branches | 98.6% and 98.2% | signoff-05 |
@@ -123,13 +123,19 @@ Open, and known weaknesses (each with its cause in `runs/` or `doc/`):
 - Global route ends with 136 gcell edges over the router's adjusted capacity,
   all with physical tracks free, and detailed routing ends clean.
 - Power and IR drop rest on typical-only SRAM views and leave out glitch
-  power, so they are estimates. The worst drop sits at the east end of the
-  SRAM band, which has no bump of its own. The DRC deck does not judge the
-  86,288 markers in the rules that stock ASAP7 blocks also break.
+  power, so they are estimates. The worst VDD drop sits at the east end of
+  the SRAM band, 33 um from the nearest VDD bump, since the VDD site over the
+  keep-out feeds the monitor. Release 1.0 was signed off with a feed list that
+  took (175, 125) for the monitor's site and left out the bumps at (175, 125),
+  (225, 25) and (225, 75), with a drop of 0.64% on VDD and 1.11% on VSS
+  (run grid-02). The DRC deck does not judge the 86,288 markers in the
+  rules that stock ASAP7 blocks also break.
 - The interface reports which SRAM failed BIST, not the failing address.
 - The three corners' SPEF files hold the same wires, since ASAP7 has one set
-  of extraction rules. In shift mode the plain timing check of the standalone
-  constraints leaves the registers behind clock gates untimed. Shift hold with
+  of extraction rules. The shift-mode standalone constraints leave the clock
+  gates' test enables unknown, so that plain OpenSTA times the registers behind
+  the gates. OpenSTA warns once for each of the 1,210 gates, and a top that
+  times the block flat in shift mode must do the same. Shift hold with
   an ideal clock edge at the ports read negative on route-09; the top must
   give the clock ports a real edge.
 - The four-state check covers power-up, a burst, a drain and the exit from
