@@ -124,13 +124,14 @@ eco-check-targets: $(call built,$(ECO_DEF))
 	$(MAKE) --no-print-directory ROUTED_DEF=$(ECO_DEF) TARGETS_DIR=$(ECO_DIR)/targets \
 	    TARGETS_CLOCK_REPORT=$(ECO_ROUTE)/clock_tree.txt check-targets
 
-# The outline, pins, macros and layers are frozen, so the ECO's routed DEF is held to the placed
-# targets of release 1.0. The check first fails on the same bad floorplan as there.
+# The ECO's routed DEF is held to the floorplan and scan targets of release 1.0 but for the
+# utilization, which holds for the placed floorplan. The check first fails on the same bad
+# floorplan as there.
 eco-check-floorplan: $(call built,$(ECO_DEF))
 	mkdir -p $(ECO_DIR)/check
 	$(PYTHON) scripts/check_floorplan.py --def $(word 1,$(FLOORPLAN_CASE)) --config $(word 2,$(FLOORPLAN_CASE)) \
 	    > $(ECO_DIR)/check/bad_case.txt; test $$? -eq 1 || { cat $(ECO_DIR)/check/bad_case.txt; echo "the check passed a bad floorplan"; exit 1; }
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_DEF) --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py --routed --def $(ECO_DEF) --config flow/config.mk
 
 eco-ir-map:
 	$(MAKE) --no-print-directory IR_RUN=build/signoff/mysore_vlpi_eco IR_MAP=doc/ir_map.png ir-map

@@ -16,6 +16,16 @@ proc note {text} {
     flush $::log
 }
 
+# The database escapes the brackets of an instance name that is not a bus, as the netlist's
+# escaped names of registers are.
+proc db_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+proc plain_name {name} {
+    string map {\\[ [ \\] ]} $name
+}
+
 # CONSTRAINTS
 # As in the repair after the clock tree: scan_en and test_mode are left free, so that hold repair
 # also sees the shift paths of the new chain links.
@@ -77,7 +87,7 @@ proc reference_net {reference} {
             return $net
         }
         pin {
-            set inst [$block findInst $name]
+            set inst [$block findInst [db_name $name]]
             if {$inst eq "NULL"} { error "eco: no instance $name in the layout" }
             set iterm [$inst findITerm $pin]
             if {$iterm eq "NULL"} { error "eco: $name has no pin $pin" }
@@ -114,7 +124,7 @@ proc logic_driver {net} {
         }
         if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return [list [$inst getName] [[$driver getMTerm] getName]] }
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return [list [plain_name [$inst getName]] [[$driver getMTerm] getName]] }
         set net [[$inst findITerm A] getNet]
     }
     return ""
@@ -127,7 +137,7 @@ foreach entry $eco_cells {
     lassign $entry name master_name pins
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "eco: no master $master_name" }
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [db_name $name]]
     foreach connection $pins {
         lassign $connection pin reference
         set net [reference_net $reference]
@@ -146,7 +156,7 @@ foreach entry $eco_new_registers {
     if {![regexp {^DFF([HL])QNx([123])_(ASAP7_75t_[A-Z]+)$} $master_name -> edge drive suffix]} {
         error "eco: $name is a $master_name, which has no scan twin"
     }
-    set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_$suffix] $name]
+    set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_$suffix] [db_name $name]]
     set net [reference_net $data]
     [$inst findITerm D] connect $net
     touch $net
@@ -166,7 +176,7 @@ set old_data_nets {}
 set rewired 0
 foreach entry $eco_changed_registers {
     lassign $entry name reference
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     if {$inst eq "NULL"} { error "eco: no register $name in the layout" }
     set pin [$inst findITerm D]
     lassign $reference kind cell cell_pin
@@ -180,6 +190,65 @@ foreach entry $eco_changed_registers {
     incr rewired
 }
 note "registers: $rewired of [llength $eco_changed_registers] changed registers take new input logic"
+
+# CHANGED CLOCK GATES
+# A changed register behind a clock gate also takes the gate's new enable logic. The gate found
+# up the register's clock tree must clock exactly the registers that the new netlist puts
+# behind it.
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return NULL }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return $driver }
+        if {![regexp {^(BUF|INV)} $master]} { return NULL }
+        set net [[$driver findITerm A] getNet]
+    }
+    return NULL
+}
+
+proc gated_registers {gate} {
+    set found {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend found [plain_name [$inst getName]]
+            }
+        }
+    }
+    lsort $found
+}
+
+set regated 0
+foreach entry $eco_changed_gates {
+    lassign $entry members reference
+    set gate [clock_gate_of [$block findInst [db_name [lindex $members 0]]]]
+    if {$gate eq "NULL"} { error "eco: no clock gate in front of [lindex $members 0]" }
+    if {[gated_registers $gate] ne [lsort $members]} {
+        error "eco: [$gate getName] clocks [join [gated_registers $gate] {, }], not [join $members {, }]"
+    }
+    set pin [$gate findITerm ENA]
+    lassign $reference kind cell cell_pin
+    if {$kind eq "pin" && [logic_driver [$pin getNet]] eq [list $cell $cell_pin]} continue
+    set net [reference_net $reference]
+    lappend old_data_nets [$pin getNet]
+    touch [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    touch $net
+    incr regated
+}
+note "clock gates: $regated of [llength $eco_changed_gates] gates in front of changed registers take a new enable"
 
 # DEAD LOGIC
 # The old input logic of the rewired registers is removed back to the first cell that still has
@@ -502,7 +571,7 @@ note [format "slack: setup %.1f ps before, %.1f ps after; hold %.1f ps before, %
     $start_setup [worst_slack -max] $start_hold [worst_slack -min]]
 set new_pins {}
 foreach flop $new_flops { lappend new_pins [$flop getName]/D [$flop getName]/SI }
-foreach entry $eco_changed_registers { lappend new_pins [lindex $entry 0]/D }
+foreach entry $eco_changed_registers { lappend new_pins [db_name [lindex $entry 0]]/D }
 set new_pins [get_pins $new_pins]
 foreach corner $::env(CORNERS) {
     set setup [lindex [find_timing_paths -to $new_pins -path_delay max -corner $corner -sort_by_slack] 0]

@@ -370,9 +370,14 @@ class Checker:
             self.miss(f"clk chains are uneven: {lengths}")
         self.notes.append(f"chains {[len(flops) for flops in chains]}")
 
-    def run(self):
-        for check in (self.check_settings, self.check_utilization, self.check_keepout, self.check_pins,
-                      self.check_macros, self.check_chains):
+    def run(self, routed):
+        checks = [self.check_settings, self.check_keepout, self.check_pins, self.check_macros, self.check_chains]
+        if routed:
+            self.notes.append("utilization not judged: the target holds for the placed floorplan, and a routed DEF "
+                              "holds fill, decap and the cells of later stages")
+        else:
+            checks.insert(1, self.check_utilization)
+        for check in checks:
             check()
         return not self.misses
 
@@ -381,6 +386,7 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of a placed DEF")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--routed", action="store_true", help="a routed DEF that keeps the placed floorplan, such as an ECO's")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     args = parser.parse_args()
     try:
@@ -390,7 +396,7 @@ def main():
         if not sizes:
             raise ValueError(f"no LEF sizes in {args.lef_dir}")
         checker = Checker(design, settings, sizes)
-        passed = checker.run()
+        passed = checker.run(args.routed)
     except Exception as error:
         # A check that can't run fails too, with its own exit code.
         print(f"check_floorplan: {type(error).__name__}: {error}", file=sys.stderr)

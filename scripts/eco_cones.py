@@ -118,12 +118,34 @@ def main():
         if pins.get("CLK") != "clk":
             fail(f"new register {name} is clocked by {pins.get('CLK')}, not by clk")
 
+    # CLOCK GATES
+    # A changed register behind a clock gate takes its enable from the gate, so the gate's enable
+    # logic changes with it. The gate must clock the same registers in both netlists.
+    gates = {}
+    for name in changed:
+        clock = netlist.instances[name][1]["CLK"]
+        driver = netlist.drivers.get(clock)
+        if driver and netlist.instances[driver[0]][0].startswith("ICG"):
+            gates[driver[0]] = clock
+    gate_flops = {}
+    for gate, clock in gates.items():
+        gate_flops[gate] = sorted(name for name in flops if netlist.instances[name][1]["CLK"] == clock)
+        old_clocks = {start.instances[name][1]["CLK"] for name in gate_flops[gate] if name in start.instances}
+        old_gates = {start.drivers.get(clock, (None,))[0] for clock in old_clocks}
+        if len(old_gates) != 1 or None in old_gates:
+            fail(f"the registers of clock gate {gate} have {len(old_gates)} gates in the frozen netlist")
+        old_gate = old_gates.pop()
+        old_members = sorted(name for name in old_flops if start.instances[name][1]["CLK"] == start.instances[old_gate][1]["GCLK"])
+        if old_members != gate_flops[gate]:
+            fail(f"clock gate {gate} and {old_gate} of the frozen netlist clock different registers")
+
     # FAN-IN CONES
-    # Walk back from each data pin to register and macro outputs and input ports. Cone cells are
-    # copied once, however many registers share them.
+    # Walk back from each data pin and changed gate enable to register and macro outputs and input
+    # ports. Cone cells are copied once, however many registers share them.
     cells = {}
     starts = set()
     pending = [netlist.instances[name][1]["D"] for name in new_flops + changed]
+    pending += [netlist.instances[gate][1]["ENA"] for gate in gates]
     seen = set()
     while pending:
         net = pending.pop()
@@ -168,6 +190,7 @@ def main():
     # Keep only the cells that some copied cell or register still reads.
     needed = set()
     pending = [netlist.instances[name][1]["D"] for name in new_flops + changed]
+    pending += [netlist.instances[gate][1]["ENA"] for gate in gates]
     seen = set()
     while pending:
         net = pending.pop()
@@ -209,6 +232,11 @@ def main():
         for name in changed:
             handle.write(f"    {{{{{name}}} {{{reference(netlist.instances[name][1]['D'])}}}}}\n")
         handle.write("}\n")
+        handle.write("set eco_changed_gates {\n")
+        for gate in sorted(gates):
+            members = " ".join(f"{{{name}}}" for name in gate_flops[gate])
+            handle.write(f"    {{{{{members}}} {{{reference(netlist.instances[gate][1]['ENA'])}}}}}\n")
+        handle.write("}\n")
         handle.write("set eco_cells {\n")
         for name in sorted(cells):
             master, pins = cells[name]
@@ -220,7 +248,8 @@ def main():
                     connections.append(f"{{{pin} {{{reference(net)}}}}}")
             handle.write(f"    {{eco_{name} {master} {{{' '.join(connections)}}}}}\n")
         handle.write("}\n")
-    print(f"eco cones: {len(new_flops)} new registers, {len(changed)} changed registers, {total} cone cells, "
+    print(f"eco cones: {len(new_flops)} new registers, {len(changed)} changed registers behind {len(gates)} clock gates, "
+          f"{total} cone cells, "
           f"{len(cells)} of them copied, {len(reused)} outputs taken from the layout")
 
 

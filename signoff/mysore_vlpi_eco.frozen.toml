@@ -5,6 +5,9 @@ except = [
   "u_mbist.record_*",
   "_060432_",
   "_060433_",
+  "_061316_",
+  "_061317_",
+  "_061318_",
   "_061331_",
   "_061332_",
   "_061333_",
