@@ -25,8 +25,8 @@ ci:
 	scripts/ci.sh
 
 # FULL SIGN-OFF
-# From a clean checkout this builds every stage to the merged GDS first, then runs the whole
-# sign-off and the project's own checks: floorplan, targets, scan flush, four-state reset,
-# hand-off views and the IR map.
-signoff: gds sram-views
+# From a clean checkout this builds every stage of release 1.0 to the merged GDS and the release
+# 1.1 ECO on its routed database, then runs the whole sign-off of both and the project's own
+# checks on each: floorplan, targets, scan flush, four-state reset, hand-off views and the IR map.
+signoff: gds eco sram-views
 	SIGNOFF=$(SIGNOFF) CONFIG=$(CONFIG) JOBS=$(JOBS) scripts/signoff.sh

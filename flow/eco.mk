@@ -21,8 +21,13 @@ $(ECO_DIR)/sources: $(STAMPS)/eco-sources
 	touch $@
 
 # FUNCTION OF THE PATCHED COPY
+# The landing checks run the bench alone; coverage and mutants run in make eco-bench.
+.PHONY: eco-bench-ci
 eco-bench: $(ECO_DIR)/sources
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/eco_bench
+
+eco-bench-ci: $(ECO_DIR)/sources
+	$(SIGNOFF) run $(ECO_CONFIG) -j 4 --only lock,design,bench --out build/signoff/eco_bench_ci
 
 # RESYNTHESIS
 ECO_SYNTH = $(ECO_DIR)/synth/mysore_vlpi.v
@@ -110,7 +115,7 @@ $(ECO_ROUTE)/frozen.checked: $(ECO_DEF) $(ECO_FROZEN) scripts/eco_frozen.py
 # The release 1.0 checks run again on the ECO's netlist, with the stitch lines that the ECO wrote
 # for the longer chain, and the four-state check also on the patched RTL.
 ECO_NETLIST = $(ECO_ROUTE)/mysore_vlpi.v
-ECO_SIM     = SIM_DIR=$(ECO_DIR)/sim SIM_NETLIST=$(ECO_NETLIST) STITCH_LOG=$(ECO_ROUTE)/stitch.log
+ECO_SIM     = SIM_DIR=$(ECO_DIR)/sim SIM_NETLIST=$(ECO_NETLIST) CHAIN_LOG=$(ECO_ROUTE)/stitch.log
 
 .PHONY: eco-scan-flush eco-four-state eco-check-targets eco-check-floorplan eco-ir-map
 eco-scan-flush: $(call built,$(ECO_DEF))
@@ -135,3 +140,17 @@ eco-check-floorplan: $(call built,$(ECO_DEF))
 
 eco-ir-map:
 	$(MAKE) --no-print-directory IR_RUN=build/signoff/mysore_vlpi_eco IR_MAP=doc/ir_map.png ir-map
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+# The release 1.0 recipes on the ECO's database, into a folder of their own. make eco-views
+# copies the abstract and the timing models into views/release-1.1.
+ECO_HANDOFF = $(ECO_DIR)/handoff
+
+.PHONY: eco-handoff eco-views
+eco-handoff: $(ECO_GDS)
+	$(MAKE) --no-print-directory HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(ECO_GDS) \
+	    VIEWS_PORTS=$(ECO_SYNTH) CHAIN_LOG=$(ECO_ROUTE)/stitch.log BUILT_ONLY=$(BUILT_ONLY) handoff
+
+eco-views: eco-handoff
+	mkdir -p views/release-1.1
+	cp $(ECO_HANDOFF)/mysore_vlpi.lef $(foreach case,$(HANDOFF_CASES),$(ECO_HANDOFF)/mysore_vlpi_$(case).lib) views/release-1.1/

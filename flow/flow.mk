@@ -9,6 +9,9 @@ FLOORPLAN_DEF = $(FLOW_DIR)/floorplan/mysore_vlpi.def
 PLACED_DEF    = $(FLOW_DIR)/place/mysore_vlpi.def
 PLACED_NET    = $(FLOW_DIR)/place/mysore_vlpi.v
 STITCH_LOG    = $(FLOW_DIR)/place/place.log
+# The chain checks and the hand-off read the chain lengths from here; the ECO points them at its
+# own stitch lines without touching the stamps that hash STITCH_LOG.
+CHAIN_LOG    ?= $(STITCH_LOG)
 
 RTL_LIST     ?= rtl/files.f
 RTL_FILES     = $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null)
@@ -398,8 +401,8 @@ $(HANDOFF_SLACKS) &: $(foreach case,$(HANDOFF_CHECK_CASES),$(HANDOFF_DIR)/mysore
 
 # SCAN CHAINS
 # For the test team: each chain's ports, clock, length and flops in shift order.
-$(HANDOFF_DIR)/mysore_vlpi_scan_chains.csv: $(HANDOFF_DIR)/mysore_vlpi.v $(STITCH_LOG) scripts/scan_chains.py
-	$(PYTHON) scripts/scan_chains.py --netlist $< --stitch-log $(STITCH_LOG) --describe $@
+$(HANDOFF_DIR)/mysore_vlpi_scan_chains.csv: $(HANDOFF_DIR)/mysore_vlpi.v $(CHAIN_LOG) scripts/scan_chains.py
+	$(PYTHON) scripts/scan_chains.py --netlist $< --stitch-log $(CHAIN_LOG) --describe $@
 
 # VIEW CHECK
 # Ports against the synthesized netlist, clock pins, pin sides and layers, the keep-out and the
@@ -409,7 +412,8 @@ $(HANDOFF_DIR)/mysore_vlpi_scan_chains.csv: $(HANDOFF_DIR)/mysore_vlpi.v $(STITC
 # one that closes the keep-out, on corners given in the wrong order, on a fast model written with
 # the slow corner loaded too, on a model whose clock-to-output of rd_virq_valid is 3% longer than
 # flat, and on the shift constraints as release 1.0 wrote them.
-CHECK_VIEWS  = $(PYTHON) scripts/check_views.py --top mysore_vlpi --ports $(SYNTH_NETLIST) \
+VIEWS_PORTS ?= $(SYNTH_NETLIST)
+CHECK_VIEWS  = $(PYTHON) scripts/check_views.py --top mysore_vlpi --ports $(VIEWS_PORTS) \
                --clock clk --clocks clk clk_ring --example rd_virq_valid --netlist $(HANDOFF_DIR)/mysore_vlpi.v \
                --exempt rst_n rst_por_n rst_ring_n
 mode_libs    = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/mysore_vlpi_$(1)_$(corner).lib)
@@ -533,14 +537,14 @@ endef
 # first fail on three copies of the netlist, with chain 3 cut in the middle, with the scan inputs
 # of chains 0 and 2 swapped, and with a flop of chain 7 on clk, and then pass on the netlist.
 SCAN_DIR   = $(SIM_DIR)/scan
-SCAN_CHAIN = $(PYTHON) scripts/scan_chains.py --netlist $(SIM_NETLIST) --stitch-log $(STITCH_LOG)
+SCAN_CHAIN = $(PYTHON) scripts/scan_chains.py --netlist $(SIM_NETLIST) --stitch-log $(CHAIN_LOG)
 
 scan-flush: $(SCAN_DIR)/passed
 
 $(SIM_DIR)/stamps/scan-flush: $(SIM_NETLIST) FORCE
 	@test -f $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)"; exit 1; }
 	@mkdir -p $(@D)
-	$(call sim_stamp,$(SIM_NETLIST) $(STITCH_LOG) tb/scan_flush_tb.sv scripts/scan_chains.py scripts/sim_models.py)
+	$(call sim_stamp,$(SIM_NETLIST) $(CHAIN_LOG) tb/scan_flush_tb.sv scripts/scan_chains.py scripts/sim_models.py)
 
 $(SCAN_DIR)/passed: $(call built,$(SIM_DIR)/stamps/scan-flush)
 	rm -rf $(SCAN_DIR)
@@ -665,9 +669,13 @@ $(RATES_DIR)/passed: $(SIM_DIR)/stamps/throughput
 IR_RUN ?= build/signoff/mysore_vlpi
 IR_MAP ?= doc/ir_map.png
 
-.PHONY: ir-map
+.PHONY: ir-map ir-map-1.0
 ir-map:
 	$(PYTHON) scripts/ir_map.py $(IR_RUN) --sources signoff/mysore_vlpi.power.toml --output $(IR_MAP)
+
+# Release 1.0's map stays in the build folder, since doc/ shows the newest release's.
+ir-map-1.0:
+	$(MAKE) --no-print-directory IR_MAP=build/signoff/own/ir_map_1.0.png ir-map
 
 # LAYOUT PICTURE
 # The README's picture of the routed block: SRAMs, cells, the M8 and M9 straps, the keep-out and
