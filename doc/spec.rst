@@ -581,11 +581,48 @@ being issued at the time.
   and error response registers changes. The ring interface accepts reads up
   to 0x0C, which changes a compare in its status decode on ``clk_ring`` and
   adds no flop.
-- The new flops are clocked from an existing ungated leaf of the ``clk``
-  tree, and no clock gate is added. Synthesis of the patched copy therefore
-  keeps the ``record_*`` registers out of clock gating.
+- The new flops are clocked from existing ungated leaves of the ``clk``
+  tree, at most two on each leaf, and no clock gate or tree buffer is added.
+  Synthesis of the patched copy therefore keeps the ``record_*`` registers out
+  of clock gating.
 - They are scan flops with no asynchronous reset, like every ASAP7 scan flop,
-  and join one ``clk`` chain, which becomes 41 flops longer.
+  and join the end of one ``clk`` chain, which becomes 41 flops longer.
+
+ECO stage
+~~~~~~~~~
+
+The ECO takes the routed database of release 1.0, which make rebuilds from the
+frozen RTL and scripts, and changes only what the patch needs:
+
+1. The patched copy is synthesized with the frozen script, and the registers
+   whose input logic the patch changes are named in the make settings of the
+   ECO: the register file's read data and error, and on the ring side every
+   register behind the readable-address compare (status byte, read start and
+   delivery). The new registers are found by name.
+2. The input logic of those registers, and the enable of any clock gate in
+   front of them, is taken from the new netlist back to register outputs, SRAM
+   outputs and ports. Where a cell of that logic equals one that the layout
+   already holds (same cell type fed from the same sources), the layout's cell
+   is used, so only the difference is copied.
+3. The changed registers take their new input logic, and the old logic that
+   nothing reads any more is removed.
+4. Fill leaves, the new cells start at the mean of the pins they connect to and
+   are legalized with every cell of release 1.0 locked in place.
+5. The new flops become scan flops on ungated ``clk`` leaves and ``scan_en``
+   leaves that have room, and are stitched at the end of the ``clk`` chain that
+   ends nearest to them, after its ungated flops.
+6. Hold is repaired with every cell of release 1.0 kept untouched, so hold
+   cells go only on the new paths.
+7. Every net whose pins changed is routed again, globally and then in detail
+   around the frozen wiring. Fill goes back, and the stock finish streams the
+   GDS.
+
+The ECO's sign-off configuration compares the result with release 1.0's
+routed layout. Outline, pins, pin order and placement must be unchanged, and
+the clock tree too but for the new sinks. The removed cells and the new flops
+are listed there as exceptions, written by make from the ECO's own report.
+Equivalence and the RTL check prove the layout against the patched RTL and its
+new netlist.
 
 Timing budget
 -------------
