@@ -143,7 +143,8 @@ eco-ir-map:
 
 # HAND-OFF VIEWS OF RELEASE 1.1
 # The release 1.0 recipes on the ECO's database, into a folder of their own. make eco-views
-# copies the abstract and the timing models into views/release-1.1.
+# copies the timing models into views/release-1.1. The abstract is release 1.0's, which sign-off
+# holds the ECO's to.
 ECO_HANDOFF = $(ECO_DIR)/handoff
 
 .PHONY: eco-handoff eco-views
@@ -153,4 +154,4 @@ eco-handoff: $(ECO_GDS)
 
 eco-views: eco-handoff
 	mkdir -p views/release-1.1
-	cp $(ECO_HANDOFF)/mysore_vlpi.lef $(foreach case,$(HANDOFF_CASES),$(ECO_HANDOFF)/mysore_vlpi_$(case).lib) views/release-1.1/
+	cp $(foreach case,$(HANDOFF_CASES),$(ECO_HANDOFF)/mysore_vlpi_$(case).lib) views/release-1.1/

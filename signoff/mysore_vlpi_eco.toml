@@ -53,3 +53,14 @@ max = 2000
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# HAND-OFF VIEWS
+# Pins and outline are frozen, so the ECO's abstract must equal the committed one of release 1.0.
+# make eco-views copies the six timing models of the ECO's layout into views/release-1.1.
+[[rebuilt]]
+committed = "views/mysore_vlpi.lef"
+built = "build/eco/handoff/mysore_vlpi.lef"
+
+[[rebuilt]]
+committed = "views/release-1.1/*.lib"
+built = "build/eco/handoff/*.lib"
