@@ -70,6 +70,11 @@ ECO_RESULTS = $(ECO_WORK)/results/asap7/mysore_vlpi/base
 ECO_ROUTE   = $(ECO_DIR)/route
 ECO_DEF     = $(ECO_ROUTE)/mysore_vlpi.def
 ECO_GDS     = $(ECO_ROUTE)/mysore_vlpi.gds
+# The new paths are repaired with a hold margin near the +6.3 ps at which release 1.0 signed off
+# its worst end at the fast corner, so that the ECO does not eat into the block's margin. The 2 ps
+# of the main flow left a new scan link at +2.6 ps at sign-off (run eco-01). 6 ps took 39 hold
+# cells and left +5.0 ps on the routed wires (eco-02), and 10 ps took 226 (eco-03).
+ECO_HOLD_MARGIN_PS = 6
 ORFS_ECO    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config_route.mk \
               WORK_HOME=$(ECO_WORK) NUM_CORES=$(FLOW_THREADS) $(PNR_VARS)
 
@@ -77,7 +82,7 @@ eco-route: $(ECO_DEF)
 eco: $(ECO_GDS) $(ECO_ROUTE)/frozen.checked
 
 $(STAMPS)/eco-route: $(ROUTED_GDS) $(ECO_CONES) FORCE
-	$(call stamp,$(ROUTED_DEF) $(ECO_CONES) $(STITCH_LOG) flow/config.mk flow/config_route.mk flow/eco.tcl scripts/clock_report.tcl \
+	$(call stamp,$(ROUTED_DEF) $(ECO_CONES) $(STITCH_LOG) flow/eco.mk flow/config.mk flow/config_route.mk flow/eco.tcl scripts/clock_report.tcl \
 	    tools/route_repair.tcl $(CONSTRAINTS))
 
 $(ECO_DEF): $(STAMPS)/eco-route
@@ -85,7 +90,7 @@ $(ECO_DEF): $(STAMPS)/eco-route
 	mkdir -p $(ECO_RESULTS) $(ECO_ROUTE)
 	cp $(ORFS_RESULTS)/5_route.odb $(ECO_RESULTS)/eco_0_start.odb
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	ECO_CONES=$(ECO_CONES) ECO_STITCH_LOG=$(STITCH_LOG) ECO_REPORT_DIR=$(ECO_ROUTE) \
+	ECO_CONES=$(ECO_CONES) ECO_STITCH_LOG=$(STITCH_LOG) ECO_REPORT_DIR=$(ECO_ROUTE) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
 	    $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco > $(ECO_ROUTE)/eco.log 2>&1 \
 	    || { tail -30 $(ECO_ROUTE)/eco.log; exit 1; }
 	cat $(ECO_ROUTE)/eco.txt

@@ -512,15 +512,15 @@ global_connect
 write_db $::env(RESULTS_DIR)/eco_2_scan.odb
 
 # HOLD
-# Only the paths through new cells can miss: every other cell keeps its dont-touch, so the repair
-# adds hold cells on the new nets alone.
+# Every cell of release 1.0 is dont-touch here, so the repair adds hold cells on the new nets
+# alone, with the ECO's own margin.
 foreach inst [$block getInsts] {
     if {[dict exists $start_places [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 estimate_parasitics -placement
 set hold_options [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) {*}$hold_options -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) {*}$hold_options -skip_buffer_removal
 set hold_cells [expr {[llength [$block getInsts]] - $before}]
 note "hold: $hold_cells hold cells"
 set known [dict create]

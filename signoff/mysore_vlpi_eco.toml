@@ -34,12 +34,13 @@ start = "build/flow/route/mysore_vlpi.def"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 
 # ECO TARGETS
-# The patch needs 532 new logic cells in the copied input logic of the changed registers
-# (build/eco/cones.tcl) and the 41 flops of the failure record. Hold repair may add up to one
-# cell for each new flop's data and scan input, so at most 573 + 82 = 655 cells come in.
+# The patch needs 533 new logic cells in the copied input logic of the changed registers and
+# their clock gates' enables (build/eco/cones.tcl), and the 41 flops of the failure record. Hold
+# repair may add up to one cell for each new flop's data and scan input, so at most 574 + 82 = 656
+# cells come in.
 [[goal]]
 figure = "cells_added"
-max = 655
+max = 656
 
 # The ECO rewires the nets of the new cells, the start points they read, the changed registers'
 # data nets, the clock and scan_en leaves that take the new flops and the chain links, about
