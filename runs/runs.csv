@@ -34,3 +34,6 @@ route-12,32386b9,route,0.2794,0.0,0.0064,0,0,9979.6,63841,chains stitched by clo
 signoff-05,1ba242a,sign-off,0.2867,0.0,0.0063,0,0,9979.6,63841,make signoff --record on a clean clone of route-12: SIGNOFF PASS with 30 checks; all seven own checks pass; faults 6 of 6; power 33.7 mW; drop 1.11%
 release-1.0,d27b8b1,sign-off,0.2867,0.0,0.0063,0,0,9979.6,63841,signoff run --release on the signoff-05 build: SIGNOFF PASS with 31 checks; record holds 24 figures
 grid-02,ff12451+,sign-off,,,,,,,,power and ir on the release 1.0 build with the corrected feed list: 7 VDD and 7 VSS bumps and the monitor at (225 125); drop 0.61% VDD and 0.59% VSS (0.64% and 1.11% before)
+eco-01,614e31f,eco,0.2668,0.0,0.0026,0,0,,,ECO of BIST_FAIL on route-12 with the flow's 2 ps hold margin; sign-off slack and layout checks pass without the bench; hold +2.6 ps at FF on a new scan link
+eco-02,fe4eedf+,eco,0.2309,0.0,0.0050,0,0,,,ECO hold margin 6 ps: 39 hold cells; 574 cells in and 336 out; 1382 nets routed again; flow timing with extracted wires
+eco-03,fe4eedf+,eco,0.2365,0.0,0.0074,0,0,,,ECO hold margin 10 ps: 226 hold cells, over the ceiling of added cells; not kept
