@@ -38,6 +38,13 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
+# Extracted wires, through a SPEF, so that timing sees them.
+proc extracted_timing {file} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $file
+    read_spef $file
+}
+
 # START STATE
 set start_places [dict create]
 set start_count 0
@@ -46,7 +53,7 @@ foreach inst [$block getInsts] {
     incr start_count
 }
 note "start: $start_count instances"
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extracted_timing $report_dir/start.spef
 set start_setup [worst_slack -max]
 set start_hold [worst_slack -min]
 
@@ -566,7 +573,7 @@ write_def $::env(ECO_REPORT_DIR)/mysore_vlpi.def
 write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $::env(ECO_REPORT_DIR)/mysore_vlpi.v
 
 # FIGURES
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extracted_timing $report_dir/eco.spef
 note [format "slack: setup %.1f ps before, %.1f ps after; hold %.1f ps before, %.1f ps after" \
     $start_setup [worst_slack -max] $start_hold [worst_slack -min]]
 set new_pins {}
