@@ -3,7 +3,7 @@ Verification
 
 The top-level testbench ``mysore_vlpi_tb`` holds the block once as ``dut``,
 with default parameters, and drives it only at its ports. The one exception
-is the stuck bit of the SRAM models (section SRAM models). Every output
+is the stuck bits of the SRAM models (section SRAM models). Every output
 transfer is compared with a reference model written from the interface
 specification (Mysore-VLPI interface), with the requirements and the design
 specification as background. The testbench never looks inside the design. Each
@@ -28,7 +28,12 @@ bench plusargs in ``design.json``, adding ``+period_ns=1.25``.
        ``tb/fakeram7_256x34.sv``
      - SRAM models that sign-off uses in place of the kit's
    * - ``tb/sram_fault_pkg.sv``
-     - stuck bit of the SRAM models
+     - stuck bits of the SRAM models
+
+Release 1.1 adds the ``BIST_FAIL`` register. Its testbench is the copy that
+make builds in ``build/eco/tb`` from ``tb/`` and ``eco/bist_fail_tb.patch``,
+and the sign-off configuration of release 1.1 runs it on the patched RTL.
+This note describes that copy. ``tb/`` stays as release 1.0 left it.
 
 Reference model
 ---------------
@@ -52,6 +57,12 @@ builds the expected outputs.
 - After a SYNC that nothing followed, memory must hold every vPE entry and
   every pending page exactly as the model has them.
 - Counters are read at quiet points and compared with the transfers seen.
+- Memory BIST: from the stuck bits a run has set, the model predicts the
+  failing map of ``BIST_STATUS`` and the value of ``BIST_FAIL`` (section First
+  failure of a march). A core reset clears both registers, a ring reset keeps
+  them, and a start clears ``BIST_FAIL`` unless BIST is busy.
+- Access errors: a write other than to ``CFG_BASE``, ``VPE_BASE`` and
+  ``BIST_CTRL``, and every access above 0x0C, must be answered with status 3.
 
 Events for one vPE take effect in order, and commands are barriers, so the
 acceptance order gives one valid history for each vPE. Where the ports leave
@@ -182,48 +193,155 @@ spoils the whole array.
 Every model enrolls its hierarchical name in ``sram_fault_pkg`` at time zero.
 The testbench sticks one bit of one word by naming the SRAM wrapper instance
 (``u_cfg_tag``, for example), and the stuck value then shows on every read of
-that word. The name must match exactly one model, or the run fails. This keeps
-the testbench out of the design's hierarchy, and it works on the netlists too,
-where the wrapper name survives in the flattened macro name. No stuck bit is
-set unless a run asks for one.
+that word. Two models can hold a stuck bit at the same time. A stuck bit can
+also be set to show only from the nth read of its word on, counted from the
+moment it is set. The name must match exactly one model, or the run fails.
+This keeps the testbench out of the design's hierarchy, and it works on the
+netlists too, where the wrapper name survives in the flattened macro name. No
+stuck bit is set unless a run asks for one.
 
-The ``bist`` run sets each stuck bit at a quiet point after a SYNC, so no
-dirty line is left for the write-back before the march, and releases it when
-``BIST_STATUS`` shows done, before traffic resumes.
+The ``bist`` run sets the stuck bits at a quiet point after a SYNC or a BIST,
+so no dirty line is left for the write-back before the march and no read of
+the word comes before it. It releases them when ``BIST_STATUS`` shows done,
+before traffic resumes.
 
-.. list-table:: Stuck bits of the ``bist`` run
+First failure of a march
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We walk March C- element by element in the model, in the order of the
+interface specification (section First failure). Element 0 writes zeros.
+Elements 1 and 2 run upwards with the pairs (r0, w1) and (r1, w0), elements 3
+and 4 run downwards with the same pairs, and element 5 reads zeros upwards.
+All eleven SRAMs march together, so a read of one address is one operation
+in every macro. Each element reads every word once, so a bit that sticks from
+read n on fails first in element n. The first read that returns the wrong
+level in any macro gives the captured value:
+
+- valid set, the element and the address of that read, and background equal
+  to the level that the read expected;
+- the lowest failing macro index, and several set when more than one macro
+  fails on that read.
+
+Every macro that fails on any read of the march sets its bit in the failing
+map. Every case also carries the ``BIST_FAIL`` value worked out by hand, and
+the run fails if the model predicts another.
+
+While BIST runs, ``BIST_FAIL`` must read 0 or the predicted value, right
+after the start and at every poll. A register that the start left uncleared,
+or that a later failure overwrote, shows a third value. At done, both
+registers must equal the prediction exactly.
+
+.. list-table:: Stuck bits of the ``bist`` run, in run order
    :header-rows: 1
+   :widths: 40 8 16 16 20
 
-   * - Macro
-     - Word
-     - Bit
-     - Stuck at
+   * - Stuck bits (wrapper, word, bit, level, first read)
+     - Element
      - ``BIST_STATUS``
-   * - ``u_pend_bank2`` (256x64)
-     - 0xFF
-     - 63
-     - 1
-     - 0x0200_0002
-   * - ``u_cfg_bank1`` (256x128)
-     - 0x00
-     - 0
-     - 0
-     - 0x0008_0002
-   * - ``u_cfg_tag`` (256x34)
-     - 0x5A
-     - 33
-     - 1
-     - 0x0040_0002
-   * - ``u_vpe_way1`` (256x64)
-     - 0x81
-     - 17
-     - 0
-     - 0x0002_0002
-   * - none
-     -
-     -
+     - ``BIST_FAIL``
+     - Around the march
+   * - none (started in mid-traffic)
      -
      - 0x0000_0006
+     - 0x0000_0000
+     - second start while busy
+   * - ``u_pend_bank2`` (256x64), 0xFF, 63, 1
+     - 1
+     - 0x0200_0002
+     - 0x8000_91FF
+     - second start while busy
+   * - ``u_cfg_bank1`` (256x128), 0x00, 0, 0
+     - 2
+     - 0x0008_0002
+     - 0x8000_3A00
+     - second start while busy
+   * - ``u_cfg_tag`` (256x34), 0x5A, 33, 1
+     - 1
+     - 0x0040_0002
+     - 0x8000_615A
+     - second start while busy
+   * - ``u_vpe_way1`` (256x64), 0x81, 17, 0
+     - 2
+     - 0x0002_0002
+     - 0x8000_1A81
+     - second start while busy
+   * - ``u_cfg_bank3``, 0x37, 100, 0 and ``u_pend_bank0``, 0x37, 0, 0
+     - 2
+     - 0x00A0_0002
+     - 0x8001_5A37
+     - second start while busy
+   * - ``u_vpe_way1``, 0xC8, 5, 1, read 3 and ``u_pend_bank3``, 0xC8, 60, 1,
+       read 3
+     - 3
+     - 0x0402_0002
+     - 0x8001_13C8
+     - second start while busy
+   * - ``u_vpe_way0``, 0x90, 63, 1 and ``u_pend_bank3``, 0x21, 7, 1
+     - 1
+     - 0x0401_0002
+     - 0x8000_A121
+     - second start while busy
+   * - ``u_cfg_bank2``, 0x10, 127, 0, read 4 and ``u_cfg_tag``, 0xF0, 0, 0,
+       read 4
+     - 4
+     - 0x0050_0002
+     - 0x8000_6CF0
+     - core reset after done
+   * - ``u_cfg_bank0``, 0x6B, 64, 1, read 5
+     - 5
+     - 0x0004_0002
+     - 0x8000_256B
+     - ring reset 300 cycles after the start and after done
+   * - ``u_cfg_bank1``, 0x9E, 127, 1, read 5 and ``u_pend_bank2``, 0x4D, 0, 1,
+       read 5
+     - 5
+     - 0x0208_0002
+     - 0x8000_954D
+     - second start while busy
+   * - ``u_pend_bank1``, 0x02, 31, 1, released after the capture
+     - 1
+     - 0x0100_0002
+     - 0x8000_8102
+     - second start after the capture
+   * - ``u_vpe_way0``, 0x00, 0, 1
+     - 1
+     - 0x0000_0000
+     - 0x0000_0000
+     - core reset after the capture
+   * - none
+     -
+     - 0x0000_0006
+     - 0x0000_0000
+     - second start while busy
+
+The cases with two macros cover two failures on one read (the lower index and
+several), two on different reads in the upward elements 1 and 5 (the earlier
+address wins over the lower index) and two in the downward element 4 (the
+higher address comes first). The element 5 case also catches an address or
+element taken one pipeline stage away from the failing read, which elements
+1 to 4 cannot show, because the operation next to each of their reads is the
+write of the same address.
+
+A start written while BIST runs must be ignored. In the case that tests it
+the start follows a poll that showed the capture, and the stuck bit is then
+released, so a march started again would end with pass and ``BIST_FAIL``
+zero. The second start written into every other march comes before its
+capture, where a start that restarted the march would leave the same
+values.
+
+Each reset of one domain is followed by a read queued to go out in the first
+ring access after the reset ends:
+
+- After a core reset alone, the read goes out as the ports reopen and may be
+  answered with status 2 or 1 before its data. ``BIST_FAIL`` and
+  ``BIST_STATUS`` must both read 0, after a finished march and after a march
+  cut by the reset once its failure was captured. The bases are then written
+  again.
+- After a ring reset alone of 7 ``clk_ring`` cycles, the read must start at
+  the third ``clk_ring`` edge after ``rst_ring_n`` rises and be answered with
+  status 1. During the march ``BIST_FAIL`` must then read 0 or the
+  prediction, and the march must end as predicted. After done both registers
+  keep their values.
 
 Runs
 ----
@@ -239,8 +357,9 @@ Runs
    * - ``smoke``
      - ID, base and refused registers over the ring, resident and
        non-resident events, rejected events, every command, SYNC
-     - register values and refusals, counters, STATUS 0x5 when idle, hit
-       latency
+     - register values, ``BIST_FAIL`` zero after reset, status 3 for every
+       refused access from 0x00 to 0x0F and at 0x8C, counters, STATUS 0x5
+       when idle, hit latency
      - ports and registers
    * - ``resident``
      - 600 resident sets on warm entries and lines, sinks always ready; then
@@ -299,13 +418,16 @@ Runs
      - reset rules
    * - ``bist``
      - BIST started over the ring during traffic, with checks waiting behind
-       a recount; a second start while it runs; then four more with one
-       stuck bit each, in a pending bank, a configuration bank, the
-       configuration tag and a vPE way, and a last one with none
+       a recount; a second start while it runs; then twelve more with stuck
+       bits in one or two macros, with core and ring resets around them, and
+       a last one with none (section First failure of a march)
      - ports closed for at least 2,560 cycles, doorbells and memory complete
-       at reopen, busy then done and pass, traffic afterwards; with a stuck
-       bit, done with exactly the failing macro's bit in the failing map
-     - DR8; requirements, section Targets (BIST read back over the ring)
+       at reopen, busy then done and pass, traffic afterwards; with stuck
+       bits, the failing map and ``BIST_FAIL`` as predicted, during the march
+       and at done, and both registers in the first access after each
+       reset
+     - DR8; requirements, section Targets (BIST read back over the ring);
+       ``BIST_FAIL``
    * - ``workload``
      - non-resident sets over six cached pages, one pending bank after
        another, while six SCHEDULEs recount cold pages
@@ -412,7 +534,10 @@ All twelve runs take about 4 to 5 s of simulation on the RTL (3.9 to 4.5 s
 in the landing checks' run folder ``build/signoff/bench``), of which
 ``random`` takes up to 1 s, and ``bist`` and ``models`` 0.5 to 0.9 s each.
 The ``bist`` run covers 30,400 cycles, of which the five starts with and
-without stuck bits take 17,300.
+without stuck bits take 17,300. With the ``BIST_FAIL`` cases of release 1.1
+it covers 58,400 cycles and fourteen starts in about 1 s, and the twelve
+runs take 3.8 to 4.5 s together (sign-off's bench check on the patched
+copy).
 
 Protocol model cases
 --------------------
@@ -753,6 +878,40 @@ committed RTL does with those seeds. With an all-ones start state the copy
 passes, because that state is the hold mode of the master. The committed RTL
 passes with seeds 1, 3, 6, 8 and 9 and with all-ones.
 
+Each of these faults, put into a copy of the patched RTL of release 1.1,
+made the ``bist`` run fail, built as sign-off builds it and with the
+simulator. The first is kept as ``tests/cases/eco/capture_overwrite.patch``,
+which applies to ``build/eco`` after the patches in ``eco/``. Before it runs
+sign-off on the patched copy, ``make eco-bench`` runs the ``bist`` run on that
+fault in the simulator and stops unless the bench prints the line below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - First line printed
+   * - first failure overwritten by every later failure
+     - ``BIST_FAIL 800093ff while BIST runs, expected 0 or 800091ff``
+       (element 3 of pending bank 2 over element 1)
+   * - failing address taken one pipeline stage early
+     - ``BIST_FAIL 8000256c while BIST runs, expected 0 or 8000256b``, in
+       the element 5 case alone
+   * - ``BIST_FAIL`` kept through a core reset
+     - ``BIST_FAIL 80006cf0 after a core reset, expected 0``
+   * - several computed with ``bist_fail - 11'd2``
+     - ``BIST_FAIL 80010100 while BIST runs, expected 0 or 80000100``
+   * - highest failing macro taken instead of the lowest
+     - ``BIST_FAIL 80017a37 while BIST runs, expected 0 or 80015a37``
+   * - a start while busy that reaches the march and clears the capture
+     - ``BIST_FAIL 8000635a while BIST runs, expected 0 or 8000615a``
+
+Each line follows ``ERROR at cycle N:``, where N differs between the two
+simulators (15,228 in the bench build of sign-off and 14,988 in the simulator
+for the first fault). A capture cleared by every start is alike at the
+ports, because the register file passes a start on only while BIST is idle,
+and the ``bist`` run passes with it.
+
 The sign-off mutant check catches 26 of the 30 mutants drawn over all
 modules, and 17 of the 20 in control logic, where one more was proved
 equivalent, so both bars are met. The ``resident`` run catches the starvation
@@ -763,8 +922,19 @@ resident stream. The ``models`` run catches the recount starvation mutant
 bound, and a held doorbell overwritten at the doorbell port. It also catches
 both mutants of the AXI read arbiter, case item ``2'd1`` of ``rdq_grant``
 matched as ``2'd0`` and ``last_grant`` loaded in every cycle, by the AR order
-of READ_ROUND_ROBIN at every release cycle. The survivors and why no port test
-answers them:
+of READ_ROUND_ROBIN at every release cycle.
+
+On the patched copy of release 1.1 the runs cover 98.6% of the lines and
+98.2% of the branches, and the mutant check catches 27 of the 30 mutants over
+all modules and 17 of the 20 in control logic, where one more was proved
+equivalent. One mutant falls in the new capture, its condition stuck at 1 so
+that every failure overwrites it, and the ``bist`` run catches it. The six
+survivors are those of the table below but the BIST flush count, which is not
+drawn there. The register file's branch for addresses above 0x0C is never
+reached, because the ring interface answers such requests with status 3
+before they cross.
+
+The survivors and why no port test answers them:
 
 .. list-table::
    :header-rows: 1
@@ -828,10 +998,13 @@ Not checked
   was busy is judged from the last moment the port was empty.
 - STATUS during traffic, and the recount and check bits of STATUS beyond the
   idle value.
-- The failing address of a BIST, which the interface does not report. The
-  stuck bits sit at four different addresses, but only the macro is read back.
-- SRAM faults other than one stuck bit in one macro, such as coupling faults
-  or two failing macros in one BIST.
+- SRAM faults other than stuck bits, such as coupling faults, and more than
+  two failing macros in one BIST.
+- The cycle of the capture against the failing map, which no port shows.
+  Both are read at quiet points, and ``BIST_FAIL`` only as zero or the final
+  value while the march runs. No read is aimed at the cycle of the capture.
+- A start written while BIST runs but before its capture. There a march
+  started again would leave the same values.
 - A drain that ends on its 1,024-cycle limit, in the testbench runs. The
   four-state check covers it with one write outstanding.
 - ``rst_por_n`` after power-up, which the specification allows only with the
@@ -839,8 +1012,7 @@ Not checked
 - A reset pulse shorter than a clock period.
 - Ring accesses crossing at a reset at every offset, and the bound on status 4
   after a reset.
-- BIST status across a core reset or a ring reset, and what the neighbours
-  see during shift.
+- What the neighbours see during shift.
 - That hits behind a waiting event stop after 15 younger events.
 - That a vPE gets exactly one doorbell for a burst of sets, and that no page
   is written back before its vPE's doorbell (EVICT_WITH_CHECKS). The model

@@ -21,13 +21,39 @@ $(ECO_DIR)/sources: $(STAMPS)/eco-sources
 	touch $@
 
 # FUNCTION OF THE PATCHED COPY
-# The landing checks run the bench alone; coverage and mutants run in make eco-bench.
-.PHONY: eco-bench-ci
-eco-bench: $(ECO_DIR)/sources
+# The landing checks run the bench alone; coverage and mutants run in make eco-bench. Both first
+# see the bench fail on a bad copy of the patched RTL.
+.PHONY: eco-bench-ci eco-bench-case
+eco-bench: eco-bench-case $(ECO_DIR)/sources
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/eco_bench
 
-eco-bench-ci: $(ECO_DIR)/sources
+eco-bench-ci: eco-bench-case $(ECO_DIR)/sources
 	$(SIGNOFF) run $(ECO_CONFIG) -j 4 --only lock,design,bench --out build/signoff/eco_bench_ci
+
+
+# BENCH SEEN TO FAIL
+# The bist run of the patched bench must fail on a copy of the patched RTL whose first BIST
+# failure is overwritten by every later one. The bench ends with BENCH FAIL and exits normally,
+# so the log is searched for that and for the first line that the capture check prints.
+ECO_CASE      = tests/cases/eco/capture_overwrite.patch
+ECO_CASE_DIR  = $(SIM_DIR)/eco_case
+ECO_CASE_SAYS = ^ERROR at cycle [0-9]*: BIST_FAIL 800093ff while BIST runs, expected 0 or 800091ff$$
+ECO_BENCH     = $(addprefix $(ECO_DIR)/tb/,sram_fault_pkg.sv fakeram_256x64.sv fakeram_256x128.sv \
+                fakeram7_256x34.sv tb_pkg.sv axi_mem.sv axi_monitor.sv mysore_vlpi_tb.sv)
+
+eco-bench-case: $(ECO_DIR)/sources
+	rm -rf $(ECO_CASE_DIR)
+	mkdir -p $(ECO_CASE_DIR)
+	$(PYTHON) scripts/sim_models.py --platform $(FLOW_HOME)/platforms/asap7 --output $(ECO_CASE_DIR)/models
+	patch -s -o - $(ECO_DIR)/rtl/mbist.sv $(ECO_CASE) > $(ECO_CASE_DIR)/mbist.sv
+	printf '%s\n' $$(cat $(ECO_RTL_LIST)) $(ECO_BENCH) $(ECO_CASE_DIR)/models/cells.v \
+	    | sed 's|^$(ECO_DIR)/rtl/mbist.sv$$|$(ECO_CASE_DIR)/mbist.sv|' > $(ECO_CASE_DIR)/case.f
+	grep -qx "$(ECO_CASE_DIR)/mbist.sv" $(ECO_CASE_DIR)/case.f
+	printf '%s\n' +test=bist +period_ns=1.25 > $(ECO_CASE_DIR)/run.f
+	$(call simulate,$(ECO_CASE_DIR)/case.f,mysore_vlpi_tb,$(ECO_CASE_DIR)/case.log,$(ECO_CASE_DIR)/run.f); \
+	    grep -q "^BENCH FAIL" $(ECO_CASE_DIR)/case.log && grep -q "$(ECO_CASE_SAYS)" $(ECO_CASE_DIR)/case.log \
+	    || { tail -20 $(ECO_CASE_DIR)/case.log; echo "the bench did not catch $(ECO_CASE)"; exit 1; }
+	grep -m 1 "$(ECO_CASE_SAYS)" $(ECO_CASE_DIR)/case.log
 
 # RESYNTHESIS
 ECO_SYNTH = $(ECO_DIR)/synth/mysore_vlpi.v

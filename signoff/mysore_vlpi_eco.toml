@@ -65,3 +65,18 @@ built = "build/eco/handoff/mysore_vlpi.lef"
 [[rebuilt]]
 committed = "views/release-1.1/*.lib"
 built = "build/eco/handoff/*.lib"
+
+# OWN CHECKS ON FAULTS
+# As for release 1.0, on the ECO's files. The checks with stages behind them run with
+# BUILT_ONLY=1, so that make remakes none of those stages in sign-off's copy.
+[[fault]]
+name = "eco_chain_cut"
+build = "python3 scripts/scan_chains.py --netlist build/eco/route/mysore_vlpi.v --stitch-log build/eco/route/stitch.log --cut 1 --output build/eco/route/mysore_vlpi.v"
+command = "make BUILT_ONLY=1 SIM_THREADS=1 eco-scan-flush"
+says = "scan_chains: chain 1: 0 scan paths leave net"
+needs = ["build/eco/route/mysore_vlpi.v"]
+
+[[fault]]
+name = "eco_capture_overwritten"
+build = "patch -s -p1 -d build/eco < tests/cases/eco/capture_overwrite.patch"
+fails = "bench"
