@@ -7,7 +7,10 @@ plan was fixed. The second group came from a later reading of the fixed plan.
 The third group (AR) came from a review of the changed architecture (16 queue
 entries, the outline derived again, the clock gate swap), worked from the
 requirements and the two specifications alone and then checked against the
-RTL. Run names refer to the testbench runs (``+test=NAME``) described in the
+RTL. The fourth group (ECO) came from a review of the release 1.1 change, the
+``BIST_FAIL`` register and the ECO that puts it into the release 1.0 layout,
+worked from the requirements, the specification and the ECO plan alone. Run
+names refer to the testbench runs (``+test=NAME``) described in the
 verification note.
 
 .. list-table::
@@ -314,7 +317,9 @@ verification note.
      - minor
      - A core reset clears the result and stops the march. A ring reset does
        not touch it. Status 2 comes before every other status.
-     - Not tested.
+     - Release 1.1 bench, ``bist``: ``BIST_STATUS`` and ``BIST_FAIL`` in the
+       first ring access after a core reset and after a ring reset, during
+       and after a march
    * - AR18
      - During shift the AXI valids, ``its_evt_ready`` and ``ring_out_frame``
        toggle with the scan data, and the mesh stop is not reset with the
@@ -332,3 +337,155 @@ verification note.
        ``rst_n`` is low, and a new fall neither restarts nor extends it.
      - ``make four-state``: the ports reopen 1,028 cycles after the first
        fall, and 1,306 on a copy whose bound starts again, which fails
+   * - ECO1
+     - Two SRAMs fail on the same read, for example macros 3 and 8 on the read
+       of word 0x40 in element 5.
+     - holds
+     - ``macro`` is the lowest failing index (3), ``several`` is set, and
+       ``BIST_STATUS`` shows both bits. All eleven SRAMs run the same
+       operation in the same cycle, so one read is well defined.
+     - Release 1.1 bench, ``bist``: two SRAMs failing on one read
+   * - ECO2
+     - Macro 7 fails at address a, then macro 2 at a+1 in the next cycle.
+     - holds
+     - The capture is guarded by the registered ``valid``, so the second
+       failure leaves the first in place. The interface states that the
+       lowest index applies within one read only.
+     - Release 1.1 bench, ``bist``: a later failure at a lower index does
+       not replace the first
+   * - ECO3
+     - A fault shows only on the last read of the march (element 5, word
+       0xFF). Its compare reaches the controller two cycles after the read.
+     - holds
+     - The controller waits three flush cycles after the last operation before
+       it clears state and raises done, so the capture lands before done, as
+       the pass bit of release 1.0 already needs.
+     - Release 1.1 bench, ``bist``: the first ring reads after done
+   * - ECO4
+     - ``BIST_CTRL`` is written while the march runs, after a failure was
+       captured.
+     - holds
+     - A start while busy is ignored and clears nothing (interface, Memory
+       BIST).
+     - Release 1.1 bench, ``bist``: a start while busy
+   * - ECO5
+     - A core reset arrives in mid-march, once in the cycle of a capture.
+     - holds
+     - Reset has priority over the capture, and both status registers read 0
+       in the first ring access after the reset ends.
+     - Release 1.1 bench, ``bist``: ``BIST_FAIL`` and ``BIST_STATUS`` after a
+       core reset
+   * - ECO6
+     - A first run fails, a second passes. If start and reset cleared only
+       ``valid``, the second run would read back the first run's fields, and
+       the four-state run would see unknown fields after power-up.
+     - moderate
+     - Start and the core reset clear all 18 bits of the record. The 23
+       pipeline flops need no reset, because nothing reads them until a
+       compare fails.
+     - Release 1.1 bench, ``bist``: a second BIST start, a read with no BIST
+       run; ``make eco-four-state``
+   * - ECO7
+     - A ring read is sampled in the cycle before, at or after a capture.
+     - holds
+     - The register file samples the held register, with no bypass from its
+       input, so a read returns the old value or the whole new one.
+     - Release 1.1 bench, ``bist``: a read during the march after the
+       capture
+   * - ECO8
+     - The ring is reset alone during and after a march.
+     - holds
+     - The record is in the ``clk`` domain and keeps capturing; a read that
+       crossed at the reset is dropped, as in release 1.0.
+     - Release 1.1 bench, ``bist``: the first ring access after a ring reset
+   * - ECO9
+     - All 41 new flops on one existing ``clk`` leaf add about 47 fF, which
+       moves the leaf's arrival by 15 ps at the fast corner and its slew past
+       60 ps, so the old flops on that leaf lose hold.
+     - serious
+     - The ECO puts at most two new flops on any ungated leaf (21 leaves),
+       so that no leaf's arrival moves by more than a picosecond or two, and
+       sign-off times every path again.
+     - Run eco-02: sign-off slack and clocks on the ECO's layout (hold, clock
+       slew, port skew), frozen clock tree but for the new sinks
+   * - ECO10
+     - The new flops hang on ungated leaves, against "clock gating
+       throughout".
+     - minor
+     - The 23 pipeline flops load every cycle and would gain nothing from a
+       gate. The 18 record flops could share one, but a new gate would
+       change the frozen clock tree; they add about 55 uW at 800 MHz.
+     - Power on the ECO's layout at sign-off
+   * - ECO11
+     - The plan does not say where in a chain the ungated new flops go, one
+       ``scan_en`` buffer could take all 41, and an odd count flips the
+       chain's inversion.
+     - minor
+     - They join the end of chain 1, after its ungated flops; each takes the
+       nearest ``scan_en`` leaf with fewer than 24 pins. The chain
+       description counts the inversions from the netlist.
+     - ``make eco-scan-flush``; sign-off's electrical check in shift mode
+   * - ECO12
+     - Hold on the new paths at the fast corner: compare flops to the capture,
+       the record to the read data, the pipeline stages and the new scan
+       links.
+     - holds
+     - Hold is repaired on the new paths only, to a 6 ps margin.
+     - Run eco-02: sign-off hold at FF in both modes
+   * - ECO13
+     - In elements 1 to 4 the write after each read uses the same address,
+       so an address pipeline one stage short reads the same address. Every
+       stuck bit fails first in element 1 or 2, so stuck-bit tests cannot
+       tell the stages apart.
+     - moderate
+     - The bench sticks a bit that shows only from element 5 on, where a
+       short pipeline gives the next address.
+     - Release 1.1 bench, ``bist``: a bit that fails first in element 5
+       (0x8000_256B), which a copy with the address taken one stage early
+       fails (verification note)
+   * - ECO14
+     - A fault shows only on a descending element.
+     - holds
+     - Element and address come from the compare's pipeline, whatever the
+       direction.
+     - Release 1.1 bench, ``bist``: faults first seen in elements 3 and 4
+   * - ECO15
+     - Element 0 only writes.
+     - holds
+     - No compare can fail in element 0; the first read is element 1 at word
+       0.
+     - Interface, Memory BIST
+   * - ECO16
+     - A start lands in the cycle in which a late failure of the old run is
+       captured.
+     - minor
+     - The capture needs busy, which falls only after the flush cycles, and
+       the clear of a start has priority over a capture.
+     - RTL reading; not tested separately
+   * - ECO17
+     - The ring interface answers reads above its own last address with
+       status 3 before they reach the register file, so 0x0C could not be
+       read.
+     - serious
+     - The patch moves the ring interface's last readable address to 0x0C,
+       and the ECO also rewires the ring registers behind that compare.
+     - Release 1.1 bench, ``smoke`` and ``bist``: reads of 0x0C, 0x0D and a
+       write of 0x0C; equivalence of the ECO's layout
+   * - ECO18
+     - The interface did not list the March elements, so element and last
+       address could not be verified from it.
+     - minor
+     - The Memory BIST section gives the element table; background follows
+       from the element.
+     - Interface, Memory BIST
+   * - ECO19
+     - Field widths against the macro count, the elements and the address
+       range.
+     - holds
+     - Indices 0 to 10 fit in 4 bits, elements 1 to 5 in 3, addresses in 8.
+     - Release 1.1 bench, ``bist``: one stuck bit in each SRAM type
+   * - ECO20
+     - A read with no BIST run, and one after a passing BIST.
+     - holds
+     - Both read 0; after done, ``valid`` is the inverse of pass.
+     - Release 1.1 bench, ``bist``
