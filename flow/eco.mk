@@ -186,3 +186,15 @@ eco-handoff: $(ECO_GDS)
 eco-views: eco-handoff
 	mkdir -p views/release-1.1
 	cp $(foreach case,$(HANDOFF_CASES),$(ECO_HANDOFF)/mysore_vlpi_$(case).lib) views/release-1.1/
+
+# LAYOUT PICTURE
+# The README's picture is release 1.1's, with the cells that the ECO put in marked in blue.
+ECO_PICTURE = $(ECO_ROUTE)/layout.png
+
+.PHONY: eco-picture
+eco-picture: $(ECO_DEF)
+	rm -f $(ECO_PICTURE)
+	FLOW_HOME=$(FLOW_HOME) DEF=$(ECO_DEF) PNG=$(ECO_PICTURE) PICTURE_DIR=$(ECO_ROUTE)/picture \
+	    MARK_CELLS=$(ECO_ROUTE)/added_cells.txt QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
+	    > $(ECO_ROUTE)/picture.log 2>&1 || { tail -20 $(ECO_ROUTE)/picture.log; exit 1; }
+	cp $(ECO_PICTURE) doc/layout.png

@@ -564,6 +564,13 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} { source $::env(POST_DETAIL_ROUTE_TCL) }
 
+# The cells that the ECO put in, for the layout picture.
+set channel [open $report_dir/added_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]]} { puts $channel [$inst getName] }
+}
+close $channel
+
 # FILL AGAIN
 filler_placement $::env(FILL_CELLS)
 check_placement

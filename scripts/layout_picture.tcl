@@ -90,6 +90,26 @@ foreach blockage [$block getBlockages] {
     [expr {double([$box yMax]) / $micron}]]
 }
 if {![llength $keepouts]} { error "layout picture: the layout has no placement blockage" }
+# CELLS OF AN ECO
+# Where a list of cells is given, each is marked in blue, a few pixels wide at least, so that the
+# change shows at this scale.
+set marks {}
+if {[info exists ::env(MARK_CELLS)]} {
+  set channel [open $::env(MARK_CELLS)]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "layout picture: no instance $name" }
+    set box [$inst getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $micron}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $micron}]
+    set half [expr {1.5 * $resolution}]
+    lappend marks -draw [pixels [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+  }
+  if {![llength $marks]} { error "layout picture: $::env(MARK_CELLS) names no cell" }
+}
+set marking [expr {[llength $marks] ? [list -fill "#3080ff" -stroke "#3080ff" {*}$marks] : {}}]
 exec magick $work/layout_fine.png -filter Box -resize $size! $work/layout_markers.png \
   -compose lighten -composite -compose over -fill "#ff404050" -stroke "#ff4040" {*}$keepouts \
-  -colors 256 -strip $::env(PNG)
+  {*}$marking -colors 256 -strip $::env(PNG)
