@@ -21,3 +21,25 @@ mysore_vlpi,setup_slack_ns,0.286704
 mysore_vlpi,synth_cells,55872
 mysore_vlpi,timed_endpoints,58066
 mysore_vlpi,wire_length_um,561638
+mysore_vlpi_eco,bench_bank_events_per_cycle,0.5
+mysore_vlpi_eco,bench_cycles,15790
+mysore_vlpi_eco,bench_hit_latency_cycles,5
+mysore_vlpi_eco,bench_recount_words_per_cycle,1
+mysore_vlpi_eco,bench_resident_events_per_cycle,1
+mysore_vlpi_eco,bench_walk_events_per_cycle,0.889
+mysore_vlpi_eco,bench_workload_end_ns,16506.9
+mysore_vlpi_eco,bench_workload_overlap_cycles,1421
+mysore_vlpi_eco,bench_workload_start_ns,12609.4
+mysore_vlpi_eco,cell_area_um2,10016.4
+mysore_vlpi_eco,core_area_um2,34773.9
+mysore_vlpi_eco,die_area_um2,36103.3
+mysore_vlpi_eco,excepted_endpoints,576
+mysore_vlpi_eco,exceptions,10
+mysore_vlpi_eco,hold_slack_ns,0.004829
+mysore_vlpi_eco,max_delays_ns,1.25
+mysore_vlpi_eco,period_ns,1.25
+mysore_vlpi_eco,power_mw,33.8225
+mysore_vlpi_eco,setup_slack_ns,0.264016
+mysore_vlpi_eco,synth_cells,56384
+mysore_vlpi_eco,timed_endpoints,58230
+mysore_vlpi_eco,wire_length_um,570495
