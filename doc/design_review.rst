@@ -406,8 +406,9 @@ verification note.
      - The ECO puts at most two new flops on any ungated leaf (21 leaves),
        so that no leaf's arrival moves by more than a picosecond or two, and
        sign-off times every path again.
-     - Run eco-02: sign-off slack and clocks on the ECO's layout (hold, clock
-       slew, port skew), frozen clock tree but for the new sinks
+     - Run signoff-06: slack and clocks on the ECO's layout (hold +4.8 ps at
+       FF, clock slew 47.7 ps at TT, port skew 13.3 ps), frozen clock tree but
+       for the new sinks
    * - ECO10
      - The new flops hang on ungated leaves, against "clock gating
        throughout".
@@ -415,7 +416,7 @@ verification note.
      - The 23 pipeline flops load every cycle and would gain nothing from a
        gate. The 18 record flops could share one, but a new gate would
        change the frozen clock tree; they add about 55 uW at 800 MHz.
-     - Power on the ECO's layout at sign-off
+     - Run signoff-06: 33.8 mW against 33.7 mW for release 1.0
    * - ECO11
      - The plan does not say where in a chain the ungated new flops go, one
        ``scan_en`` buffer could take all 41, and an odd count flips the
@@ -431,7 +432,7 @@ verification note.
        links.
      - holds
      - Hold is repaired on the new paths only, to a 6 ps margin.
-     - Run eco-02: sign-off hold at FF in both modes
+     - Run signoff-06: hold +4.8 ps at FF in both modes, on a new scan link
    * - ECO13
      - In elements 1 to 4 the write after each read uses the same address,
        so an address pipeline one stage short reads the same address. Every

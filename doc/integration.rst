@@ -7,10 +7,11 @@ its east edge toward the redistributor fabric and its south edge toward the
 mesh stop. The port behaviour is stated in the interface specification
 (Mysore-VLPI interface), and the structure in the design specification.
 
-Figures below come from the route-12 layout. Clock arrivals, model checks and
-slack comparisons come from ``make handoff`` on route-12, sign-off's slack and
-power from run signoff-05 on the same layout (release 1.0), and the drop from
-run grid-02, which fed that layout from the bumps listed under Power.
+Figures below come from the route-12 layout of release 1.0. Clock arrivals,
+model checks and slack comparisons come from ``make handoff`` on route-12,
+sign-off's slack and power from run signoff-05 on the same layout, and the
+drop from run grid-02, which fed that layout from the bumps listed under
+Power. Section Release 1.1 gives what changes with the ECO of release 1.1.
 
 Outline and pins
 ----------------
@@ -545,6 +546,29 @@ which left the registers behind clock gates untimed, read +8.5 / +41.2 ps of
 hold at fast and +29.2 / +92.0 ps at slow, up to 28 ps above the committed
 figures. With every endpoint timed, the shift slacks lie within 10 ps of the
 committed ones, as those of ``func`` do.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of release 1.0 with the ``BIST_FAIL`` register put
+in by an ECO (design specification, Release 1.1). For the top:
+
+- Outline, pins, pin order, keep-out and supply straps are those of release
+  1.0, and so is the abstract: sign-off holds release 1.1's abstract equal to
+  ``views/mysore_vlpi.lef``. The block can be swapped in place.
+- The timing models are new and sit in ``views/release-1.1/``. ``make
+  eco-handoff`` writes every view of release 1.1 into ``build/eco/handoff/``,
+  with the same names and the same view check as ``make handoff``.
+- Chain 1 is 41 flops longer (1,904 flops), with the new flops at its
+  ``scan_out`` end; the other chains are unchanged. The chain file of release
+  1.1 lists them.
+- ``BIST_FAIL`` (0x0C) reads the first failing compare of the last march
+  (interface specification, Memory BIST).
+- Sign-off of release 1.1 (run signoff-06) gave +264.0 ps of setup at SS and
+  +4.8 ps of hold at FF, both in the block's own timing, and 33.8 mW over the
+  workload window at TT. The clock arrives at the port registers within
+  13.3 ps of its mean of 221.6 ps at SS. The drop is 0.61% on VDD and 0.59%
+  on VSS from the same fourteen bumps.
 
 Typical-only SRAM views
 -----------------------

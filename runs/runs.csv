@@ -37,3 +37,5 @@ grid-02,ff12451+,sign-off,,,,,,,,power and ir on the release 1.0 build with the 
 eco-01,614e31f,eco,0.2668,0.0,0.0026,0,0,,,ECO of BIST_FAIL on route-12 with the flow's 2 ps hold margin; sign-off slack and layout checks pass without the bench; hold +2.6 ps at FF on a new scan link
 eco-02,fe4eedf+,eco,0.2309,0.0,0.0050,0,0,,,ECO hold margin 6 ps: 39 hold cells; 574 cells in and 336 out; 1382 nets routed again; flow timing with extracted wires
 eco-03,fe4eedf+,eco,0.2365,0.0,0.0074,0,0,,,ECO hold margin 10 ps: 226 hold cells, over the ceiling of added cells; not kept
+signoff-06,c595b78,sign-off,0.2640,0.0,0.0048,0,0,10016.4,64120,make signoff --record on a clean clone: SIGNOFF PASS for release 1.0 (30 checks) and the release 1.1 ECO (31 checks); all 14 own checks pass; ECO 615 cells in 336 out 0 moved 1899 nets rerouted
+release-1.1,3fd1bef,sign-off,0.2640,0.0,0.0048,0,0,10016.4,64120,signoff run --release of the ECO configuration on the signoff-06 build: SIGNOFF PASS with 32 checks; record holds 24 figures

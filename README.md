@@ -9,135 +9,189 @@ doorbells, and recounts a vPE's highest-priority pending interrupt when it is
 scheduled. Tables live in memory behind a 256-bit AXI4 master, and registers
 are reached over a byte-wide register ring.
 
-![Routed layout, run route-12](doc/layout.png)
+Release 1.1 adds `BIST_FAIL`, a ring register that holds the first failing
+compare of a memory BIST march (which SRAM, word, element and background), put
+into the routed release 1.0 layout as an ECO.
 
-*Routed block, run route-12, drawn by `make picture` from the routed DEF: the
-eleven SRAMs along the north edge (light), the standard cells (grey, fill and
-decap cells left out), the M8 and M9 power straps (the fine stripes), the
-northeast keep-out (red) and the signal pins on all four edges.*
+![Routed layout of release 1.1](doc/layout.png)
+
+*Routed block of release 1.1 (run eco-02), drawn by `make eco-picture` from
+the routed DEF: the eleven SRAMs along the north edge (light), the standard
+cells (grey, fill and decap cells left out), the M8 and M9 power straps (the
+fine stripes), the northeast keep-out (red), the signal pins on all four edges,
+and the 615 cells that the ECO put in (blue).*
 
 ## Status
 
-Release 1.0 is commit d27b8b1. It is signed off by two runs on one clean
+Release 1.1 is commit 3fd1bef. It is signed off by two runs on one clean
 clone with an empty build folder:
 
-- `make signoff` with `SIGNOFF_ARGS=--record` on commit 1ba242a (run
-  signoff-05, 41 minutes on 8 cores) rebuilt every stage from synthesis to
-  the merged GDS and the hand-off views, ran the whole sign-off and gave
+- `make signoff` with `SIGNOFF_ARGS=--record` on commit c595b78 (run
+  signoff-06) rebuilt release 1.0 from synthesis to the merged GDS, put the
+  ECO into its routed database, built the hand-off views of both, and ran the
+  whole sign-off of both configurations in 97 minutes on 8 cores:
   `SIGNOFF PASS mysore_vlpi: 30 passed; not applicable: frozen, antenna,
-  levels, record` in both modes at every corner, and all seven own checks
-  passed. It wrote `runs/signoff.csv` and `doc/ir_map.png`, committed as
-  d27b8b1.
-- `signoff run signoff/mysore_vlpi.toml --release` on d27b8b1 with the same
-  build (run release-1.0) gave `SIGNOFF PASS mysore_vlpi: 31 passed; not applicable: frozen, antenna, levels`, with the record check holding all 24 figures to `runs/signoff.csv` (39 minutes).
+  levels, record` and `SIGNOFF PASS mysore_vlpi_eco: 31 passed; not
+  applicable: antenna, levels, record`, in both modes at every corner. All
+  fourteen own checks of both passed. It wrote `runs/signoff.csv` and
+  `doc/ir_map.png`, committed as 3fd1bef.
+- `signoff run signoff/mysore_vlpi_eco.toml --release` on 3fd1bef with the
+  same build (run release-1.1, 41 minutes) gave `SIGNOFF PASS
+  mysore_vlpi_eco: 32 passed; not applicable: antenna, levels`, with the
+  record check holding all 24 figures to `runs/signoff.csv`.
 
-`runs/release-1.0.rst` keeps both runs' report lines. `signoff/pending` is
-empty. Commits after d27b8b1 change documents only.
+`runs/release-1.1.rst` keeps the report lines, the ECO's figures and what
+failed on the way. `signoff/pending` is empty. Commits after 3fd1bef change
+documents only.
 
-The RTL is frozen with 16 ingress queue entries and the outline of the
-specification: die 232.146 um by 155.52 um, core 229.986 um by 151.2 um, set
-at 53% utilization and 3:2 by the synthesis at that depth (run synth-03). The
-freeze was declared once before with a larger die, from a synthesis at 32
-entries made before the queue depth was set. After freeze an RTL change needs
-a reason from a report, a review case or a failing test, named in its commit.
+Release 1.0 is commit d27b8b1 (runs signoff-05 and release-1.0) and stays
+buildable as it is: `rtl/` and `tb/` hold its frozen RTL and testbench, and
+make rebuilds its layout byte for byte. Its sign-off configuration is
+`signoff/mysore_vlpi.toml`, and run signoff-06 passed it again with the
+corrected bump feeds and hand-off views of this release. Release 1.1 is made
+of the RTL and testbench patches in `eco/`, which make applies to a copy in
+`build/eco/`, and the ECO stage (`flow/eco.tcl`, `flow/eco.mk`) on release
+1.0's routed database; its sign-off configuration is
+`signoff/mysore_vlpi_eco.toml`. The specification (section Release 1.1)
+describes the ECO, and `runs/eco-01.rst` its runs.
 
-The hand-off views for chip integration are built by `make handoff`; the
-abstract and the six timing models are committed in `views/`, and sign-off
-holds them to the ones a clean build makes. `doc/integration.rst` is the
-integrator's guide.
+The RTL of release 1.0 is frozen with 16 ingress queue entries and the
+outline of the specification: die 232.146 um by 155.52 um, core 229.986 um by
+151.2 um, set at 53% utilization and 3:2 by the synthesis at that depth (run
+synth-03). After freeze an RTL change needs a reason from a report, a review
+case or a failing test, named in its commit.
+
+The hand-off views for chip integration are built by `make handoff` (release
+1.0) and `make eco-handoff` (release 1.1). The abstract and release 1.0's six
+timing models are committed in `views/`, release 1.1's timing models in
+`views/release-1.1/`; release 1.1's abstract is release 1.0's, and sign-off
+holds every committed view to the one a clean build makes.
+`doc/integration.rst` is the integrator's guide.
 
 ## Targets and results
 
-Figures come from sign-off run signoff-05 (commit 1ba242a, layout route-12)
-unless the last column names another run.
+Figures are release 1.1's, from sign-off run signoff-06 (commit c595b78,
+layout eco-02 on route-12), unless the last column names another run.
+Release 1.0's own figures are in `runs/release-1.0.rst` and, for run
+signoff-06, in `runs/release-1.1.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, func / shift | 0 or better | +286.7 ps / +865.3 ps | signoff-05 |
-| hold, FF, func / shift | 0 or better | +6.3 ps / +6.3 ps | signoff-05 |
+| setup, SS 0.63 V 100 C, func / shift | 0 or better | +264.0 ps / +801.9 ps | signoff-06 |
+| hold, FF, func / shift | 0 or better | +4.8 ps / +4.8 ps, on a new scan link | signoff-06 |
 | resident events | at least 1.0 a cycle | 1.0 at 16, 32 and 48 entries | bench `resident`, `make throughput` |
 | events on one pending bank | at least 0.5 a cycle | 0.500 at 16, 32 and 48 entries | bench `bank`, `make throughput` |
 | recount words | at least 1.0 a cycle | 1.0 | bench `recount` |
 | hit latency | at most 7 cycles | 5 | bench, largest over all runs |
-| clock insertion, SS | at most 300 ps | 264.3 ps latest arrival (route-12, `make check-targets`), 221.4 ps mean | signoff-05 |
-| port registers from the mean arrival | at most 62.5 ps | 13.4 ps at SS | release-1.0, route-12 |
-| clock slew, TT | at most 60 ps | 26.5 ps | release-1.0, route-12 |
-| SLVT share | at most 28% of instances | 3.4% of 63,841 | route-12, `make check-targets` |
-| utilization | 53% at start | 53.0% of the core at synthesis, 58.0% routed | synth-03, route-12 |
-| die area | at most 37,408.4 um2 | 36,103 um2 | signoff-05 |
-| signal layers | M1 to M7 | M2 to M7 | route-12 |
-| static IR drop at the workload's power | at most 2.4% (3% at 1.25 times) | 0.61% VDD (4.30 mV), 0.59% VSS (4.11 mV) from seven VDD and seven VSS bumps | grid-02 |
-| power, workload window, TT | none | 33.7 mW, of which 21.7 mW in the SRAMs and 5.2 mW in the clock | signoff-05 |
-| router violations, DRC | 0 | 0 and 0 (86,288 markers of stock-block rules not judged) | signoff-05 |
-| coverage | 90% of lines and branches | 98.6% and 98.2% | signoff-05 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20 | signoff-05 |
-| instances | about 48,000 (limit 96,000) | 55,872 after synthesis; 63,841 routed, 68,419 with taps | synth-03, route-12 |
+| clock insertion, SS | at most 300 ps | 264.4 ps latest arrival (`make eco-check-targets`), 221.6 ps mean | signoff-06 |
+| port registers from the mean arrival | at most 62.5 ps | 13.3 ps at SS | signoff-06 |
+| clock slew, TT | at most 60 ps | 47.7 ps, at a new flop | signoff-06 |
+| SLVT share | at most 28% of instances | 3.4% of 64,120 | signoff-06, `make eco-check-targets` |
+| utilization | 53% at start | 53.0% of the core at synthesis, 58.5% routed | synth-03, signoff-06 |
+| die area | at most 36,103.4 um2 | 36,103 um2 | signoff-06 |
+| signal layers | M1 to M7 | M2 to M7 | signoff-06 |
+| static IR drop at the workload's power | at most 2.4% (3% at 1.25 times) | 0.61% VDD (4.30 mV), 0.59% VSS (4.13 mV) from seven VDD and seven VSS bumps | signoff-06 |
+| power, workload window, TT | none | 33.8 mW, of which 21.7 mW in the SRAMs and 5.3 mW in the clock | signoff-06 |
+| router violations, DRC | 0 | 0 and 0 (86,370 markers of stock-block rules not judged) | signoff-06 |
+| coverage | 90% of lines and branches | 98.6% and 98.2% | signoff-06 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 17 of 20 | signoff-06 |
+| instances | about 48,000 (limit 96,000) | 56,384 after synthesis of the patched copy; 64,120 placed | signoff-06 |
+| ECO: cells added, nets routed again | at most 656 and 2,000 (derived from the patch) | 615 and 1,899 | signoff-06 |
+| ECO: cells of release 1.0 moved | none | none; 336 cells of the old logic removed | signoff-06 |
 
 Sizes by class (logic, flops, clock gates, clock buffers, hold cells, taps)
-after synthesis and routing are in the specification's Floorplan section. The
-IR map at the workload's peak, with the power behind it, is
-`doc/ir_map.png` (`make ir-map` from run signoff-05). The block is flat, so
-timing across a hierarchy does not apply to it.
+after synthesis and routing of release 1.0 are in the specification's
+Floorplan section. The IR map at the workload's peak, with the power behind
+it, is `doc/ir_map.png` (`make eco-ir-map` from run signoff-06). The block is
+flat, so timing across a hierarchy does not apply to it.
 
 ## What is closed and what is open
 
 Closed:
 - specification, interface, review table (with the 19 cases of the review of
   the power-on reset, the gated scan ports, the clock gate swap, the queue
-  depth and the outline) and protocol models (`make model`)
+  depth and the outline, and the 20 cases of the review of the release 1.1
+  change) and protocol models (`make model`)
 - full-size RTL and self-checking testbench, twelve runs, coverage and
   mutants above their bars, throughput at 16, 32 and 48 queue entries, BIST
   with a failing SRAM of each type, in the landing checks
+- release 1.1: `BIST_FAIL` specified in the interface, patches to the RTL and
+  testbench, a bist run that reads the first failure of each SRAM type back
+  exactly, two SRAMs failing on one read, both status registers in the first
+  ring access after a core reset and after a ring reset, a second start and
+  a start while busy; the patched copy's bench in the landing checks, first
+  seen to fail on a copy whose capture is overwritten
 - constraints by mode, with no multicycle or false path inside a clock
 - synthesis, floorplan, power grid fed from the bumps, scan swap and
   eight-chain stitch by clock gate, placement, clock tree, routing with no
   router violation, GDS, and the worst paths of each routed run
-- the whole sign-off in both modes at every corner, and the release run (see
-  Status)
-- the project's own checks, all passing in run signoff-05 and entered as
-  sign-off faults: floorplan and scan targets, Vt mix and insertion delay,
-  scan flush of all eight chains on the final netlist, four-state reset check
-  on RTL and netlist, hand-off views with their check, IR map
-- hand-off views: GDS, abstract with the keep-out open and the supply straps
-  as pins, netlists with and without physical cells, SPEF per corner, a
-  Liberty model and a standalone SDC per mode and corner, the scan chains
+- the ECO stage on the routed database of release 1.0: only the input logic
+  of the changed registers, no cell of release 1.0 moved, the new flops on
+  ungated leaves and at the end of chain 1, hold repaired on the new paths,
+  the touched nets routed again, fill and GDS, each step saving its database
+- the whole sign-off of both releases in both modes at every corner, and the
+  release run of 1.1 (see Status)
+- the project's own checks, all passing on both releases in run signoff-06
+  and entered as sign-off faults: floorplan and scan targets, Vt mix and
+  insertion delay, scan flush of all eight chains on the final netlist (chain
+  1 with its 41 new flops in release 1.1), four-state reset check on RTL and
+  netlist, hand-off views with their check, IR map
+- hand-off views of both releases: GDS, abstract with the keep-out open and
+  the supply straps as pins, netlists with and without physical cells, SPEF
+  per corner, a Liberty model and a standalone SDC per mode and corner, the
+  scan chains
+- the findings on release 1.0's hand-off: the standalone shift constraints
+  now time every register behind a clock gate in plain OpenSTA, as many
+  endpoints as the committed constraints (the view check compares the counts
+  and first fails on release 1.0's shift view), and the IR model counts every
+  bump whose pad lands on the block's rails, with the monitor's bump at
+  (225, 125)
 
 Open, and known weaknesses (each with its cause in `runs/` or `doc/`):
-- The instance count, 63,841 routed (68,419 with taps), is above the plan's
-  estimate of 48,000, though inside the limit of 96,000. Flops (13,164 against
-  10,500) and hold cells (3,309) make most of the difference.
+- The instance count, 64,120 placed in release 1.1, is above the plan's
+  estimate of 48,000, though inside the limit of 96,000. Flops (13,205
+  against 10,500) and hold cells make most of the difference.
 - Hits behind a parked miss are bounded by the 15 free queue entries, so
   intake under a miss is lower at 16 entries than at 32. The specification
   counts this as burst absorption; hit throughput without a miss is the same
   at every depth (review case AR1).
-- Four mutants survive of 30 (a one-cycle check-hold window, the fill lane
-  index bit 8, the BIST flush count, the inverted clock of one summary
-  register), with reasons from reading the RTL and, for the last, equal port
-  values in both simulators, not a proof.
-- Hold at FF is +6.3 ps, with a 2 ps flow margin chosen from three
-  flow-to-sign-off gaps; flat timing at a top may read a few ps worse. The
-  remaining shift hold cells sit on 1,188 chain links between clock gates,
-  which a lockup latch would remove.
+- Three mutants survive of 30 on the patched copy, and three of 20 in control,
+  with reasons from reading the RTL in the verification note, not proofs.
+- The ECO names the registers whose input logic the patch changes in
+  `flow/eco.mk`, from reading the patch; equivalence of the ECO's layout with
+  the new netlist is what shows the list complete. Resynthesis rebuilt
+  unchanged logic from other cells, so only 371 of the 904 cells of the
+  changed logic could be matched to cells that the layout already holds.
+- Hold at FF is +4.8 ps in release 1.1, on a new scan link; release 1.0 had
+  +6.3 ps. The ECO repairs its new paths to 6 ps before routing, which left
+  +5.0 ps on the routed wires; 10 ps would have taken 226 hold cells. Flat
+  timing at a top may read a few ps worse. 1,188 chain links of release 1.0
+  cross clock gates, which a lockup latch would avoid.
+- The new flops see up to 47.7 ps of clock slew at TT, where release 1.0's
+  worst was 26.5 ps, since they hang on existing leaves. The limit is 60 ps.
+- The 41 new flops are ungated; a gate on the 18 record flops would have
+  changed the frozen clock tree (review case ECO10).
 - The clock trunks have double spacing but not double width, because M5 and
   M6 have no vias that wide.
-- Global route ends with 136 gcell edges over the router's adjusted capacity,
-  all with physical tracks free, and detailed routing ends clean.
 - Power and IR drop rest on typical-only SRAM views and leave out glitch
   power, so they are estimates. The worst VDD drop sits at the east end of
   the SRAM band, 33 um from the nearest VDD bump, since the VDD site over the
-  keep-out feeds the monitor. Release 1.0 was signed off with a feed list that
-  took (175, 125) for the monitor's site and left out the bumps at (175, 125),
-  (225, 25) and (225, 75), with a drop of 0.64% on VDD and 1.11% on VSS
-  (run grid-02). The DRC deck does not judge the 86,288 markers in the
-  rules that stock ASAP7 blocks also break.
-- The interface reports which SRAM failed BIST, not the failing address.
+  keep-out feeds the monitor. Release 1.0 was first signed off (signoff-05)
+  with a feed list that took (175, 125) for the monitor's site, with a drop
+  of 0.64% on VDD and 1.11% on VSS; run grid-02 and signoff-06 use the
+  corrected list. The DRC deck does not judge the 86,370 markers in the rules
+  that stock ASAP7 blocks also break.
+- `BIST_FAIL` keeps the first failure only; later failures show in
+  `BIST_STATUS` alone. Only stuck bits in at most two SRAMs are modelled in
+  the bench, and the exact cycle of the capture is not visible at the ports.
 - The three corners' SPEF files hold the same wires, since ASAP7 has one set
   of extraction rules. The shift-mode standalone constraints leave the clock
-  gates' test enables unknown, so that plain OpenSTA times the registers behind
-  the gates. OpenSTA warns once for each of the 1,210 gates, and a top that
-  times the block flat in shift mode must do the same. Shift hold with
-  an ideal clock edge at the ports read negative on route-09; the top must
-  give the clock ports a real edge.
+  gates' test enables unknown, so that plain OpenSTA times the registers
+  behind the gates; OpenSTA warns once for each gate, and a top that times
+  the block flat in shift mode must do the same. The view check compares
+  counts of timed endpoints, not their lists. Shift hold with an ideal clock
+  edge at the ports read negative on route-09; the top must give the clock
+  ports a real edge.
 - The four-state check covers power-up, a burst, a drain and the exit from
   scan, not every reset offset; the scan flush runs without cell delays.
 - Assertions in the RTL written in combinational blocks fire at time zero
@@ -147,18 +201,23 @@ Open, and known weaknesses (each with its cause in `runs/` or `doc/`):
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: bench, coverage and mutants through sign-off, throughput at three queue depths, the flow to global placement, equivalence, early sign-off, floorplan check; ends with a tally |
+| `make ci` | the landing checks: bench, coverage and mutants through sign-off, the patched copy's bench, throughput at three queue depths, the flow to global placement, equivalence, early sign-off, floorplan check; ends with a tally |
 | `make place` | synthesis, floorplan, grid, scan and global placement into `build/flow/` |
 | `make route`, `make gds` | clock tree, routing and the merged GDS; routing ends with the worst paths of each mode and of the known risks in `build/flow/route/worst_paths.txt` |
 | `make worst-paths`, `make hold-classes` | the worst-path report again, and hold-critical ends and hold cells by class at each stage |
-| `make signoff` | the layout to GDS and the hand-off views, then the whole sign-off and the own checks, with a tally (`SIGNOFF_ARGS="--release --record"` for a release) |
+| `make signoff` | release 1.0's layout to GDS and the release 1.1 ECO on it, the hand-off views of both, then the whole sign-off and the own checks of both, with a tally (`SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`; a release run is `signoff run CONFIG --release` on that build) |
 | `make handoff` | GDS, LEF, netlists, SPEF for each corner, SDC and Liberty for each mode and corner, and the scan chains into `build/handoff/`, then the view check |
 | `make release-views` | copies the checked LEF and Liberty into `views/` |
 | `make throughput` | the bank and resident runs at 16, 32 and 48 queue entries with the simulator |
 | `make scan-flush`, `make four-state`, `make check-targets` | the own checks, one at a time |
 | `make BUILT_ONLY=1 scan-flush` (and the other own checks) | the check again on the files already built, remaking no stage before it |
-| `make ir-map`, `make picture` | the IR map and the layout picture in `doc/` |
+| `make ir-map`, `make picture` | release 1.0's IR map and layout picture, written over release 1.1's in `doc/` |
 | `make bench` | the testbench runs, coverage and mutants through sign-off |
+| `make eco` | the patched copy in `build/eco/`, its synthesis, the ECO stage on release 1.0's routed database and the GDS |
+| `make eco-bench` | the patched copy's bench, coverage and mutants through sign-off, after the bench fails on a bad copy |
+| `make eco-handoff`, `make eco-views` | release 1.1's hand-off views into `build/eco/handoff/`, and its timing models into `views/release-1.1/` |
+| `make eco-frozen` | the frozen-layout exceptions of the ECO configuration, from the ECO's own report |
+| `make eco-scan-flush`, `make eco-four-state`, `make eco-check-targets`, `make eco-check-floorplan`, `make eco-ir-map`, `make eco-picture` | the own checks, the IR map and the layout picture on release 1.1 |
 | `make model` | the protocol models (outside CI, needs the Debian package rumur) |
 
 The test command is `make ci`. `build/` may be a link to a folder outside the
@@ -171,15 +230,16 @@ the `signoff` command, which is the project's sign-off.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the design, one module per file; `files.f` gives the order |
-| `tb/` | reference model, AXI memory and monitor, SRAM models, testbench, scan flush and four-state benches |
+| `rtl/` | the design of release 1.0, one module per file; `files.f` gives the order |
+| `tb/` | release 1.0's reference model, AXI memory and monitor, SRAM models, testbench, scan flush and four-state benches |
+| `eco/` | release 1.1's patches to the RTL and testbench, and the patched copy's `design.json` |
 | `model/` | protocol models |
 | `constraints/` | one constraints file per mode |
-| `flow/` | floorplan, grid, scan, clock tree, routing, report and hand-off scripts and settings |
+| `flow/` | floorplan, grid, scan, clock tree, routing, report, ECO and hand-off scripts and settings |
 | `tools/` | everything that names the tool set, with versions, hooks and log excerpts |
 | `scripts/` | own checks and generators |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `views/` | the release abstract and timing models, written by `make handoff` |
+| `signoff/` | sign-off configurations of both releases, their shared part, the ECO's frozen-layout exceptions, the locked limits and the pending list |
+| `views/` | the abstract and release 1.0's timing models (`make handoff`), and release 1.1's in `release-1.1/` (`make eco-handoff`) |
 | `doc/` | specification, interface, review, verification, models, integration, pictures |
 | `runs/` | the table of runs, the sign-off record and a record of each run that decided something |
 | `tests/cases/` | inputs the project writes for its own checks |
