@@ -624,6 +624,165 @@ are listed there as exceptions, written by make from the ECO's own report.
 Equivalence and the RTL check prove the layout against the patched RTL and its
 new netlist.
 
+Release 1.2
+-----------
+
+Release 1.2 lowers leakage by swapping cells of release 1.1's routed layout to
+a higher threshold voltage (Vt) where their paths have room. An LVT, RVT and
+SLVT cell of one function and size share footprint, pins and layout above the
+implant, so a swap moves no cell and changes no wire or via. The RTL, the
+patches, the testbench and the function are those of release 1.1, and
+equivalence proves the swapped netlist against release 1.1's resynthesized
+netlist.
+
+Where the leakage is
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's sign-off (run signoff-06) reads 1.585 mW of leakage at TT
+within 33.8 mW of workload power. Of it, 1.418 mW is the Liberty leakage of
+the 11 SRAMs, which the power views keep, and which no swap touches. The
+standard cells leak 0.167 mW. The table gives leakage by class on release
+1.1's routed netlist with the workload's state probabilities, as built and
+with every cell that may be swapped at RVT, from ``make vt-leakage`` (section
+Leakage script below).
+
+.. list-table:: Leakage of release 1.1 by class (uW)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - TT
+     - SS
+     - FF
+     - TT, all RVT
+     - SS, all RVT
+   * - SRAMs (typical view only)
+     - 11
+     - 1,417.9
+     - 1,417.9
+     - 1,417.9
+     - 1,417.9
+     - 1,417.9
+   * - clock gates and tree buffers (SLVT, kept)
+     - 1,834
+     - 75.0
+     - 485.3
+     - 46.6
+     - 75.0
+     - 485.3
+   * - port buffers (LVT, kept)
+     - 894
+     - 1.0
+     - 10.1
+     - 0.6
+     - 1.0
+     - 10.1
+   * - logic (317 SLVT, the rest LVT)
+     - 44,840
+     - 49.6
+     - 476.7
+     - 27.1
+     - 4.8
+     - 67.1
+   * - flops (LVT)
+     - 13,205
+     - 37.0
+     - 332.4
+     - 20.9
+     - 3.8
+     - 47.6
+   * - hold cells (LVT)
+     - 3,347
+     - 4.2
+     - 40.4
+     - 2.3
+     - 0.4
+     - 5.9
+   * - total
+     - 
+     - 1,584.7
+     - 2,762.8
+     - 1,515.3
+     - 1,502.9
+     - 2,034.0
+
+So even with every cell that may be swapped at RVT, leakage at TT falls by
+82 uW, from 1.585 to 1.503 mW, which is 95% of release 1.1's against the goal
+of half. Half of release 1.1's figure (0.792 mW) lies below the SRAMs' own
+1.418 mW, so no swap of standard cells can reach it, and the clock tree, which
+the rules below keep, holds another 0.075 mW. At SS the cells that may be
+swapped leak 849 uW and could fall to 121 uW. The SRAMs have only a typical
+view, so their leakage reads the same at every corner.
+
+The goal of half stays in the sign-off configuration as this release's
+requirement, and its item stays open with the best figure. The swap itself
+is held to a target of its own: the leakage of the cells that may be swapped
+falls to at most half of release 1.1's at TT, SS and FF.
+
+Swap rules
+~~~~~~~~~~
+
+- Guard band: after the swap every setup endpoint keeps at least 5% of the
+  period at SS, 62.5 ps, in both modes. The flow's timer and sign-off have
+  read worst setup up to 35 ps apart on this block (230.9 ps in the flow
+  against 264.0 ps at sign-off for release 1.1), and the swap must not be
+  what breaks sign-off: a path that a swap leaves under the guard band is
+  one whose slack depends on which timer reads it.
+- Timing: the swap runs on extracted parasitics of the routed wires, with 5%
+  OCV on cells and nets as in sign-off, both corners loaded: setup at SS,
+  hold at FF. scan_en and test_mode are left free, so that scan links and the
+  scan_en tree are timed too, at the functional period, which is stricter
+  than the shift period.
+- Order: first the SLVT cells that may be swapped go to LVT where their paths
+  have room, then the LVT cells go to RVT. Within each step, cells are taken
+  from the most setup slack to the least, since a cell with much slack
+  rarely blocks another.
+- Each swap is timed incrementally and undone at once if any path through
+  the cell, or through the cells that drive it, falls under the guard band at
+  SS, or under a hold floor of 10 ps at FF where it was not lower already.
+- After both steps, the whole design is timed again. Where an endpoint misses
+  the guard band, or hold falls under the start's worst, the swaps on that
+  path and on the loads of its nets are undone, and the check repeats.
+- Each step writes its database; the last one also writes the DEF, the
+  netlists and, through the stock finish, a new GDS from the same routing.
+
+Cells that are never swapped:
+
+- Clock tree buffers and clock gates: they set every register's clock
+  arrival, and a slower tree adds insertion delay and moves skew, which the
+  port budgets and hold were closed against. Any other cell with a pin on a
+  clock net (the clock port's buffer) stays for the same reason.
+- SRAMs: one flavor only.
+- Taps, fill and decap cells: their Liberty views leak nothing, so a swap
+  gains nothing and would only change the implant layers.
+- Port buffers (the input and output buffers at the pins): 894 cells that
+  leak about 1 uW in all, and their delays are in the port timing of the
+  hand-off models that the top has been closed against.
+
+Cells that are swapped where their paths allow:
+
+- Logic, including the scan_en tree and the scan port gates.
+- Flops: a sixth of the cells, and 35% of the leakage that may be recovered.
+  An RVT flop has a longer clock-to-output and setup time, which the guard
+  band takes, and a clock pin 3% lighter (0.477 against 0.492 fF at TT for
+  SDFHx1), so a leaf with swapped flops runs a little earlier. The clock tree
+  is timed propagated in the swap, so this is in each check, and sign-off
+  reads it again.
+- Hold cells: a slower hold cell only adds hold slack; it is swapped when the
+  setup side of its path has room.
+
+Leakage script
+~~~~~~~~~~~~~~
+
+Sign-off reads power at TT only. ``make vt-leakage`` runs a short script in
+the layout tool's timer at each of TT, SS and FF, on the routed database of
+release 1.1 and of release 1.2, each with its extracted wires and the
+workload's state probabilities from its own sign-off run. It writes leakage by
+cell class and Vt, and the bound with every cell that may be swapped at RVT
+(swapped in that session only). The check then holds the cells that may be
+swapped to at most half of release 1.1's leakage at every corner, and is
+first seen to fail on release 1.1 against itself.
+
 Timing budget
 -------------
 
