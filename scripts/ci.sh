@@ -27,6 +27,8 @@ run throughput make throughput &
 throughput_job=$!
 run eco-bench make eco-bench-ci &
 eco_bench_job=$!
+run vt-lock make vt-lock &
+vt_lock_job=$!
 run flow make place &
 flow_job=$!
 wait $flow_job
@@ -45,10 +47,10 @@ else
     echo "FAIL $name (flow did not reach global placement)" >"$log/$name.status"
   done
 fi
-wait $bench_job $throughput_job $eco_bench_job
+wait $bench_job $throughput_job $eco_bench_job $vt_lock_job
 
 # TALLY
-for name in bench throughput eco-bench flow equiv early floorplan; do
+for name in bench throughput eco-bench vt-lock flow equiv early floorplan; do
   line=$(cat "$log/$name.status" 2>/dev/null || echo "FAIL $name (no status)")
   echo "$line"
   case $line in
@@ -56,7 +58,7 @@ for name in bench throughput eco-bench flow equiv early floorplan; do
     *) failed=$((failed + 1)) ;;
   esac
 done
-for name in bench throughput eco-bench flow equiv early floorplan; do
+for name in bench throughput eco-bench vt-lock flow equiv early floorplan; do
   if ! grep -q '^PASS' "$log/$name.status" 2>/dev/null; then
     echo "---- tail of $name"
     tail -n 25 "$log/$name.log" 2>/dev/null

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Runs the whole sign-off of release 1.0 and of the release 1.1 ECO on the built layouts, each
-# with the project's own checks, one line per check and a tally. Every check runs, whatever the
+# Runs the whole sign-off of release 1.0, the release 1.1 ECO and the release 1.2 swap on the built
+# layouts, each with the project's own checks, one line per check and a tally. Every check runs, whatever the
 # ones before gave.
 set -u
 
@@ -54,6 +54,11 @@ release 1.0 signoff/mysore_vlpi.toml handoff check-floorplan check-targets scan-
 # RELEASE 1.1
 release 1.1 signoff/mysore_vlpi_eco.toml eco-handoff eco-check-floorplan eco-check-targets eco-scan-flush \
   eco-four-state eco-ir-map
+
+# RELEASE 1.2
+# The leakage check reads the workload activity of both releases' sign-off runs.
+release 1.2 signoff/mysore_vlpi_vt.toml vt-handoff vt-check-floorplan vt-check-targets vt-scan-flush \
+  vt-four-state vt-ir-map vt-leakage
 
 # TALLY
 echo
