@@ -9,7 +9,9 @@ entries, the outline derived again, the clock gate swap), worked from the
 requirements and the two specifications alone and then checked against the
 RTL. The fourth group (ECO) came from a review of the release 1.1 change, the
 ``BIST_FAIL`` register and the ECO that puts it into the release 1.0 layout,
-worked from the requirements, the specification and the ECO plan alone. Run
+worked from the requirements, the specification and the ECO plan alone. The
+fifth group (VT) came from a review of the release 1.2 swap plan, worked from
+the requirements, the specification and the kit's Liberty views alone. Run
 names refer to the testbench runs (``+test=NAME``) described in the
 verification note.
 
@@ -490,3 +492,113 @@ verification note.
      - holds
      - Both read 0; after done, ``valid`` is the inverse of pass.
      - Release 1.1 bench, ``bist``
+   * - VT1
+     - Hold at SS is never read. An RVT capture flop needs up to 3.5 ps more
+       hold time on D at SS with a 60 ps clock slew (5.4 ps on SI), but at
+       most 0.6 ps more at FF. An end at +2 ps at SS whose launch flop stays
+       LVT falls to -1.5 ps, while the check at FF keeps the swap.
+     - serious
+     - Both corners are loaded in the swap, and every hold check reads the
+       worst of both: each swap, the check after both steps, and the mode
+       check. The flops are not swapped (VT10), so no hold time changes.
+     - ``make vt-check``; sign-off hold at every corner in both modes
+   * - VT2
+     - Nothing checks slew or load. A BUFx2 driving about 40 ``SE`` pins and
+       their wire (49.5 fF) gives 290 ps at SS as LVT and 355 ps as RVT,
+       against the kit's 320 ps. ``scan_en`` is held in both timed modes, so
+       slew is the only check that reaches its tree.
+     - serious
+     - Each swap is undone if a pin that the cell drives rises above 300 ps
+       where it was lower, the check after both steps undoes the drivers of
+       any new slew miss, and capacitance and fanout misses stop the stage.
+       Run vt-01, without this rule, left 199 slew misses up to 353 ps.
+     - vt-01, vt-03; sign-off electrical; ``make vt-check``
+   * - VT3
+     - Keeping only the port buffers still changes the port timing that the
+       top closed against. An east output's launch flop as RVT gives 97 ps
+       of clock-to-output at SS instead of 71 ps, so the output arc of the
+       timing model grows by about 27 ps; a west input's capture flop needs
+       29.8 ps of setup instead of 22.9 ps.
+     - serious
+     - Every cell from a functional input to its first registers and from the
+       last registers to an output, those registers included, stays as it is
+       (5,542 cells with the port buffers). The test ports, held in
+       functional mode, and the clocks are left out of the trace. The flops
+       stay as well (VT10), so no register's clock-to-output or setup time
+       changes anywhere.
+     - Release 1.2's timing models against release 1.1's (integration notes)
+   * - VT4
+     - The final hold check compares every end with the start's worst, so an
+       end that starts under the floor can fall further, and a path with no
+       swapped cell on it (a launch leaf 0.15 ps earlier because 30 of its
+       flops got lighter clock pins) leaves the check looping.
+     - minor
+     - Each end under the floor keeps its own start slack, read by the same
+       timer, as its floor. The flops are not swapped (VT10), so no clock pin
+       load changes. The check stops with an error after 20 rounds or when a
+       miss has nothing left to undo.
+     - vt-03 log (rounds of the check)
+   * - VT5
+     - One functional session with ``scan_en`` free does not cover shift
+       mode. The scan ports' delays and the 10 ns shift clocks exist only
+       there, and shift setup (+801.9 ps) rests on paths that the functional
+       session leaves unconstrained.
+     - minor
+     - ``make vt-check`` times each mode's own constraints on release 1.1 and
+       on the swap with the flow's timer: setup at SS must keep the guard
+       band, and hold and the slew, load and fanout misses must be no worse
+       than release 1.1's. The flow's timer leaves registers behind clock
+       gates with a held test enable untimed in shift mode, so sign-off's
+       shift timing stays the judge there.
+     - ``make vt-check``; sign-off in shift mode
+   * - VT6
+     - The plan's leakage table summed Liberty means over each cell's states
+       (187 uW of standard-cell leakage), while sign-off's 1.585 mW uses the
+       workload's state probabilities (167 uW).
+     - minor
+     - The table now comes from the leakage script with the sign-off run's
+       state probabilities, which gives 1,584.67 uW at TT for release 1.1,
+       equal to sign-off's figure.
+     - ``make vt-leakage``
+   * - VT7
+     - The SRAMs' leakage (128.9 uW for each macro, 1.418 mW in all) comes
+       from their typical view alone, at 25 C, and is the same for every
+       size; the SS and FF totals and the conclusion that half is out of
+       reach rest on it.
+     - minor
+     - The specification calls the SRAM figures estimates and gives the
+       standard cells by class at each corner. With the SRAMs' figure even
+       halved, half of release 1.1's total stays out of reach.
+     - Specification, section Release 1.2
+   * - VT8
+     - Equivalence against release 1.1's resynthesized netlist alone does not
+       prove the layout against the patched RTL, and the ceiling on resized
+       cells needs the number of cells that may be swapped.
+     - holds
+     - Sign-off's RTL check compares the layout with the patched RTL as well.
+       ``[frozen]`` keeps logic, so a swap between flavors counts as a resize,
+       and the ceiling is the number of cells that may be swapped (56,974).
+     - Sign-off equiv, rtl, frozen, goals
+   * - VT9
+     - SRAM inputs at FF, clock-gate enables (ICGx2 SLVT setup 48.8 ps at SS
+       on ``ENA``), a cell on both a setup-critical and a hold-critical path,
+       the guard band against the 33 ps by which the flow reads setup lower
+       than sign-off, and missing Liberty arcs at a corner.
+     - holds
+     - A swap only slows data, enables are ordinary setup ends under the
+       guard band, each swap is judged on both sides, the flow's timer errs
+       on the safe side, and no arc is missing.
+     - vt-03; sign-off slack
+   * - VT10
+     - Found in run vt-02, after the review: an RVT flop's clock pin is 3%
+       lighter, so leaves of swapped flops run a little earlier, and the port
+       budgets refer to the register clock pin whose arrival lies nearest the
+       mean. Timed afresh with the constraints read before the wires, run
+       vt-02's database (11,029 flops swapped) took another reference pin, 25
+       ps earlier at FF, and input ``its_evt_data[36]`` read 2.9 ps of hold
+       with every cell of its path unchanged.
+     - serious
+     - Flops are not swapped, so every clock pin load, clock arrival and port
+       budget stays as in release 1.1; this gives up 28 uW at TT. The swap
+       reads the wires before the constraints, as sign-off does.
+     - vt-03; sign-off hold, port skew and slack

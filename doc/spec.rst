@@ -670,49 +670,51 @@ Leakage script below).
      - 46.6
      - 75.0
      - 485.3
-   * - port buffers (LVT, kept)
-     - 894
-     - 1.0
-     - 10.1
-     - 0.6
-     - 1.0
-     - 10.1
-   * - logic (317 SLVT, the rest LVT)
-     - 44,840
-     - 49.6
-     - 476.7
-     - 27.1
-     - 4.8
-     - 67.1
+   * - port cones (51 SLVT, the rest LVT, kept)
+     - 5,312
+     - 9.8
+     - 89.9
+     - 5.5
+     - 9.8
+     - 89.9
+   * - logic (268 SLVT, the rest LVT)
+     - 43,574
+     - 47.8
+     - 461.9
+     - 26.1
+     - 4.7
+     - 65.5
    * - flops (LVT)
-     - 13,205
-     - 37.0
-     - 332.4
-     - 20.9
-     - 3.8
-     - 47.6
+     - 11,108
+     - 31.0
+     - 278.7
+     - 17.5
+     - 3.2
+     - 39.9
    * - hold cells (LVT)
-     - 3,347
+     - 2,292
+     - 3.1
+     - 29.1
+     - 1.7
+     - 0.3
      - 4.2
-     - 40.4
-     - 2.3
-     - 0.4
-     - 5.9
    * - total
      - 
      - 1,584.7
      - 2,762.8
      - 1,515.3
-     - 1,502.9
-     - 2,034.0
+     - 1,510.9
+     - 2,102.8
 
 So even with every cell that may be swapped at RVT, leakage at TT falls by
-82 uW, from 1.585 to 1.503 mW, which is 95% of release 1.1's against the goal
+74 uW, from 1.585 to 1.511 mW, which is 95% of release 1.1's against the goal
 of half. Half of release 1.1's figure (0.792 mW) lies below the SRAMs' own
-1.418 mW, so no swap of standard cells can reach it, and the clock tree, which
-the rules below keep, holds another 0.075 mW. At SS the cells that may be
-swapped leak 849 uW and could fall to 121 uW. The SRAMs have only a typical
-view, so their leakage reads the same at every corner.
+1.418 mW, so no swap of standard cells can reach it, and the clock tree and
+the port cones, which the rules below keep, hold another 0.085 mW. At SS the
+cells that may be swapped leak 770 uW and could fall to 110 uW. The SRAMs
+have only a typical view (25 C), with the same 128.9 uW for every size, so
+their figure is an estimate and reads the same at every corner. Even at half
+that figure, half of release 1.1's total would stay out of reach.
 
 The goal of half stays in the sign-off configuration as this release's
 requirement, and its item stays open with the best figure. The swap itself
@@ -728,21 +730,30 @@ Swap rules
   against 264.0 ps at sign-off for release 1.1), and the swap must not be
   what breaks sign-off: a path that a swap leaves under the guard band is
   one whose slack depends on which timer reads it.
-- Timing: the swap runs on extracted parasitics of the routed wires, with 5%
-  OCV on cells and nets as in sign-off, both corners loaded: setup at SS,
-  hold at FF. scan_en and test_mode are left free, so that scan links and the
-  scan_en tree are timed too, at the functional period, which is stricter
-  than the shift period.
+- Timing: the swap runs on extracted parasitics of the routed wires, read
+  before the constraints so that the port budgets refer to the same mean
+  clock arrival as in sign-off, with 5% OCV on cells and nets as in sign-off,
+  and both corners loaded. Setup is read
+  at SS and hold at the worse of SS and FF. ``scan_en`` and ``test_mode`` are
+  left free, so that scan links are timed too, at the functional period.
 - Order: first the SLVT cells that may be swapped go to LVT where their paths
   have room, then the LVT cells go to RVT. Within each step, cells are taken
   from the most setup slack to the least, since a cell with much slack
   rarely blocks another.
 - Each swap is timed incrementally and undone at once if any path through
-  the cell, or through the cells that drive it, falls under the guard band at
-  SS, or under a hold floor of 10 ps at FF where it was not lower already.
-- After both steps, the whole design is timed again. Where an endpoint misses
-  the guard band, or hold falls under the start's worst, the swaps on that
-  path and on the loads of its nets are undone, and the check repeats.
+  the cell, or through the cells that drive it, falls under the guard band,
+  or under a hold floor of 10 ps where it was not lower already, or if a pin
+  that the cell drives gets a slew above 300 ps where it was lower. The kit's
+  limit is 320 ps, and the 20 ps leave room for sign-off's own slews.
+- After both steps, the whole design is timed again. A setup end under the
+  guard band, a hold end under the floor and under its own start slack, or a
+  new slew miss undoes the swaps on that path and on the loads of its nets,
+  and the check repeats. It stops with an error after 20 rounds, or when a
+  miss has no swap left to undo. Capacitance or fanout misses stop the
+  stage.
+- Each mode's own constraints are then timed on release 1.1 and on the swap
+  (``make vt-check``): setup at SS must keep the guard band, and hold and the
+  slew, load and fanout misses must be no worse than release 1.1's.
 - Each step writes its database; the last one also writes the DEF, the
   netlists and, through the stock finish, a new GDS from the same routing.
 
@@ -752,22 +763,31 @@ Cells that are never swapped:
   arrival, and a slower tree adds insertion delay and moves skew, which the
   port budgets and hold were closed against. Any other cell with a pin on a
   clock net (the clock port's buffer) stays for the same reason.
+- The port cones: the port buffers, every cell from a functional input to its
+  first registers and from the last registers to an output, and those
+  registers. Their delays make up the port arcs of the hand-off timing models
+  that the top has been closed against, so the models' port timing stays as
+  in release 1.1. The trace leaves out the clocks and the test ports, which
+  functional mode holds. These are 5,542 cells.
+- Flops: a flop's clock pin is a load of the tree, and an RVT flop's is 3%
+  lighter (0.477 against 0.492 fF at TT for SDFHx1), so a leaf of swapped
+  flops runs a little earlier. The port budgets refer to the clock pin whose
+  arrival lies nearest the mean, and a shift of a fraction of a ps can hand
+  that role to another pin. Timing run vt-02's database afresh, with the
+  flops swapped and the constraints read before the wires, another pin
+  became the reference, 25 ps earlier at FF (127.3 against 152.7 ps), and an
+  input port's hold read 2.9 ps with no cell on its path changed. Kept as
+  they are, the flops leave every clock
+  arrival and the port budgets exactly as in release 1.1, at the cost of 28
+  uW at TT (278 uW at SS) that the swap could otherwise recover.
 - SRAMs: one flavor only.
 - Taps, fill and decap cells: their Liberty views leak nothing, so a swap
   gains nothing and would only change the implant layers.
-- Port buffers (the input and output buffers at the pins): 894 cells that
-  leak about 1 uW in all, and their delays are in the port timing of the
-  hand-off models that the top has been closed against.
 
-Cells that are swapped where their paths allow:
+Cells that are swapped where their paths allow, 45,866 in all:
 
-- Logic, including the scan_en tree and the scan port gates.
-- Flops: a sixth of the cells, and 35% of the leakage that may be recovered.
-  An RVT flop has a longer clock-to-output and setup time, which the guard
-  band takes, and a clock pin 3% lighter (0.477 against 0.492 fF at TT for
-  SDFHx1), so a leaf with swapped flops runs a little earlier. The clock tree
-  is timed propagated in the swap, so this is in each check, and sign-off
-  reads it again.
+- Logic outside the port cones, including the ``scan_en`` tree and the scan
+  port gates.
 - Hold cells: a slower hold cell only adds hold slack; it is swapped when the
   setup side of its path has room.
 
