@@ -684,13 +684,13 @@ Leakage script below).
      - 26.1
      - 4.7
      - 65.5
-   * - flops (LVT)
+   * - flops outside the port cones (LVT, kept)
      - 11,108
      - 31.0
      - 278.7
      - 17.5
-     - 3.2
-     - 39.9
+     - 31.0
+     - 278.7
    * - hold cells (LVT)
      - 2,292
      - 3.1
@@ -703,18 +703,18 @@ Leakage script below).
      - 1,584.7
      - 2,762.8
      - 1,515.3
-     - 1,510.9
-     - 2,102.8
+     - 1,538.7
+     - 2,341.5
 
 So even with every cell that may be swapped at RVT, leakage at TT falls by
-74 uW, from 1.585 to 1.511 mW, which is 95% of release 1.1's against the goal
+46 uW, from 1.585 to 1.539 mW, which is 97% of release 1.1's against the goal
 of half. Half of release 1.1's figure (0.792 mW) lies below the SRAMs' own
-1.418 mW, so no swap of standard cells can reach it, and the clock tree and
-the port cones, which the rules below keep, hold another 0.085 mW. At SS the
-cells that may be swapped leak 770 uW and could fall to 110 uW. The SRAMs
-have only a typical view (25 C), with the same 128.9 uW for every size, so
-their figure is an estimate and reads the same at every corner. Even at half
-that figure, half of release 1.1's total would stay out of reach.
+1.418 mW, so no swap of standard cells can reach it, and the clock tree, the
+flops and the port cones, which the rules below keep, hold another 0.116 mW.
+At SS the cells that may be swapped leak 491 uW and could fall to 70 uW. The
+SRAMs have only a typical view (25 C), with the same 128.9 uW for every size,
+so their figure is an estimate and reads the same at every corner. Even at
+half that figure, half of release 1.1's total would stay out of reach.
 
 The goal of half stays in the sign-off configuration as this release's
 requirement, and its item stays open with the best figure. The swap itself

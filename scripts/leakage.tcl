@@ -88,7 +88,8 @@ write_table $output "as built" [leakage_by_class]
 
 # BOUND
 # By default the classes that the swap may take; LEAKAGE_BOUND_CLASSES widens the bound.
-set bound_classes [expr {[info exists ::env(LEAKAGE_BOUND_CLASSES)] ? $::env(LEAKAGE_BOUND_CLASSES) : {logic flop hold}}]
+set bound_classes [lmap class {logic flop hold port clock} { if {[swappable $class]} { set class } else continue }]
+if {[info exists ::env(LEAKAGE_BOUND_CLASSES)]} { set bound_classes $::env(LEAKAGE_BOUND_CLASSES) }
 set swapped 0
 foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]

@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-SWAPPABLE = ("logic", "flop", "hold")
+SWAPPABLE = ("logic", "hold")
 ROW = re.compile(r"^  (\w+)\s+(\S+)\s+(\d+) cells\s+([-0-9.]+) uW$")
 TOTAL = re.compile(r"^  total\s+([-0-9.]+) uW$")
 HEAD = re.compile(r"^leakage at (\w+) of ")
