@@ -143,3 +143,24 @@ $(VT_ROUTE)/check_%.txt: $(VT_DIR)/check/release-1.1_%.txt $(VT_GDS)
 	    || { tail -20 $(VT_ROUTE)/check_$*.log; exit 1; }
 	mv $@.new $@
 	grep "^check " $(VT_ROUTE)/check_$*.log
+
+# BOUND WITH EVERY STANDARD CELL AT RVT
+# Release 1.1's leakage at TT with the clock tree, flops and port cones at RVT too, which no
+# swap under the rules may reach: the floor that the SRAMs leave.
+.PHONY: vt-leakage-bound
+vt-leakage-bound: scripts/leakage.tcl scripts/cell_class.tcl
+	mkdir -p $(VT_LEAKAGE)/log
+	LEAKAGE_ODB=$(ECO_RESULTS)/6_final.odb LEAKAGE_SPEF=$(ECO_ROUTE)/eco.spef LEAKAGE_CORNER=typical \
+	    LEAKAGE_ACTIVITY=build/signoff/mysore_vlpi_eco/activity/activity.tcl LEAKAGE_REPORT=$(VT_LEAKAGE)/bound_typical.txt \
+	    LEAKAGE_BOUND_CLASSES="logic flop hold port clock" \
+	    $(ORFS_LEAKAGE) WORK_HOME=$(VT_LEAKAGE)/orfs_bound CORNERS=typical run RUN_SCRIPT=scripts/leakage.tcl \
+	    > $(VT_LEAKAGE)/log/bound_typical.log 2>&1 || { tail -20 $(VT_LEAKAGE)/log/bound_typical.log; exit 1; }
+	cat $(VT_LEAKAGE)/bound_typical.txt
+
+# PORT ARCS AGAINST RELEASE 1.1
+# Each committed timing model of release 1.2 against release 1.1's, arc by arc at the smallest
+# slew and load, for the integration notes.
+.PHONY: vt-compare-models
+vt-compare-models:
+	for case in $(HANDOFF_CASES); do echo "$$case"; \
+	    $(PYTHON) scripts/compare_models.py views/release-1.1/mysore_vlpi_$$case.lib views/release-1.2/mysore_vlpi_$$case.lib || exit 1; done
