@@ -570,6 +570,28 @@ in by an ECO (design specification, Release 1.1). For the top:
   13.3 ps of its mean of 221.6 ps at SS. The drop is 0.61% on VDD and 0.59%
   on VSS from the same fourteen bumps.
 
+Release 1.2
+-----------
+
+Release 1.2 is the layout of release 1.1 with 45,713 logic and hold cells
+swapped to a higher threshold voltage (design specification, Release 1.2).
+For the top:
+
+- Outline, pins, pin order, placement, every wire and via, the clock tree,
+  the flops and the cells between the ports and their registers are those of
+  release 1.1. The abstract is release 1.0's, and the block can be swapped in
+  place. Only the implant layers of the swapped cells differ in the GDS.
+- The timing models sit in ``views/release-1.2/``. ``make vt-compare-models``
+  compares them with release 1.1's arc by arc. In functional mode no port arc
+  moves by more than 2.8 ps (the west inputs' setup arcs at SS grow by up to
+  2.8 ps, some east outputs get up to 2.5 ps faster), and the minimum period
+  grows from 1,019 to 1,187 ps at SS, the period less the guard band. In shift
+  mode the ``scan_in`` setup arcs grow by up to 65 ps at SS, since the test
+  ports are left out of the kept port cones, against 4.5 ns of budget.
+- Scan chains, ``BIST_FAIL`` and every register are as in release 1.1.
+- Leakage falls on the standard cells only. The SRAMs' 1.418 mW stays, and
+  the specification's table gives the figures by class at TT, SS and FF.
+
 Typical-only SRAM views
 -----------------------
 

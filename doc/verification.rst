@@ -806,6 +806,28 @@ make reads the built files as they stand and remakes no flow stage.
      - ``make handoff`` (view check)
      - ``MISS LEF: no pin rd_db_valid``
 
+Release 1.2's configuration plants the same kind of faults in the swapped
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - Line printed
+   * - chain 2 of release 1.2's routed netlist cut in its middle
+     - ``make vt-scan-flush``
+     - ``scan_chains: chain 2: 0 scan paths leave net ...``
+   * - every LVT and RVT cell of release 1.2's routed DEF changed to its SLVT
+       twin
+     - ``make vt-check-targets``
+     - ``TARGETS FAIL (slvt_share)``
+
+Two checks of release 1.2 carry their bad case in their own make target. The
+leakage check (``make vt-leakage``) must first fail on release 1.1 against
+itself, and the mode check (``make vt-check``) on release 1.1 against a guard
+band of 1,000 ps.
+
 The cut chain is found by the trace before any flush is simulated, so the
 flush itself is seen to fail only on the three cases of its target. The
 dropped reset is found by the RTL run, and no fault reaches the four-state run
@@ -1023,3 +1045,8 @@ Not checked
   stream of resident events.
 - The scan ports, held at zero. ``test_mode`` is raised only around one reset
   in ``reset_core``.
+- Release 1.2's shift mode in the flow's own mode check: the timer leaves the
+  registers behind clock gates with a held test enable untimed there, so only
+  sign-off times them in shift mode.
+- Leakage at SS and FF of the SRAMs, which have a typical view only; the
+  leakage script gives them their typical figure at every corner.
