@@ -39,3 +39,6 @@ eco-02,fe4eedf+,eco,0.2309,0.0,0.0050,0,0,,,ECO hold margin 6 ps: 39 hold cells;
 eco-03,fe4eedf+,eco,0.2365,0.0,0.0074,0,0,,,ECO hold margin 10 ps: 226 hold cells, over the ceiling of added cells; not kept
 signoff-06,c595b78,sign-off,0.2640,0.0,0.0048,0,0,10016.4,64120,make signoff --record on a clean clone: SIGNOFF PASS for release 1.0 (30 checks) and the release 1.1 ECO (31 checks); all 14 own checks pass; ECO 615 cells in 336 out 0 moved 1899 nets rerouted
 release-1.1,3fd1bef,sign-off,0.2640,0.0,0.0048,0,0,10016.4,64120,signoff run --release of the ECO configuration on the signoff-06 build: SIGNOFF PASS with 32 checks; record holds 24 figures
+vt-01,d9f5b8d+,swap,0.0627,0.0,0.0085,0,,10016.4,64120,first swap rules: 61233 cells swapped with flops and port cones; sign-off (vt-logic-1) setup +70.0 ps hold +8.5 ps leakage 1.503 mW; 185 pins over the slew limit
+vt-02,d9f5b8d+,swap,0.0627,0.0,0.0069,0,,10016.4,64120,review fixes (port cones kept; slew ceiling; hold at both corners): 56733 cells swapped with 11029 flops; flops moved the port budgets' reference; check stopped on a script fault
+vt-03,d9f5b8d+,swap,0.0625,0.0,0.0050,0,,10016.4,64120,flops kept: 45713 logic and hold cells swapped; leakage 1.539 mW at TT; flow timing with extracted wires
