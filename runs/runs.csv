@@ -42,3 +42,4 @@ release-1.1,3fd1bef,sign-off,0.2640,0.0,0.0048,0,0,10016.4,64120,signoff run --r
 vt-01,d9f5b8d+,swap,0.0627,0.0,0.0085,0,,10016.4,64120,first swap rules: 61233 cells swapped with flops and port cones; sign-off (vt-logic-1) setup +70.0 ps hold +8.5 ps leakage 1.503 mW; 185 pins over the slew limit
 vt-02,d9f5b8d+,swap,0.0627,0.0,0.0069,0,,10016.4,64120,review fixes (port cones kept; slew ceiling; hold at both corners): 56733 cells swapped with 11029 flops; flops moved the port budgets' reference; check stopped on a script fault
 vt-03,d9f5b8d+,swap,0.0625,0.0,0.0050,0,,10016.4,64120,flops kept: 45713 logic and hold cells swapped; leakage 1.539 mW at TT; flow timing with extracted wires
+signoff-07,b3346e4,sign-off,0.0677,0.0,0.0048,0,0,10016.4,64120,make signoff --record on a clean clone: SIGNOFF PASS for release 1.0 (30 checks) and release 1.1 (31); SIGNOFF OPEN for release 1.2 (30 passed; leakage goal open at 1.539 mW); all 22 own checks pass

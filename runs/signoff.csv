@@ -43,3 +43,25 @@ mysore_vlpi_eco,setup_slack_ns,0.264016
 mysore_vlpi_eco,synth_cells,56384
 mysore_vlpi_eco,timed_endpoints,58230
 mysore_vlpi_eco,wire_length_um,570495
+mysore_vlpi_vt,bench_bank_events_per_cycle,0.5
+mysore_vlpi_vt,bench_cycles,15790
+mysore_vlpi_vt,bench_hit_latency_cycles,5
+mysore_vlpi_vt,bench_recount_words_per_cycle,1
+mysore_vlpi_vt,bench_resident_events_per_cycle,1
+mysore_vlpi_vt,bench_walk_events_per_cycle,0.889
+mysore_vlpi_vt,bench_workload_end_ns,16506.9
+mysore_vlpi_vt,bench_workload_overlap_cycles,1421
+mysore_vlpi_vt,bench_workload_start_ns,12609.4
+mysore_vlpi_vt,cell_area_um2,10016.4
+mysore_vlpi_vt,core_area_um2,34773.9
+mysore_vlpi_vt,die_area_um2,36103.3
+mysore_vlpi_vt,excepted_endpoints,576
+mysore_vlpi_vt,exceptions,10
+mysore_vlpi_vt,hold_slack_ns,0.004829
+mysore_vlpi_vt,max_delays_ns,1.25
+mysore_vlpi_vt,period_ns,1.25
+mysore_vlpi_vt,power_mw,33.6817
+mysore_vlpi_vt,setup_slack_ns,0.067738
+mysore_vlpi_vt,synth_cells,56384
+mysore_vlpi_vt,timed_endpoints,58230
+mysore_vlpi_vt,wire_length_um,570495
