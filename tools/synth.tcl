@@ -7,7 +7,8 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 # Slow corner, LVT and SLVT. The first library sets the units; the SRAMs come last.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set cell_libs {}
-foreach vt {LVT SLVT} {
+set flavors [expr {[info exists ::env(SYNTH_FLAVORS)] ? $::env(SYNTH_FLAVORS) : "LVT SLVT"}]
+foreach vt $flavors {
     lappend cell_libs \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
         $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
@@ -47,13 +48,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n rst_por_n rst_ring_n}
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
+set gating_min_bits [expr {[info exists ::env(CLOCK_GATING_MIN_BITS)] ? $::env(CLOCK_GATING_MIN_BITS) : 4}]
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $gating_min_bits
 
 # SLVT costs more leakage per cell; the price keeps it to the paths that need it.
 set_layout_estimate -figures {leak_price 0.25}
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff $sdc_file
+# The mode files of a speed grade lie one folder below common.sdc, and sourced files are read only
+# from the folders named here, so the project's constraints folder is named too.
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
 # SYNTHESIS
 synthesize -effort medium -stages $out_dir/stages
@@ -63,3 +67,33 @@ report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/checks.txt
 write_register_record $out_dir/registers.tsv
+
+# WORST PATH BY FAMILY
+# The structures that the specification names as the tightest, each by its worst endpoint.
+set families {
+    "event counter"                  {-to {u_regs.g_counter*/D}}
+    "west inputs"                    {-from {its_*}}
+    "east inputs"                    {-from {rd_virq_ready rd_db_ready}}
+    "grant and same-word compare"    {-to {u_pend.u_pend_bank*.u_macro/addr_in*}}
+    "priority select, first stage"   {-to {u_recount.stage_a_*/D}}
+    "pending write stage"            {-from {u_pend.write_op*/CLK} -to {u_pend.u_pend_bank*.u_macro/wd_in*}}
+}
+set channel [open $out_dir/families.txt w]
+foreach {family selection} $families {
+    set options {}
+    foreach {option patterns} $selection {
+        set objects {}
+        foreach pattern $patterns {
+            set found [expr {[string first / $pattern] >= 0 ? [get_pins -quiet $pattern] : [get_ports -quiet $pattern]}]
+            if {![llength $found]} { error "families: $pattern matches nothing" }
+            lappend objects {*}$found
+        }
+        lappend options $option $objects
+    }
+    report_checks {*}$options -path_count 1 -format end > $out_dir/family.txt
+    set report [open $out_dir/family.txt]
+    puts $channel "== $family\n[string trim [read $report]]"
+    close $report
+}
+close $channel
+file delete $out_dir/family.txt
