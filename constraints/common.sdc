@@ -69,9 +69,10 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # CROSSINGS AND RESETS
 # clk and clk_ring are asynchronous. Every crossing goes through a two-flop synchronizer or a held
-# request/acknowledge word, so the launch is bounded to one core period and hold does not apply.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
+# request/acknowledge word, so the launch is bounded to one core period (core_period, set by the
+# mode file) and hold does not apply.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
 # No hold relation exists between the asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
@@ -79,6 +80,6 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
 # The reset pins assert asynchronously and are released through the reset synchronizers, so they
 # are bounded to one core period and have no hold relation to either clock.
 set reset_inputs [get_ports {rst_n rst_por_n rst_ring_n}]
-set_max_delay 1250 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # Asynchronous reset pins have no hold relation to either clock.
 set_false_path -hold -from $reset_inputs

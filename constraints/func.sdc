@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 1250 [get_ports clk]
+set core_period 1250
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 
 # MODE

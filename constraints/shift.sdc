@@ -1,4 +1,6 @@
 # CLOCKS
+# Crossings keep the functional core period as their bound.
+set core_period 1250
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 

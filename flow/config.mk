@@ -2,6 +2,10 @@ export DESIGN_NAME = mysore_vlpi
 export PLATFORM    = asap7
 export WORK_HOME   = build/flow/orfs
 
+# The hooks write their reports under FLOW_OUT and read the mode constraints from SDC_DIR.
+export FLOW_OUT    = build/flow
+export SDC_DIR     = constraints
+
 # NETLIST AND LIBRARIES
 export SYNTH_NETLIST_FILES = build/flow/synth/mysore_vlpi.v
 export SDC_FILE            = constraints/func.sdc

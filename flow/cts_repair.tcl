@@ -109,9 +109,9 @@ set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
 estimate_parasitics -placement
-file mkdir build/flow/cts
+file mkdir $::env(FLOW_OUT)/cts
 source scripts/clock_report.tcl
-clock_report build/flow/cts/clock_tree.txt
+clock_report $::env(FLOW_OUT)/cts/clock_tree.txt
 
 # TREE BEFORE REPAIR
 write_db $::env(RESULTS_DIR)/4_0_tree.odb
@@ -126,4 +126,4 @@ repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-clock_report build/flow/cts/clock_repaired.txt
+clock_report $::env(FLOW_OUT)/cts/clock_repaired.txt

@@ -1,4 +1,4 @@
-FLOW_DIR      = build/flow
+FLOW_DIR     ?= build/flow
 STAMPS        = $(FLOW_DIR)/stamps
 FLOW_THREADS ?= 8
 PYTHON       ?= python3
@@ -15,12 +15,19 @@ CHAIN_LOG    ?= $(STITCH_LOG)
 
 RTL_LIST     ?= rtl/files.f
 RTL_FILES     = $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null)
-CONSTRAINTS   = $(wildcard constraints/*.sdc)
+# A speed grade sets these, and the settings files that its stamps hash, before this file is read.
+SDC_DIR        ?= constraints
+CONSTRAINTS    ?= $(wildcard constraints/*.sdc)
+FLOW_CONFIG    ?= flow/config.mk
+ROUTE_CONFIG   ?= flow/config_route.mk
+HANDOFF_CONFIG ?= flow/config_handoff.mk
+FLOW_SETTINGS  ?= flow/config.mk
+ROUTE_SETTINGS ?= flow/config_route.mk
 FLOORPLAN_TCL = flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl \
                 flow/supply_check.tcl flow/layer_rc.tcl
 PLACE_TCL     = flow/scan_stitch.tcl flow/place_report.tcl flow/timing_check.tcl
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
        NUM_CORES=$(FLOW_THREADS) $(PNR_VARS)
 
 # STAMPS
@@ -47,11 +54,11 @@ built = $(if $(BUILT_ONLY),FORCE,$(1))
 synth: $(SYNTH_NETLIST)
 
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT))
+	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(SYNTH_SETTINGS))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	rm -rf $(FLOW_DIR)/synth
-	THREADS=$(FLOW_THREADS) $(SYNTH_RUN) $(RTL_LIST) constraints/func.sdc $(FLOW_DIR)/synth > $(FLOW_DIR)/synth.log 2>&1 \
+	THREADS=$(FLOW_THREADS) $(SYNTH_ENV) $(SYNTH_RUN) $(RTL_LIST) $(SDC_DIR)/func.sdc $(FLOW_DIR)/synth > $(FLOW_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/synth.log; exit 1; }
 	mv $(FLOW_DIR)/synth.log $(FLOW_DIR)/synth/synth.log
 	cat $(FLOW_DIR)/synth/results.txt
@@ -61,13 +68,13 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 floorplan: $(FLOORPLAN_DEF)
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(CONSTRAINTS) flow/config.mk $(FLOORPLAN_TCL))
+	$(call stamp,$(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOW_SETTINGS) $(FLOORPLAN_TCL))
 
 $(FLOORPLAN_DEF): $(STAMPS)/floorplan
 	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/floorplan $(FLOW_DIR)/place
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(SDC_DIR)/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -30 $(FLOW_DIR)/floorplan.log; exit 1; }
 	mv $(FLOW_DIR)/floorplan.log $(FLOW_DIR)/floorplan/floorplan.log
 
@@ -77,7 +84,7 @@ $(FLOORPLAN_DEF): $(STAMPS)/floorplan
 place: $(FLOW_DIR)/place/checked
 
 $(STAMPS)/place: $(FLOORPLAN_DEF) FORCE
-	$(call stamp,$(FLOORPLAN_DEF) $(CONSTRAINTS) flow/config.mk $(PLACE_TCL))
+	$(call stamp,$(FLOORPLAN_DEF) $(CONSTRAINTS) $(FLOW_SETTINGS) $(PLACE_TCL))
 
 $(PLACED_DEF): $(STAMPS)/place
 	rm -rf $(FLOW_DIR)/place
@@ -107,16 +114,17 @@ $(FLOW_DIR)/equivalence/passed: $(STAMPS)/equiv
 check-floorplan: $(FLOW_DIR)/check/passed
 
 # The check must first be seen to fail on a known bad floorplan, and then pass on the design.
+FLOORPLAN_CONFIG ?= flow/config.mk
 FLOORPLAN_CASE = tests/cases/floorplan/turned_macro.def tests/cases/floorplan/wrong_layers.mk
 
 $(STAMPS)/check-floorplan: $(FLOW_DIR)/place/checked FORCE
-	$(call stamp,$(PLACED_DEF) flow/config.mk scripts/check_floorplan.py $(FLOORPLAN_CASE))
+	$(call stamp,$(PLACED_DEF) $(FLOW_SETTINGS) scripts/check_floorplan.py $(FLOORPLAN_CASE))
 
 $(FLOW_DIR)/check/passed: $(call built,$(STAMPS)/check-floorplan)
 	mkdir -p $(@D)
 	$(PYTHON) scripts/check_floorplan.py --def $(word 1,$(FLOORPLAN_CASE)) --config $(word 2,$(FLOORPLAN_CASE)) \
 	    > $(@D)/bad_case.txt; test $$? -eq 1 || { cat $(@D)/bad_case.txt; echo "the check passed a bad floorplan"; exit 1; }
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOORPLAN_CONFIG)
 	touch $@
 
 # BUMP FEEDS
@@ -146,9 +154,9 @@ drop-estimate: signoff/mysore_vlpi.power.toml
 # CLOCK TREE
 # The stages from here on take flow/config_route.mk, which adds the slow and fast corners and
 # their own hooks to the settings of the stages before.
-ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config_route.mk \
+ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROUTE_CONFIG) \
              NUM_CORES=$(FLOW_THREADS) $(PNR_VARS)
-CTS_TCL    = flow/config_route.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/stage_timing.tcl \
+CTS_TCL    = $(ROUTE_SETTINGS) flow/cts_setup.tcl flow/cts_repair.tcl flow/stage_timing.tcl \
              scripts/clock_report.tcl
 ROUTE_TCL  = flow/route_setup.tcl flow/route_report.tcl tools/route_repair.tcl flow/write_routed.tcl
 ROUTED_DEF = $(FLOW_DIR)/route/mysore_vlpi.def
@@ -168,7 +176,7 @@ endef
 cts: $(FLOW_DIR)/cts/checked
 
 $(STAMPS)/cts: $(FLOW_DIR)/place/checked FORCE
-	$(call stamp,$(PLACED_DEF) $(CONSTRAINTS) flow/config.mk $(CTS_TCL))
+	$(call stamp,$(PLACED_DEF) $(CONSTRAINTS) $(FLOW_SETTINGS) $(CTS_TCL))
 
 $(FLOW_DIR)/cts/checked: $(STAMPS)/cts
 	rm -rf $(FLOW_DIR)/cts $(FLOW_DIR)/route
@@ -200,7 +208,7 @@ define worst_paths
 endef
 
 $(STAMPS)/route: $(FLOW_DIR)/cts/checked FORCE
-	$(call stamp,$(FLOW_DIR)/cts/clock_repaired.txt $(CONSTRAINTS) flow/config.mk $(CTS_TCL) $(ROUTE_TCL))
+	$(call stamp,$(FLOW_DIR)/cts/clock_repaired.txt $(CONSTRAINTS) $(FLOW_SETTINGS) $(CTS_TCL) $(ROUTE_TCL))
 
 $(ROUTED_DEF): $(STAMPS)/route
 	rm -rf $(FLOW_DIR)/route
@@ -283,13 +291,13 @@ check-targets:
 	    $(TARGETS_LEFS) > $(TARGETS_DIR)/bad_case.txt; test $$? -eq 1 && grep -q "^slvt_share .* FAIL$$" $(TARGETS_DIR)/bad_case.txt \
 	    || { cat $(TARGETS_DIR)/bad_case.txt; echo "the check passed a cell mix with too many SLVT cells"; exit 1; }
 	$(PYTHON) scripts/check_targets.py --def $(ROUTED_DEF) --clock-report $(TARGETS_CLOCK_REPORT) \
-	    $(TARGETS_LEFS) > $(TARGETS_DIR)/targets.txt; status=$$?; cat $(TARGETS_DIR)/targets.txt; exit $$status
+	    $(TARGETS_LEFS) $(TARGETS_ARGS) > $(TARGETS_DIR)/targets.txt; status=$$?; cat $(TARGETS_DIR)/targets.txt; exit $$status
 
 # HAND-OFF VIEWS
 # Abstract, netlists, parasitics, standalone constraints, timing models and the scan chains of the
 # finished layout, for chip integration. Every session loads one corner alone: with the slow
 # corner loaded beside it, a fast model took the slow corner's minimum period.
-HANDOFF_DIR     = build/handoff
+HANDOFF_DIR    ?= build/handoff
 HANDOFF_ODB     = $(ORFS_RESULTS)/6_final.odb
 HANDOFF_GDS     = $(ROUTED_GDS)
 HANDOFF_CORNERS = slow typical fast
@@ -300,7 +308,7 @@ HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/mysore_vlpi,.gds .lef .v _physical.
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach case,$(HANDOFF_CASES),_$(case).sdc)) \
                   $(HANDOFF_LIBS)
 ORFS_HANDOFF    = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
-                  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config_handoff.mk \
+                  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(HANDOFF_CONFIG) \
                   WORK_HOME=$(HANDOFF_DIR)/orfs NUM_CORES=$(FLOW_THREADS) $(PNR_VARS)
 HANDOFF_SPEFS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mysore_vlpi_$(corner).spef)
 mode_of         = $(word 1,$(subst _, ,$(1)))
@@ -322,12 +330,12 @@ $(HANDOFF_DIR)/mysore_vlpi.gds: $(HANDOFF_GDS)
 
 # ABSTRACT AND NETLISTS
 $(HANDOFF_DIR)/mysore_vlpi.lef $(HANDOFF_DIR)/mysore_vlpi.v $(HANDOFF_DIR)/mysore_vlpi_physical.v &: \
-        $(HANDOFF_GDS) flow/config_handoff.mk flow/handoff_abstract.tcl
+        $(HANDOFF_GDS) $(HANDOFF_CONFIG) flow/handoff_abstract.tcl
 	$(call handoff_session,flow/handoff_abstract.tcl,abstract,typical)
 	grep "^abstract:" $(HANDOFF_DIR)/log/abstract.log
 
 # PARASITICS
-$(HANDOFF_DIR)/mysore_vlpi_%.spef: $(HANDOFF_GDS) flow/config_handoff.mk flow/handoff_parasitics.tcl
+$(HANDOFF_DIR)/mysore_vlpi_%.spef: $(HANDOFF_GDS) $(HANDOFF_CONFIG) flow/handoff_parasitics.tcl
 	$(call handoff_session,flow/handoff_parasitics.tcl,parasitics_$*,$*,HANDOFF_CORNER=$*)
 
 # CLOCK ARRIVALS AND SIGN-OFF SLACK
@@ -346,14 +354,14 @@ $(HANDOFF_DIR)/measure/%.txt: $(HANDOFF_SPEFS) $(CONSTRAINTS) $(HANDOFF_MEASURE_
 # without the sign-off command's SDC procedures. Where scan_en is held at 1, the clock gates' test
 # enables are left unknown, so that a plain OpenSTA session passes the clock through the gates.
 $(HANDOFF_DIR)/mysore_vlpi_%.sdc: $(HANDOFF_DIR)/measure/%.txt $(CONSTRAINTS) scripts/handoff_sdc.py
-	$(PYTHON) scripts/handoff_sdc.py --sdc constraints/$(call mode_of,$*).sdc --measure $< --output $@ --test-enable scan_en
+	$(PYTHON) scripts/handoff_sdc.py --sdc $(SDC_DIR)/$(call mode_of,$*).sdc --measure $< --output $@ --test-enable scan_en
 	! grep -n "^source \|at_mean_arrival\|mean_clock_arrival" $@
 
 # TIMING MODELS
 # The models are written without the inputs' driving cell, since the top's own drivers take its
 # place. Each session also writes the flat port timing that the view check compares the model's
 # arcs with. The tool's own first line is replaced by one that names the generator.
-HANDOFF_TIMING = flow/config_handoff.mk flow/handoff_timing.tcl
+HANDOFF_TIMING = $(HANDOFF_CONFIG) flow/handoff_timing.tcl
 
 $(HANDOFF_DIR)/model/%.sdc: $(HANDOFF_DIR)/mysore_vlpi_%.sdc
 	mkdir -p $(@D)
@@ -443,7 +451,7 @@ HELD_GATES_SLACK = slow=$(HANDOFF_DIR)/measure/shift_slow.txt,$(HELD_GATES)/sdc_
 $(HELD_GATES)/sdc_check.txt: $(HANDOFF_DIR)/measure/shift_slow.txt $(CONSTRAINTS) scripts/handoff_sdc.py \
         $(HANDOFF_DIR)/mysore_vlpi.v $(HANDOFF_DIR)/mysore_vlpi_slow.spef $(HANDOFF_SDC_CHECK)
 	mkdir -p $(@D)
-	$(PYTHON) scripts/handoff_sdc.py --sdc constraints/shift.sdc --measure $< --output $(@D)/mysore_vlpi_shift_slow.sdc
+	$(PYTHON) scripts/handoff_sdc.py --sdc $(SDC_DIR)/shift.sdc --measure $< --output $(@D)/mysore_vlpi_shift_slow.sdc
 	! grep -n "set_logic_dc" $(@D)/mysore_vlpi_shift_slow.sdc
 	$(call sdc_check_session,shift,slow,$(@D)/mysore_vlpi_shift_slow.sdc,$@,$(@D)/sdc_check.log) \
 	    || { tail -n 5 $(@D)/sdc_check.log; exit 1; }
@@ -669,13 +677,16 @@ $(RATES_DIR)/passed: $(SIM_DIR)/stamps/throughput
 IR_RUN ?= build/signoff/mysore_vlpi
 IR_MAP ?= doc/ir_map.png
 
-.PHONY: ir-map ir-map-1.0
+.PHONY: ir-map ir-map-1.0 ir-map-1.1
 ir-map:
 	$(PYTHON) scripts/ir_map.py $(IR_RUN) --sources signoff/mysore_vlpi.power.toml --output $(IR_MAP)
 
-# Release 1.0's map stays in the build folder, since doc/ shows the newest release's.
+# The maps of releases 1.0 and 1.1 stay in the build folder, since doc/ shows the newest release's.
 ir-map-1.0:
 	$(MAKE) --no-print-directory IR_MAP=build/signoff/own/ir_map_1.0.png ir-map
+
+ir-map-1.1:
+	$(MAKE) --no-print-directory IR_RUN=build/signoff/mysore_vlpi_eco IR_MAP=build/signoff/own/ir_map_1.1.png ir-map
 
 # LAYOUT PICTURE
 # The README's picture of the routed block: SRAMs, cells, the M8 and M9 straps, the keep-out and

@@ -12,7 +12,7 @@ read_spef $view_dir/$::env(DESIGN_NAME)_$corner.spef
 # CONSTRAINTS
 # The committed constraints, as sign-off reads them for one mode at one corner.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 
 set out [open $::env(HANDOFF_MEASURE) w]

@@ -19,7 +19,7 @@ if {$stage eq "route"} {
     estimate_parasitics -placement
 }
 if {$stage ne "place"} { set ::clock_tree_built 1 }
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 if {$stage ne "place"} { set_propagated_clock [all_clocks] }
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]

@@ -1,7 +1,7 @@
 # GLOBAL ROUTE GATE
 # Detailed routing takes most of the run, so it starts only where the global route has timing
 # nearly met, as the limits of config_route.mk say.
-set report_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : "build/flow/route"}]
+set report_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : "$::env(FLOW_OUT)/route"}]
 file mkdir $report_dir
 set report [open $report_dir/global_route.txt w]
 set misses {}

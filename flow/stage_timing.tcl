@@ -16,7 +16,7 @@ if {$::env(PARASITICS) eq "extracted"} {
     estimate_parasitics -placement
 }
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # SLACK BY CORNER

@@ -5,5 +5,5 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # FLOORPLAN DATABASE
-file mkdir build/flow/floorplan
-write_def build/flow/floorplan/mysore_vlpi.def
+file mkdir $::env(FLOW_OUT)/floorplan
+write_def $::env(FLOW_OUT)/floorplan/mysore_vlpi.def

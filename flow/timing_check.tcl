@@ -4,14 +4,14 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 source $::env(LAYER_PARASITICS_FILE)
 
 set mode $::env(MODE)
-set report_dir [expr {[info exists ::env(CHECK_SDC)] ? "build/flow/place/case" : "build/flow/place"}]
+set report_dir [expr {[info exists ::env(CHECK_SDC)] ? "$::env(FLOW_OUT)/place/case" : "$::env(FLOW_OUT)/place"}]
 file mkdir $report_dir
 set failures {}
 
 # CONSTRAINTS
 # Every name in the SDC must match an object, so any warning while it is read stops the flow.
 # CHECK_SDC names another file, to see the check fail on a known bad one.
-set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$mode.sdc"}]
+set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$::env(SDC_DIR)/$mode.sdc"}]
 with_output_to_variable captured { read_sdc $sdc_file }
 puts $captured
 foreach line [split $captured \n] {

@@ -104,6 +104,10 @@ def read_clock_report(path):
     corners = {}
     for fields in lines[1:]:
         if fields[:3] == ["largest", "clock", "slew"]:
+            try:
+                corners["largest_slew_ps"] = float(fields[-2])
+            except (ValueError, IndexError):
+                raise InputError(f"{path}: cannot read the line '{' '.join(fields)}'")
             continue
         if len(fields) != len(CLOCK_COLUMNS):
             raise InputError(f"{path}: cannot read the line '{' '.join(fields)}'")
@@ -113,7 +117,8 @@ def read_clock_report(path):
             raise InputError(f"{path}: cannot read the line '{' '.join(fields)}'")
     if SLOW_CORNER not in corners:
         raise InputError(f"{path}: no {SLOW_CORNER} corner")
-    return corners
+    largest_slew = corners.pop("largest_slew_ps", None)
+    return corners, largest_slew
 
 
 def main():
@@ -121,12 +126,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and SRAM LEFs")
     parser.add_argument("--clock-report", required=True, help="the clock report of the routed stage")
+    parser.add_argument("--insertion-ps", type=float, default=INSERTION_PS, help="insertion delay limit at SS")
+    parser.add_argument("--port-offset-ps", type=float, help="limit on the port registers' offset from the mean")
+    parser.add_argument("--clock-slew-ps", type=float, help="limit on the largest clock slew at a register")
     args = parser.parse_args()
 
     try:
         masters, sites = read_lefs(args.lef)
         core_area, counts = read_def(args.def_file, masters, sites)
-        corners = read_clock_report(args.clock_report)
+        corners, largest_slew = read_clock_report(args.clock_report)
     except InputError as error:
         print(f"check_targets: {error}", file=sys.stderr)
         return 2
@@ -164,16 +172,26 @@ def main():
     line("slvt_share", f"{slvt_pct:.1f}% of {instances}", f"at most {SLVT_SHARE_PCT:g}%", slvt_pct <= SLVT_SHARE_PCT)
     line("utilization", f"{utilization_pct:.1f}%", f"none, {STARTING_UTILIZATION_PCT:g}% at the start", None)
     slow = corners[SLOW_CORNER]
-    line("insertion_delay_slow", f"{slow['insertion_ps']:.1f} ps", f"at most {INSERTION_PS:g} ps",
-         slow["insertion_ps"] <= INSERTION_PS)
+    line("insertion_delay_slow", f"{slow['insertion_ps']:.1f} ps", f"at most {args.insertion_ps:g} ps",
+         slow["insertion_ps"] <= args.insertion_ps)
     for corner, figures in corners.items():
         line(f"clock_skew_{corner}", f"{figures['skew_ps']:.1f} ps", "none", None)
     for corner, figures in corners.items():
         if figures["port_regs"] <= 0:
             print(f"check_targets: no port registers at {corner}", file=sys.stderr)
             return 2
-        line(f"port_register_offset_{corner}", f"{figures['port_from_mean_ps']:.1f} ps",
-             "judged by sign-off's clocks check", None)
+        if args.port_offset_ps is None:
+            line(f"port_register_offset_{corner}", f"{figures['port_from_mean_ps']:.1f} ps",
+                 "judged by sign-off's clocks check", None)
+        else:
+            line(f"port_register_offset_{corner}", f"{figures['port_from_mean_ps']:.1f} ps",
+                 f"at most {args.port_offset_ps:g} ps", figures["port_from_mean_ps"] <= args.port_offset_ps)
+    if args.clock_slew_ps is not None:
+        if largest_slew is None:
+            print("check_targets: the clock report gives no largest clock slew", file=sys.stderr)
+            return 2
+        line("clock_slew_worst_corner", f"{largest_slew:.1f} ps", f"at most {args.clock_slew_ps:g} ps",
+             largest_slew <= args.clock_slew_ps)
     print(f"instances: {by_vt['SLVT']} SLVT, {by_vt['LVT']} LVT, {by_vt['RVT']} RVT, without fill, decap, taps "
           f"and SRAMs; area {cell_area:.1f} um2 of cells and {macro_area:.1f} um2 of SRAMs in {core_area:.1f} um2 "
           f"of core")

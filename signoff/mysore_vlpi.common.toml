@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # POWER
 # Activity over the workload's storm, the block's peak.
 [power]

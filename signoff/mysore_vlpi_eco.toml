@@ -1,5 +1,5 @@
 include = ["signoff/mysore_vlpi.limits.toml", "signoff/mysore_vlpi.power.toml", "signoff/mysore_vlpi.common.toml",
-           "signoff/mysore_vlpi_eco.frozen.toml"]
+           "signoff/mysore_vlpi.modes.toml", "signoff/mysore_vlpi_eco.frozen.toml"]
 design = "eco/design.json"
 
 [vars]

@@ -1,4 +1,5 @@
-include = ["signoff/mysore_vlpi.limits.toml", "signoff/mysore_vlpi.power.toml", "signoff/mysore_vlpi.common.toml"]
+include = ["signoff/mysore_vlpi.limits.toml", "signoff/mysore_vlpi.power.toml", "signoff/mysore_vlpi.common.toml",
+           "signoff/mysore_vlpi.modes.toml"]
 design = "eco/design.json"
 
 [vars]
