@@ -15,7 +15,7 @@ switch -- $corner {
 # PARASITICS AND CONSTRAINTS
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks clk] period]
 
@@ -181,7 +181,8 @@ foreach path_end [lrange $ranked 0 4] {
 puts $out ""
 
 # KNOWN RISKS
-# The three risks of the specification, in functional mode only, by the RTL's register names.
+# The three risks of the specification and the families that the 1 GHz grade watches, in
+# functional mode only, by the RTL's register names.
 if {$mode eq "func"} {
     set risks {
         "1a pending write stage: read word, merge, write back"
@@ -211,6 +212,21 @@ if {$mode eq "func"} {
         "2e running best"
         {u_recount.stage_c_*/CLK u_recount.best_*/CLK}
         {u_recount.best_*/D}
+        "3a event counter"
+        {u_regs.g_counter*/CLK}
+        {u_regs.g_counter*/D}
+        "3b west inputs"
+        {its_*}
+        {u_*/D}
+        "3c east inputs"
+        {rd_virq_ready rd_db_ready}
+        {u_*/D}
+        "3d east outputs"
+        {u_*/CLK}
+        {rd_*}
+        "3e south inputs and outputs"
+        {axi_* u_axi.*/CLK}
+        {u_axi.*/D axi_*}
     }
     puts $out "mode $mode, $check at the $corner corner, known risks (ps)"
     puts $out "  $column_heads"

@@ -1,0 +1,2 @@
+include flow/config.mk
+include flow/1g/settings.mk
