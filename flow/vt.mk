@@ -63,8 +63,9 @@ vt-check-floorplan: $(call built,$(VT_DEF))
 	    > $(VT_DIR)/check/bad_case.txt; test $$? -eq 1 || { cat $(VT_DIR)/check/bad_case.txt; echo "the check passed a bad floorplan"; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --routed --def $(VT_DEF) --config flow/config.mk
 
+# Its map stays in the build folder; the committed one is release 2.0's.
 vt-ir-map:
-	$(MAKE) --no-print-directory IR_RUN=build/signoff/mysore_vlpi_vt IR_MAP=doc/ir_map.png ir-map
+	$(MAKE) --no-print-directory IR_RUN=build/signoff/mysore_vlpi_vt IR_MAP=build/signoff/own/ir_map_1.2.png ir-map
 
 # LEAKAGE AT THREE CORNERS
 # Sign-off reads power at TT. The leakage script reads it at TT, SS and FF on release 1.1's and

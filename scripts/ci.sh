@@ -20,6 +20,10 @@ run() {
   fi
 }
 
+# PATCHED COPIES
+# The release 1.1 copy and the 1 GHz grade's copy are written once, ahead of the jobs that read them.
+run sources make eco-sources 1g-sources
+
 # FUNCTION AND FLOW IN PARALLEL
 run bench make bench &
 bench_job=$!
@@ -29,8 +33,14 @@ run eco-bench make eco-bench-ci &
 eco_bench_job=$!
 run vt-lock make vt-lock &
 vt_lock_job=$!
+run 1g-lock make 1g-lock &
+g1_lock_job=$!
+run hit-latency make hit-latency &
+hit_job=$!
 run flow make place &
 flow_job=$!
+run 1g-flow make 1g-place &
+g1_flow_job=$!
 wait $flow_job
 
 # CHECKS ON THE PLACED DESIGN
@@ -47,10 +57,26 @@ else
     echo "FAIL $name (flow did not reach global placement)" >"$log/$name.status"
   done
 fi
-wait $bench_job $throughput_job $eco_bench_job $vt_lock_job
+
+# CHECKS ON THE PLACED 1 GHZ GRADE
+wait $g1_flow_job
+if grep -q '^PASS' "$log/1g-flow.status"; then
+  run 1g-equiv make 1g-equiv &
+  g1_eq_job=$!
+  run 1g-early make 1g-early &
+  g1_early_job=$!
+  run 1g-floorplan make 1g-check-floorplan &
+  g1_floorplan_job=$!
+  wait $g1_eq_job $g1_early_job $g1_floorplan_job
+else
+  for name in 1g-equiv 1g-early 1g-floorplan; do
+    echo "FAIL $name (the grade's flow did not reach global placement)" >"$log/$name.status"
+  done
+fi
+wait $bench_job $throughput_job $eco_bench_job $vt_lock_job $g1_lock_job $hit_job
 
 # TALLY
-for name in bench throughput eco-bench vt-lock flow equiv early floorplan; do
+for name in sources bench throughput eco-bench vt-lock 1g-lock hit-latency flow equiv early floorplan 1g-flow 1g-equiv 1g-early 1g-floorplan; do
   line=$(cat "$log/$name.status" 2>/dev/null || echo "FAIL $name (no status)")
   echo "$line"
   case $line in
@@ -58,7 +84,7 @@ for name in bench throughput eco-bench vt-lock flow equiv early floorplan; do
     *) failed=$((failed + 1)) ;;
   esac
 done
-for name in bench throughput eco-bench vt-lock flow equiv early floorplan; do
+for name in sources bench throughput eco-bench vt-lock 1g-lock hit-latency flow equiv early floorplan 1g-flow 1g-equiv 1g-early 1g-floorplan; do
   if ! grep -q '^PASS' "$log/$name.status" 2>/dev/null; then
     echo "---- tail of $name"
     tail -n 25 "$log/$name.log" 2>/dev/null

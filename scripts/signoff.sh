@@ -1,68 +1,80 @@
 #!/usr/bin/env bash
-# Runs the whole sign-off of release 1.0, the release 1.1 ECO and the release 1.2 swap on the built
-# layouts, each with the project's own checks, one line per check and a tally. Every check runs, whatever the
-# ones before gave.
+# Builds and signs off the four releases, each with the project's own checks, one line per check
+# and a tally. Release 2.0 builds and signs off beside releases 1.0 to 1.2, whose files it does not
+# read. Every check runs, whatever the ones before gave.
 set -u
 
 cd "$(dirname "$0")/.."
 jobs=${JOBS:-8}
+grade_jobs=${GRADE_JOBS:-6}
 log=build/signoff/own
 mkdir -p "$log"
+rm -f "$log"/*.result
 
-passed=0
-failed=0
-lines=()
-verdicts=()
-
+# One line for each check in its release's result file, read back for the tally.
 record() {
-  local name=$1 status=$2
+  local release=$1 name=$2 status=$3
   if [ "$status" -eq 0 ]; then
-    lines+=("PASS $name")
-    passed=$((passed + 1))
+    echo "PASS $name" >>"$log/$release.result"
   else
-    lines+=("FAIL $name (see $log/$name.log)")
-    failed=$((failed + 1))
+    echo "FAIL $name (see $log/$name.log)" >>"$log/$release.result"
   fi
 }
 
-# One release: its name, configuration, hand-off target, then its own checks.
+step() {
+  local release=$1 name=$2
+  shift 2
+  "$@" >"$log/$name.log" 2>&1
+  record "$release" "$name" $?
+}
+
+# One release: its name, configuration, sign-off threads, hand-off target, then its own checks.
 release() {
-  local name=$1 config=$2 handoff=$3
-  shift 3
+  local name=$1 config=$2 threads=$3 handoff=$4
+  shift 4
 
   # Sign-off holds the committed abstract and timing models to the ones built here, so they come first.
-  make --no-print-directory "$handoff" >"$log/$name-handoff.log" 2>&1
-  record "$name-handoff" $?
+  step "$name" "$name-handoff" make --no-print-directory "$handoff"
 
   # OPEN, with every miss on the pending list, exits 0 and counts as a pass here; the verdict
   # line says whether the design is signed off.
-  ${SIGNOFF:-signoff} run "$config" -j "$jobs" --out "build/signoff/$(basename "$config" .toml)" ${SIGNOFF_ARGS:-} 2>&1 \
-    | tee "$log/$name-signoff.log"
-  record "$name-signoff" "${PIPESTATUS[0]}"
-  verdicts+=("$(grep "^SIGNOFF " "$log/$name-signoff.log" || echo "no sign-off verdict for $name")")
+  ${SIGNOFF:-signoff} run "$config" -j "$threads" --out "build/signoff/$(basename "$config" .toml)" ${SIGNOFF_ARGS:-} \
+    >"$log/$name-signoff.log" 2>&1
+  record "$name" "$name-signoff" $?
+  grep "^SIGNOFF " "$log/$name-signoff.log" >"$log/$name.verdict" || echo "no sign-off verdict for $name" >"$log/$name.verdict"
 
   for target in "$@"; do
-    make --no-print-directory "$target" >"$log/$name-$target.log" 2>&1
-    record "$name-$target" $?
+    step "$name" "$name-$target" make --no-print-directory "$target"
   done
 }
 
-# RELEASE 1.0
-# Its IR map stays in the build folder; the committed one is release 1.1's.
-release 1.0 signoff/mysore_vlpi.toml handoff check-floorplan check-targets scan-flush four-state ir-map-1.0
+# RELEASE 2.0
+# The 1 GHz grade, from synthesis to its GDS, then its sign-off and own checks.
+(
+  step 2.0 2.0-build make --no-print-directory 1g-gds
+  release 2.0 signoff/mysore_vlpi_1g.toml "$grade_jobs" 1g-handoff 1g-check-floorplan 1g-check-floorplan-routed \
+    1g-check-targets 1g-scan-flush 1g-four-state 1g-hit-latency 1g-clock-gating 1g-ir-map 1g-leakage
+) &
+grade=$!
 
-# RELEASE 1.1
-release 1.1 signoff/mysore_vlpi_eco.toml eco-handoff eco-check-floorplan eco-check-targets eco-scan-flush \
-  eco-four-state eco-ir-map
+# RELEASES 1.0 TO 1.2
+step 1.0 1.0-build make --no-print-directory gds eco vt
 
-# RELEASE 1.2
+# The IR maps of releases 1.0 to 1.2 stay in the build folder; the committed one is release 2.0's.
+release 1.0 signoff/mysore_vlpi.toml "$jobs" handoff check-floorplan check-targets scan-flush four-state ir-map-1.0
+release 1.1 signoff/mysore_vlpi_eco.toml "$jobs" eco-handoff eco-check-floorplan eco-check-targets eco-scan-flush \
+  eco-four-state ir-map-1.1
+
 # The leakage check reads the workload activity of both releases' sign-off runs.
-release 1.2 signoff/mysore_vlpi_vt.toml vt-handoff vt-check-floorplan vt-check-targets vt-scan-flush \
+release 1.2 signoff/mysore_vlpi_vt.toml "$jobs" vt-handoff vt-check-floorplan vt-check-targets vt-scan-flush \
   vt-four-state vt-ir-map vt-leakage
+wait $grade
 
 # TALLY
 echo
-printf '%s\n' "${verdicts[@]}"
-printf '%s\n' "${lines[@]}"
+cat "$log"/{1.0,1.1,1.2,2.0}.verdict 2>/dev/null
+cat "$log"/{1.0,1.1,1.2,2.0}.result
+passed=$(cat "$log"/*.result | grep -c '^PASS')
+failed=$(cat "$log"/*.result | grep -vc '^PASS')
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
