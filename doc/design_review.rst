@@ -11,7 +11,11 @@ RTL. The fourth group (ECO) came from a review of the release 1.1 change, the
 ``BIST_FAIL`` register and the ECO that puts it into the release 1.0 layout,
 worked from the requirements, the specification and the ECO plan alone. The
 fifth group (VT) came from a review of the release 1.2 swap plan, worked from
-the requirements, the specification and the kit's Liberty views alone. Run
+the requirements, the specification and the kit's Liberty views alone. The
+sixth group (G) came from the 1 GHz grade's plan, release 2.0: G1 to G4 from
+its review before the specification section was written, GR1 to GR9 from a
+review of that section worked from the requirements and the section alone,
+and GR10 from the hit latency run. Run
 names refer to the testbench runs (``+test=NAME``) described in the
 verification note.
 
@@ -602,3 +606,131 @@ verification note.
        budget stays as in release 1.1; this gives up 28 uW at TT. The swap
        reads the wires before the constraints, as sign-off does.
      - vt-03; sign-off hold, port skew and slack
+   * - G1
+     - The plan let the hit latency grow by two cycles. A resident hit whose
+       configuration read falls in the cycle that a doorbell check wins under
+       the starvation rule already takes one cycle more than the bench's
+       probes show, since they wait for the checks to drain: 5 + 1 + 2 = 8,
+       over the limit of 7.
+     - serious
+     - The hit path gains no cycle. The specification counts the worst case
+       with the slip (section Release 2.0, Hit latency).
+     - The bench's latency goal; ``make hit-latency`` (probes during checks,
+       6 cycles against 7)
+   * - G2
+     - The plan scaled the outside port delays by 0.8 (east 544 ps). They hold
+       wire across the quadrant, which a faster clock does not shorten, so a
+       block passing 544 ps could miss the flat top by 136 ps on the east edge
+       (90 ps west, 112 ps south).
+     - serious
+     - The 1 GHz limits keep 450, 680 and 560 ps, which leave 510, 280 and
+       400 ps inside.
+     - Sign-off's port budgets in the 1 GHz configuration
+   * - G3
+     - The clocking target for port registers stayed 62.5 ps, 5% of 1.25 ns.
+     - minor
+     - 50 ps at 1.0 ns.
+     - ``make 1g-check-targets`` (port register offset at each corner)
+   * - G4
+     - The plan ranked the running best among the tightest loops by guess.
+       Route-12's slacks projected to 1.0 ns put it last (+713 ps) and the
+       event counter, the west and east inputs, the grant compare and the
+       first priority stage first.
+     - minor
+     - The specification ranks the families by measured slack.
+     - Synthesis and layout records of release 2.0 (runs 1g-01 to 1g-04)
+   * - GR1
+     - The SRAM views are typical only, and the 10% derate may understate
+       them at SS 0.63 V. At 1.3 to 1.5 times the typical delay, access
+       would be 283 to 327 ps, up to 87 ps later than modeled, which could
+       take the SRAM-launched families below zero with no slack in hand at
+       1.0 ns.
+     - serious
+     - The SRAM derate is the specification's, and sign-off holds it. We
+       measure how far each SRAM family is from failing: the routed layout is
+       timed again with the SRAMs' late delay and setup at 1.5 times the
+       view. The pending read-modify-write then misses by 34.5 ps (it holds to
+       about 1.37 times), the grant compare keeps +27.2 ps and every other
+       SRAM path over 48 ps. The first priority stage starts at the captured
+       line, not at the SRAM. Open: no SS view exists to settle it.
+     - ``make 1g-sram-margin`` (on run 1g-04)
+   * - GR2
+     - Gating from one bit up puts enables on the gates' clock pins, which
+       arrive earlier than the leaves, so a late enable loses up to 150 ps,
+       and a one-bit gate saves no clock power.
+     - serious
+     - Synthesis gates no enable that is late or untimed (it keeps the
+       multiplexer), so the lower group size added 26 gates (1,207 against
+       1,181). Every gate's enable is a setup end in the flow and in
+       sign-off.
+     - Sign-off slack in both modes (gating checks included); gate count in
+       run 1g-03
+   * - GR3
+     - The configuration banks may be read by the recount every cycle, so a
+       hit could wait up to a page walk, and the 5-cycle figure comes from a
+       quiet block.
+     - holds
+     - An event's read has the first claim on the configuration arrays
+       (section Arbitration), ahead of fills, the recount and the checks, and
+       hits pass parked misses. Only the starvation rule takes a cycle from
+       it.
+     - ``make hit-latency`` probes during a recount walk with checks pending
+       (6 cycles); the bench's resident and workload runs. A fill return in
+       the same cycle is not probed.
+   * - GR4
+     - The crossing exceptions of ``common.sdc`` also hold in shift mode, where
+       both clocks run at 10 ns, so a chain link from a ``clk_ring`` flop to a
+       ``clk`` flop would have no hold check.
+     - holds
+     - Chains do not cross clocks: chains 0 to 6 hold ``clk`` flops and chain
+       7 the ``clk_ring`` flops. The crossing bound stays one functional
+       period in both modes.
+     - ``make 1g-scan-flush`` (must first fail on a chain with a flop of the
+       other clock); sign-off crossings and hold in shift mode
+   * - GR5
+     - The family table does not match the signed-off figure (+287 ps against
+       families at +279 to +285 ps), and leaves out east outputs, south ports,
+       the gating checks, the bypass loop and the running best.
+     - minor
+     - +287 ps is sign-off's figure and the families come from the flow's
+       timer on the same layout. The run records of release 2.0 give the five
+       worst ends of each mode and every family with its measured slack.
+     - Runs 1g-01 to 1g-04 (worst paths by family)
+   * - GR6
+     - The IR plan rests on a scaled power figure and a bump count that the
+       review cannot see.
+     - minor
+     - Sign-off's power and IR checks read the grade's own netlist and
+       workload run, with the bump feeds of ``signoff/mysore_vlpi.power.toml``
+       (seven VDD and seven VSS bumps, the monitor's left out).
+     - Sign-off power and ir of the 1 GHz configuration; ``make 1g-ir-map``
+   * - GR7
+     - Clock slew is limited at TT while timing and insertion are judged at
+       SS.
+     - minor
+     - The targets check of release 2.0 holds the largest clock slew at a
+       register pin at the worst corner to 60 ps.
+     - ``make 1g-check-targets``
+   * - GR8
+     - The 2 ps hold margin was measured on release 1.0's tree, and a new tree
+       may correlate differently.
+     - minor
+     - The gap between the flow's and sign-off's hold figures is read again
+       on the grade's layout, and the margin must stay twice that gap.
+     - Sign-off hold at FF against the flow's final figure (run record of
+       release 2.0)
+   * - GR9
+     - No ceiling on routed utilization and no fallback order.
+     - minor
+     - The outline is locked, so utilization is reported at each stage, and
+       detailed routing starts only from a global route without overflow.
+     - Global-route gate; ``make 1g-check-targets`` (utilization)
+   * - GR10
+     - Found by the hit latency run: the bench counts edges from acceptance
+       (5, and 6 when slipped), and the cycle table counts the cycle in which
+       ``rd_virq_valid`` is high (6 and 7). Held to 7, the edge count would
+       pass one added stage, and the bad case needed two stages to fail.
+     - minor
+     - The specification states the bench's count as the figure held to the
+       limit, and the table's numbering beside it.
+     - ``make hit-latency`` (prints both counts)

@@ -803,6 +803,266 @@ cell class and Vt, and the bound with every cell that may be swapped at RVT
 swapped to at most half of release 1.1's leakage at every corner, and is
 first seen to fail on release 1.1 against itself.
 
+Release 2.0
+-----------
+
+Release 2.0 is a faster speed grade of the block: the function of release
+1.1, ``BIST_FAIL`` included, signed off at 1.0 ns at SS 0.63 V 100 C. It
+takes release 1.0's place in the quadrant, so the outline, pin sides and
+pin positions are those of release 1.0 and its abstract must equal release
+1.0's. It is a new implementation from synthesis on, not an ECO: synthesis,
+floorplan, scan, clock tree, routing and repair run again at the new period,
+in release 1.0's outline, pins, SRAM placement and grid. The stages are
+those of release 1.0 (``flow/flow.mk``), and the grade's own settings stand
+in ``flow/1g/``. Its constraints are ``constraints/release-2.0/``, which
+share ``constraints/common.sdc`` with release 1.0 and set the core period in
+each mode file.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+   * - ``clk_ring``
+     - 10 ns
+     - 10 ns
+
+Uncertainty stays 40 ps for setup and 8 ps for hold, with 5% OCV, 10% on the
+typical-only SRAM views, and hold also at FF. Crossings between the clocks
+and the asynchronous reset inputs are bounded at one core period, 1.0 ns.
+Throughput and latency are counted in cycles and keep their limits, so the
+grade delivers a quarter more events per second.
+
+Port budgets
+~~~~~~~~~~~~
+
+The outside delays stay those of release 1.0, because they hold wire across
+the quadrant, which a faster clock does not shorten. The block keeps what is
+left of the period after them and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Outside
+     - Inside at 1.25 ns
+     - Inside at 1.0 ns
+   * - west (``its_``)
+     - 450 ps
+     - 760 ps
+     - 510 ps
+   * - east (``rd_``)
+     - 680 ps
+     - 530 ps
+     - 280 ps
+   * - south (``axi_``)
+     - 560 ps
+     - 650 ps
+     - 400 ps
+   * - ring, scan and test
+     - 4.5 ns
+     - 
+     - 
+
+SRAM power and the grid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+SRAM power when active scales with the access rate: 1.875 mW for each of the
+six 256x64 macros, 3.125 mW for each of the four 256x128 and 1.25 mW for the
+256x34 tag array, 25.0 mW in all against 20.0 mW at 800 MHz. Sign-off adds
+these figures to the workload's power, which we expect near 42 mW at TT
+against 33.8 mW for release 1.1. The IR limit stays 3% at 1.25 times the peak,
+so 2.4% at the workload's own power. Static drop is linear in the load, and
+release 1.1 reads 0.61% from the seven VDD and seven VSS bumps, so the grid of
+release 1.0 is kept and the IR run at the new power shows the margin.
+
+Clock targets
+~~~~~~~~~~~~~
+
+- Port registers within 50 ps (5% of the period) of the mean arrival, since
+  the port budgets count from it.
+- Clock slew at most 60 ps at TT, as before. Slew at a register pin does not
+  scale with the period, and 60 ps keeps the flops' clock-to-output and setup
+  in the range the timing views are characterized for.
+- Insertion delay at most 300 ps at SS. OCV derates the part of the launch and
+  capture clock paths that they do not share by 5% each way, so the pessimism
+  on a path is at most about 10% of the insertion delay. At 300 ps that is
+  30 ps, 3% of the period, which we accept beside the 40 ps of uncertainty.
+  Release 1.1 reads 264 ps.
+
+The tree, its SLVT buffers and the clock gates are built as in release 1.0
+(section Clocking).
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register whose bits load together under one enable sits behind a
+clock gate where synthesis can put one, and the ``BIST_FAIL`` record always
+does. In release 1.1 the ECO hung the record's 18 flops on ungated leaves,
+because it could add no gate to the frozen tree. The grade is synthesized
+anew with a gate for each enable group from one bit up, and the record has a
+gate of its own in the RTL (section RTL changes). The tree builder gives
+every gated branch a tree, so its clock pins take the tree's slew like the
+rest, and the clock slew target covers every register pin.
+
+Synthesis keeps the multiplexer of an enable that is late or that has no
+timed path, since a gate's enable must arrive ahead of the gate's own clock,
+which comes earlier than the leaves. Flags that are set and cleared bit by
+bit (the valid, dirty, fill and LRU bits of the caches, the recount's word
+lists) also keep theirs: each bit has an enable of its own, and a gate for
+each would cost more area and clock power than it saves. ``make
+1g-clock-gating`` counts what is behind a gate on the routed netlist and
+fails if any record flop is not.
+
+Utilization and Vt
+~~~~~~~~~~~~~~~~~~
+
+Faster paths take larger and lower-Vt cells, so we expected the routed
+utilization to rise from release 1.1's 58.5%. The Vt flavors of a cell share
+its footprint, though, and synthesis at the new period needed no more area:
+the grade reads 58.1% routed (run 1g-04). The outline stays, since the die
+area is the locked goal.
+
+SLVT may take at most 28% of the instances, and ``make 1g-check-targets``
+holds the share. Synthesis and the flow's repairs take RVT beside LVT and
+SLVT (``flow/1g/synth.mk``, ``flow/1g/settings.mk``), and synthesis prices
+leakage, so RVT goes on every path with room, flops included. The clock tree
+buffers and the clock gates stay SLVT, as in release 1.0. Run 1g-04 holds
+59,392 RVT, 2,349 LVT and 2,937 SLVT instances (4.5% SLVT). ``make
+1g-leakage`` gives the leakage by class at TT, SS and FF with the workload
+activity of the grade's sign-off run, as for release 1.2.
+
+Tightest families
+~~~~~~~~~~~~~~~~~
+
+Release 1.0 signed off at +287 ps at 1.25 ns. The table ranks the families
+with least room by their routed slack at SS in run route-12 (the flow's
+timer), with that slack less 250 ps as the first estimate at 1.0 ns, and
+gives what the grade's routed layout reads with the same timer (run 1g-04).
+The SRAM paths are estimates, since their views are typical only (218 ps
+access, 50 ps setup) and carry the 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family
+     - route-12 at 1.25 ns
+     - Estimate at 1.0 ns
+     - 1g-04 at 1.0 ns
+   * - 32-bit event counter in the register block
+     - +279 ps
+     - +29 ps
+     - +188 ps
+   * - west inputs against 450 ps outside
+     - +285 ps
+     - +35 ps
+     - +35 ps
+   * - east inputs against 680 ps outside
+     - +284 ps
+     - +34 ps
+     - +35 ps
+   * - grant and same-word compare into the pending banks' address
+     - +292 ps
+     - +42 ps
+     - +52 ps
+   * - priority select, first stage (64 to 16)
+     - +305 ps
+     - +55 ps
+     - +55 ps
+   * - pending write stage
+     - +353 ps
+     - +103 ps
+     - +34 ps
+   * - east outputs, south ports
+     - 
+     - 
+     - +58 ps, +41 ps
+   * - same-word bypass, running best
+     - +640 ps, +963 ps
+     - 
+     - +138 ps, +594 ps
+
+Synthesis and repair at the new period traded room between the families:
+synthesis puts RVT on every path with room, so the pending write stage, which
+had the most, now has the least. A family that stays short at 1.0 ns is fixed
+at its cause: synthesis and flow settings first, then an RTL change where a
+report calls for it (a carry split for the counter, for example). None did.
+
+The SRAM views being typical only, ``make 1g-sram-margin`` times the routed
+layout again with the SRAMs' late delay and setup at 1.5 times the view in
+place of 1.1. The pending read-modify-write from a bank's read data to its
+write data then misses by 34.5 ps, and the grant compare keeps +27.2 ps. The
+first holds up to about 1.37 times the typical access and setup, so a slow
+SRAM corner beyond that would fail it. No other SRAM path is within 48 ps.
+
+RTL changes
+~~~~~~~~~~~
+
+The RTL of release 1.0 and the release 1.1 patch stay as they are, so that
+releases 1.0 to 1.2 still build. The grade's one change is a patch of its
+own, ``release-2.0/record_gate.patch``, which make applies after the release
+1.1 patch to the copy in ``build/1g``.
+
+- The failure record of ``BIST_FAIL`` (valid, several, macro, background,
+  element and address, 18 flops) is clocked through a ``clock_gate`` of its
+  own, which opens on the record's clear (reset, or a start from idle) and on
+  its load, and whose test enable is ``scan_en``. The BIST controller takes
+  ``scan_en`` as a new input for it. The record's load and clear are
+  unchanged, so the register reads as before.
+- Reason: synthesis of the release 1.1 copy left the 4-bit macro field on a
+  free clock (the gating count of run 1g-02), since its enable is late, and
+  the grade must gate the whole record.
+
+No timing family needed an RTL change: each one met 1.0 ns at routing after
+synthesis and the flow's repair targeted the new period (runs 1g-02 and
+1g-03), the event counter included, so its carry is not split. The hit path
+gains no cycle.
+
+Hit latency
+~~~~~~~~~~~
+
+The hit path gains no cycle. The bench counts the latency in edges, from the
+edge that accepts an event to the edge at which ``rd_virq_valid`` rises for
+it, and its probes read 5, because they wait for the doorbell checks to drain.
+In the numbering of the cycle table (section Event pipeline and latency),
+which names the cycle in which ``rd_virq_valid`` is high, the same probe is at
+cycle 6.
+
+The worst case is a resident hit whose claim on the configuration arrays,
+made in cycle 3 at the vPE compare, falls in the cycle that the starvation
+rule gives to a doorbell check (section Arbitration). The event waits one cycle
+in the stage-3 skid register and claims again in cycle 4. An override is never
+granted in two cycles running, so that claim always wins. The arrays are read
+in cycle 5, the event dispatches in cycle 6, and ``rd_virq_valid`` is high in
+cycle 7. The bench's count is then 6, one more than its probes show, and
+within the limit of 7. Two added cycles would make it 8.
+
+``make hit-latency`` shows the case on the RTL, since the locked bench cannot
+change. It holds doorbell checks pending behind a recount walk, which reads
+the configuration arrays every cycle, and sends resident probes after the
+check has been refused 0 to 8 cycles in a row, so that one probe of each round
+meets the check's winning cycle. It watches the arrays' arbitration inside the
+block, and fails if no probe slipped, if a slipped probe is not exactly one
+cycle later than the others, or if any probe exceeds 7. It must first fail on
+a copy of the event pipeline with two more register stages on the virtual
+interrupt. On the RTL of release 1.1, which release 2.0 keeps, 55 probes read
+5 and the 6 that slipped read 6.
+
+Hold
+~~~~
+
+Hold is repaired at SS and FF in both modes to 2 ps beyond the 8 ps hold
+uncertainty, as in release 1.0. Sign-off read hold at FF at most 1.0 ps below
+the flow's final figure in releases 1.0 and 1.1, and the margin is twice that
+gap. It is taken only at the ends that miss it.
+
 Timing budget
 -------------
 
