@@ -2,10 +2,10 @@ if {[llength $argv] != 1} { error "usage: tclsh tools/eqcheck_job.tcl JOB" }
 lassign $argv job_file
 
 # LIBRARIES
-# Paths count from the run folder, where the runner copies the libraries.
+# Paths count from the run folder, where the runner copies the libraries. Release 2.0 uses RVT too.
 
 set libraries {}
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
     foreach family {SEQ_%s_SS_nldm_220123.lib INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
                     AO_%s_SS_nldm_211120.lib.gz OA_%s_SS_nldm_211120.lib.gz} {
         lappend libraries "'in/lib/asap7sc7p5t_[format $family $vt]'"
