@@ -9,3 +9,7 @@ export SDC_FILE            = constraints/release-2.0/func.sdc
 
 # The repairs and the views take RVT as well.
 export ASAP7_USE_VT        = LVT SLVT RVT
+
+# FLOORPLAN
+# Every signal pin where release 1.0's committed abstract has it.
+export FOOTPRINT_TCL = flow/1g/pins.tcl
