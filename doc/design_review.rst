@@ -638,7 +638,7 @@ verification note.
        first priority stage first.
      - minor
      - The specification ranks the families by measured slack.
-     - Synthesis and layout records of release 2.0 (runs 1g-01 to 1g-04)
+     - Synthesis and layout records of release 2.0 (runs 1g-01 to 1g-05)
    * - GR1
      - The SRAM views are typical only, and the 10% derate may understate
        them at SS 0.63 V. At 1.3 to 1.5 times the typical delay, access
@@ -649,11 +649,10 @@ verification note.
      - The SRAM derate is the specification's, and sign-off holds it. We
        measure how far each SRAM family is from failing: the routed layout is
        timed again with the SRAMs' late delay and setup at 1.5 times the
-       view. The pending read-modify-write then misses by 34.5 ps (it holds to
-       about 1.37 times), the grant compare keeps +27.2 ps and every other
-       SRAM path over 48 ps. The first priority stage starts at the captured
+       view. The pending read-modify-write then misses by 33.4 ps (it holds to
+       about 1.37 times), and every other SRAM path keeps 76 ps or more. The first priority stage starts at the captured
        line, not at the SRAM. Open: no SS view exists to settle it.
-     - ``make 1g-sram-margin`` (on run 1g-04)
+     - ``make 1g-sram-margin`` (on run 1g-05)
    * - GR2
      - Gating from one bit up puts enables on the gates' clock pins, which
        arrive earlier than the leaves, so a late enable loses up to 150 ps,
@@ -695,7 +694,7 @@ verification note.
      - +287 ps is sign-off's figure and the families come from the flow's
        timer on the same layout. The run records of release 2.0 give the five
        worst ends of each mode and every family with its measured slack.
-     - Runs 1g-01 to 1g-04 (worst paths by family)
+     - Runs 1g-01 to 1g-05 (worst paths by family)
    * - GR6
      - The IR plan rests on a scaled power figure and a bump count that the
        review cannot see.

@@ -592,6 +592,36 @@ For the top:
 - Leakage falls on the standard cells only. The SRAMs' 1.418 mW stays, and
   the specification's table gives the figures by class at TT, SS and FF.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1 GHz grade: release 1.1's function, laid out anew and
+signed off at 1.0 ns at SS (design specification, Release 2.0). It takes
+release 1.0's place in the quadrant. For the top:
+
+- Outline, pin sides, pin positions, layers and the keep-out are release
+  1.0's, and sign-off holds the grade's abstract equal to
+  ``views/mysore_vlpi.lef``, so the block can be swapped in place. The cells,
+  wires, clock tree and scan chains are new, so the GDS, netlists, SPEF and
+  the scan chain file are the grade's own (``make 1g-handoff``).
+- The core clock ``clk`` runs at 1.0 ns in ``func``; ``clk_ring`` stays at
+  10 ns, and ``shift`` at 10 ns on both. Crossings and the asynchronous reset
+  inputs are bounded at 1.0 ns.
+- The port budgets are unchanged: west 450 ps, east 680 ps and south 560 ps
+  outside, ring, scan and test 4.5 ns, all from the mean arrival of the
+  block's clock at its registers. The top keeps the same wire budget across
+  the quadrant as for release 1.0.
+- The timing models sit in ``views/release-2.0/``, six as before. Their
+  clock-to-output and setup arcs are the grade's, and the top must time them
+  at 1.0 ns.
+- SRAM power when active is 1.875, 3.125 and 1.25 mW for each 256x64,
+  256x128 and 256x34 macro at 1 GHz, 25.0 mW for the eleven. The block's
+  workload power and its static drop are in the README's table.
+- Throughput and latency keep their figures in cycles, so the grade delivers
+  a quarter more events per second.
+- ``BIST_FAIL`` reads as in release 1.1. Its record now sits behind a clock
+  gate whose test enable is ``scan_en``, like every other gate.
+
 Typical-only SRAM views
 -----------------------
 

@@ -927,15 +927,15 @@ Utilization and Vt
 Faster paths take larger and lower-Vt cells, so we expected the routed
 utilization to rise from release 1.1's 58.5%. The Vt flavors of a cell share
 its footprint, though, and synthesis at the new period needed no more area:
-the grade reads 58.1% routed (run 1g-04). The outline stays, since the die
+the grade reads 58.2% routed (run 1g-05). The outline stays, since the die
 area is the locked goal.
 
 SLVT may take at most 28% of the instances, and ``make 1g-check-targets``
 holds the share. Synthesis and the flow's repairs take RVT beside LVT and
 SLVT (``flow/1g/synth.mk``, ``flow/1g/settings.mk``), and synthesis prices
 leakage, so RVT goes on every path with room, flops included. The clock tree
-buffers and the clock gates stay SLVT, as in release 1.0. Run 1g-04 holds
-59,392 RVT, 2,349 LVT and 2,937 SLVT instances (4.5% SLVT). ``make
+buffers and the clock gates stay SLVT, as in release 1.0. Run 1g-05 holds
+59,229 RVT, 2,959 LVT and 2,801 SLVT instances (4.3% SLVT). ``make
 1g-leakage`` gives the leakage by class at TT, SS and FF with the workload
 activity of the grade's sign-off run, as for release 1.2.
 
@@ -945,7 +945,7 @@ Tightest families
 Release 1.0 signed off at +287 ps at 1.25 ns. The table ranks the families
 with least room by their routed slack at SS in run route-12 (the flow's
 timer), with that slack less 250 ps as the first estimate at 1.0 ns, and
-gives what the grade's routed layout reads with the same timer (run 1g-04).
+gives what the grade's routed layout reads with the same timer (run 1g-05).
 The SRAM paths are estimates, since their views are typical only (218 ps
 access, 50 ps setup) and carry the 10% derate.
 
@@ -955,52 +955,53 @@ access, 50 ps setup) and carry the 10% derate.
    * - Family
      - route-12 at 1.25 ns
      - Estimate at 1.0 ns
-     - 1g-04 at 1.0 ns
+     - 1g-05 at 1.0 ns
    * - 32-bit event counter in the register block
      - +279 ps
      - +29 ps
-     - +188 ps
+     - +184 ps
    * - west inputs against 450 ps outside
      - +285 ps
      - +35 ps
-     - +35 ps
+     - +58 ps
    * - east inputs against 680 ps outside
      - +284 ps
      - +34 ps
-     - +35 ps
+     - +47 ps
    * - grant and same-word compare into the pending banks' address
      - +292 ps
      - +42 ps
-     - +52 ps
+     - +109 ps
    * - priority select, first stage (64 to 16)
      - +305 ps
      - +55 ps
-     - +55 ps
+     - +74 ps
    * - pending write stage
      - +353 ps
      - +103 ps
-     - +34 ps
+     - +57 ps
    * - east outputs, south ports
      - 
      - 
-     - +58 ps, +41 ps
+     - +70 ps, +58 ps
    * - same-word bypass, running best
      - +640 ps, +963 ps
      - 
-     - +138 ps, +594 ps
+     - +189 ps, +636 ps
 
 Synthesis and repair at the new period traded room between the families:
 synthesis puts RVT on every path with room, so the pending write stage, which
-had the most, now has the least. A family that stays short at 1.0 ns is fixed
+had the most, is now among the least, beside the east and west inputs. A family that stays short at 1.0 ns is fixed
 at its cause: synthesis and flow settings first, then an RTL change where a
 report calls for it (a carry split for the counter, for example). None did.
 
 The SRAM views being typical only, ``make 1g-sram-margin`` times the routed
 layout again with the SRAMs' late delay and setup at 1.5 times the view in
-place of 1.1. The pending read-modify-write from a bank's read data to its
-write data then misses by 34.5 ps, and the grant compare keeps +27.2 ps. The
-first holds up to about 1.37 times the typical access and setup, so a slow
-SRAM corner beyond that would fail it. No other SRAM path is within 48 ps.
+place of 1.1 (run 1g-05). The pending read-modify-write from a bank's read
+data to its write data then misses by 33.4 ps. It holds up to about 1.37
+times the typical access and setup, so a slow SRAM corner beyond that would
+fail it. Every other SRAM path keeps at least 76 ps (the grant compare
++84.3 ps, the vPE address in cycle 1 +76.6 ps).
 
 RTL changes
 ~~~~~~~~~~~

@@ -1,10 +1,10 @@
-1g-01 to 1g-04: synthesis and layout of the 1 GHz grade
+1g-01 to 1g-05: synthesis and layout of the 1 GHz grade
 ========================================================
 
 Release 2.0 is release 1.1's function implemented anew at 1.0 ns in release
 1.0's outline, pins, SRAM placement and grid (design specification, Release
 2.0). The stages are release 1.0's, run with ``GRADE=1g`` into ``build/1g``
-(``make 1g-route``). Four runs led to the layout that is signed off. Each
+(``make 1g-route``). Five runs led to the layout that is signed off. Each
 went from synthesis to the merged GDS, and was judged at placement first:
 placed setup at SS within about 50 ps of closing and no overflow.
 
@@ -40,7 +40,13 @@ placed setup at SS within about 50 ps of closing and no overflow.
      - 56,960 / -95.7 ps
      - -32.3 ps
      - +33.8 / +9.0 ps
-     - kept: 91.8% RVT
+     - 91.8% RVT, but the pins moved
+   * - 1g-05
+     - release 1.0's pins from its abstract
+     - 56,960 / -95.7 ps
+     - -55.1 ps
+     - +47.7 / +6.6 ps
+     - kept
 
 1g-01: half the constraints
 ---------------------------
@@ -75,42 +81,42 @@ fan-out, before any repair):
      - 1g-02
      - 1g-03
      - 1g-04
-     - Routed, 1g-04
+     - Routed, 1g-05
    * - event counter
      - -31.6
      - -18.6
      - -14.4
-     - +187.6
+     - +183.5
    * - west inputs
      - +15.6
      - -1.2
      - -95.7
-     - +34.8
+     - +57.8
    * - east inputs
      - +79.9
      - +68.6
      - -3.1
-     - +35.4
+     - +46.6
    * - grant and same-word compare
      - -20.1
      - +31.1
      - +44.6
-     - +52.2
+     - +109.3
    * - priority select, first stage
      - +36.4
      - +28.6
      - -20.7
-     - +54.6
+     - +74.3
    * - pending write stage
      - +297.8
      - +319.6
      - +174.1
-     - +33.8
+     - +56.9
 
 The synthesis estimate is pessimistic on long carry chains and ports: at
 1.25 ns release 1.0's synthesis put the counter at -2 ps and the grant
 compare at -29 ps, and both routed near +280 ps. The event counter's 32-bit
-increment routed at +187.6 ps in 1g-04 after the flow's repair, so the
+increment routed at +183.5 ps in 1g-05 after the flow's repair, so the
 carry split that the plan held in reserve is not needed. No family called
 for an RTL change.
 
@@ -178,3 +184,55 @@ The worst routed ends of 1g-04 at SS are the pending write stage
 (``its_evt_data`` into the acceptance compare, +34.8 ps) and the east input
 ``rd_db_ready`` (+35.4 ps). The run was repeated with 8 instead of 6
 threads and gave the same routed DEF byte for byte.
+
+1g-05: release 1.0's pins
+-------------------------
+
+Sign-off of 1g-04 failed its rebuilt check on the abstract:
+
+.. code-block:: text
+
+   FAIL  rebuilt      6 of 7 items passed, 14 s
+           fail views/mysore_vlpi.lef: differs from build/1g/handoff/mysore_vlpi.lef
+
+Release 1.0's pin script gives each edge a region and lets pin placement
+order the pins within it by the netlist, so the grade's netlist ordered them
+anew (``axi_araddr[0]`` at x = 92.256 um against 83.424 um). The grade must
+take release 1.0's place in the quadrant with the same pin positions, so
+``flow/1g/pins.tcl`` reads release 1.0's committed abstract and places each of
+the 941 signal pins on its layer with its shape. Placement then read
+-55.1 ps at SS, at the edge of the 50 ps at which we go on; the failing ends
+were 6 flops of ``u_out.rd_virq_data`` behind one unbuffered net of 326 um
+(11 times its span), which the repair after the tree buffers. The tree's
+repair reached +34.9 ps and routing +47.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, routed)
+     - 1g-04
+     - 1g-05
+   * - setup WNS func / shift, SS
+     - +33.8 / +477.1 ps
+     - +47.7 / +486.8 ps
+   * - hold WNS, FF
+     - +9.0 ps
+     - +6.6 ps
+   * - instances; SLVT, LVT, RVT
+     - 64,678; 2,937, 2,349, 59,392
+     - 64,989; 2,801, 2,959, 59,229
+   * - SLVT share, utilization
+     - 4.5%, 58.1%
+     - 4.3%, 58.2%
+   * - insertion at SS, skew at SS, port registers from the mean, largest clock slew
+     - 269.3, 37.9, 10.5, 49.5 ps
+     - 273.8, 52.6, 11.7, 48.9 ps
+   * - enable flops behind a gate; record flops
+     - 10,030 of 12,387; 18 of 18
+     - 10,030 of 12,387; 18 of 18
+
+The worst routed ends of 1g-05 at SS are the east inputs (``rd_virq_ready``
+to ``u_out.recount_sent``, +46.6 ps, and to a clock gate's enable, +51.2 ps),
+the pending write stage (+56.9 ps) and the west inputs (+57.8 ps). Hold at
+FF is least on inputs from the south port. The run gave the same routed DEF
+when built again in the working folder.

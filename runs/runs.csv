@@ -43,3 +43,8 @@ vt-01,d9f5b8d+,swap,0.0627,0.0,0.0085,0,,10016.4,64120,first swap rules: 61233 c
 vt-02,d9f5b8d+,swap,0.0627,0.0,0.0069,0,,10016.4,64120,review fixes (port cones kept; slew ceiling; hold at both corners): 56733 cells swapped with 11029 flops; flops moved the port budgets' reference; check stopped on a script fault
 vt-03,d9f5b8d+,swap,0.0625,0.0,0.0050,0,,10016.4,64120,flops kept: 45713 logic and hold cells swapped; leakage 1.539 mW at TT; flow timing with extracted wires
 signoff-07,b3346e4,sign-off,0.0677,0.0,0.0048,0,0,10016.4,64120,make signoff --record on a clean clone: SIGNOFF PASS for release 1.0 (30 checks) and release 1.1 (31); SIGNOFF OPEN for release 1.2 (30 passed; leakage goal open at 1.539 mW); all 22 own checks pass
+1g-01,7243099+,route,0.0521,0.0,0.0059,0,,10170.4,66670,first 1 GHz layout of the patched copy; synthesis had read the mode file without constraints/common.sdc (SDC-002); placed +10.6 ps
+1g-02,4160836+,route,0.0580,0.0,0.0020,0,,10132.3,65626,synthesis with every constraint: 56634 cells; placed +29.7 ps; BIST_FAIL macro field on a free clock
+1g-03,0c9d5aa+,route,0.0516,0.0,0.0044,0,,10136.0,66042,record behind its own gate and gates from one bit: 1207 gates; placed +35.0 ps; no RVT
+1g-04,917c364,route,0.0338,0.0,0.0090,0,,10005.6,64678,RVT in synthesis and repair: 91.8% RVT and 4.5% SLVT; placed -32.3 ps; pins ordered anew (abstract differs from release 1.0's)
+1g-05,8f12566,route,0.0477,0.0,0.0066,0,,10025.3,64989,release 1.0's pins from its abstract: placed -55.1 ps; tree +34.9 ps; 4.3% SLVT and 91.1% RVT
