@@ -24,7 +24,8 @@ $(G1_DIR)/sources: $(G1_DIR)/stamps/sources
 	sed 's|^$(ECO_DIR)/rtl/|$(G1_DIR)/rtl/|' $(ECO_RTL_LIST) > $(G1_DIR)/rtl/files.f
 	touch $@
 
-$(addprefix 1g-,$(G1_STAGES)): 1g-%: $(G1_DIR)/sources
+# With BUILT_ONLY=1 the copy is not written again, so that a fault planted in it stays.
+$(addprefix 1g-,$(G1_STAGES)): 1g-%: $(call built,$(G1_DIR)/sources)
 	$(G1_MAKE) $*
 
 # The landing checks hold this configuration's copy of the locked files too.

@@ -678,7 +678,16 @@ IR_RUN ?= build/signoff/mysore_vlpi
 IR_MAP ?= doc/ir_map.png
 
 .PHONY: ir-map ir-map-1.0 ir-map-1.1
+# The map must first be refused for a run folder whose report holds no drop figures.
+IR_CASE = build/signoff/own/case_$(basename $(notdir $(IR_MAP)))
+
 ir-map:
+	rm -rf $(IR_CASE)
+	mkdir -p $(IR_CASE)
+	echo '{"checks": {}}' > $(IR_CASE)/report.json
+	$(PYTHON) scripts/ir_map.py $(IR_CASE) --sources signoff/mysore_vlpi.power.toml --output $(IR_CASE)/map.png \
+	    > $(IR_CASE)/refused.txt 2>&1; test $$? -ne 0 && grep -q "no power and drop figures" $(IR_CASE)/refused.txt \
+	    && test ! -e $(IR_CASE)/map.png || { cat $(IR_CASE)/refused.txt; echo "the map was drawn without drop figures"; exit 1; }
 	$(PYTHON) scripts/ir_map.py $(IR_RUN) --sources signoff/mysore_vlpi.power.toml --output $(IR_MAP)
 
 # The maps of releases 1.0 and 1.1 stay in the build folder, since doc/ shows the newest release's.

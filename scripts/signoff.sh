@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Builds and signs off the four releases, each with the project's own checks, one line per check
 # and a tally. Release 2.0 builds and signs off beside releases 1.0 to 1.2, whose files it does not
-# read. Every check runs, whatever the ones before gave.
+# read, and release 1.0 beside releases 1.1 and 1.2 once their layouts are built. Every check runs,
+# whatever the ones before gave.
 set -u
 
 cd "$(dirname "$0")/.."
@@ -58,17 +59,20 @@ release() {
 grade=$!
 
 # RELEASES 1.0 TO 1.2
+# One build of the three layouts, then release 1.0 beside releases 1.1 and 1.2, which follow each
+# other because release 1.2's leakage check reads release 1.1's sign-off activity.
 step 1.0 1.0-build make --no-print-directory gds eco vt
 
 # The IR maps of releases 1.0 to 1.2 stay in the build folder; the committed one is release 2.0's.
-release 1.0 signoff/mysore_vlpi.toml "$jobs" handoff check-floorplan check-targets scan-flush four-state ir-map-1.0
+release 1.0 signoff/mysore_vlpi.toml "$jobs" handoff check-floorplan check-targets scan-flush four-state ir-map-1.0 &
+first=$!
 release 1.1 signoff/mysore_vlpi_eco.toml "$jobs" eco-handoff eco-check-floorplan eco-check-targets eco-scan-flush \
   eco-four-state ir-map-1.1
 
 # The leakage check reads the workload activity of both releases' sign-off runs.
 release 1.2 signoff/mysore_vlpi_vt.toml "$jobs" vt-handoff vt-check-floorplan vt-check-targets vt-scan-flush \
   vt-four-state vt-ir-map vt-leakage
-wait $grade
+wait $first $grade
 
 # TALLY
 echo

@@ -96,9 +96,5 @@ command = "make BUILT_ONLY=1 1g-clock-gating"
 says = "GATING FAIL (u_mbist.record_*)"
 needs = ["build/1g/flow/route/mysore_vlpi.v"]
 
-[[fault]]
-name = "g1_ir_run_without_drop"
-build = "mkdir -p build/signoff/mysore_vlpi_1g && echo '{\"checks\": {}}' > build/signoff/mysore_vlpi_1g/report.json"
-command = "make 1g-ir-map"
-says = "no power and drop figures"
-needs = ["signoff/mysore_vlpi.power.toml"]
+# The IR map reads this sign-off run's own folder, which holds no report yet while the faults run,
+# so no fault item can draw it. make 1g-ir-map first refuses a run folder without drop figures.
