@@ -828,6 +828,39 @@ leakage check (``make vt-leakage``) must first fail on release 1.1 against
 itself, and the mode check (``make vt-check``) on release 1.1 against a guard
 band of 1,000 ps.
 
+Release 2.0's configuration plants these in the grade's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - Line printed
+   * - chain 4 of release 2.0's routed netlist cut in its middle
+     - ``make 1g-scan-flush``
+     - ``scan_chains: chain 4: 0 scan paths leave net ...``
+   * - ``rd_db_valid`` without its reset in the grade's copy of the output
+       queue
+     - ``make 1g-four-state``
+     - ``UNKNOWN rd_db_valid``
+   * - every LVT and RVT cell of the routed DEF changed to its SLVT twin
+     - ``make 1g-check-targets``
+     - ``TARGETS FAIL (slvt_share)``
+   * - the first SRAM of the placed DEF turned to S
+     - ``make 1g-check-floorplan``
+     - ``... is S, not R0 (N) or MY (FN)``
+   * - pin ``rd_db_valid`` removed from the grade's hand-off LEF
+     - ``make 1g-handoff`` (view check)
+     - ``MISS LEF: no pin rd_db_valid``
+   * - the record's ``record_valid`` flop clocked straight from ``clk``
+     - ``make 1g-clock-gating``
+     - ``GATING FAIL (u_mbist.record_*)``
+
+The grade's IR map reads its own sign-off run folder, which holds no report
+while sign-off plants faults, so it has no fault item. ``make ir-map`` and its
+variants first refuse a run folder whose report has no drop figures. The hit
+latency test carries its bad case in its target too.
+
 The cut chain is found by the trace before any flush is simulated, so the
 flush itself is seen to fail only on the three cases of its target. The
 dropped reset is found by the RTL run, and no fault reaches the four-state run
@@ -1010,6 +1043,41 @@ The survivors and why no port test answers them:
        draw
      - The specification allows a write in flight at a ring reset to take
        effect, and the ring side drops the stale read as well.
+
+Release 2.0
+-----------
+
+Release 2.0 runs the same testbench, from the patched copy in ``build/1g``,
+on its own RTL copy (release 1.1's patches and the record gate), with
+``+period_ns=1.0``. Sign-off's runs cover 98.6% of the lines and 97.9% of the
+branches, and the mutant check catches 27 of 30 over all modules and 18 of 20
+in control logic (run signoff-08). The survivors are those of release 1.1's
+copy in the table above; none lies in the record or its gate. The bench's
+latency and throughput figures are counted in cycles and read as at
+800 MHz: 5 cycles of hit latency, 1.0 resident events, 0.5 bank events and
+1.0 recount words a cycle.
+
+``make hit-latency`` (``tests/hit_latency/hit_latency_tb.sv``) is a test of
+its own beside the locked bench, which cannot change. It holds doorbell
+checks pending behind a recount walk and sends resident probes after the
+check has been refused 0 to 8 cycles in a row, watches the configuration
+arrays' arbitration inside the block (``u_cfg.event_req``, ``event_grant``,
+``override``, ``check_req``, ``check_grant``), and fails if no probe slipped to
+a check, if a slipped probe is not exactly one cycle later than the others,
+or if any probe exceeds 7 cycles. It must first fail on a copy of the event
+pipeline with two more register stages on the virtual interrupt. On release
+2.0's copy it reads:
+
+.. code-block:: text
+
+   doorbell check won 48 cycles under the starvation rule in the rounds
+   hit probes 55, slipped 6, latency unslipped 5, slipped 6, limit 7
+   in the specification's cycles: unslipped 6, slipped 7
+   HIT LATENCY PASS
+
+It does not cover a fill return in the slipping cycle, nor latencies under a
+resident stream, where credits and the recount's turn-back lengthen the wait
+as the bench's resident run shows.
 
 Not checked
 -----------
