@@ -1062,7 +1062,10 @@ Hold
 Hold is repaired at SS and FF in both modes to 2 ps beyond the 8 ps hold
 uncertainty, as in release 1.0. Sign-off read hold at FF at most 1.0 ps below
 the flow's final figure in releases 1.0 and 1.1, and the margin is twice that
-gap. It is taken only at the ends that miss it.
+gap. It is taken only at the ends that miss it. On the grade's layout the
+flow reads +6.6 ps at FF (run 1g-05) and sign-off +7.0 ps (its working run on
+the same layout), so the gap stays inside the margin, and the least hold is on
+inputs from the south port.
 
 Timing budget
 -------------

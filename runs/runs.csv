@@ -48,3 +48,4 @@ signoff-07,b3346e4,sign-off,0.0677,0.0,0.0048,0,0,10016.4,64120,make signoff --r
 1g-03,0c9d5aa+,route,0.0516,0.0,0.0044,0,,10136.0,66042,record behind its own gate and gates from one bit: 1207 gates; placed +35.0 ps; no RVT
 1g-04,917c364,route,0.0338,0.0,0.0090,0,,10005.6,64678,RVT in synthesis and repair: 91.8% RVT and 4.5% SLVT; placed -32.3 ps; pins ordered anew (abstract differs from release 1.0's)
 1g-05,8f12566,route,0.0477,0.0,0.0066,0,,10025.3,64989,release 1.0's pins from its abstract: placed -55.1 ps; tree +34.9 ps; 4.3% SLVT and 91.1% RVT
+1g-signoff-01,8f12566+,sign-off,0.0483,0.0,0.0070,0,0,10025.3,64989,working sign-off of 1g-05: 29 passed; faults failed (dropped reset overwritten by the copy; IR map without a report) and no record row; abstract equal to release 1.0's
