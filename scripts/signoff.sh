@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
 # Builds and signs off the four releases, each with the project's own checks, one line per check
 # and a tally. Release 2.0 builds and signs off beside releases 1.0 to 1.2, whose files it does not
-# read, and release 1.0 beside releases 1.1 and 1.2 once their layouts are built. Every check runs,
-# whatever the ones before gave.
+# read. Every check runs, whatever the ones before gave.
 set -u
 
 cd "$(dirname "$0")/.."
@@ -29,21 +28,27 @@ step() {
   record "$release" "$name" $?
 }
 
-# One release: its name, configuration, sign-off threads, hand-off target, then its own checks.
-release() {
-  local name=$1 config=$2 threads=$3 handoff=$4
-  shift 4
+# One release's hand-off views. Sign-off holds the committed abstract and timing models to the ones
+# built here, so they come before its sign-off.
+handoff() {
+  local name=$1 target=$2
+  step "$name" "$name-handoff" make --no-print-directory "$target"
+}
 
-  # Sign-off holds the committed abstract and timing models to the ones built here, so they come first.
-  step "$name" "$name-handoff" make --no-print-directory "$handoff"
-
-  # OPEN, with every miss on the pending list, exits 0 and counts as a pass here; the verdict
-  # line says whether the design is signed off.
+# One release's sign-off: its name, configuration and threads. OPEN, with every miss on the pending
+# list, exits 0 and counts as a pass here; the verdict line says whether the design is signed off.
+signoff_run() {
+  local name=$1 config=$2 threads=$3
   ${SIGNOFF:-signoff} run "$config" -j "$threads" --out "build/signoff/$(basename "$config" .toml)" ${SIGNOFF_ARGS:-} \
     >"$log/$name-signoff.log" 2>&1
   record "$name" "$name-signoff" $?
   grep "^SIGNOFF " "$log/$name-signoff.log" >"$log/$name.verdict" || echo "no sign-off verdict for $name" >"$log/$name.verdict"
+}
 
+# One release's own checks, one after the other.
+checks() {
+  local name=$1
+  shift
   for target in "$@"; do
     step "$name" "$name-$target" make --no-print-directory "$target"
   done
@@ -53,26 +58,36 @@ release() {
 # The 1 GHz grade, from synthesis to its GDS, then its sign-off and own checks.
 (
   step 2.0 2.0-build make --no-print-directory 1g-gds
-  release 2.0 signoff/mysore_vlpi_1g.toml "$grade_jobs" 1g-handoff 1g-check-floorplan 1g-check-floorplan-routed \
-    1g-check-targets 1g-scan-flush 1g-four-state 1g-hit-latency 1g-clock-gating 1g-ir-map 1g-leakage
+  handoff 2.0 1g-handoff
+  signoff_run 2.0 signoff/mysore_vlpi_1g.toml "$grade_jobs"
+  checks 2.0 1g-check-floorplan 1g-check-floorplan-routed 1g-check-targets 1g-scan-flush 1g-four-state 1g-hit-latency \
+    1g-clock-gating 1g-ir-map 1g-leakage
 ) &
 grade=$!
 
 # RELEASES 1.0 TO 1.2
-# One build of the three layouts, then release 1.0 beside releases 1.1 and 1.2, which follow each
-# other because release 1.2's leakage check reads release 1.1's sign-off activity.
+# One build of the three layouts and their hand-off views side by side. Sign-off then runs one
+# release at a time beside release 2.0's, since three at once ran out of memory, and each release's
+# own checks run beside the next one's sign-off. Release 1.2's leakage check reads the workload
+# activity of release 1.1's sign-off run and its own.
 step 1.0 1.0-build make --no-print-directory gds eco vt
+handoff 1.0 handoff &
+first=$!
+handoff 1.1 eco-handoff &
+second=$!
+handoff 1.2 vt-handoff
+wait $first $second
 
 # The IR maps of releases 1.0 to 1.2 stay in the build folder; the committed one is release 2.0's.
-release 1.0 signoff/mysore_vlpi.toml "$jobs" handoff check-floorplan check-targets scan-flush four-state ir-map-1.0 &
+signoff_run 1.0 signoff/mysore_vlpi.toml "$jobs"
+checks 1.0 check-floorplan check-targets scan-flush four-state ir-map-1.0 &
 first=$!
-release 1.1 signoff/mysore_vlpi_eco.toml "$jobs" eco-handoff eco-check-floorplan eco-check-targets eco-scan-flush \
-  eco-four-state ir-map-1.1
-
-# The leakage check reads the workload activity of both releases' sign-off runs.
-release 1.2 signoff/mysore_vlpi_vt.toml "$jobs" vt-handoff vt-check-floorplan vt-check-targets vt-scan-flush \
-  vt-four-state vt-ir-map vt-leakage
-wait $first $grade
+signoff_run 1.1 signoff/mysore_vlpi_eco.toml "$jobs"
+checks 1.1 eco-check-floorplan eco-check-targets eco-scan-flush eco-four-state ir-map-1.1 &
+second=$!
+signoff_run 1.2 signoff/mysore_vlpi_vt.toml "$jobs"
+checks 1.2 vt-check-floorplan vt-check-targets vt-scan-flush vt-four-state vt-ir-map vt-leakage
+wait $first $second $grade
 
 # TALLY
 echo
