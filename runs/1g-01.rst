@@ -235,4 +235,5 @@ The worst routed ends of 1g-05 at SS are the east inputs (``rd_virq_ready``
 to ``u_out.recount_sent``, +46.6 ps, and to a clock gate's enable, +51.2 ps),
 the pending write stage (+56.9 ps) and the west inputs (+57.8 ps). Hold at
 FF is least on inputs from the south port. The run gave the same routed DEF
-when built again in the working folder.
+when built again in the working folder. Its SRAM placement lines and its
+M5 to M9 grid shapes equal those of release 1.0's routed DEF.
