@@ -15,7 +15,7 @@ G1_MAKE     = $(MAKE) --no-print-directory GRADE=1g
 
 $(G1_DIR)/stamps/sources: $(ECO_DIR)/sources FORCE
 	@mkdir -p $(@D)
-	$(call stamp,$(ECO_RTL_LIST) $(shell cat $(ECO_RTL_LIST) 2>/dev/null) $(wildcard $(ECO_DIR)/tb/*.sv) $(G1_PATCHES))
+	$(call stamp,$(ECO_RTL_LIST) $$(cat $(ECO_RTL_LIST)) $$(ls $(ECO_DIR)/tb/*.sv) $(G1_PATCHES))
 
 $(G1_DIR)/sources: $(G1_DIR)/stamps/sources
 	rm -rf $(G1_DIR)/rtl $(G1_DIR)/tb $@

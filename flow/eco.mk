@@ -5,19 +5,24 @@ ECO_DIR      = build/eco
 ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
 ECO_RTL_LIST = $(ECO_DIR)/rtl/files.f
 ECO_CONFIG   = signoff/mysore_vlpi_eco.toml
+# The copy is made from the frozen file list, and its stamps stay in release 1.0's folder, whatever
+# GRADE names. A make of the grade that needs the copy (the hit latency test) then finds it made,
+# and never writes it again from the grade's file list while release 1.1's checks and sign-off read it.
+ECO_STAMPS   = build/flow/stamps
+ECO_BASE     = rtl/files.f
 
 .PHONY: eco-sources eco-bench
 eco-sources: $(ECO_DIR)/sources
 
-$(STAMPS)/eco-sources: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES))
+$(ECO_STAMPS)/eco-sources: FORCE
+	$(call stamp,$(ECO_BASE) $(shell cat $(ECO_BASE)) $(wildcard tb/*.sv) $(ECO_PATCHES))
 
-$(ECO_DIR)/sources: $(STAMPS)/eco-sources
+$(ECO_DIR)/sources: $(ECO_STAMPS)/eco-sources
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $@
 	mkdir -p $(ECO_DIR)
 	cp -r rtl tb $(ECO_DIR)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; done
-	sed 's|^rtl/|$(ECO_DIR)/rtl/|' $(RTL_LIST) > $(ECO_RTL_LIST)
+	sed 's|^rtl/|$(ECO_DIR)/rtl/|' $(ECO_BASE) > $(ECO_RTL_LIST)
 	touch $@
 
 # FUNCTION OF THE PATCHED COPY
@@ -61,10 +66,12 @@ ECO_SYNTH = $(ECO_DIR)/synth/mysore_vlpi.v
 .PHONY: eco-synth eco-route eco
 eco-synth: $(ECO_SYNTH)
 
-$(STAMPS)/eco-synth: $(ECO_DIR)/sources FORCE
-	$(call stamp,$(ECO_RTL_LIST) $(shell cat $(ECO_RTL_LIST) 2>/dev/null) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(SYNTH_ECO_SCRIPT))
+# The copy's file list is read when the stamp is written, not when make starts, since in a fresh
+# build folder the copy is made by the same make.
+$(ECO_STAMPS)/eco-synth: $(ECO_DIR)/sources FORCE
+	$(call stamp,$(ECO_RTL_LIST) $$(cat $(ECO_RTL_LIST)) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(SYNTH_ECO_SCRIPT))
 
-$(ECO_SYNTH): $(STAMPS)/eco-synth
+$(ECO_SYNTH): $(ECO_STAMPS)/eco-synth
 	rm -rf $(ECO_DIR)/synth
 	THREADS=$(FLOW_THREADS) $(SYNTH_ECO_RUN) $(ECO_RTL_LIST) constraints/func.sdc $(ECO_DIR)/synth > $(ECO_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/synth.log; exit 1; }

@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 # versions changes. Each make writes its own temporary file, since CI runs several of them
 # against one build folder.
 define stamp
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(STAMPS) $(@D)
 	@{ sha256sum $(1); { $(TOOL_VERSIONS); } 2>&1; } | sha256sum > $@.$$$$; \
 	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
