@@ -36,7 +36,7 @@ release-1.0,d27b8b1,sign-off,0.2867,0.0,0.0063,0,0,9979.6,63841,signoff run --re
 grid-02,ff12451+,sign-off,,,,,,,,power and ir on the release 1.0 build with the corrected feed list: 7 VDD and 7 VSS bumps and the monitor at (225 125); drop 0.61% VDD and 0.59% VSS (0.64% and 1.11% before)
 eco-01,614e31f,eco,0.2668,0.0,0.0026,0,0,,,ECO of BIST_FAIL on route-12 with the flow's 2 ps hold margin; sign-off slack and layout checks pass without the bench; hold +2.6 ps at FF on a new scan link
 eco-02,fe4eedf+,eco,0.2309,0.0,0.0050,0,0,,,ECO hold margin 6 ps: 39 hold cells; 574 cells in and 336 out; 1382 nets routed again; flow timing with extracted wires
-eco-03,fe4eedf+,eco,0.2365,0.0,0.0074,0,0,,,ECO hold margin 10 ps: 226 hold cells, over the ceiling of added cells; not kept
+eco-03,fe4eedf+,eco,0.2365,0.0,0.0074,0,0,,,ECO hold margin 10 ps: 226 hold cells; over the ceiling of added cells; not kept
 signoff-06,c595b78,sign-off,0.2640,0.0,0.0048,0,0,10016.4,64120,make signoff --record on a clean clone: SIGNOFF PASS for release 1.0 (30 checks) and the release 1.1 ECO (31 checks); all 14 own checks pass; ECO 615 cells in 336 out 0 moved 1899 nets rerouted
 release-1.1,3fd1bef,sign-off,0.2640,0.0,0.0048,0,0,10016.4,64120,signoff run --release of the ECO configuration on the signoff-06 build: SIGNOFF PASS with 32 checks; record holds 24 figures
 vt-01,d9f5b8d+,swap,0.0627,0.0,0.0085,0,,10016.4,64120,first swap rules: 61233 cells swapped with flops and port cones; sign-off (vt-logic-1) setup +70.0 ps hold +8.5 ps leakage 1.503 mW; 185 pins over the slew limit
@@ -49,3 +49,7 @@ signoff-07,b3346e4,sign-off,0.0677,0.0,0.0048,0,0,10016.4,64120,make signoff --r
 1g-04,917c364,route,0.0338,0.0,0.0090,0,,10005.6,64678,RVT in synthesis and repair: 91.8% RVT and 4.5% SLVT; placed -32.3 ps; pins ordered anew (abstract differs from release 1.0's)
 1g-05,8f12566,route,0.0477,0.0,0.0066,0,,10025.3,64989,release 1.0's pins from its abstract: placed -55.1 ps; tree +34.9 ps; 4.3% SLVT and 91.1% RVT
 1g-signoff-01,8f12566+,sign-off,0.0483,0.0,0.0070,0,0,10025.3,64989,working sign-off of 1g-05: 29 passed; faults failed (dropped reset overwritten by the copy; IR map without a report) and no record row; abstract equal to release 1.0's
+signoff-08-t2,0cc3589,sign-off,0.0483,0.0,0.0070,0,0,10025.3,64989,second try of make signoff --record on a clean clone: release 2.0 and 1.0 passed sign-off and own checks; stopped when the machine was replaced and its build folder lost; not counted
+signoff-08-t3,a7f5618,sign-off,0.0483,0.0,0.0070,0,0,10025.3,64989,third try of make signoff --record on a clean clone: SIGNOFF PASS for 1.0 1.1 and 2.0 and OPEN for 1.2 as recorded; 8 of 35 own checks failed (the release 1.1 copy written again from the grade's file list); not counted
+signoff-08,7e6974c,sign-off,0.0483,0.0,0.0070,0,0,10025.3,64989,make signoff --record on a clean clone: SIGNOFF PASS for release 2.0 (30 checks) 1.0 (30) and 1.1 (31); OPEN for 1.2 on its leakage goal as recorded; 35 of 35 steps and own checks pass; power 40.98 mW; drop 0.82%
+release-2.0,7e6974c,sign-off,0.0483,0.0,0.0070,0,0,10025.3,64989,signoff run --release of the 1 GHz configuration on the signoff-08 build: SIGNOFF PASS with 31 checks; record holds 24 figures

@@ -21,6 +21,28 @@ mysore_vlpi,setup_slack_ns,0.286704
 mysore_vlpi,synth_cells,55872
 mysore_vlpi,timed_endpoints,58066
 mysore_vlpi,wire_length_um,561638
+mysore_vlpi_1g,bench_bank_events_per_cycle,0.5
+mysore_vlpi_1g,bench_cycles,16253
+mysore_vlpi_1g,bench_hit_latency_cycles,5
+mysore_vlpi_1g,bench_recount_words_per_cycle,1
+mysore_vlpi_1g,bench_resident_events_per_cycle,1
+mysore_vlpi_1g,bench_walk_events_per_cycle,0.889
+mysore_vlpi_1g,bench_workload_end_ns,13728.5
+mysore_vlpi_1g,bench_workload_overlap_cycles,1482
+mysore_vlpi_1g,bench_workload_start_ns,10602.5
+mysore_vlpi_1g,cell_area_um2,10025.3
+mysore_vlpi_1g,core_area_um2,34773.9
+mysore_vlpi_1g,die_area_um2,36103.3
+mysore_vlpi_1g,excepted_endpoints,576
+mysore_vlpi_1g,exceptions,10
+mysore_vlpi_1g,hold_slack_ns,0.007047
+mysore_vlpi_1g,max_delays_ns,1
+mysore_vlpi_1g,period_ns,1
+mysore_vlpi_1g,power_mw,40.9803
+mysore_vlpi_1g,setup_slack_ns,0.048323
+mysore_vlpi_1g,synth_cells,56949
+mysore_vlpi_1g,timed_endpoints,58308
+mysore_vlpi_1g,wire_length_um,547825
 mysore_vlpi_eco,bench_bank_events_per_cycle,0.5
 mysore_vlpi_eco,bench_cycles,15790
 mysore_vlpi_eco,bench_hit_latency_cycles,5

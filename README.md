@@ -26,22 +26,31 @@ where release 1.0 has them.*
 
 ## Status
 
-Release 2.0 is built from commit 0cc3589. `make signoff SIGNOFF_ARGS=--record`
+Release 2.0 is built from commit 7e6974c. `make signoff SIGNOFF_ARGS=--record`
 on a clean clone of that commit with an empty build folder and an empty HOME
-(run signoff-08) built all four releases from synthesis, release 2.0 beside
+(run signoff-08) built all four releases, release 2.0 from synthesis beside
 releases 1.0 to 1.2, with the hand-off views of each, and ran the whole
-sign-off and the own checks of each: SIGNOFF_08_SUMMARY Then
+sign-off and the own checks of each in 117 minutes: SIGNOFF PASS for
+release 2.0 (`mysore_vlpi_1g`, 30 checks), release 1.0 (30) and release 1.1
+(31), SIGNOFF OPEN for release 1.2 on its leakage goal alone, as recorded,
+and 35 of 35 builds, hand-offs, sign-offs and own checks passed. Then
 `signoff run signoff/mysore_vlpi_1g.toml --release` on that build (run
-release-2.0) gave RELEASE_20_SUMMARY `runs/release-2.0.rst` keeps the report
-lines, and `runs/1g-01.rst` the five layout runs that led there.
+release-2.0) gave SIGNOFF PASS with 31 checks, the record of 24 figures
+among them, with nothing open. `runs/release-2.0.rst` keeps the report
+lines and the tries that failed, and `runs/1g-01.rst` the five layout runs
+that led there.
+Commits after 7e6974c change only run records, the README and the IR map,
+which that run drew. The landing checks (`make ci`) passed 15 of 15 in 9.4
+minutes on a clean clone of 7e6974c with an empty HOME.
 
 Releases 1.0 (commit d27b8b1) and 1.1 (commit 3fd1bef) stay signed off at
-800 MHz and rebuild byte for byte: run signoff-08 gave their routed DEFs equal
-to those of run signoff-07. Release 1.2 builds as recorded in run signoff-07,
-open on its leakage goal alone, which no swap can reach because the SRAMs
-leak more than half of release 1.1's figure; the row stays in `tb/pending`.
-`runs/release-1.0.rst`, `runs/release-1.1.rst` and `runs/release-1.2.rst`
-keep their records.
+800 MHz. In run signoff-08 they rebuilt to the same abstract and timing
+models as the committed ones, byte for byte, and sign-off wrote the same
+figures for them as before. Release 1.2 builds as recorded in run
+signoff-07, open on its leakage goal alone, which no swap can reach because
+the SRAMs leak more than half of release 1.1's figure; the row stays in
+`tb/pending`. `runs/release-1.0.rst`, `runs/release-1.1.rst` and
+`runs/release-1.2.rst` keep their records.
 
 The frozen RTL and testbench of release 1.0 are in `rtl/` and `tb/`, and
 release 1.1's patches in `eco/`; all are locked. Release 2.0 applies its one
@@ -56,7 +65,7 @@ guide, with a section on what changes with release 2.0.
 
 Limits are those of the 1 GHz configuration (`signoff/mysore_vlpi_1g.toml`
 and its locked limits). Figures are release 2.0's from run signoff-08 (commit
-0cc3589, layout 1g-05), unless the last column names another run.
+7e6974c, layout 1g-05), unless the last column names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -79,7 +88,7 @@ and its locked limits). Figures are release 2.0's from run signoff-08 (commit
 | utilization | 53% at start | 58.6% routed | signoff-08 |
 | die area, outline, pins | at most 36,103.4 um2; release 1.0's | 36,103 um2; abstract equal to release 1.0's | signoff-08 |
 | signal layers | M1 to M7 | M2 to M7 | signoff-08 |
-| router violations, DRC | 0 | 0 and 0 (83,609 markers of stock-block rules not judged) | signoff-08 |
+| router violations, DRC | 0 | 0 and 0 in the deck's sample of 77 of 384 windows (83,609 markers of stock-block rules not judged) | signoff-08 |
 | coverage | 90% of lines and branches | 98.6% and 97.9% | signoff-08 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 | signoff-08 |
 | instances | limit 96,000 | 56,949 after synthesis, 64,989 placed and routed | signoff-08 |
@@ -165,6 +174,9 @@ Open, and known weaknesses (each with its cause in `runs/` or `doc/`):
   of extraction rules. The shift-mode standalone constraints leave the clock
   gates' test enables unknown, so that plain OpenSTA times the registers
   behind them.
+- Sign-off's DRC deck judges 77 of the die's 384 windows, its sample for a
+  die of this size, in the release run too; the other windows are not
+  judged.
 - The IR map has no sign-off fault item, because sign-off plants its faults
   before its own run folder holds a report; `make 1g-ir-map` first refuses a
   run folder without drop figures instead.
