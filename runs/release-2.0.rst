@@ -181,9 +181,15 @@ Not run, or not judged
 ----------------------
 
 - Sign-off's DRC deck runs on 77 of the die's 384 windows of 10 um, its
-  sample for a die of this size, in the release run too; the other windows
-  are not judged. Markers in the 16 rules that stock ASAP7 blocks also break
-  are counted and not judged.
+  sample for a die of this size, in the release run too (the same draw);
+  the other windows are not judged there. Markers in the 16 rules that stock
+  ASAP7 blocks also break are counted and not judged. Three more draws on
+  the signoff-08 build, ``signoff run signoff/mysore_vlpi_1g.toml -j 4
+  --only drc --seed N`` for N = 2, 3 and 4 (22 minutes each, side by side),
+  passed with 0 violations each. Counted from the clipped window files by
+  where their shapes lie, the four draws together cover about 150 of the 384
+  windows; that count is an estimate, since the windows are not named in the
+  report.
 - Release 1.2 has no release run: its leakage goal is open, as recorded in
   run signoff-07.
 

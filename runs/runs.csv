@@ -53,3 +53,4 @@ signoff-08-t2,0cc3589,sign-off,0.0483,0.0,0.0070,0,0,10025.3,64989,second try of
 signoff-08-t3,a7f5618,sign-off,0.0483,0.0,0.0070,0,0,10025.3,64989,third try of make signoff --record on a clean clone: SIGNOFF PASS for 1.0 1.1 and 2.0 and OPEN for 1.2 as recorded; 8 of 35 own checks failed (the release 1.1 copy written again from the grade's file list); not counted
 signoff-08,7e6974c,sign-off,0.0483,0.0,0.0070,0,0,10025.3,64989,make signoff --record on a clean clone: SIGNOFF PASS for release 2.0 (30 checks) 1.0 (30) and 1.1 (31); OPEN for 1.2 on its leakage goal as recorded; 35 of 35 steps and own checks pass; power 40.98 mW; drop 0.82%
 release-2.0,7e6974c,sign-off,0.0483,0.0,0.0070,0,0,10025.3,64989,signoff run --release of the 1 GHz configuration on the signoff-08 build: SIGNOFF PASS with 31 checks; record holds 24 figures
+drc-seeds-2.0,7e6974c,sign-off,,,,,0,10025.3,64989,three more DRC draws on the signoff-08 build (signoff run --only drc --seed 2 3 4): 0 violations in each; about 150 of 384 windows judged with the first draw

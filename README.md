@@ -175,8 +175,9 @@ Open, and known weaknesses (each with its cause in `runs/` or `doc/`):
   gates' test enables unknown, so that plain OpenSTA times the registers
   behind them.
 - Sign-off's DRC deck judges 77 of the die's 384 windows, its sample for a
-  die of this size, in the release run too; the other windows are not
-  judged.
+  die of this size, in the release run too. Three more draws (`--seed` 2, 3
+  and 4) found 0 violations; with the first they cover about 150 windows
+  (`runs/release-2.0.rst`), and the rest are not judged.
 - The IR map has no sign-off fault item, because sign-off plants its faults
   before its own run folder holds a report; `make 1g-ir-map` first refuses a
   run folder without drop figures instead.
