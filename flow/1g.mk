@@ -45,7 +45,7 @@ G1_NETLIST = $(G1_ROUTE)/mysore_vlpi.v
 # The IR map of the grade is the committed one.
 .PHONY: 1g-ir-map 1g-check-floorplan-routed
 1g-ir-map:
-	$(G1_MAKE) IR_MAP=doc/ir_map.png ir-map
+	$(G1_MAKE) IR_MAP=doc/ir_map_2.0.png ir-map
 
 # The floorplan check reads the placed DEF, and then the routed DEF against the same floorplan.
 1g-check-floorplan-routed: $(call built,1g-gds)

@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
 # BUMP POINTS
-set channel [open signoff/mysore_vlpi.power.toml]
+set channel [open $::env(POWER_SOURCES)]
 set rail ""
 set points {VDD {} VSS {}}
 foreach line [split [read $channel] \n] {

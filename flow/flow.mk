@@ -131,23 +131,26 @@ $(FLOW_DIR)/check/passed: $(call built,$(STAMPS)/check-floorplan)
 # Sign-off's supply sources follow the die and the M9 straps of the placed design. The generator
 # must first refuse a die on which no bump pad reaches over the keep-out, where it would have to
 # guess the monitor's bump.
+POWER_TOML      ?= signoff/mysore_vlpi.power.toml
+POWER_CASE      ?= tests/cases/power/keepout_clear_of_pads.def
+POWER_CASE_SAYS ?= 0 bump pads reach over the keep-out
+POWER_ARGS      ?=
+
 .PHONY: power-sources
-power-sources: signoff/mysore_vlpi.power.toml
+power-sources: $(POWER_TOML)
 
-POWER_CASE = tests/cases/power/keepout_clear_of_pads.def
-
-signoff/mysore_vlpi.power.toml: $(FLOW_DIR)/place/checked scripts/power_sources.py $(POWER_CASE)
-	$(PYTHON) scripts/power_sources.py --def $(POWER_CASE) --output $(FLOW_DIR)/place/power_case.toml \
+$(POWER_TOML): $(FLOW_DIR)/place/checked scripts/power_sources.py $(POWER_CASE)
+	$(PYTHON) scripts/power_sources.py --def $(POWER_CASE) --output $(FLOW_DIR)/place/power_case.toml $(POWER_ARGS) \
 	    > $(FLOW_DIR)/place/power_case.txt 2>&1; \
-	    test $$? -eq 1 && grep -q "0 bump pads reach over the keep-out" $(FLOW_DIR)/place/power_case.txt \
+	    test $$? -eq 1 && grep -q "$(POWER_CASE_SAYS)" $(FLOW_DIR)/place/power_case.txt \
 	    || { cat $(FLOW_DIR)/place/power_case.txt; echo "the generator guessed the monitor's bump"; exit 1; }
-	$(PYTHON) scripts/power_sources.py --def $(PLACED_DEF) --output $@
+	$(PYTHON) scripts/power_sources.py --def $(PLACED_DEF) --output $@ $(POWER_ARGS)
 
 # DROP ESTIMATE
 # The flow's own static drop at the bumps, for sizing the grid between sign-off runs.
 .PHONY: drop-estimate
-drop-estimate: signoff/mysore_vlpi.power.toml
-	$(ORFS) run RUN_SCRIPT=flow/drop_estimate.tcl RUN_LOG_NAME_STEM=drop_estimate > $(FLOW_DIR)/place/drop_estimate.log 2>&1 \
+drop-estimate: $(POWER_TOML)
+	POWER_SOURCES=$(POWER_TOML) $(ORFS) run RUN_SCRIPT=flow/drop_estimate.tcl RUN_LOG_NAME_STEM=drop_estimate > $(FLOW_DIR)/place/drop_estimate.log 2>&1 \
 	    || { tail -30 $(FLOW_DIR)/place/drop_estimate.log; exit 1; }
 	grep -h "Worstcase IR drop\|Percentage drop" $(FLOW_DIR)/place/drop_estimate.txt
 
@@ -423,7 +426,7 @@ $(HANDOFF_DIR)/mysore_vlpi_scan_chains.csv: $(HANDOFF_DIR)/mysore_vlpi.v $(CHAIN
 VIEWS_PORTS ?= $(SYNTH_NETLIST)
 CHECK_VIEWS  = $(PYTHON) scripts/check_views.py --top mysore_vlpi --ports $(VIEWS_PORTS) \
                --clock clk --clocks clk clk_ring --example rd_virq_valid --netlist $(HANDOFF_DIR)/mysore_vlpi.v \
-               --exempt rst_n rst_por_n rst_ring_n
+               --exempt rst_n rst_por_n rst_ring_n $(VIEWS_ARGS)
 mode_libs    = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/mysore_vlpi_$(1)_$(corner).lib)
 mode_flat    = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/flat/$(1)_$(corner).txt)
 mode_slack   = $(foreach corner,slow fast,$(corner)=$(HANDOFF_DIR)/measure/$(1)_$(corner).txt,$(HANDOFF_DIR)/sdc_check/$(1)_$(corner).txt)
@@ -685,10 +688,10 @@ ir-map:
 	rm -rf $(IR_CASE)
 	mkdir -p $(IR_CASE)
 	echo '{"checks": {}}' > $(IR_CASE)/report.json
-	$(PYTHON) scripts/ir_map.py $(IR_CASE) --sources signoff/mysore_vlpi.power.toml --output $(IR_CASE)/map.png \
+	$(PYTHON) scripts/ir_map.py $(IR_CASE) --sources $(POWER_TOML) --output $(IR_CASE)/map.png \
 	    > $(IR_CASE)/refused.txt 2>&1; test $$? -ne 0 && grep -q "no power and drop figures" $(IR_CASE)/refused.txt \
 	    && test ! -e $(IR_CASE)/map.png || { cat $(IR_CASE)/refused.txt; echo "the map was drawn without drop figures"; exit 1; }
-	$(PYTHON) scripts/ir_map.py $(IR_RUN) --sources signoff/mysore_vlpi.power.toml --output $(IR_MAP)
+	$(PYTHON) scripts/ir_map.py $(IR_RUN) --sources $(POWER_TOML) --output $(IR_MAP) $(IR_MAP_ARGS)
 
 # The maps of releases 1.0 and 1.1 stay in the build folder, since doc/ shows the newest release's.
 ir-map-1.0:
@@ -700,7 +703,8 @@ ir-map-1.1:
 # LAYOUT PICTURE
 # The README's picture of the routed block: SRAMs, cells, the M8 and M9 straps, the keep-out and
 # the pins. It is drawn in the build folder and then copied into doc/.
-PICTURE = $(FLOW_DIR)/route/layout.png
+PICTURE     = $(FLOW_DIR)/route/layout.png
+PICTURE_DOC ?= doc/layout.png
 
 .PHONY: picture
 picture: $(ROUTED_DEF)
@@ -708,4 +712,4 @@ picture: $(ROUTED_DEF)
 	FLOW_HOME=$(FLOW_HOME) DEF=$(ROUTED_DEF) PNG=$(PICTURE) PICTURE_DIR=$(FLOW_DIR)/route/picture \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
 	    > $(FLOW_DIR)/route/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/route/picture.log; exit 1; }
-	cp $(PICTURE) doc/layout.png
+	cp $(PICTURE) $(PICTURE_DOC)

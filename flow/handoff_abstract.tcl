@@ -74,6 +74,7 @@ proc free_area {width height holes} {
 # corner. They must agree, and the abstract leaves that box open on every signal layer.
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set supply_layers {M8 M9}
+set keepout_expected [expr {[info exists ::env(KEEPOUT_LAYERS)] ? $::env(KEEPOUT_LAYERS) : $signal_layers}]
 set keepout {}
 foreach blockage [$block getBlockages] {
     lappend keepout [to_origin [$blockage getBBox]]
@@ -86,8 +87,8 @@ foreach obstruction [$block getObstructions] {
     if {[to_origin $box] ne $keepout} { error "abstract: an obstruction on [[$box getTechLayer] getName] is not the keep-out" }
     lappend keepout_layers [[$box getTechLayer] getName]
 }
-if {[lsort $keepout_layers] ne [lsort $signal_layers]} {
-    error "abstract: keep-out obstructs [lsort $keepout_layers], not $signal_layers"
+if {[lsort $keepout_layers] ne [lsort $keepout_expected]} {
+    error "abstract: keep-out obstructs [lsort $keepout_layers], not $keepout_expected"
 }
 set keepout_size [expr {$::env(KEEPOUT_SIZE) * $dbu}]
 lassign $keepout llx lly urx ury

@@ -63,17 +63,24 @@ set spare [expr {$keepout_llx - $::env(MACRO_ROWS_HALO_X) - $core_llx - $column_
 if {$spare <= 0} { error "macro placement: the band is [expr {-$spare}] um short" }
 
 # Channels are whole sites wide; the last one takes what rounding leaves, so that the band ends
-# flush with the keep-out and leaves no sliver of row beside it.
+# flush with the keep-out and leaves no sliver of row beside it. MACRO_CHANNEL_WIDTHS, where set,
+# gives the widths in um in place of the shares, with * for the last.
 set widths {}
 set left $spare
 foreach item $band {
     lassign $item kind name share
     if {$kind ne "channel"} continue
-    set width [expr {floor($spare * $share / $weights / $site_width) * $site_width}]
+    if {[info exists ::env(MACRO_CHANNEL_WIDTHS)]} {
+        set given [dict get $::env(MACRO_CHANNEL_WIDTHS) $name]
+        set width [expr {$given eq "*" ? 0 : round($given / $site_width) * $site_width}]
+    } else {
+        set width [expr {floor($spare * $share / $weights / $site_width) * $site_width}]
+    }
     dict set widths $name $width
     set last $name
     set left [expr {$left - $width}]
 }
+if {$left < 0} { error "macro placement: the channels are [expr {-$left}] um wider than the band leaves" }
 dict set widths $last [expr {[dict get $widths $last] + $left}]
 
 set x $core_llx
@@ -123,9 +130,11 @@ foreach inst [$block getInsts] {
 }
 
 # KEEP-OUT
-# The monitor's corner takes no cells and no wiring on M1 to M7.
+# The monitor's corner takes no cells and no wiring on M1 to M7, or on the layers that
+# KEEPOUT_LAYERS names.
 set keepout [list [expr {round($keepout_llx * $dbu)}] [expr {round($keepout_lly * $dbu)}] [$die xMax] [$die yMax]]
 odb::dbBlockage_create $block {*}$keepout
-foreach level {1 2 3 4 5 6 7} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M$level] {*}$keepout
+set keepout_layers [expr {[info exists ::env(KEEPOUT_LAYERS)] ? $::env(KEEPOUT_LAYERS) : {M1 M2 M3 M4 M5 M6 M7}}]
+foreach layer $keepout_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout
 }

@@ -371,6 +371,17 @@ class Checker:
                 self.miss(f"LEF: obstruction on {layer} covers a supply strap")
         for layer in sorted(set(abstract.obstructions) - set(SIGNAL_LAYERS) - set(SUPPLY_LAYERS)):
             self.miss(f"LEF: obstruction on {layer}, which is no routing layer of the block")
+        if self.args.keepout_free:
+            # The monitor's feed may cross the keep-out on any layer.
+            for layer in SUPPLY_LAYERS:
+                if any(overlap(rect, keepout) > 0 for rect in abstract.obstructions.get(layer, [])):
+                    self.miss(f"LEF: obstruction on {layer} reaches into the keep-out")
+            for name in sorted(abstract.pins):
+                for shape in abstract.pins[name][2]:
+                    if overlap(shape[1:], keepout) > 0:
+                        self.miss(f"LEF: {name} has a shape on {shape[0]} in the keep-out")
+                        break
+            self.notes.append("LEF: keep-out free of every shape on every layer")
         self.notes.append(f"LEF: keep-out {keepout[0]:.3f} {keepout[1]:.3f} {keepout[2]:.3f} {keepout[3]:.3f} open on "
                           f"{SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
 
@@ -524,6 +535,8 @@ def main():
     parser.add_argument("--slack", nargs="+", default=[],
                         help="CORNER=COMMITTED,STANDALONE, slack files of the committed and the standalone constraints")
     parser.add_argument("--example", default="", help="output whose clock-to-output is printed")
+    parser.add_argument("--keepout-free", action="store_true",
+                        help="the keep-out holds no shape of the block on any layer, supply straps included")
     args = parser.parse_args()
     checker = Checker(args)
     try:

@@ -189,8 +189,11 @@ def main():
     parser.add_argument("run", help="the sign-off run's folder")
     parser.add_argument("--sources", default="signoff/mysore_vlpi.power.toml")
     parser.add_argument("--output", default="doc/ir_map.png")
+    parser.add_argument("--run-name", help="the sign-off run's name for the title, in place of the folder's")
     args = parser.parse_args()
     name = os.path.basename(os.path.normpath(args.run))
+    if args.run_name:
+        name = f"{args.run_name}, {name}"
 
     try:
         power, report_drop, supply_mv = read_report(args.run)

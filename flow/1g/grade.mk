@@ -29,3 +29,7 @@ TARGETS_ARGS    = --port-offset-ps 50 --clock-slew-ps 60
 # SIGN-OFF
 CONFIG          = signoff/mysore_vlpi_1g.toml
 EARLY_OUT       = build/signoff/1g_early
+
+# PICTURES
+# The newest release's layout is doc/layout.png.
+PICTURE_DOC     = doc/layout_2.0.png
