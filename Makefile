@@ -11,10 +11,14 @@ include tools/tools.mk
 ifeq ($(GRADE),1g)
 include flow/1g/grade.mk
 endif
+ifeq ($(GRADE),compact)
+include flow/compact/release.mk
+endif
 include flow/flow.mk
 include flow/eco.mk
 include flow/vt.mk
 include flow/1g.mk
+include flow/compact.mk
 include flow/hit_latency.mk
 include model/model.mk
 
@@ -34,9 +38,11 @@ ci:
 # FULL SIGN-OFF
 # From a clean checkout this builds every stage of release 1.0 to the merged GDS, the release 1.1
 # ECO on its routed database and the release 1.2 swap on that one, and beside them release 2.0,
-# the 1 GHz grade, from synthesis to its merged GDS. It then runs the whole sign-off of all
-# four and the project's own checks on each: floorplan, targets, scan flush, four-state reset,
-# hand-off views and the IR map, leakage at three corners for releases 1.2 and 2.0, and for
-# release 2.0 the hit latency under doorbell checks and the clock gating of the failure record.
+# the 1 GHz grade, and release 3.0, the compact outline, each from synthesis to its merged GDS.
+# It then runs the whole sign-off of all five and the project's own checks on each: floorplan,
+# targets, scan flush, four-state reset, hand-off views and the IR map, leakage at three corners
+# for releases 1.2 and 2.0, and for releases 2.0 and 3.0 the hit latency under doorbell checks and
+# the clock gating of the failure record. RUN_NAME names the run in release 3.0's IR map.
 signoff: sram-views
-	SIGNOFF=$(SIGNOFF) CONFIG=$(CONFIG) JOBS=$(JOBS) scripts/signoff.sh
+	test -n "$(RUN_NAME)" || { echo "make signoff: name the run with RUN_NAME, for release 3.0's IR map"; exit 1; }
+	SIGNOFF=$(SIGNOFF) CONFIG=$(CONFIG) JOBS=$(JOBS) RUN_NAME=$(RUN_NAME) scripts/signoff.sh

@@ -43,6 +43,7 @@ class Design:
         self.blockages = []           # (layer or PLACEMENT, llx, lly, urx, ury)
         self.special = []             # (layer, llx, lly, urx, ury) of supply wires
         self.nets = {}                # name -> [(component or PIN, pin)]
+        self.wiring = []              # (layer, net, llx, lly, urx, ury) of routed signal wires
         self.read(path)
 
     def read(self, path):
@@ -115,8 +116,24 @@ class Design:
         for item in body.split(";"):
             match = re.match(r"\s*-\s+(\S+)", item)
             if match:
+                routed = re.search(r"\+\s+ROUTED\b", item)
+                head = item[:routed.start()] if routed else item
                 self.nets[unescape(match.group(1))] = [
-                    (unescape(component), pin) for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)]
+                    (unescape(component), pin) for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+                if routed:
+                    self.read_wiring(unescape(match.group(1)), item[routed.start():])
+
+    def read_wiring(self, net, text):
+        # Each ROUTED or NEW piece: a layer and its points, where * repeats the last coordinate.
+        for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(M\d+)\s+((?:[^N]|N(?!EW))*)", text):
+            x = y = None
+            box = None
+            for px, py in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", points):
+                x = x if px == "*" else self.micron(px)
+                y = y if py == "*" else self.micron(py)
+                box = (x, y, x, y) if box is None else (min(box[0], x), min(box[1], y), max(box[2], x), max(box[3], y))
+            if box is not None:
+                self.wiring.append((layer, net) + box)
 
 
 def unescape(name):
@@ -131,14 +148,41 @@ def covers(a, b):
     return a[0] <= b[0] + 1e-3 and a[1] <= b[1] + 1e-3 and a[2] >= b[2] - 1e-3 and a[3] >= b[3] - 1e-3
 
 
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    # Included files are read in place, from the project's root, and later settings win.
+    settings = {} if settings is None else settings
     with open(path) as handle:
         for line in handle:
+            include = re.match(r"\s*include\s+(\S+)\s*$", line)
+            if include:
+                read_settings(include.group(1), settings)
+                continue
             match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
     return settings
+
+
+def read_abstract_pins(path):
+    """Signal pins of an abstract: name -> (layer, x, y) at the centre of the first shape."""
+    with open(path) as handle:
+        text = handle.read()
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M)
+    if not size:
+        raise ValueError(f"{path}: no SIZE")
+    pins = {}
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.S | re.M):
+        if "USE SIGNAL" not in body:
+            continue
+        layer = re.search(r"LAYER (\S+) ;", body)
+        rect = re.search(r"RECT (\S+) (\S+) (\S+) (\S+) ;", body)
+        if not layer or not rect:
+            raise ValueError(f"{path}: pin {name} has no shape")
+        x1, y1, x2, y2 = (float(value) for value in rect.groups())
+        pins[name] = (layer.group(1), (x1 + x2) / 2, (y1 + y2) / 2)
+    if not pins:
+        raise ValueError(f"{path}: no signal pins")
+    return (0.0, 0.0, float(size.group(1)), float(size.group(2))), pins
 
 
 def read_sizes(lef_dir):
@@ -180,6 +224,9 @@ class Checker:
         die = self.design.die
         return (die[2] - KEEPOUT_SIZE, die[3] - KEEPOUT_SIZE, die[2], die[3])
 
+    def keepout_layers(self):
+        return self.settings.get("KEEPOUT_LAYERS", " ".join(f"M{level}" for level in range(1, 8))).split()
+
     def check_settings(self):
         low = self.settings.get("MIN_ROUTING_LAYER")
         high = self.settings.get("MAX_ROUTING_LAYER")
@@ -192,6 +239,17 @@ class Checker:
         if len(die) != 4 or any(abs(a - b) > 1e-3 for a, b in zip(die, self.design.die)):
             self.miss(f"DIE_AREA {die} differs from the DEF's {list(self.design.die)}")
 
+    def check_slot(self):
+        # The quadrant's slot, long sides north and south.
+        slot = [float(value) for value in self.settings["SLOT_SIZE"].split()]
+        die = self.design.die
+        width, height = die[2] - die[0], die[3] - die[1]
+        self.notes.append(f"die {width:g} x {height:g} um ({width * height:.0f} um2) in a slot of {slot[0]:g} x {slot[1]:g} um")
+        if width > slot[0] + 1e-6 or height > slot[1] + 1e-6:
+            self.miss(f"die {width:g} x {height:g} um does not fit the slot of {slot[0]:g} x {slot[1]:g} um")
+        if width <= height:
+            self.miss(f"die {width:g} x {height:g} um has its long sides east and west")
+
     def check_utilization(self):
         core = self.core()
         core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -203,13 +261,15 @@ class Checker:
             width, height = self.sizes[master]
             used += width * height
         utilization = 100.0 * used / core_area
+        target = float(self.settings.get("PLACED_UTILIZATION", TARGET_UTILIZATION))
+        tolerance = float(self.settings.get("UTILIZATION_TOLERANCE", UTILIZATION_TOLERANCE))
         self.notes.append(f"utilization {utilization:.1f}% of a {core_area:.0f} um2 core")
-        if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-            self.miss(f"utilization {utilization:.1f}%, outside {TARGET_UTILIZATION:g} +/- {UTILIZATION_TOLERANCE:g}%")
+        if abs(utilization - target) > tolerance:
+            self.miss(f"utilization {utilization:.1f}%, outside {target:g} +/- {tolerance:g}%")
 
     def check_keepout(self):
         keepout = self.keepout()
-        kinds = {"PLACEMENT"} | {f"M{level}" for level in range(1, 8)}
+        kinds = {"PLACEMENT"} | set(self.keepout_layers())
         for kind in sorted(kinds):
             if not any(block[0] == kind and covers(block[1:], keepout) for block in self.design.blockages):
                 self.miss(f"keep-out has no {kind.lower()} blockage")
@@ -222,6 +282,10 @@ class Checker:
         for layer, *box in self.design.special:
             if layer in kinds and overlaps(box, keepout):
                 self.miss(f"supply wire on {layer} in the keep-out at {box}")
+                break
+        for layer, net, *box in self.design.wiring:
+            if layer in kinds and overlaps(box, keepout):
+                self.miss(f"net {net} is routed on {layer} in the keep-out at {box}")
                 break
 
     def check_pins(self):
@@ -243,6 +307,38 @@ class Checker:
                 self.miss(f"pin {name} is on {layer}, not {'/'.join(sorted(layers))}")
             if keepout[0] <= x <= keepout[2] and keepout[1] <= y <= keepout[3]:
                 self.miss(f"pin {name} is in the keep-out")
+
+    def check_pin_order(self):
+        # Along each edge, west to east or south to north, the pins come in the reference's order.
+        reference_die, reference = read_abstract_pins(self.settings["PIN_ORDER_REFERENCE"])
+
+        def edges(die, pins):
+            found = defaultdict(list)
+            for name, (_layer, x, y) in pins.items():
+                if name in ("VDD", "VSS"):
+                    continue
+                if abs(x - die[0]) < 0.5:
+                    found["west"].append((y, name))
+                elif abs(x - die[2]) < 0.5:
+                    found["east"].append((y, name))
+                elif abs(y - die[1]) < 0.5:
+                    found["south"].append((x, name))
+                else:
+                    found["north"].append((x, name))
+            return {edge: [name for _along, name in sorted(pins)] for edge, pins in found.items()}
+
+        wanted = edges(reference_die, reference)
+        placed = edges(self.design.die, self.design.pins)
+        for edge in ("west", "east", "south", "north"):
+            order, expected = placed.get(edge, []), wanted.get(edge, [])
+            if order == expected:
+                continue
+            first = next((index for index, (a, b) in enumerate(zip(order, expected)) if a != b), min(len(order), len(expected)))
+            self.miss(f"pins on the {edge} edge leave the reference order at place {first} "
+                      f"({order[first] if first < len(order) else 'none'} where the reference has "
+                      f"{expected[first] if first < len(expected) else 'none'})")
+        self.notes.append("pin order " + ", ".join(f"{edge} {len(placed.get(edge, []))}" for edge in ("west", "east", "south", "north"))
+                          + f" as in {self.settings['PIN_ORDER_REFERENCE']}")
 
     def check_macros(self):
         core = self.core()
@@ -372,6 +468,10 @@ class Checker:
 
     def run(self, routed):
         checks = [self.check_settings, self.check_keepout, self.check_pins, self.check_macros, self.check_chains]
+        if "SLOT_SIZE" in self.settings:
+            checks.insert(1, self.check_slot)
+        if "PIN_ORDER_REFERENCE" in self.settings:
+            checks.insert(-2, self.check_pin_order)
         if routed:
             self.notes.append("utilization not judged: the target holds for the placed floorplan, and a routed DEF "
                               "holds fill, decap and the cells of later stages")

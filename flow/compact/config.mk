@@ -1,0 +1,2 @@
+include flow/config.mk
+include flow/compact/settings.mk
