@@ -15,9 +15,15 @@ the requirements, the specification and the kit's Liberty views alone. The
 sixth group (G) came from the 1 GHz grade's plan, release 2.0: G1 to G4 from
 its review before the specification section was written, GR1 to GR9 from a
 review of that section worked from the requirements and the section alone,
-and GR10 from the hit latency run. Run
-names refer to the testbench runs (``+test=NAME``) described in the
-verification note.
+and GR10 from the hit latency run. The seventh group came from release 3.0,
+the compact outline: C1 to C5 from the review of its plan, and R3-1 to R3-9
+from a review of the specification's section Release 3.0, worked from the
+requirements and that section alone. The section was first reviewed that way
+before any layout run and amended, but that review's cases were not kept.
+R3-1 to R3-9 come from a second review of the amended section, made while the
+first layout run c3-02 was under way, and are judged on that run. Run names
+refer to the testbench runs (``+test=NAME``) described in the verification
+note, and to the run records.
 
 .. list-table::
    :header-rows: 1
@@ -733,3 +739,140 @@ verification note.
      - The specification states the bench's count as the figure held to the
        limit, and the table's numbering beside it.
      - ``make hit-latency`` (prints both counts)
+
+   * - C1
+     - No bump lies over the keep-out in the new outline (the pad at
+       (175, 125) ends at x = 183 um, 6 um west of it), and the block's M8 and
+       M9 mesh would bar any feed to the monitor from outside.
+     - serious
+     - The keep-out is blocked on M1 to M9 and the grid's straps stop at its
+       edge on every layer. The abstract leaves it open on every layer, all
+       twelve sites feed the block, and the integration notes say that the
+       monitor's bump lies outside the block.
+     - ``make compact-check-floorplan-cases`` (case ``keepout_strap``),
+       ``make compact-check-floorplan-routed``, ``make compact-handoff``
+       (abstract with ``--keepout-free``), run c3-02
+   * - C2
+     - A die of 230 x 134.72 um meets the area goal of 31,000 um2 but is not
+       3:2 and does not fit the quadrant's slot. Sign-off holds no width or
+       height.
+     - serious
+     - The floorplan check holds the die inside the slot (at most 214.2 by
+       144.8 um, long sides north and south).
+     - ``make compact-check-floorplan-cases`` (case ``wide_die``)
+   * - C3
+     - The IR expectation rested on a bump count that the new outline does not
+       have (six sites a rail against seven).
+     - minor
+     - The expectation is derived from the current a site (9.8 mA against
+       8.4 mA), and the static analysis on the placed grid gives the drop at
+       each site against release 2.0's before routing.
+     - ``make compact-site-drop`` (run c3-02), sign-off ir (run signoff-09)
+   * - C4
+     - The plan named the Vt mix among the locked limits, which hold no such
+       figure.
+     - minor
+     - The targets check holds SLVT at most 28%. The cell limit stays twice
+       the estimate, as in every release.
+     - ``make compact-check-targets`` (3.8% SLVT in run c3-02)
+   * - C5
+     - The core width was not a whole number of sites, the AXI pins were
+       counted as 680, and the utilization measure was loose.
+     - minor
+     - A core of 3,926 sites (212.004 um) in a die of 214.164 x 144.72 um,
+       698 south pins, and each utilization figure named with its measure.
+     - ``make compact-check-floorplan`` (die against the settings, pin order
+       with 698 south pins, placed utilization)
+   * - R3-1
+     - The southeast corner of the logic is about 111 um along the straps
+       from the nearest VDD sites, the logic there is denser, and each site
+       carries 7/6 of its old current. The plan derived no figure for it.
+     - serious
+     - The drop at each site is measured on the placed grid before routing.
+       In run c3-02 the worst VDD site is (175, 75) at 10.48 mV (1.66%,
+       against 1.35% at release 2.0's worst VDD site), within 2.4%, so no
+       denser grid is needed. Sign-off judges the drop at the workload's
+       power.
+     - ``make compact-site-drop`` (run c3-02), sign-off ir (run signoff-09)
+   * - R3-2
+     - Channel B's track floor rests on net counts that disagree. The band
+       report counts a net at a channel's mouth only where a cell inside the
+       channel joins logic south of the band, so nets from an SRAM pin
+       straight to the south logic are not counted in any channel.
+     - serious
+     - The widths stand, and the judge is release 3.0's own global route.
+       Run c3-02 counted 879 nets through B's mouth and 252 through C's after
+       routing, left no gcell edge short of tracks (nine edges over the
+       adjusted capacity by one track each, against four in release 2.0) and routed
+       with no violation. The uncounted SRAM nets are listed as a weakness of
+       the derivation.
+     - ``make compact-band``; global and detailed route of run c3-02
+   * - R3-3
+     - The east inputs hold the least slack of the port families (+47 ps in
+       release 2.0), and a port register up to 50 ps off the mean arrival
+       would take it to zero.
+     - serious
+     - The tree is built as in release 2.0, and the targets check holds the
+       port registers within 50 ps of the mean. Run c3-02 put them within
+       13.3 ps at SS, and the east inputs routed at +46.0 ps at SS in the
+       flow. Sign-off's port checks judge the family.
+     - ``make compact-check-targets``, ``make compact-worst-paths`` (family
+       3c), sign-off slack (run signoff-09)
+   * - R3-4
+     - The monitor loses its bump. No site of the block lies over the
+       keep-out, and the plan names neither the feeding bump nor its path.
+     - serious
+     - The integration notes name the quadrant's site east of the die at
+       (225, 125) as the nearest feed, brought in through the keep-out's
+       east or north side, and the keep-out is free of the block's shapes on
+       every layer. The source generator refuses a layout with a pad over the
+       keep-out. A connectivity check from the monitor to its bump belongs to
+       the top and is not run here.
+     - ``make compact-power-sources`` (bad case), integration notes; the top's
+       check not run
+   * - R3-5
+     - The hold margin of 9 ps was not derived, and its hold cells were not
+       counted against the routed utilization.
+     - minor
+     - The margin is the 7.0 ps target plus twice the largest gap seen
+       between the flow's and sign-off's hold figures at FF. The hold cells
+       are counted on the layout (1,953 after routing in run c3-02, which
+       routed at 68.0%).
+     - ``make compact-hold-classes``, sign-off hold at FF against the flow's
+       +9.8 ps (run signoff-09)
+   * - R3-6
+     - The first select stage of banks 2 and 3 must sit south of the band,
+       and it has no pass figure. The SRAM margin check covers only the
+       read-modify-write.
+     - minor
+     - The select family (2b) is reported at placement and after routing,
+       and the SRAM margin report covers every family at 1.5 times the view.
+       Run c3-02 routed the family at +40.5 ps at SS, also at 1.5 times the
+       view. A report for each bank was not made.
+     - ``make compact-worst-paths``, ``make compact-sram-margin``
+   * - R3-7
+     - Three 2 um straps of one rail under a 16 um pad leave 1.5 um of
+       phase, so one strap of each pad lies partly outside it, and the
+       source points on it feed the grid where there is no bump.
+     - minor
+     - Not changed: the generator takes a strap whose centre line lies under
+       the pad, as for releases 1.0 to 2.0. The effect is listed as a weakness
+       of the drop figures.
+     - Not covered (listed)
+   * - R3-8
+     - The whole-core utilization check hides the denser region south of
+       the band.
+     - minor
+     - The band report gives the cell area of each channel, of the strip
+       beside the columns and of the region south of the band. After routing
+       in run c3-02 the south region holds 6,698 um2 of cells on about
+       11,937 um2 of rows (56%).
+     - ``make compact-band``
+   * - R3-9
+     - The plan put each pin on the next free track without keeping it clear
+       of the M5 straps.
+     - minor
+     - The router's pin access and detailed route judge the pins. Run c3-02
+       routed with no violation, the router reported no pin without an access point, and sign-off's
+       DRC covers the pins.
+     - Detailed route of run c3-02, sign-off drc (run signoff-09)

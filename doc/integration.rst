@@ -622,6 +622,73 @@ release 1.0's place in the quadrant. For the top:
 - ``BIST_FAIL`` reads as in release 1.1. Its record now sits behind a clock
   gate whose test enable is ``scan_en``, like every other gate.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0 in a smaller outline: the same function, the same
+1.0 ns clock in ``func`` and the same port budgets, laid out anew in a 3:2
+die of 214.164 x 144.72 um (30,994 um2) for the quadrant's slot of at most
+214.2 x 144.8 um (design specification, Release 3.0). It is not a drop-in
+part for release 1.0 or 2.0. For the top:
+
+- Outline and abstract: ``views/release-3.0/mysore_vlpi.lef``, with its own
+  size, pin positions and supply straps. The timing models sit beside it, six
+  as before.
+- Pins keep their edges, layers and order along each edge (``its_`` west,
+  ``rd_`` east, ``axi_`` south, ring, scan and test north), at new positions.
+  The floorplan check compares the order on each edge with release 1.0's
+  abstract.
+- Bump sites: twelve over the die, in columns at 25, 75, 125 and 175 um and
+  rows at 25, 75 and 125 um from the southwest corner, six for each rail (VDD
+  where the indices add to an even number). Every one of them feeds the block,
+  and sign-off's drop analysis takes its sources from them
+  (``signoff/mysore_vlpi_compact.power.toml``).
+
+.. list-table:: Bump sites of release 3.0 (centres from the die's southwest corner)
+   :header-rows: 1
+
+   * - Row
+     - x = 25 um
+     - x = 75 um
+     - x = 125 um
+     - x = 175 um
+   * - y = 125 um
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - y = 75 um
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - y = 25 um
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+At release 2.0's 41.0 mW each rail carries about 58.6 mA, or about 9.8 mA
+a site on average; the drop at each site on the placed grid is in the
+release 3.0 run records.
+- Keep-out: the northeast 25 x 25 um corner holds no cell and no shape of the
+  block on any layer, M1 to M9. The block's M8 and M9 straps stop at its west
+  and south edges. No bump of the block lies over the keep-out (the pad at
+  (175, 125) ends 6 um west of it), so the quadrant must feed the monitor from
+  a bump outside the block, brought in through the keep-out's north or east
+  side. It may enter on any layer without crossing the block. The nearest
+  site of the quadrant's grid is the one east of the die at (225, 125) in the
+  block's coordinates, whose pad spans x = 217 to 233 um, 3 um east of the
+  keep-out's east side. It is the site that reached over the keep-out and
+  fed the monitor in releases 1.0 to 2.0.
+- Placement in the slot: the die is 0.036 um narrower and 0.08 um lower than
+  the slot. The bump sites are referred to the die's southwest corner, so the
+  die must sit with that corner on the slot's southwest corner for the sites
+  to fall on the quadrant's 50 um bump grid.
+- Scan chains, ``BIST_FAIL``, resets, clocks and crossings are as in release
+  2.0. The netlist is release 2.0's synthesis result, with its own scan
+  stitch, clock tree and repair.
+
 Typical-only SRAM views
 -----------------------
 

@@ -1067,6 +1067,358 @@ flow reads +6.6 ps at FF (run 1g-05) and sign-off +7.0 ps (its working run on
 the same layout), so the gap stays inside the margin, and the least hold is on
 inputs from the south port.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0 (the function of release 1.1 with the gated
+failure record, signed off at 1.0 ns at SS 0.63 V 100 C) in a smaller
+outline. The quadrant's slot for the block is at most 214.2 um wide and
+144.8 um high, with the long sides north and south, and the die area must
+not exceed 31,000 um2, 14% below the 36,103 um2 of releases 1.0 to 2.0. It
+is a new implementation from the floorplan on, with its own outline, pins,
+bump sites, grid and abstract, so it is not a drop-in part for release 1.0 or
+2.0.
+
+The RTL is release 2.0's copy (release 1.0, the release 1.1 patches and
+``release-2.0/record_gate.patch``), copied to ``build/compact`` and
+synthesized again with release 2.0's settings. The netlist is release 2.0's,
+byte for byte (56,960 cells, 18,301 um2 with the SRAMs). The constraints,
+uncertainty, OCV and port budgets are those of release 2.0
+(``constraints/release-2.0/``), and so are the limits but the die area. The
+settings of the layout stand in ``flow/compact/``, read by the shared stages
+when make runs with ``GRADE=compact``, and the folders in ``build/compact``.
+
+Outline
+~~~~~~~
+
+We keep release 1.0's margins (1.08 um east and west, 2.16 um north and
+south) and the row height of 2.16 um, and take the largest core that fits
+the slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Releases 1.0 to 2.0
+     - Release 3.0
+   * - die
+     - 232.146 x 155.52 um
+     - 214.164 x 144.72 um
+   * - die area
+     - 36,103 um2
+     - 30,994 um2
+   * - aspect (width to height)
+     - 1.49
+     - 1.48
+   * - core
+     - 229.986 x 151.2 um
+     - 212.004 x 140.4 um
+   * - sites and rows
+     - 4,259 x 70
+     - 3,926 x 65
+   * - core area
+     - 34,774 um2
+     - 29,765 um2
+
+The core height is a whole number of rows and the width a whole number of
+0.054 um sites. The next row or 20 more sites would cross the slot or the
+area goal.
+
+Utilization counts the cells and the SRAM outlines over the core, as the
+requirements' 53% does. The SRAMs take 10,206 um2 in both outlines, so the
+cells' share rises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Release 2.0 (core 34,774 um2)
+     - Release 3.0 (core 29,765 um2)
+   * - synthesis
+     - 8,095 um2
+     - 52.6%
+     - 61.5%
+   * - placement (scan, taps, buffers)
+     - 9,634 um2
+     - 57.1%
+     - 66.6%
+   * - routing (tree, hold cells)
+     - 10,025 um2
+     - 58.2%
+     - 68.0%
+
+The cell areas are release 2.0's (run 1g-05). Over the area that the SRAMs, the
+keep-out and the SRAM halos leave (about 18,200 um2), the routed cells come
+to about 55%, against about 43% in release 2.0.
+
+The requirements fix the outline at RTL freeze from a starting utilization of
+53%, which release 1.0's outline met (52.6% for release 2.0's netlist). Release
+3.0's outline is set by the quadrant's slot and the area goal instead, and
+starts at 61.5%. This is the point of the release, and the floorplan check
+holds the placed figure to the 66.6% derived here, within 2 points.
+
+Macro band
+~~~~~~~~~~
+
+The band keeps release 1.0's order and orientations, designed from the data
+flow (section Floorplan): the two vPE ways facing the tag array across
+channel V, configuration banks 0 and 1 facing across channel A, the four
+pending banks facing across channel B, and configuration banks 2 and 3 facing
+across channel C. The depth stays 84.096 um (two stacked SRAMs and the gap
+between them). The eleven SRAMs are 125.97 um wide in all, and the band ends
+at the keep-out less a 1.08 um halo, so the channels share 61.034 um, against
+79.016 um before.
+
+Each channel's width is the larger of what its cells need and what the nets
+through its mouth need, and the rest is shared by the SRAM pins that face the
+channel, which need room to escape. The figures are release 2.0's routed
+layout (``scripts/band_report.py`` on run 1g-05).
+
+- Cells: the channel's cell area over the band depth at the placement
+  density of 0.65, plus the rows' halo of 1.08 um beside each SRAM.
+- Tracks: every net with a pin in the channel and one south of the band
+  crosses the band's foot. M1 to M4 are blocked over the SRAMs, so M3 serves
+  only inside the channel, while M5 and M7 also run over the SRAMs. We count
+  the channel's M3, M5 and M7 (60.9 tracks per um after the share of the
+  logic's grid, which covers the channels) and M5 and M7 over half of each
+  neighbouring column (30.6 tracks per um after the share of the SRAMs' denser
+  grid, over 16.72 um, or 12.83 um beside the narrow tag array), and use half
+  of that capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Cells (1g-05)
+     - Nets through the mouth
+     - SRAM pins facing
+     - Width for cells
+     - Width for tracks
+     - Release 2.0
+     - Release 3.0
+   * - V (vPE ways, tag)
+     - 145 um2
+     - 199
+     - 357
+     - 4.81 um
+     - 0.09 um
+     - 15.768 um
+     - 6.588 um
+   * - A (configuration banks 0 and 1)
+     - 904 um2
+     - 433
+     - 534
+     - 18.70 um
+     - 5.81 um
+     - 21.708 um
+     - 21.384 um
+   * - B (pending banks)
+     - 718 um2
+     - 848
+     - 556
+     - 15.29 um
+     - 19.44 um
+     - 19.710 um
+     - 22.248 um
+   * - C (configuration banks 2 and 3)
+     - 324 um2
+     - 341
+     - 534
+     - 8.08 um
+     - 2.79 um
+     - 21.830 um
+     - 10.814 um
+
+The floors add to 51.02 um, and the remaining 10.01 um goes to the channels
+in proportion to the SRAM pins facing them. Widths are whole sites, and
+channel C takes what rounding leaves. Channel B, which holds the pending
+read-modify-write, is the one whose tracks bind, and it gets 2.5 um more than
+in release 2.0. Channel C held only 324 um2 of cells in release 2.0, since the
+placer drew the second half of the select tree south of the band, so it gives
+up the most. Should the first select stage of banks 2 and 3 need to sit
+beside them after all, channel C would need about 18.7 um, which the band
+cannot give without taking B below its track floor. It then stays south of
+the band, and its 256 read bits cross C's mouth (about 530 nets, 9 um of
+tracks by the rule above, within C's width). The figures are release 2.0's,
+and the first placement of release 3.0 confirms them with the same report. The widths are set in ``MACRO_CHANNEL_WIDTHS``
+(``flow/compact/settings.mk``).
+
+The logic south of the band has 212.0 x 56.3 um of rows (11,937 um2) against
+230.0 x 67.1 um (15,433 um2), and the strip east of configuration bank 3 under
+the keep-out keeps its 25 um width.
+
+Keep-out
+~~~~~~~~
+
+The northeast 25 x 25 um corner takes no cells and, in release 3.0, no shape
+of the block on any layer, M8 and M9 included. No bump site lies over it (the
+pad at (175, 125) ends at x = 183 um, 6 um west of its edge at 189.164 um), so
+the monitor is fed from a bump outside the block, through the keep-out's north
+or east side. The floorplan puts a placement blockage and routing obstructions
+on M1 to M9 over it (``KEEPOUT_LAYERS``), the grid's straps stop at its edge
+on every layer, and the abstract leaves it open on every layer.
+
+Pins
+~~~~
+
+Every signal pin keeps its edge, its layer and its shape, and the pins along
+each edge keep release 1.0's order, as its abstract gives it. Each edge's span
+of release 1.0 is mapped linearly onto the same span of the new edge, and each
+pin is put on the next free track of its layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span (release 1.0)
+     - Span (release 3.0)
+   * - west (``its_``, ``clk``, resets), M4
+     - 121
+     - 4.16 to 67.264 um
+     - 4.16 to 56.464 um
+   * - east (``rd_``), M4
+     - 84
+     - 4.16 to 126.52 um
+     - 4.16 to 115.72 um
+   * - south (``axi_``), M5
+     - 698
+     - 3.08 to 229.146 um
+     - 3.08 to 211.164 um
+   * - north (ring, scan, test), M5
+     - 38
+     - 5.08 to 65.08 um
+     - unchanged
+
+The west span ends 2 um under the band, beside the logic, and the east span
+4 um under the keep-out. The 698 south pins of release 1.0 stood between 34.7
+and 183.9 um, on 150 um, and stand on 138 um here, about 0.2 um apart on average
+against an M5 pitch of 0.048 um. The floorplan check compares the
+order on every edge with release 1.0's abstract.
+
+Bumps and grid
+~~~~~~~~~~~~~~
+
+The bump sites stand every 50 um from 25 um in from the die's southwest
+corner, so the die holds columns at 25, 75, 125 and 175 um and rows at 25, 75
+and 125 um: twelve sites, VDD where the indices add to an even number and VSS
+where odd, six for each rail. None reaches over the keep-out or past the die
+edge, so all twelve feed the block. ``scripts/power_sources.py`` writes
+sign-off's sources from the placed layout (``signoff/mysore_vlpi_compact.power.toml``),
+three points on each strap under a pad, and refuses a keep-out with a pad over
+it.
+
+The IR limit is 3% at 1.25 times the peak, 2.4% at the workload's own power,
+which sign-off measures. At release 2.0's 41.0 mW each rail carries 58.6 mA,
+9.8 mA for each of six sites against 8.4 mA for each of seven in release 2.0.
+Static drop is linear in the current, so release 2.0's 0.79% (VDD) and 0.82%
+(VSS) would become about 0.93% and 0.96% with the same paths. The paths are
+not the same, though. Release 2.0's east column, (225, 25) on VDD and
+(225, 75) on VSS, is gone, so the southeast corner of the logic draws VDD from
+(125, 25) or (175, 75), about 85 um away along the straps against about 30 um
+before. We expect the worst point to move there and the drop to stay well
+under 2.4%, and the IR run on the placed grid gives the figure before
+routing.
+
+- M8 and M9: 2 um straps every 6.25 um, an eighth of the bump pitch, at the
+  same offsets from the die origin as before, so every pad has three straps of
+  each rail under it. They stop at the keep-out's edge.
+- M5, M6 and M7 over the logic: 5.4, 10.8 and 10.8 um, as before. Both rails'
+  straps take about 7% of M5's tracks and 12% of M7's, a share that the
+  channel widths above already leave out. Doubling the M7 pitch would give
+  channel B about 6% more M7 tracks, 0.4 um of its track floor, and raise the
+  drop, so the pitch stays.
+- Over the SRAMs: M5 at 2.7 um and M6 and M7 at 5.4 um, as before, since the
+  band draws the same SRAM power.
+
+We run the flow's static analysis on the placed grid before routing and
+compare the drop at each site with release 2.0's (``make compact-site-drop``).
+
+Clock
+~~~~~
+
+The tree is built as in release 2.0: SLVT buffers, a 55 ps sink slew, and the
+SRAM clock pins on the register tree. Release 2.0 read 273.8 ps of insertion
+at SS on a die 232 um wide. Release 3.0's farthest sinks are about 8% closer
+to the ``clk`` pin, so we expect about 260 ps and hold the 300 ps target of
+release 2.0, which bounds the OCV pessimism to about 30 ps. The clock slew
+stays at most 60 ps at TT and at the worst corner, and the port registers
+within 50 ps of the mean arrival.
+
+Timing families at risk
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The smaller outline shortens the south band's wires by about 8% across and
+16% in depth, but narrows channels V and C and moves every pin. The families
+are release 2.0's, with their routed slack at SS in run 1g-05 and what we
+expect here. Placement decides: routing starts only with no overflow and the
+placed timing at SS within about 50 ps of closing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family
+     - Budget inside the block
+     - 1g-05 routed
+     - Release 3.0 expectation
+   * - east inputs (680 ps outside)
+     - 280 ps
+     - +47 ps
+     - about the same: the pins move 3 to 6 um south
+   * - west inputs (450 ps outside)
+     - 510 ps
+     - +58 ps
+     - the pins move up to 11 um south, closer to the ingress queue
+   * - south ports (560 ps outside)
+     - 400 ps
+     - +58 ps
+     - better: the south edge is 18 um shorter
+   * - pending write stage
+     - 1.0 ns
+     - +57 ps
+     - about the same: B's wider channel gives the merge room, and puts the
+       facing columns' pins 1.3 um farther apart
+   * - priority select, first stage
+     - 1.0 ns
+     - +74 ps
+     - channel C narrows, so the stage of banks 2 and 3 sits south of the
+       band; reported for each bank at placement
+   * - grant compare into the pending banks' address
+     - 1.0 ns
+     - +109 ps
+     - about the same
+   * - SRAM margin (read-modify-write at 1.5 times the view)
+     - 1.0 ns
+     - -33.4 ps
+     - a report, not a limit, as in release 2.0; compared on the routed
+       layout
+
+Sign-off must read at least release 2.0's +7.0 ps at FF, hold slack counted
+after the 8 ps hold uncertainty. Release 2.0 reached that without repair at
+its worst end, while the flow repaired to 2 ps. Release 3.0 repairs to 9 ps
+beyond the uncertainty at FF and SS in both modes (``HOLD_MARGIN_PS``), the
+target plus twice the largest gap seen between the flow and sign-off, and
+only at the ends that miss it. The hold cells this adds are counted on this
+layout.
+
+What changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline is 214.164 x 144.72 um, and the abstract
+  (``views/release-3.0/mysore_vlpi.lef``) and timing models are its own.
+- The pins keep their edges, layers and order, at new positions.
+- Twelve bump sites feed the block, six for each rail, and none lies over the
+  keep-out. The monitor in the keep-out is fed from a bump outside the block,
+  through the keep-out's north or east side, on any layer.
+- The keep-out is free of the block's shapes on every layer, M8 and M9
+  included. The top must keep its own M1 to M7 wiring out of it, except the
+  monitor's.
+- The clock's insertion delay, to which the port budgets are referred, is
+  about 260 ps at SS against release 2.0's 273.8 ps. The timing models carry
+  the routed figure.
+
+
 Timing budget
 -------------
 
