@@ -61,7 +61,14 @@ compact-check-floorplan-cases: $(call built,compact-check-floorplan)
 	$(call c3_case,keepout_strap,supply wire on M9 in the keep-out)
 	$(call c3_case,swapped_pins,pins on the south edge leave the reference order)
 
+# The routed check must also catch a signal wire in the keep-out.
 compact-check-floorplan-routed: $(call built,compact-gds)
+	mkdir -p $(C3_CASES)
+	$(PYTHON) scripts/floorplan_cases.py --def $(C3_DEF) --case keepout_wire --output $(C3_CASES)/keepout_wire.def
+	$(C3_CHECK) --routed --def $(C3_CASES)/keepout_wire.def > $(C3_CASES)/keepout_wire.txt; \
+	    test $$? -eq 1 && grep -q "^MISS net .* is routed on M3 in the keep-out" $(C3_CASES)/keepout_wire.txt \
+	    || { cat $(C3_CASES)/keepout_wire.txt; echo "the check passed the case keepout_wire"; exit 1; }
+	grep "^MISS net" $(C3_CASES)/keepout_wire.txt
 	$(C3_CHECK) --routed --def $(C3_DEF)
 
 # BAND

@@ -21,8 +21,9 @@ run() {
 }
 
 # PATCHED COPIES
-# The release 1.1 copy and the 1 GHz grade's copy are written once, ahead of the jobs that read them.
-run sources make eco-sources 1g-sources
+# The release 1.1 copy and the copies of releases 2.0 and 3.0 are written once, ahead of the jobs
+# that read them.
+run sources make eco-sources 1g-sources compact-sources
 
 # FUNCTION AND FLOW IN PARALLEL
 run bench make bench &
@@ -41,6 +42,10 @@ run flow make place &
 flow_job=$!
 run 1g-flow make 1g-place &
 g1_flow_job=$!
+run compact-lock make compact-lock &
+c3_lock_job=$!
+run compact-flow make compact-place &
+c3_flow_job=$!
 wait $flow_job
 
 # CHECKS ON THE PLACED DESIGN
@@ -73,10 +78,28 @@ else
     echo "FAIL $name (the grade's flow did not reach global placement)" >"$log/$name.status"
   done
 fi
-wait $bench_job $throughput_job $eco_bench_job $vt_lock_job $g1_lock_job $hit_job
+
+# CHECKS ON THE PLACED COMPACT OUTLINE
+wait $c3_flow_job
+if grep -q '^PASS' "$log/compact-flow.status"; then
+  run compact-equiv make compact-equiv &
+  c3_eq_job=$!
+  run compact-early make compact-early &
+  c3_early_job=$!
+  run compact-floorplan make compact-check-floorplan-cases &
+  c3_floorplan_job=$!
+  wait $c3_eq_job $c3_early_job $c3_floorplan_job
+else
+  for name in compact-equiv compact-early compact-floorplan; do
+    echo "FAIL $name (the compact outline's flow did not reach global placement)" >"$log/$name.status"
+  done
+fi
+wait $bench_job $throughput_job $eco_bench_job $vt_lock_job $g1_lock_job $c3_lock_job $hit_job
 
 # TALLY
-for name in sources bench throughput eco-bench vt-lock 1g-lock hit-latency flow equiv early floorplan 1g-flow 1g-equiv 1g-early 1g-floorplan; do
+checks="sources bench throughput eco-bench vt-lock 1g-lock hit-latency flow equiv early floorplan 1g-flow 1g-equiv 1g-early 1g-floorplan compact-lock
+  compact-flow compact-equiv compact-early compact-floorplan"
+for name in $checks; do
   line=$(cat "$log/$name.status" 2>/dev/null || echo "FAIL $name (no status)")
   echo "$line"
   case $line in
@@ -84,7 +107,7 @@ for name in sources bench throughput eco-bench vt-lock 1g-lock hit-latency flow 
     *) failed=$((failed + 1)) ;;
   esac
 done
-for name in sources bench throughput eco-bench vt-lock 1g-lock hit-latency flow equiv early floorplan 1g-flow 1g-equiv 1g-early 1g-floorplan; do
+for name in $checks; do
   if ! grep -q '^PASS' "$log/$name.status" 2>/dev/null; then
     echo "---- tail of $name"
     tail -n 25 "$log/$name.log" 2>/dev/null

@@ -19,6 +19,14 @@ def keepout_strap(text):
                    text, count=1, flags=re.S | re.M)
 
 
+def keepout_wire(text):
+    # One signal net routed on M3 through the keep-out, 10 um in from its corner.
+    die = re.search(r"^DIEAREA\s*\(\s*0\s+0\s*\)\s*\(\s*(\d+)\s+(\d+)\s*\)", text, re.M)
+    x, y = int(die.group(1)) - 10000, int(die.group(2)) - 10000
+    line = f"\n      NEW M3 ( {x - 2000} {y} ) ( {x + 2000} {y} )"
+    return re.subn(r"(^NETS \d+ ;.*?\+ ROUTED [^\n]*)", lambda match: match.group(1) + line, text, count=1, flags=re.S | re.M)
+
+
 def swapped_pins(text):
     # The places of the two westmost pins on the south edge traded.
     pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
@@ -48,7 +56,7 @@ def keepout_pin(text):
     return re.subn(r"(^  PIN VDD\n.*?^\s+LAYER M9 ;)", lambda match: match.group(1) + rect, text, count=1, flags=re.S | re.M)
 
 
-CASES = {"wide_die": wide_die, "keepout_strap": keepout_strap, "swapped_pins": swapped_pins, "keepout_pin": keepout_pin}
+CASES = {"wide_die": wide_die, "keepout_strap": keepout_strap, "keepout_wire": keepout_wire, "swapped_pins": swapped_pins, "keepout_pin": keepout_pin}
 
 
 def main():

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Builds and signs off the four releases, each with the project's own checks, one line per check
-# and a tally. Release 2.0 builds and signs off beside releases 1.0 to 1.2, whose files it does not
-# read. Every check runs, whatever the ones before gave.
+# Builds and signs off the five releases, each with the project's own checks, one line per check
+# and a tally. Releases 2.0 and 3.0 build and sign off beside releases 1.0 to 1.2, whose files they
+# do not read. Every check runs, whatever the ones before gave. RUN_NAME names the run in release
+# 3.0's IR map.
 set -u
 
 cd "$(dirname "$0")/.."
@@ -54,14 +55,28 @@ checks() {
   done
 }
 
-# RELEASE 2.0
-# The 1 GHz grade, from synthesis to its GDS, then its sign-off and own checks.
+# RELEASES 2.0 AND 3.0
+# The 1 GHz grade and the compact outline, each from synthesis to its GDS and hand-off views side by
+# side. Their sign-offs run one after the other beside those of releases 1.0 to 1.2, and each
+# one's own checks beside the next step.
 (
-  step 2.0 2.0-build make --no-print-directory 1g-gds
-  handoff 2.0 1g-handoff
+  (
+    step 2.0 2.0-build make --no-print-directory 1g-gds
+    handoff 2.0 1g-handoff
+  ) &
+  first=$!
+  step 3.0 3.0-build make --no-print-directory compact-gds
+  handoff 3.0 compact-handoff
+  wait $first
   signoff_run 2.0 signoff/mysore_vlpi_1g.toml "$grade_jobs"
   checks 2.0 1g-check-floorplan 1g-check-floorplan-routed 1g-check-targets 1g-scan-flush 1g-four-state 1g-hit-latency \
-    1g-clock-gating 1g-ir-map 1g-leakage
+    1g-clock-gating 1g-ir-map 1g-leakage &
+  first=$!
+  signoff_run 3.0 signoff/mysore_vlpi_compact.toml "$grade_jobs"
+  checks 3.0 compact-check-floorplan compact-check-floorplan-cases compact-check-floorplan-routed compact-check-targets \
+    compact-scan-flush compact-four-state compact-hit-latency compact-clock-gating compact-site-drop compact-sram-margin \
+    compact-ir-map
+  wait $first
 ) &
 grade=$!
 
@@ -91,8 +106,8 @@ wait $first $second $grade
 
 # TALLY
 echo
-cat "$log"/{1.0,1.1,1.2,2.0}.verdict 2>/dev/null
-cat "$log"/{1.0,1.1,1.2,2.0}.result
+cat "$log"/{1.0,1.1,1.2,2.0,3.0}.verdict 2>/dev/null
+cat "$log"/{1.0,1.1,1.2,2.0,3.0}.result
 passed=$(cat "$log"/*.result | grep -c '^PASS')
 failed=$(cat "$log"/*.result | grep -vc '^PASS')
 echo "$passed passed, $failed failed"
