@@ -1,0 +1,102 @@
+Known weaknesses
+================
+
+Mysore-VLPI has four releases. Releases 1.0 and 1.1 are signed off at
+800 MHz and release 2.0 at 1 GHz, while release 1.2 is open on its leakage
+goal. We list here what is closed for them and what stays open. Each open
+item has its cause in a run record or in the documents.
+
+Closed
+------
+
+- The specification, interface, review table and protocol models
+  (``make model``) for all four releases.
+- The full-size RTL and self-checking testbench, with twelve runs, coverage
+  and mutants above their bars, throughput at 16, 32 and 48 queue entries, and
+  BIST with a failing SRAM of each type, in the landing checks.
+- Releases 1.0 and 1.1, signed off and released (runs signoff-05,
+  release-1.0, signoff-06, release-1.1), and passed again in run signoff-08.
+  Release 1.2 as recorded in run signoff-07.
+- Release 2.0, with these parts:
+
+  - the plan in the specification with its review (G1 to G4, and the ten
+    cases GR1 to GR10 of a review of the section alone)
+  - synthesis at 1.0 ns with every constraint, clock gates from one bit and
+    RVT
+  - the record of ``BIST_FAIL`` behind a gate of its own (the one RTL change,
+    a patch in ``release-2.0/``)
+  - the floorplan with release 1.0's outline, pins, SRAM placement and grid
+  - placement, scan, tree, routing and GDS
+  - the worst paths by family at each run, the SRAM margin at 1.5 times the
+    typical view, and leakage by class at TT, SS and FF
+
+- The hit latency worst case, with a hit probed while doorbell checks are
+  pending (``make hit-latency``). The test was first seen to fail on a
+  pipeline two cycles longer.
+- The whole sign-off of release 2.0 in both modes at every corner, the
+  release run, and its own checks. These are the floorplan and scan targets,
+  Vt mix, insertion, port registers and clock slew, clock gating of the
+  record, scan flush of all eight chains, four-state reset, hit latency, IR
+  map, leakage and hand-off views. Each was seen to fail on a bad input, most
+  of them as sign-off faults.
+- Hand-off views of all four releases: GDS, abstract, netlists, SPEF per
+  corner, Liberty and standalone SDC per mode and corner, and the scan chains.
+
+Open
+----
+
+- Release 2.0's SRAM paths rest on typical-only views with the 10% derate.
+  Timed with the SRAMs at 1.5 times the view, the pending read-modify-write
+  misses by 33.4 ps (``make 1g-sram-margin``). It holds to about 1.37 times
+  (review case GR1). No SS view exists to settle it.
+- Release 2.0 keeps 2,357 of its 12,387 enable flops on a free clock with a
+  hold multiplexer, as synthesis decides (``make 1g-clock-gating``). These are
+  flags set and cleared bit by bit (valid, dirty, fill, LRU, the recount's
+  word lists) and registers whose enable is late or untimed (the ring crossing
+  words among them). Every register word that synthesis can gate is gated, and
+  the ``BIST_FAIL`` record always.
+- Release 2.0's setup is +48.3 ps at SS (run signoff-08), with the east and
+  west inputs and the pending write stage within 60 ps in the flow's timing.
+- Release 1.2 misses its leakage goal with 1.539 mW at TT against 0.792 mW,
+  half of release 1.1's (run signoff-07). The SRAMs' Liberty leakage
+  (1.418 mW, typical only) is beyond any swap. The goal stays in the pending
+  list (``tb/pending``), and release 1.2 is not released.
+- Release 1.2 leaves setup at +67.7 ps at SS (run signoff-07), near its
+  62.5 ps guard band.
+- The SRAMs' Liberty leakage (1.418 mW) is counted on top of the limits' SRAM
+  power when active in every release's power figure, which may count it twice.
+  It is left so that the releases' figures stay comparable.
+- Three mutants survive of 30 and two of 20 in control on release 2.0's copy,
+  the same as on release 1.1's (none in the changed record). The reasons come
+  from reading the RTL and are given in the verification note. They are not
+  proofs.
+- The bench counts the hit latency in edges (5, and 6 with the slip) and the
+  specification's cycle table one more. Held to 7, the edge count would pass
+  one added stage (review case GR10).
+- The instance count, 64,989 routed in release 2.0 (run signoff-08), is above
+  the plan's estimate of 48,000, though inside the limit of 96,000.
+- Hits behind a parked miss are bounded by the 15 free queue entries (review
+  case AR1).
+- The ECO of release 1.1 names the registers whose input logic the patch
+  changes from reading the patch, and only equivalence shows the list
+  complete. Its 41 new flops are ungated and see up to 47.7 ps of clock slew
+  (run release-1.1).
+- The clock trunks have double spacing but not double width, because M5 and M6
+  have no vias that wide.
+- Power and IR drop rest on typical-only SRAM views and leave out glitch
+  power, so they are estimates. The DRC deck does not judge the markers in the
+  rules that stock ASAP7 blocks also break.
+- ``BIST_FAIL`` keeps the first failure only. The four-state check covers
+  power-up, a burst, a drain and the exit from scan, not every reset offset.
+  The scan flush runs without cell delays.
+- The three corners' SPEF files hold the same wires, since ASAP7 has one set
+  of extraction rules. The shift-mode standalone constraints leave the clock
+  gates' test enables unknown, so that plain OpenSTA times the registers
+  behind them.
+- Sign-off's DRC deck judges 77 of the die's 384 windows, its sample for a die
+  of this size, in the release run too. Three more draws (``--seed`` 2, 3 and
+  4) found 0 violations. With the first they cover about 150 windows (see the
+  record of run release-2.0), and the rest are not judged.
+- The IR map has no sign-off fault item, because sign-off plants its faults
+  before its own run folder holds a report. Instead, ``make 1g-ir-map`` first
+  refuses a run folder without drop figures.

@@ -1,0 +1,229 @@
+Releases
+========
+
+Mysore-VLPI is the virtual LPI delivery engine of one I/O quadrant of a
+128-core server processor's interrupt translation service, a flat ASAP7 block
+with eleven SRAM macros. Release 1.0 is the block at 800 MHz. Release 1.1
+adds ``BIST_FAIL`` to it as an ECO, and release 1.2 swaps cells of
+release 1.1 to a higher threshold voltage. Release 2.0 is the 1 GHz speed
+grade. It has release 1.1's function, ``BIST_FAIL`` included, implemented
+anew from synthesis on and signed off at 1.0 ns at SS 0.63 V 100 C, in
+release 1.0's outline and with its pin positions, so that it takes
+release 1.0's place in the quadrant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - What it is
+     - Commit
+     - Configuration
+     - State
+     - Runs
+   * - 1.0
+     - the block at 800 MHz
+     - d27b8b1
+     - ``mysore_vlpi``
+     - signed off and released at 800 MHz, passed again
+     - signoff-05, release-1.0, signoff-08
+   * - 1.1
+     - release 1.0 with ``BIST_FAIL`` added as an ECO
+     - 3fd1bef
+     - ``mysore_vlpi_eco``
+     - signed off and released at 800 MHz, passed again
+     - signoff-06, release-1.1, signoff-08
+   * - 1.2
+     - release 1.1 with cells swapped to a higher threshold voltage
+     - b3346e4
+     - ``mysore_vlpi_vt``
+     - SIGNOFF OPEN on its leakage goal alone, not released
+     - signoff-07, signoff-08
+   * - 2.0
+     - release 1.1's function at 1 GHz in release 1.0's outline
+     - 7e6974c
+     - ``mysore_vlpi_1g``
+     - signed off and released at 1 GHz
+     - signoff-08, release-2.0
+
+Sources
+-------
+
+The frozen RTL and testbench of release 1.0 are in ``rtl/`` and ``tb/``, and
+release 1.1's patches in ``eco/``. All of them are locked. Release 2.0
+applies its one RTL change, ``release-2.0/record_gate.patch``, after the
+release 1.1 patches to a copy in ``build/1g``. It then runs release 1.0's
+stages on that copy with its own settings (``flow/1g/``) and constraints
+(``constraints/release-2.0/``).
+
+The specification (section Release 2.0) gives the plan for release 2.0, and
+the design review its cases (G1 to G4, GR1 to GR10). The integration notes
+are the integrator's guide, with a section on what changes with release 2.0.
+
+Sign-off of all four releases
+-----------------------------
+
+Release 2.0 is built from commit 7e6974c. We ran
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of that commit with an
+empty build folder and an empty HOME (run signoff-08). It built all four
+releases, release 2.0 from synthesis beside releases 1.0 to 1.2, with the
+hand-off views of each, and ran the whole sign-off and the own checks of each
+in 117 minutes. The outcome was as follows:
+
+- SIGNOFF PASS for release 2.0 (``mysore_vlpi_1g``, 30 checks), release 1.0
+  (30) and release 1.1 (31)
+- SIGNOFF OPEN for release 1.2 on its leakage goal alone, as recorded
+- 35 of 35 builds, hand-offs, sign-offs and own checks passed
+
+Then ``signoff run signoff/mysore_vlpi_1g.toml --release`` on that build (run
+release-2.0) gave SIGNOFF PASS with 31 checks, the record of 24 figures among
+them, with nothing open. The record of run release-2.0 keeps the report lines
+and the tries that failed, and the record of run 1g-01 the five layout runs
+that led there.
+
+Of the commits after 7e6974c, those that record release 2.0 change only run
+records, the README and the IR map, which that run drew. The landing checks
+(``make ci``) passed 15 of 15 in 9.4 minutes on a clean clone of 7e6974c with
+an empty HOME.
+
+Release 2.0
+-----------
+
+.. figure:: layout_2.0.png
+
+   Routed block of release 2.0 (run 1g-05), drawn by ``make 1g-picture`` from
+   the routed DEF. It shows the eleven SRAMs along the north edge (light), the
+   standard cells (grey, fill and decap cells left out), the M8 and M9 power
+   straps (the fine stripes), the northeast keep-out (red) and the signal pins
+   on all four edges, where release 1.0 has them.
+
+Limits are those of the 1 GHz configuration (``mysore_vlpi_1g``) and its
+locked limits. Figures are release 2.0's from run signoff-08 (commit 7e6974c,
+layout 1g-05), unless the last column names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+     - Run
+   * - setup, SS 0.63 V 100 C, func (1.0 ns) / shift (10 ns)
+     - 0 or better
+     - +48.3 ps / +496.9 ps
+     - signoff-08
+   * - hold, FF / SS / TT, both modes
+     - 0 or better
+     - +7.0 / +16.9 / +14.8 ps
+     - signoff-08
+   * - port budgets
+     - west 450 ps, east 680 ps, south 560 ps outside; ring, scan, test 4.5 ns
+     - met in both modes; worst ends +46.6 ps east, +57.7 ps south, +57.8 ps
+       west (flow)
+     - signoff-08, 1g-05
+   * - crossings and reset inputs
+     - at most 1.0 ns
+     - met; 81 crossings, each a synchronizer, a reset or a qualified word
+     - signoff-08
+   * - resident events
+     - at least 1.0 a cycle
+     - 1.0
+     - bench ``resident``
+   * - events on one pending bank
+     - at least 0.5 a cycle
+     - 0.5
+     - bench ``bank``
+   * - recount words
+     - at least 1.0 a cycle
+     - 1.0
+     - bench ``recount``
+   * - hit latency
+     - at most 7 cycles
+     - 5, and 6 with the starvation slip
+     - bench; ``make 1g-hit-latency``
+   * - power, workload window, TT
+     - none (SRAMs at 1 GHz: 1.875, 3.125, 1.25 mW)
+     - 40.98 mW, of which 26.7 mW in the SRAMs and 6.3 mW in the clock
+     - signoff-08
+   * - leakage, TT / SS / FF
+     - none; RVT where paths have room
+     - 1.512 mW at TT, of which 1.418 mW in the SRAMs; standard cells 93.9 /
+       671.0 / 59.0 uW
+     - signoff-08, ``make 1g-leakage``
+   * - static IR drop at the workload's power
+     - at most 2.4% (3% at 1.25 times)
+     - 0.79% VDD (5.52 mV), 0.82% VSS (5.73 mV) from seven VDD and seven VSS
+       bumps
+     - signoff-08
+   * - clock insertion, SS
+     - at most 300 ps
+     - 273.8 ps latest arrival, 217.2 ps mean
+     - 1g-05, signoff-08
+   * - port registers from the mean arrival
+     - at most 50 ps
+     - 11.7 ps at SS
+     - signoff-08
+   * - clock slew
+     - at most 60 ps at TT
+     - 25.4 ps at TT; 48.9 ps at the worst corner (``make 1g-check-targets``)
+     - signoff-08, 1g-05
+   * - SLVT share
+     - at most 28% of instances
+     - 4.3% of 64,989 (2,801); RVT 91.1%
+     - 1g-05, ``make 1g-check-targets``
+   * - clock gating
+     - every register with an enable, ``BIST_FAIL`` included
+     - 10,030 of 12,387 enable flops behind 1,229 gates, all 18 record flops
+       among them
+     - ``make 1g-clock-gating``
+   * - utilization
+     - 53% at start
+     - 58.6% routed
+     - signoff-08
+   * - die area, outline, pins
+     - at most 36,103.4 um2; release 1.0's
+     - 36,103 um2; abstract equal to release 1.0's
+     - signoff-08
+   * - signal layers
+     - M1 to M7
+     - M2 to M7
+     - signoff-08
+   * - router violations, DRC
+     - 0
+     - 0 and 0 in the deck's sample of 77 of 384 windows (83,609 markers of
+       stock-block rules not judged)
+     - signoff-08
+   * - coverage
+     - 90% of lines and branches
+     - 98.6% and 97.9%
+     - signoff-08
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 27 of 30 and 18 of 20
+     - signoff-08
+   * - instances
+     - limit 96,000
+     - 56,949 after synthesis, 64,989 placed and routed
+     - signoff-08
+
+The `IR map <ir_map_2.0.png>`_ of release 2.0 at the workload's peak, with
+the power behind it, was drawn by ``make 1g-ir-map`` from run signoff-08. The
+block is flat, so timing across a hierarchy does not apply to it.
+
+Releases 1.0 and 1.1
+--------------------
+
+Releases 1.0 (commit d27b8b1) and 1.1 (commit 3fd1bef) stay signed off at
+800 MHz. In run signoff-08 they rebuilt to the same abstract and timing models
+as the committed ones, byte for byte, and sign-off wrote the same figures for
+them as before. Release 1.1 signed off at +264 ps setup and +4.8 ps hold with
+33.8 mW of workload power. The figures of the 800 MHz releases are in the
+records of runs release-1.0 and release-1.1 and in the sign-off record
+(``runs/signoff.csv``).
+
+Release 1.2
+-----------
+
+Release 1.2 builds as recorded in run signoff-07. It is open on its leakage
+goal alone, which no swap can reach because the SRAMs leak more than half of
+release 1.1's figure. The row stays in the pending list (``tb/pending``), and
+the record of run release-1.2 keeps its figures.

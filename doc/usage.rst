@@ -1,0 +1,203 @@
+Using the repository
+====================
+
+Mysore-VLPI is built, checked and signed off with make from its own checkout.
+Release 1.0 is built from the RTL in ``rtl/``. Release 1.1 is an ECO on
+release 1.0's routed database and release 1.2 a swap on release 1.1's, while
+releases 2.0 and 3.0 are built from synthesis on a patched copy of the RTL,
+release 3.0 in an outline of its own. The test command is ``make ci``.
+
+Building
+--------
+
+The flow needs the installed tools described in
+`Tools <../tools/README.rst>`_, OpenROAD-flow-scripts with its ASAP7
+platform (``FLOW_HOME``), OpenROAD, ImageMagick for the picture, Verilator,
+Python 3 with NumPy and KLayout, and the ``signoff`` command, which is the
+project's sign-off. ``build/`` may be a link to a folder outside the checkout.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - the landing checks: bench, coverage and mutants through sign-off, the
+       patched copy's bench, the locked files of the release 1.2 and 2.0
+       configurations, the lock check of release 3.0's, throughput at three
+       queue depths, the hit latency test, and for releases 1.0, 2.0 and 3.0
+       side by side the flow to global placement, equivalence, early sign-off
+       and the floorplan check (with release 3.0's bad cases); ends with a
+       tally
+   * - ``make place``
+     - synthesis, floorplan, grid, scan and global placement into
+       ``build/flow/``
+   * - ``make route``, ``make gds``
+     - clock tree, routing and the merged GDS; routing ends with the worst
+       paths of each mode and of the known risks in
+       ``build/flow/route/worst_paths.txt``
+   * - ``make worst-paths``, ``make hold-classes``
+     - the worst-path report again, and hold-critical ends and hold cells by
+       class at each stage
+   * - ``make signoff``
+     - release 1.0's layout to GDS, the release 1.1 ECO on it and the
+       release 1.2 swap on that, and beside them releases 2.0 and 3.0 from
+       synthesis to GDS; the hand-off views of all five, then the whole
+       sign-off and the own checks of each, with a tally. ``RUN_NAME`` names
+       the run in release 3.0's IR map, ``SIGNOFF_ARGS=--record`` renews
+       ``runs/signoff.csv``, and a release run is
+       ``signoff run CONFIG --release`` on that build
+   * - ``make handoff``
+     - GDS, LEF, netlists, SPEF for each corner, SDC and Liberty for each mode
+       and corner, and the scan chains into ``build/handoff/``, then the view
+       check
+   * - ``make release-views``
+     - copies the checked LEF and Liberty into ``views/``
+   * - ``make throughput``
+     - the bank and resident runs at 16, 32 and 48 queue entries with the
+       simulator
+   * - ``make scan-flush``, ``make four-state``, ``make check-targets``
+     - the own checks, one at a time
+   * - ``make BUILT_ONLY=1 scan-flush`` (and the other own checks)
+     - the check again on the files already built, remaking no stage before
+       it
+   * - ``make ir-map``, ``make picture``
+     - release 1.0's IR map and layout picture, written over release 3.0's in
+       ``doc/``
+   * - ``make bench``
+     - the testbench runs, coverage and mutants through sign-off
+   * - ``make eco``
+     - the patched copy in ``build/eco/``, its synthesis, the ECO stage on
+       release 1.0's routed database and the GDS
+   * - ``make eco-bench``
+     - the patched copy's bench, coverage and mutants through sign-off, after
+       the bench fails on a bad copy
+   * - ``make eco-handoff``, ``make eco-views``
+     - release 1.1's hand-off views into ``build/eco/handoff/``, and its
+       timing models into ``views/release-1.1/``
+   * - ``make eco-frozen``
+     - the frozen-layout exceptions of the ECO configuration, from the ECO's
+       own report
+   * - ``make eco-scan-flush``, ``make eco-four-state``,
+       ``make eco-check-targets``, ``make eco-check-floorplan``,
+       ``make eco-ir-map``, ``make eco-picture``
+     - the own checks, the IR map and the layout picture on release 1.1
+   * - ``make vt``
+     - the release 1.2 swap on release 1.1's routed database, the GDS, and
+       each mode's check against release 1.1
+   * - ``make vt-handoff``, ``make vt-views``
+     - release 1.2's hand-off views into ``build/vt/handoff/``, and its timing
+       models into ``views/release-1.2/``
+   * - ``make vt-leakage``, ``make vt-leakage-bound``
+     - leakage by class at TT, SS and FF for releases 1.1 and 1.2 and its
+       check (after both sign-off runs), and release 1.1 with every standard
+       cell at RVT
+   * - ``make vt-compare-models``
+     - release 1.2's timing models against release 1.1's, arc by arc
+   * - ``make vt-scan-flush``, ``make vt-four-state``,
+       ``make vt-check-targets``, ``make vt-check-floorplan``,
+       ``make vt-ir-map``
+     - the own checks and the IR map on release 1.2
+   * - ``make 1g-place``, ``make 1g-route``, ``make 1g-gds``
+     - release 2.0's patched copy in ``build/1g``, its synthesis at 1.0 ns and
+       the stages of release 1.0 on it with the grade's settings, to the merged
+       GDS; ``make 1g-STAGE`` runs the stages that ``flow/1g.mk`` lists for the
+       grade
+   * - ``make 1g-handoff``, ``make 1g-views``
+     - release 2.0's hand-off views into ``build/1g/handoff/``, and its timing
+       models into ``views/release-2.0/``
+   * - ``make 1g-check-floorplan``, ``make 1g-check-floorplan-routed``,
+       ``make 1g-check-targets``, ``make 1g-scan-flush``,
+       ``make 1g-four-state``, ``make 1g-clock-gating``, ``make 1g-ir-map``,
+       ``make 1g-picture``
+     - the own checks, the IR map and the layout picture on release 2.0
+   * - ``make hit-latency``, ``make 1g-hit-latency``
+     - resident hits probed while doorbell checks are pending, on
+       release 1.1's and release 2.0's RTL
+   * - ``make 1g-sram-margin``, ``make 1g-leakage``
+     - release 2.0 timed with the SRAMs at 1.5 times the typical view, and its
+       leakage by class at TT, SS and FF (after its sign-off run)
+   * - ``make compact-place``, ``make compact-route``, ``make compact-gds``
+     - release 3.0's copy in ``build/compact``, its synthesis at 1.0 ns and
+       the shared stages with the compact outline's settings
+       (``flow/compact/``), to the merged GDS; ``make compact-STAGE`` runs the
+       stages that ``flow/compact.mk`` lists
+   * - ``make compact-check-floorplan``,
+       ``make compact-check-floorplan-cases``,
+       ``make compact-check-floorplan-routed``
+     - the floorplan check of the placed and routed layout (slot, pin order,
+       keep-out on M1 to M9), and its bad cases
+   * - ``make compact-handoff``, ``make compact-views``
+     - release 3.0's hand-off views into ``build/compact/handoff/``, and its
+       abstract and timing models into ``views/release-3.0/``
+   * - ``make compact-check-targets``, ``make compact-scan-flush``,
+       ``make compact-four-state``, ``make compact-hit-latency``,
+       ``make compact-clock-gating``, ``make compact-sram-margin``
+     - the own checks on release 3.0
+   * - ``make compact-band``, ``make compact-site-drop``
+     - the cell area and mouth crossings of each channel, and the flow's drop
+       at each bump site on the placed grid against release 2.0's
+   * - ``make compact-ir-map RUN_NAME=NAME``, ``make compact-picture``
+     - release 3.0's IR map from its sign-off run, titled with the run's
+       name, and its layout picture, into ``doc/``
+   * - ``make model``
+     - the protocol models (outside CI, needs the Debian package rumur)
+
+Layout of the repository
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - the design of release 1.0, one module per file; ``files.f`` gives the
+       order
+   * - ``tb/``
+     - release 1.0's reference model, AXI memory and monitor, SRAM models,
+       testbench, scan flush and four-state benches, and the pending list
+   * - ``eco/``
+     - release 1.1's patches to the RTL and testbench, and the patched copy's
+       ``design.json``
+   * - ``release-2.0/``
+     - release 2.0's RTL patch, applied after release 1.1's, and its copy's
+       ``design.json``
+   * - ``release-3.0/``
+     - release 3.0's ``design.json`` (release 2.0's copy in its own folder)
+   * - ``model/``
+     - protocol models
+   * - ``constraints/``
+     - one constraints file per mode, and release 2.0's in ``release-2.0/``
+   * - ``flow/``
+     - floorplan, grid, scan, clock tree, routing, report, ECO, swap and
+       hand-off scripts and settings; release 2.0's settings and pin script in
+       ``1g/``, release 3.0's in ``compact/``
+   * - ``tools/``
+     - everything that names the tool set, with versions, hooks and log
+       excerpts
+   * - ``scripts/``
+     - own checks and generators
+   * - ``signoff/``
+     - sign-off configurations of the five releases, their shared parts, the
+       ECO's frozen-layout exceptions and the locked limits of 800 MHz,
+       1 GHz and the compact outline
+   * - ``views/``
+     - the abstract and release 1.0's timing models (``make handoff``),
+       release 1.1's in ``release-1.1/`` (``make eco-handoff``), release 1.2's
+       in ``release-1.2/`` (``make vt-handoff``), release 2.0's in
+       ``release-2.0/`` (``make 1g-handoff``) and release 3.0's abstract and
+       timing models in ``release-3.0/`` (``make compact-views``)
+   * - ``doc/``
+     - specification, interface, review, verification, models, integration,
+       releases, usage, known weaknesses, pictures
+   * - ``runs/``
+     - the table of runs, the sign-off record and a record of each run that
+       decided something
+   * - ``tests/cases/``
+     - inputs the project writes for its own checks
+   * - ``tests/hit_latency/``
+     - the test that probes hits while doorbell checks are pending
