@@ -55,6 +55,11 @@ checks() {
   done
 }
 
+# PATCHED COPIES
+# The release 1.1 copy and the copies of releases 2.0 and 3.0 are written once, ahead of the chains
+# that read them, since two chains writing one copy at once broke its patches.
+step 2.0 sources make --no-print-directory eco-sources 1g-sources compact-sources
+
 # RELEASES 2.0 AND 3.0
 # The 1 GHz grade and the compact outline, each from synthesis to its GDS and hand-off views side by
 # side. Their sign-offs run one after the other beside those of releases 1.0 to 1.2, and each
