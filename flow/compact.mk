@@ -5,7 +5,7 @@
 C3_DIR      = build/compact
 C3_CONFIG   = signoff/mysore_vlpi_compact.toml
 C3_STAGES   = synth floorplan place equiv early check-floorplan cts route gds worst-paths hold-classes \
-              check-targets handoff scan-flush four-state hit-latency power-sources drop-estimate picture
+              check-targets check-targets-cases handoff scan-flush four-state hit-latency power-sources drop-estimate picture
 C3_MAKE     = $(MAKE) --no-print-directory GRADE=compact
 
 .PHONY: compact-sources compact-lock $(addprefix compact-,$(C3_STAGES))

@@ -296,6 +296,21 @@ check-targets:
 	$(PYTHON) scripts/check_targets.py --def $(ROUTED_DEF) --clock-report $(TARGETS_CLOCK_REPORT) \
 	    $(TARGETS_LEFS) $(TARGETS_ARGS) > $(TARGETS_DIR)/targets.txt; status=$$?; cat $(TARGETS_DIR)/targets.txt; exit $$status
 
+# A clock report with the insertion, the port registers' offset and the clock slew each over its
+# limit must fail the clock targets.
+.PHONY: check-targets-cases
+check-targets-cases:
+	mkdir -p $(TARGETS_DIR)/cases
+	awk '$$1 == "slow" { $$3 = "320.0"; $$8 = "55.0" } /^largest clock slew/ { $$(NF - 1) = "65.0" } { print }' \
+	    $(TARGETS_CLOCK_REPORT) > $(TARGETS_DIR)/cases/clock_tree.txt
+	$(PYTHON) scripts/check_targets.py --def $(ROUTED_DEF) --clock-report $(TARGETS_DIR)/cases/clock_tree.txt \
+	    $(TARGETS_LEFS) $(TARGETS_ARGS) > $(TARGETS_DIR)/cases/targets.txt; test $$? -eq 1 \
+	    && grep -q "^insertion_delay_slow .* FAIL$$" $(TARGETS_DIR)/cases/targets.txt \
+	    && grep -q "^port_register_offset_slow .* FAIL$$" $(TARGETS_DIR)/cases/targets.txt \
+	    && grep -q "^clock_slew_worst_corner .* FAIL$$" $(TARGETS_DIR)/cases/targets.txt \
+	    || { cat $(TARGETS_DIR)/cases/targets.txt; echo "the check passed a clock over its limits"; exit 1; }
+	grep "FAIL$$" $(TARGETS_DIR)/cases/targets.txt
+
 # HAND-OFF VIEWS
 # Abstract, netlists, parasitics, standalone constraints, timing models and the scan chains of the
 # finished layout, for chip integration. Every session loads one corner alone: with the slow

@@ -78,7 +78,7 @@ step 2.0 sources make --no-print-directory eco-sources 1g-sources compact-source
     1g-clock-gating 1g-ir-map 1g-leakage &
   first=$!
   signoff_run 3.0 signoff/mysore_vlpi_compact.toml "$grade_jobs"
-  checks 3.0 compact-check-floorplan compact-check-floorplan-cases compact-check-floorplan-routed compact-check-targets \
+  checks 3.0 compact-check-floorplan compact-check-floorplan-cases compact-check-floorplan-routed compact-check-targets compact-check-targets-cases \
     compact-scan-flush compact-four-state compact-hit-latency compact-clock-gating compact-site-drop compact-sram-margin \
     compact-ir-map
   wait $first
