@@ -1,16 +1,16 @@
 Known weaknesses
 ================
 
-Mysore-VLPI has four releases. Releases 1.0 and 1.1 are signed off at
-800 MHz and release 2.0 at 1 GHz, while release 1.2 is open on its leakage
-goal. We list here what is closed for them and what stays open. Each open
+Mysore-VLPI has five releases. Releases 1.0 and 1.1 are signed off at
+800 MHz and releases 2.0 and 3.0 at 1 GHz, while release 1.2 is open on its
+leakage goal. We list here what is closed for them and what stays open. Each open
 item has its cause in a run record or in the documents.
 
 Closed
 ------
 
 - The specification, interface, review table and protocol models
-  (``make model``) for all four releases.
+  (``make model``) for all five releases.
 - The full-size RTL and self-checking testbench, with twelve runs, coverage
   and mutants above their bars, throughput at 16, 32 and 48 queue entries, and
   BIST with a failing SRAM of each type, in the landing checks.
@@ -39,12 +39,44 @@ Closed
   record, scan flush of all eight chains, four-state reset, hit latency, IR
   map, leakage and hand-off views. Each was seen to fail on a bad input, most
   of them as sign-off faults.
-- Hand-off views of all four releases: GDS, abstract, netlists, SPEF per
+- Release 3.0 in the compact outline, with its plan in the specification and
+  its reviews (C1 to C5, R3-1 to R3-9), its own floorplan, pins, band, bump
+  sites, grid, tree, routing and GDS (run c3-02), the whole sign-off and the
+  release run (runs signoff-09 and release-3.0), and its own checks: slot,
+  pin order, keep-out on every layer, targets, scan flush, four-state reset,
+  hit latency, clock gating of the record, drop at each site, SRAM margin and
+  the IR map.
+- Hand-off views of all five releases: GDS, abstract, netlists, SPEF per
   corner, Liberty and standalone SDC per mode and corner, and the scan chains.
 
 Open
 ----
 
+- Release 3.0 starts at 61.5% utilization (cells and SRAM outlines over the
+  core), against the requirements' 53% at RTL freeze. The outline is set by
+  the quadrant's slot and the area goal instead, a departure that the
+  specification states (section Release 3.0).
+- Release 3.0's worst drop point lies in channel V, the narrowest channel,
+  on both rails (1.24% VDD and 1.41% VSS at the workload, run signoff-09),
+  against release 2.0's 0.79% and 0.82%. The likely cause, few logic straps
+  over the channel's rows, was not confirmed from the grid's shapes.
+- The bump source generator takes every M9 strap whose centre line lies
+  under a pad, so one of the three straps under each 16 um pad counts though
+  it lies 0.8 um past the pad's edge (review case R3-7). The drop figures of
+  every release rest on that.
+- The band report counts a net at a channel's mouth only where a cell in the
+  channel joins logic south of the band, so nets from an SRAM pin straight to
+  the south logic are counted in no channel (review case R3-2). Release 3.0's
+  channel widths rest on those counts and on the routed result.
+- Release 3.0's first select stage (family 2b) is its worst family at
+  +40.5 ps in the flow. It was not reported bank by bank (review case R3-6).
+- No bump of release 3.0 lies over the monitor's keep-out. The quadrant must
+  feed the monitor from outside the block, and no check of the block can show
+  that it does (review case R3-4); the integration notes say so.
+- Release 3.0's DRC sample covers 66 of the die's 330 windows, and the rest
+  are not judged.
+- Release 3.0's SRAM margin (+4.6 ps on the pending read-modify-write at 1.5
+  times the view) rests on the same typical-only views as release 2.0's.
 - Release 2.0's SRAM paths rest on typical-only views with the 10% derate.
   Timed with the SRAMs at 1.5 times the view, the pending read-modify-write
   misses by 33.4 ps (``make 1g-sram-margin``). It holds to about 1.37 times

@@ -856,6 +856,47 @@ Release 2.0's configuration plants these in the grade's build:
      - ``make 1g-clock-gating``
      - ``GATING FAIL (u_mbist.record_*)``
 
+Release 3.0's configuration plants these in the compact outline's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - Line printed
+   * - chain 4 of the routed netlist cut in its middle
+     - ``make compact-scan-flush``
+     - ``scan_chains: chain 4: 0 scan paths leave net ...``
+   * - ``rd_db_valid`` without its reset in the copy of the output queue
+     - ``make compact-four-state``
+     - ``UNKNOWN rd_db_valid``
+   * - every LVT and RVT cell of the routed DEF changed to its SLVT twin
+     - ``make compact-check-targets``
+     - ``TARGETS FAIL (slvt_share``
+   * - the first SRAM of the placed DEF turned to S
+     - ``make compact-check-floorplan``
+     - ``... is S, not R0 (N) or MY (FN)``
+   * - a VDD strap on M9 run through the keep-out of the routed DEF
+     - ``make compact-check-floorplan-routed``
+     - ``MISS supply wire on M9 in the keep-out``
+   * - the routed DEF's die widened to 230 x 134.72 um
+     - ``make compact-check-floorplan-routed``
+     - ``MISS die 230 x 134.72 um does not fit the slot``
+   * - a VDD shape on M9 in the keep-out of the hand-off LEF
+     - ``make compact-handoff`` (view check)
+     - ``MISS LEF: VDD has a shape on M9 in the keep-out``
+   * - the record's ``record_valid`` flop clocked straight from ``clk``
+     - ``make compact-clock-gating``
+     - ``GATING FAIL (u_mbist.record_*)``
+
+Four checks of release 3.0 carry their bad cases in their own make targets:
+the floorplan cases (a die outside the slot, an M9 strap in the keep-out and
+two south pins swapped, ``make compact-check-floorplan-cases``), a signal wire
+on M3 in the keep-out (``make compact-check-floorplan-routed``), a clock report
+with insertion, port register offset and clock slew over their limits
+(``make compact-check-targets-cases``), and a layout with a pad over the
+keep-out, which the source generator must refuse (``make compact-power-sources``).
+
 The grade's IR map reads its own sign-off run folder, which holds no report
 while sign-off plants faults, so it has no fault item. ``make ir-map`` and its
 variants first refuse a run folder whose report has no drop figures. The hit

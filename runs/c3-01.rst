@@ -265,8 +265,12 @@ the pin's way to the ingress queue.
 
 The SRAM margin (``make compact-sram-margin``: SS with the SRAMs' late delay
 and checks at 1.5 times their typical view) is +4.6 ps on the pending
-read-modify-write, against -33.4 ps in release 2.0. The wider channel B
-shortens the bank-to-bank path by 38 ps.
+read-modify-write, against -33.4 ps for release 2.0 (``make 1g-sram-margin``
+on the same working build). The worst path's cells take 846.8 ps, from pending
+bank 0's read data to bank 2's write data, against 901.8 ps from bank 0 to
+itself in release 2.0. We take the gain to come from the wider channel B,
+which gives the merge logic room beside the banks; the two paths were not
+compared stage by stage.
 
 The targets check passed (``make compact-check-targets``):
 
@@ -289,6 +293,59 @@ on M3 in the keep-out:
 
 The clock gating check of the failure record and the hand-off views check
 (keep-out free of every shape on every layer of the abstract) passed.
+
+Sign-off on the working build (c3-02-signoff)
+---------------------------------------------
+
+Before the clean-clone run, ``signoff run signoff/mysore_vlpi_compact.toml -j 6``
+ran on the working build of c3-02 (commit 99edbed). Every check passed but
+the record, which has no row for the configuration until a run with
+``--record``:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 724 s
+   PASS  ir           2 of 2 items passed, 965 s
+   PASS  drc          3 of 3 items passed, 1413 s
+   PASS  faults       8 of 8 items passed, 123 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for mysore_vlpi_compact: run once with --record, and commit it
+   SIGNOFF FAIL mysore_vlpi_compact (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 2.0 (signoff-08)
+     - Release 3.0 (c3-02-signoff)
+   * - setup, SS, func / shift
+     - +48.3 / +496.9 ps
+     - +42.9 / +466.1 ps
+   * - hold, FF / SS / TT
+     - +7.0 / +16.9 / +14.8 ps
+     - +9.2 / +32.4 / +17.6 ps
+   * - power at the workload, TT
+     - 40.98 mW
+     - 41.11 mW
+   * - static drop, VDD / VSS
+     - 0.79% / 0.82%
+     - 1.24% (8.68 mV) / 1.41% (9.87 mV)
+   * - die area
+     - 36,103 um2
+     - 30,994 um2
+   * - DRC windows judged
+     - 77 of 384
+     - 66 of 330
+
+The flow read +9.8 ps of hold at FF and sign-off +9.2 ps, a gap of 0.6 ps, so
+the 9 ps repair margin left 2.2 ps above release 2.0's +7.0 ps. The worst
+point of both rails lies in channel V, between the tag array and the vPE
+ways, about 100 um up from the south edge and about 25 um from the nearest
+sites of each rail. The likely cause is that the channel's rows, 6.6 um wide
+between two SRAM halos, are reached by few straps of the logic grid and draw
+along their followpins; this was not confirmed from the grid's shapes. The
+point stays within the 2.4% limit, and the IR map of the sign-off run shows
+it.
 
 Not run, or not judged
 ----------------------

@@ -54,3 +54,8 @@ signoff-08-t3,a7f5618,sign-off,0.0483,0.0,0.0070,0,0,10025.3,64989,third try of 
 signoff-08,7e6974c,sign-off,0.0483,0.0,0.0070,0,0,10025.3,64989,make signoff --record on a clean clone: SIGNOFF PASS for release 2.0 (30 checks) 1.0 (30) and 1.1 (31); OPEN for 1.2 on its leakage goal as recorded; 35 of 35 steps and own checks pass; power 40.98 mW; drop 0.82%
 release-2.0,7e6974c,sign-off,0.0483,0.0,0.0070,0,0,10025.3,64989,signoff run --release of the 1 GHz configuration on the signoff-08 build: SIGNOFF PASS with 31 checks; record holds 24 figures
 drc-seeds-2.0,7e6974c,sign-off,,,,,0,10025.3,64989,three more DRC draws on the signoff-08 build (signoff run --only drc --seed 2 3 4): 0 violations in each; about 150 of 384 windows judged with the first draw
+c3-01,82ebc09+,floorplan,,,,,,,,compact outline floorplan trial before the layout runs: 941 pins in release 1.0's order; M8 and M9 cut at the keep-out; 65.8% at the floorplan; build folder lost with its machine
+c3-02,9453eac,route,0.0396,0.0,0.0098,0,0,10032.3,64846,first layout of the compact outline (30994 um2): release 2.0's netlist byte for byte; placed +12.3 ps; tree 269.4 ps; 3.8% SLVT; SRAM margin +4.6 ps; kept
+c3-02-signoff,99edbed,sign-off,0.0429,0.0,0.0092,0,0,10032.3,64846,signoff run of the compact configuration on the c3-02 working build: 30 checks passed; failed only on the record (no row before a --record run); power 41.11 mW; drop 1.24% VDD and 1.41% VSS
+ci-c3,99edbed,ci,,,,,,,,make ci on a clean clone with an empty HOME: 20 of 20 in 9.3 minutes with release 3.0's lock check and placement
+signoff-09-t1,18cbf6e,sign-off,,,,,,,,first try of make signoff --record on a clean clone: releases 2.0 and 3.0 both wrote the release 1.1 copy at once and broke its patches; stopped; not counted
