@@ -9,7 +9,10 @@ release 1.1 to a higher threshold voltage. Release 2.0 is the 1 GHz speed
 grade. It has release 1.1's function, ``BIST_FAIL`` included, implemented
 anew from synthesis on and signed off at 1.0 ns at SS 0.63 V 100 C, in
 release 1.0's outline and with its pin positions, so that it takes
-release 1.0's place in the quadrant.
+release 1.0's place in the quadrant. Release 3.0 is release 2.0 in a 3:2
+outline of 30,994 um2, 14% smaller, with its own pins, bump sites, grid and
+abstract.
+
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +47,12 @@ release 1.0's place in the quadrant.
      - ``mysore_vlpi_1g``
      - signed off and released at 1 GHz
      - signoff-08, release-2.0
+   * - 3.0
+     - release 2.0 in the compact outline (214.164 x 144.72 um)
+     - 92a9c6c
+     - ``mysore_vlpi_compact``
+     - signed off and released at 1 GHz
+     - signoff-09, release-3.0
 
 Sources
 -------
@@ -53,14 +62,41 @@ release 1.1's patches in ``eco/``. All of them are locked. Release 2.0
 applies its one RTL change, ``release-2.0/record_gate.patch``, after the
 release 1.1 patches to a copy in ``build/1g``. It then runs release 1.0's
 stages on that copy with its own settings (``flow/1g/``) and constraints
-(``constraints/release-2.0/``).
+(``constraints/release-2.0/``). Release 3.0 takes release 2.0's copy into
+``build/compact`` and runs the same stages with the compact outline's
+settings (``flow/compact/``) and release 2.0's constraints.
 
-The specification (section Release 2.0) gives the plan for release 2.0, and
-the design review its cases (G1 to G4, GR1 to GR10). The integration notes
-are the integrator's guide, with a section on what changes with release 2.0.
+The specification (sections Release 2.0 and Release 3.0) gives the plans for
+releases 2.0 and 3.0, and the design review their cases (G1 to G4 and GR1 to
+GR10, C1 to C5 and R3-1 to R3-9). The integration notes are the integrator's
+guide, with a section on what changes with each of them.
 
-Sign-off of all four releases
+Sign-off of all five releases
 -----------------------------
+
+Release 3.0 is built from commit 92a9c6c. We ran
+``make signoff RUN_NAME=signoff-09 SIGNOFF_ARGS=--record`` on a clean clone of
+that commit with an empty build folder and an empty HOME (run signoff-09). It
+wrote the patched copies once, built all five releases, releases 2.0 and 3.0
+from synthesis beside releases 1.0 to 1.2, with the hand-off views of each,
+and ran the whole sign-off and the own checks of each in 96 minutes on 15
+cores. The outcome was as follows:
+
+- SIGNOFF PASS for release 3.0 (``mysore_vlpi_compact``, 30 checks), release
+  2.0 (30), release 1.0 (30) and release 1.1 (31)
+- SIGNOFF OPEN for release 1.2 on its leakage goal alone, as recorded
+- 50 of 50 builds, hand-offs, sign-offs and own checks passed
+- the routed DEFs and netlists of releases 1.0 to 2.0 equal those of run
+  signoff-08 byte for byte, and sign-off wrote the same figures for them
+
+Then ``signoff run signoff/mysore_vlpi_compact.toml --release`` on that build
+(run release-3.0) gave SIGNOFF PASS with 31 checks, the record of 24 figures
+among them, with nothing open. The record of run release-3.0 keeps the
+report lines and the try that failed, and the record of runs c3-01 and c3-02
+the layout runs that led there.
+
+Sign-off of release 2.0
+-----------------------
 
 Release 2.0 is built from commit 7e6974c. We ran
 ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of that commit with an
@@ -84,6 +120,121 @@ Of the commits after 7e6974c, those that record release 2.0 change only run
 records, the README and the IR map, which that run drew. The landing checks
 (``make ci``) passed 15 of 15 in 9.4 minutes on a clean clone of 7e6974c with
 an empty HOME.
+
+Release 3.0
+-----------
+
+.. figure:: layout.png
+
+   Routed block of release 3.0 (run c3-02), drawn by ``make compact-picture``
+   from the routed DEF. It shows the eleven SRAMs along the north edge
+   (light), the standard cells (grey), the M8 and M9 power straps stopping at
+   the northeast keep-out (red), and the signal pins on all four edges in
+   release 1.0's order.
+
+Limits are those of the compact configuration (``mysore_vlpi_compact``) and
+its locked limits, and the project's own targets. Figures are from run
+signoff-09 (commit 92a9c6c, layout c3-02) unless the last column names
+another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+     - Run
+   * - die area, outline
+     - at most 31,000 um2; inside the slot of 214.2 x 144.8 um, long sides
+       north and south
+     - 30,994 um2; 214.164 x 144.72 um
+     - signoff-09, ``make compact-check-floorplan``
+   * - setup, SS 0.63 V 100 C, func (1.0 ns) / shift (10 ns)
+     - 0 or better
+     - +42.9 ps / +466.1 ps
+     - signoff-09
+   * - hold, FF / SS / TT, both modes
+     - 0 or better; at least release 2.0's +7.0 ps at FF
+     - +9.2 / +32.4 / +17.6 ps
+     - signoff-09
+   * - port budgets
+     - west 450 ps, east 680 ps, south 560 ps outside; ring, scan, test 4.5 ns
+     - met in both modes; worst ends +46.0 ps east, +68.9 ps south, +41.9 ps
+       west (flow)
+     - signoff-09, c3-02
+   * - resident events, events on one pending bank, recount words
+     - at least 1.0, 0.5 and 1.0 a cycle
+     - 1.0, 0.5 and 1.0
+     - signoff-09 (bench)
+   * - hit latency
+     - at most 7 cycles
+     - 5, and 6 with the starvation slip
+     - signoff-09, ``make compact-hit-latency``
+   * - power, workload window, TT
+     - none (SRAMs at 1 GHz: 1.875, 3.125, 1.25 mW)
+     - 41.11 mW
+     - signoff-09
+   * - static IR drop at the workload's power
+     - at most 2.4% (3% at 1.25 times)
+     - 1.24% VDD (8.68 mV), 1.41% VSS (9.87 mV) from six VDD and six VSS
+       sites
+     - signoff-09
+   * - drop at each site on the placed grid (flow, default activity)
+     - compared with release 2.0
+     - worst 1.66% VDD and 1.54% VSS, against 1.35% and 1.14%
+     - c3-02, ``make compact-site-drop``
+   * - clock insertion, SS
+     - at most 300 ps
+     - 269.4 ps
+     - c3-02, ``make compact-check-targets``
+   * - port registers from the mean arrival
+     - at most 50 ps
+     - 13.3 ps at SS, 9.2 ps at FF
+     - c3-02
+   * - clock slew
+     - at most 60 ps at TT and the worst corner
+     - 47.3 ps at the worst corner
+     - c3-02
+   * - SLVT share
+     - at most 28% of instances
+     - 3.8% of 64,846
+     - c3-02
+   * - clock gating of the failure record
+     - every ``BIST_FAIL`` record flop behind a gate
+     - all 18
+     - ``make compact-clock-gating``
+   * - keep-out
+     - no cell and no shape of the block on M1 to M9
+     - none, placed and routed; the abstract open on every layer
+     - ``make compact-check-floorplan-routed``, ``make compact-handoff``
+   * - pins
+     - release 1.0's edges, layers and order
+     - 121 west, 84 east, 698 south, 38 north, in order
+     - ``make compact-check-floorplan``
+   * - utilization
+     - reported (53% at the start for releases 1.0 to 2.0)
+     - 61.5% at synthesis, 67.1% placed, 68.0% routed
+     - c3-02
+   * - SRAM margin (1.5 times the view, pending read-modify-write)
+     - a report; release 2.0 read -33.4 ps
+     - +4.6 ps
+     - c3-02, ``make compact-sram-margin``
+   * - signal layers
+     - M1 to M7
+     - within M7
+     - signoff-09
+   * - router violations, DRC
+     - 0
+     - 0 and 0 in the deck's sample of 66 of 330 windows
+     - signoff-09
+   * - instances
+     - limit 96,000
+     - 56,949 after synthesis, 64,846 placed and routed
+     - signoff-09
+
+The `IR map <ir_map.png>`_ of release 3.0 at the workload's peak, with the
+power behind it, was drawn by ``make compact-ir-map`` from run signoff-09,
+whose name its title gives.
 
 Release 2.0
 -----------

@@ -59,3 +59,5 @@ c3-02,9453eac,route,0.0396,0.0,0.0098,0,0,10032.3,64846,first layout of the comp
 c3-02-signoff,99edbed,sign-off,0.0429,0.0,0.0092,0,0,10032.3,64846,signoff run of the compact configuration on the c3-02 working build: 30 checks passed; failed only on the record (no row before a --record run); power 41.11 mW; drop 1.24% VDD and 1.41% VSS
 ci-c3,99edbed,ci,,,,,,,,make ci on a clean clone with an empty HOME: 20 of 20 in 9.3 minutes with release 3.0's lock check and placement
 signoff-09-t1,18cbf6e,sign-off,,,,,,,,first try of make signoff --record on a clean clone: releases 2.0 and 3.0 both wrote the release 1.1 copy at once and broke its patches; stopped; not counted
+signoff-09,92a9c6c,sign-off,0.0429,0.0,0.0092,0,0,10032.3,64846,make signoff --record on a clean clone: SIGNOFF PASS for release 3.0 (30 checks) 2.0 (30) 1.0 (30) and 1.1 (31); OPEN for 1.2 on its leakage goal as recorded; 50 of 50 steps and own checks pass in 96 minutes; releases 1.0 to 2.0 rebuilt byte for byte; power 41.11 mW; drop 1.24% VDD 1.41% VSS
+release-3.0,92a9c6c,sign-off,0.0429,0.0,0.0092,0,0,10032.3,64846,signoff run --release of the compact configuration on the signoff-09 build: SIGNOFF PASS with 31 checks; record holds 24 figures

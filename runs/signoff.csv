@@ -43,6 +43,28 @@ mysore_vlpi_1g,setup_slack_ns,0.048323
 mysore_vlpi_1g,synth_cells,56949
 mysore_vlpi_1g,timed_endpoints,58308
 mysore_vlpi_1g,wire_length_um,547825
+mysore_vlpi_compact,bench_bank_events_per_cycle,0.5
+mysore_vlpi_compact,bench_cycles,16253
+mysore_vlpi_compact,bench_hit_latency_cycles,5
+mysore_vlpi_compact,bench_recount_words_per_cycle,1
+mysore_vlpi_compact,bench_resident_events_per_cycle,1
+mysore_vlpi_compact,bench_walk_events_per_cycle,0.889
+mysore_vlpi_compact,bench_workload_end_ns,13728.5
+mysore_vlpi_compact,bench_workload_overlap_cycles,1482
+mysore_vlpi_compact,bench_workload_start_ns,10602.5
+mysore_vlpi_compact,cell_area_um2,10032.3
+mysore_vlpi_compact,core_area_um2,29765.4
+mysore_vlpi_compact,die_area_um2,30993.8
+mysore_vlpi_compact,excepted_endpoints,576
+mysore_vlpi_compact,exceptions,10
+mysore_vlpi_compact,hold_slack_ns,0.009238
+mysore_vlpi_compact,max_delays_ns,1
+mysore_vlpi_compact,period_ns,1
+mysore_vlpi_compact,power_mw,41.1055
+mysore_vlpi_compact,setup_slack_ns,0.042852
+mysore_vlpi_compact,synth_cells,56949
+mysore_vlpi_compact,timed_endpoints,58308
+mysore_vlpi_compact,wire_length_um,556119
 mysore_vlpi_eco,bench_bank_events_per_cycle,0.5
 mysore_vlpi_eco,bench_cycles,15790
 mysore_vlpi_eco,bench_hit_latency_cycles,5
