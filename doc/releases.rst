@@ -95,6 +95,11 @@ among them, with nothing open. The record of run release-3.0 keeps the
 report lines and the try that failed, and the record of runs c3-01 and c3-02
 the layout runs that led there.
 
+The commits after 92a9c6c add the clock targets' bad case, which ran on the
+signoff-09 build afterwards, and the records, notes and IR map of these runs.
+The landing checks (``make ci``) passed 20 of 20 in 8.9 minutes on a clean
+clone of commit 9667021 with an empty HOME.
+
 Sign-off of release 2.0
 -----------------------
 

@@ -61,3 +61,4 @@ ci-c3,99edbed,ci,,,,,,,,make ci on a clean clone with an empty HOME: 20 of 20 in
 signoff-09-t1,18cbf6e,sign-off,,,,,,,,first try of make signoff --record on a clean clone: releases 2.0 and 3.0 both wrote the release 1.1 copy at once and broke its patches; stopped; not counted
 signoff-09,92a9c6c,sign-off,0.0429,0.0,0.0092,0,0,10032.3,64846,make signoff --record on a clean clone: SIGNOFF PASS for release 3.0 (30 checks) 2.0 (30) 1.0 (30) and 1.1 (31); OPEN for 1.2 on its leakage goal as recorded; 50 of 50 steps and own checks pass in 96 minutes; releases 1.0 to 2.0 rebuilt byte for byte; power 41.11 mW; drop 1.24% VDD 1.41% VSS
 release-3.0,92a9c6c,sign-off,0.0429,0.0,0.0092,0,0,10032.3,64846,signoff run --release of the compact configuration on the signoff-09 build: SIGNOFF PASS with 31 checks; record holds 24 figures
+ci-final,9667021,ci,,,,,,,,make ci on a clean clone with an empty HOME: 20 of 20 in 8.9 minutes
