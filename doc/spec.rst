@@ -535,6 +535,10 @@ Test
   combinational path, the only one of the block. ``scan_en`` is constant in
   both timed modes, so the path is never timed, and the hand-off timing
   models carry no arc for it.
+- Every flop is on a chain but the six flops of the three reset
+  synchronizers, which keep their asynchronous reset and have no scan twin.
+  In release 3.1 the unused spare flops are a second exception (section
+  Release 3.1).
 - Within a chain, the flops behind one clock gate are consecutive and are
   ordered by location. Each chain passes its gated groups first and its
   ungated flops after them, so that a shift path crosses from one gate to
@@ -1417,6 +1421,180 @@ What changes for the integrator
 - The clock's insertion delay, to which the port budgets are referred, is
   about 260 ps at SS against release 2.0's 273.8 ps. The timing models carry
   the routed figure.
+
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with groups of spare cells placed in its base
+layers, so that a later change of function can be made in metal and vias
+alone, with every cell, fill included, where it is. The spares are not logic
+of the function: while unused, their inputs are tied and their outputs drive
+nothing, so they make no timing path. Everything else is release 3.0's: the
+netlist from synthesis (byte for byte), the constraints, limits, outline,
+pins, bump sites, grid, SRAM band and keep-out. Release 3.1 replaces release
+3.0 in place, with the same abstract and timing models of its own. Its
+settings stand in ``flow/spare/``, read when make runs with ``GRADE=spare``,
+and its build in ``build/spare``.
+
+Spare group
+~~~~~~~~~~~
+
+A group holds what a small fix of control logic usually needs: an inverter
+or buffer on a signal, a gate on an enable, an AND-OR select, a compare of
+two bits and one state bit. We took the families from the netlist's gate use
+(release 3.0's synthesis, 56,949 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family in the netlist
+     - Cells
+     - Spare cells
+   * - inverters (9,678 of them INVx1)
+     - 10,282
+     - two INVx1
+   * - buffers
+     - 106
+     - one BUFx2
+   * - two-input AND, OR, NAND and NOR
+     - 6,085
+     - two NAND2x1, two NOR2x1
+   * - AND3, OR3 and wider AND and OR
+     - 3,897
+     - one NAND3x1, one NOR3x1
+   * - AND-OR and OR-AND (AO, OA, AOI, OAI)
+     - 21,762
+     - one AOI22x1, one OAI22x1
+   * - XOR and XNOR
+     - 324
+     - one XNOR2x2
+   * - flops (one scan twin, SDFHx1)
+     - 13,205
+     - one SDFHx1
+
+Each cell takes the drive that the netlist uses most for its family. The
+design bars the ``xp`` cells from synthesis and repair, so the group uses
+none, and XNOR2x2 is the only XNOR of the netlist. Spares are LVT, because a
+spare that a later change uses may land on a path with little slack. One
+TIEHIx1 and one TIELOx1 hold every input of the group: the NOR and OAI
+inputs go high, all others low, the flop's clock, scan enable and data
+included. A group is 15 cells, 6.426 um long in one row (1.735 um2). Its
+leakage at TT is about 7.9 nW, taken as the mean of the cells' states.
+
+Placement
+~~~~~~~~~
+
+The groups stand on a grid of at most 20 um pitch, so that every logic
+cell has a full group within 20 um (Manhattan). The region south of the
+band takes a regular grid, and each free column of the band, the four
+channels and the strip between the last SRAM column and the east edge, a
+line of groups on its centre line. A regular grid over the channels would
+leave about one channel in two without a group. Each pitch is the extent
+divided into the fewest steps of at most 20 um, with the points in the
+middle of their steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+     - Pitch (um)
+     - Groups
+     - Farthest cell from a point (um)
+   * - south of the band
+     - 212.004 x 55.764
+     - 19.27 x 18.59, 11 by 3
+     - 33
+     - 18.9
+   * - channels V, A, B and C
+     - 84.096 deep each
+     - 16.82, 5 each
+     - 20
+     - 19.6 (V, up to the tag SRAM's far side), 18.5 (B)
+   * - strip under the keep-out
+     - 23.92 x 61.256
+     - 15.31
+     - 4
+     - 19.6
+   * - total
+     -
+     -
+     - 57
+     -
+
+The farthest figure is half the pitch across plus half the pitch along,
+measured to the grid point, and the group's own length brings every cell
+nearer. Channel V reaches east over the rows above the tag SRAM, which are
+served from its line. The spare stage finds the regions by query from the
+core, the SRAMs with their row halos and the keep-out's placement blockage,
+and it places each group in the free part of a row nearest its point, within
+2 um. Channel V's rows are 4.43 um wide between the halos, so a group there
+is laid out as a cluster over two rows. No group stands in the keep-out or a
+halo.
+
+The 57 groups add 855 cells (1.3% of release 3.0's 64,846 routed
+instances) and 98.9 um2, 0.33 points of the core's utilization, and about
+0.45 uW of leakage at TT.
+
+Flow
+~~~~
+
+The spare stage runs after global placement and ahead of the scan stitch, in
+the same step. It creates the groups, fixes them on their places and ties
+their inputs, and detailed placement then legalizes the other cells around
+them. Release 3.0's stages then run unchanged: the scan stitch, the clock
+tree, repair, routing, fill and the GDS.
+
+- Every spare is named ``spare_<group>_<role>``, so that a script finds it by
+  query. Groups south of the band are ``s<column>_<line>``, counted from the
+  southwest, and those of the band ``v``, ``a``, ``b``, ``c`` and ``strip``
+  with their index from the south (``spare_b3_nand2_0``).
+- The combinational spares, the ties and the tie nets are set dont_touch, so
+  that repair leaves them alone. The flops are not, because a dont_touch flop
+  stops the clock tree builder; the stitch leaves them off the chains by
+  name.
+- The spare check runs after placement, after the tree's repair and after
+  routing. Every group must be present, of its cells, on its place, with its
+  inputs on its ties and its outputs open, and every placed logic cell,
+  channels included, must have a full group within 20 um.
+
+Test
+~~~~
+
+While unused, the 57 spare flops are the second exception to full scan,
+beside the reset synchronizers' flops, because their clock is tied and their
+outputs drive nothing. The chain check counts them apart by name, and any
+other flop that is on no chain still fails it.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A metal-only change starts from the spare list of the hand-off (instance,
+cell, place and tie nets) and keeps every cell where it is.
+
+- A spare gate is used by taking its inputs off the tie nets and onto the new
+  logic, and its output onto the loads. Unused inputs stay on the ties.
+- A used spare flop joins a chain of its own clock: chains 0 to 6 for a
+  ``clk`` bit, never chain 7, which runs on ``clk_ring``. Its SE goes to
+  ``scan_en``, its SI to the chain's previous flop and its QN to the next.
+  Its clock comes from a leaf of the same clock whose gate enable covers
+  every cycle in which the new bit must load, or from a free-running leaf
+  with the enable built into D from the group's gates. A gated leaf that
+  opens only on register writes, say, would load the bit on those cycles
+  alone.
+- The scan flush and hold at FF are run again on any change that uses a
+  spare flop.
+- Sign-off judges the change against the routed release 3.1 with a
+  ``[frozen]`` check that keeps the base layers, pins and outline, beside
+  equivalence, timing, routing and the decks. The DRC deck judges a sample of
+  the die's windows, so the change's record names the windows that hold the
+  edit and whether the sample judged them, and further draws are run until
+  each one is.
+
+Before release, one such change is tried on a scratch copy of the routed
+release 3.1 and not released (the dry run in section Dry run of a metal-only
+change of the verification notes).
 
 
 Timing budget
