@@ -297,6 +297,64 @@ if {$mode eq "func"} {
     }
     puts $out ""
 }
+
+# FAMILY 2B BY BANK
+# The first select stage takes bank N's configuration read data (u_cfg.result_line bits 128N to
+# 128N+127, quads 4N to 4N+3 of stage_a) and pending bank N's word (u_pend.bank_word bits 64N to
+# 64N+63, through the mux on the compare word into every quad), so the family's worst path is
+# given again for each of the eight banks, by the bit ranges of cfg_cache.sv and pend_cache.sv.
+# The family's other start points (u_cfg.capture_*, u_recount.compare_*) belong to no bank.
+proc bank_pins {pattern bus first last} {
+    set pins {}
+    foreach pin [get_pins -quiet $pattern] {
+        set name [get_full_name $pin]
+        set index [string range $name [expr {[string first $bus $name] + [string length $bus]}] end]
+        if {[regexp {^\\?\[([0-9]+)\\?\]} $index -> bit] && $bit >= $first && $bit <= $last} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] != $last - $first + 1} {
+        error "worst paths: $pattern bits $first to $last match [llength $pins] pins, not [expr {$last - $first + 1}]"
+    }
+    return [list $pins "$pattern bits $first to $last ([llength $pins])"]
+}
+
+if {$mode eq "func"} {
+    puts $out "mode $mode, $check at the $corner corner, family 2b by bank (ps)"
+    puts $out "  $column_heads"
+    lassign [match_patterns {u_recount.stage_a_*/D}] to to_text
+    set banks {}
+    foreach bank {0 1 2 3} {
+        foreach {kind pattern bus width} {
+            configuration u_cfg.result_line*/CLK result_line 128
+            pending u_pend.bank_word*/CLK bank_word 64
+        } {
+            set first [expr {$bank * $width}]
+            lassign [bank_pins $pattern $bus $first [expr {$first + $width - 1}]] from from_text
+            set ends [find_timing_paths -path_delay $delay -from $from -to $to -group_path_count 1 -sort_by_slack]
+            if {![llength $ends]} { error "worst paths: no timed path from $kind bank $bank to stage_a" }
+            set path [path_breakdown [lindex $ends 0]]
+            puts $out "  2b bank $bank, $kind bank $bank"
+            puts $out "    from $from_text"
+            puts $out "    to $to_text"
+            puts $out [join [path_lines "  " $path] \n]
+            dict set banks $bank $kind [dict get $path slack]
+        }
+    }
+    lassign [worst_between {u_cfg.result_line*/CLK u_cfg.capture_*/CLK u_pend.bank_word*/CLK
+        u_recount.compare_*/CLK} {u_recount.stage_a_*/D}] family
+    set worst {}
+    foreach bank {0 1 2 3} {
+        set configuration [dict get $banks $bank configuration]
+        set pending [dict get $banks $bank pending]
+        set slack [expr {min($configuration, $pending)}]
+        puts $out [format "  bank %d: configuration %.1f, pending %.1f, worst %.1f" $bank $configuration $pending $slack]
+        if {$worst eq "" || $slack < [lindex $worst 1]} { set worst [list $bank $slack] }
+    }
+    puts $out [format "  worst bank: %d at %.1f; the whole family: %.1f from %s" {*}$worst \
+        [dict get $family slack] [dict get $family start]]
+    puts $out ""
+}
 close $out
 
 set out [open $report_dir/worst_paths_${mode}_$corner.txt]

@@ -7,6 +7,11 @@ inside it, the SRAM signal pins that face it, and the nets that leave it through
 band's foot (a net with a pin inside the channel and a pin south of the band). The south region
 under the band is reported as one more line. The specification derives release 3.0's channel
 widths from these figures of release 2.0's layout.
+
+A net from an SRAM pin straight to the logic south of the band, with no cell in any channel, is
+counted at no mouth above. A second table counts those nets for the channel that the SRAM's pin
+edge faces (a net with SRAMs facing two channels counts in each), beside the mouth counts, with
+the totals.
 """
 import argparse
 import glob
@@ -104,6 +109,7 @@ def main():
         area[where] = area.get(where, 0.0) + width * height
     # SRAM pins facing each channel: the channel that the SRAM's pin edge looks into.
     pins = {}
+    faces = {}
     for name, (master, x, y, orient) in srams.items():
         width = sizes[master][0]
         edge = x + width if orient in ("FN", "MY") else x
@@ -111,14 +117,25 @@ def main():
             if abs(edge - left) < 2.5 or abs(edge - right) < 2.5:
                 count = sum(1 for members in nets.values() for comp, _pin in members if comp == name)
                 pins[names[index]] = pins.get(names[index], 0) + count
+                faces[name] = names[index]
     mouth = {}
+    sram_south = {}
+    sram_south_nets = 0
     for members in nets.values():
         where = {place.get(comp) for comp, _pin in members if comp != "PIN"}
         if "south" not in where:
             continue
+        counted = False
         for index in range(len(channels)):
             if names[index] in where:
                 mouth[names[index]] = mouth.get(names[index], 0) + 1
+                counted = True
+        # An SRAM pin straight to the south logic, with no cell in any channel on the way.
+        facing = {faces[comp] for comp, _pin in members if comp in faces}
+        if facing and not counted:
+            sram_south_nets += 1
+            for name in facing:
+                sram_south[name] = sram_south.get(name, 0) + 1
 
     print(f"band_report: {args.def_file}, band from y {band_bottom:.3f} to {args.core_top:.3f} um")
     for index, (left, right) in enumerate(channels):
@@ -128,6 +145,15 @@ def main():
     print(f"south of the band: cells {area.get('south', 0.0):.1f} um2")
     print(f"beside the columns: cells {area.get('column', 0.0):.1f} um2")
     print(f"total: cells {sum(area.values()):.1f} um2 (taps, fill and decap left out)")
+    print("nets across each channel's mouth: cell in the channel to the south, SRAM pin facing the channel "
+          "straight to the south (no cell in any channel), and both")
+    print(f"  {'channel':<8}{'mouth':>8}{'SRAM-south':>12}{'both':>8}")
+    for name in names[:len(channels)]:
+        both = mouth.get(name, 0) + sram_south.get(name, 0)
+        print(f"  {name:<8}{mouth.get(name, 0):>8}{sram_south.get(name, 0):>12}{both:>8}")
+    print(f"  {'total':<8}{sum(mouth.values()):>8}{sum(sram_south.values()):>12}"
+          f"{sum(mouth.values()) + sum(sram_south.values()):>8}")
+    print(f"SRAM nets to the south: {sram_south_nets} nets, {sum(sram_south.values())} channel crossings")
     return 0
 
 
