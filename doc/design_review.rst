@@ -21,7 +21,11 @@ from a review of the specification's section Release 3.0, worked from the
 requirements and that section alone. The section was first reviewed that way
 before any layout run and amended, but that review's cases were not kept.
 R3-1 to R3-9 come from a second review of the amended section, made while the
-first layout run c3-02 was under way, and are judged on that run. Run names
+first layout run c3-02 was under way, and are judged on that run. The eighth
+group came from release 3.1, the spare cells: S1 to S6 from the review of its
+plan, and R31-1 to R31-10 from a review of the specification's section
+Release 3.1, worked from the requirements and that section alone before the
+first layout run of release 3.1. Run names
 refer to the testbench runs (``+test=NAME``) described in the verification
 note, and to the run records.
 
@@ -876,3 +880,103 @@ note, and to the run records.
        routed with no violation, the router reported no pin without an access point, and sign-off's
        DRC covers the pins.
      - Detailed route of run c3-02, sign-off drc (run signoff-09)
+   * - R31-1
+     - The spare stage may put a group up to 2 um from its grid point, and
+       the section's farthest figures (18.9 um south, 19.6 um in the strip and
+       channel V) leave no room for it, so a corner cell could be 20.9 to
+       21.6 um from its group. The distance was not defined exactly.
+     - serious
+     - The distance is Manhattan from a logic cell's centre to the nearest
+       edge of a full group's box (all 15 cells present, placed and tied),
+       and the check measures it on every logic cell after placement, after
+       the tree's repair and after routing. The group's box reaches about
+       3.2 um either side of its point, more than the 2 um offset.
+     - ``make spare-check-spares``, ``make spare-check-spares-cts``,
+       ``make spare-check-spares-routed`` (farthest cell printed)
+   * - R31-2
+     - A used spare flop (SDFHx1) has no reset pin, so a new state bit keeps
+       an unknown value through reset unless its D clears it, and the
+       four-state reset check would show it.
+     - serious
+     - The rules for using a spare flop require its D to take the domain's
+       synchronized reset from the group's gates, and the four-state reset
+       check to run again on the changed netlist. Every clock gate opens
+       while its domain's reset is asserted, so a gated leaf loads the clear.
+     - Specification, section Release 3.1; ``make four-state`` on any change
+       that uses a spare flop
+   * - R31-3
+     - A used spare flop spliced into a chain next to a flop of another
+       clock gate can miss shift hold at FF, and a metal-only change has only
+       the group's buffer and inverters to mend it. The rule left the place
+       of a ``clk_ring`` bit unstated.
+     - serious
+     - The flop's chain neighbours come from the flops of the leaf that
+       clocks it, hold at FF in shift is checked before routing, and a
+       ``clk_ring`` bit joins chain 7 by the same rules.
+     - Specification, section Release 3.1; sign-off hold in shift mode and
+       the scan flush on any change that uses a spare flop
+   * - R31-4
+     - The change's sign-off list (frozen, equivalence, timing, routing,
+       decks) is narrower than what the requirements ask of an ECO, which a
+       functional change must follow (patch in ``eco/``, resynthesized
+       netlist, its own configuration).
+     - serious
+     - A functional metal-only change is an ECO as the requirements state:
+       RTL patch in ``eco/``, the resynthesized patched copy as the netlist
+       that equivalence compares with, and a whole sign-off run with a
+       ``[frozen]`` table. The dry run changes no function, so it is proved
+       against the unchanged netlist, and its configuration also runs
+       electrical beside the listed checks.
+     - Specification, section Release 3.1; the dry run's record
+   * - R31-5
+     - NAND inputs are tied low and NOR inputs high, which are the
+       controlling values, so a partly used NAND3 or NOR3 with an input left
+       on its tie is stuck.
+     - minor
+     - The rule is that an unused input of a used spare moves to the tie
+       that does not control the gate (high for NAND and AOI, low for NOR
+       and OAI). Both ties are in the group, so the move is metal-only.
+     - Specification, section Release 3.1; equivalence on the change
+   * - R31-6
+     - The requirements say that every cell serves the function and ask for
+       full scan throughout, and release 3.1's 855 spare cells and 57 flops
+       off the chains were not stated as a departure.
+     - serious
+     - The specification and the integration notes state the departure with
+       its figures and its reason (late changes in metal alone), and the
+       Test section names the spare flops as the second exception.
+     - Specification, sections Test and Release 3.1; integration notes
+   * - R31-7
+     - The group's leakage (7.9 nW at TT) averaged in the Liberty's zero
+       entries for VSS, so it was about half the kit's figure.
+     - minor
+     - The figure is taken over the VDD states only: about 15.8 nW a group
+       and 0.9 uW for 57 groups at TT, 8.8 uW at SS.
+     - Specification, section Release 3.1; sign-off power of release 3.1
+   * - R31-8
+     - The group mix cannot build a stall on a same-word compare in the
+       pending read-modify-write, which needs about ten XNORs from several
+       groups over 60 to 100 um inside a one-cycle loop.
+     - serious
+     - Not fixed: the groups serve small control fixes, and a wide compare in
+       the pending loop would take a base-layer change. The specification
+       states the limit and it is listed as a weakness.
+     - Not covered (listed)
+   * - R31-9
+     - The tied-clock spare flops are unclocked registers to the timer, and
+       the section did not say whether sign-off's constraint checks accept
+       them.
+     - minor
+     - Sign-off's early run on the placed release 3.1 in CI and the whole
+       run on the routed layout judge them.
+     - ``make spare-early``, sign-off of release 3.1
+   * - R31-10
+     - The router also moves neighbouring wires, so the windows of an edit
+       are more than those its nets cross, and a round that removes and
+       restores fill would move fill.
+     - minor
+     - The dry run holds every other net as special wiring, keeps fill in
+       place, takes the edited windows from a comparison of every wire and
+       via with release 3.1, and runs further draws until each window is
+       judged.
+     - The dry run's record, with ``[frozen]`` base layers
