@@ -1480,7 +1480,13 @@ spare that a later change uses may land on a path with little slack. One
 TIEHIx1 and one TIELOx1 hold every input of the group: the NOR and OAI
 inputs go high, all others low, the flop's clock, scan enable and data
 included. A group is 15 cells, 6.426 um long in one row (1.735 um2). Its
-leakage at TT is about 7.9 nW, taken as the mean of the cells' states.
+leakage at TT is about 15.8 nW, taken as the mean of the cells' states on
+VDD.
+
+A group serves small control fixes. A wide compare, such as a stall on a
+same-word match in the pending read-modify-write (about ten XNORs), would
+take the XNORs of several groups over 60 to 100 um inside a one-cycle loop,
+and needs a base-layer change.
 
 Placement
 ~~~~~~~~~
@@ -1524,8 +1530,10 @@ middle of their steps:
      -
 
 The farthest figure is half the pitch across plus half the pitch along,
-measured to the grid point, and the group's own length brings every cell
-nearer. Channel V reaches east over the rows above the tag SRAM, which are
+measured to the grid point. The check measures the distance from each logic
+cell's centre to the nearest edge of a full group's box, Manhattan, and the
+box reaches about 3.2 um either side of its point, more than the 2 um by
+which a group may stand off its point. Channel V reaches east over the rows above the tag SRAM, which are
 served from its line. The spare stage finds the regions by query from the
 core, the SRAMs with their row halos and the keep-out's placement blockage,
 and it places each group in the free part of a row nearest its point, within
@@ -1535,7 +1543,12 @@ halo.
 
 The 57 groups add 855 cells (1.3% of release 3.0's 64,846 routed
 instances) and 98.9 um2, 0.33 points of the core's utilization, and about
-0.45 uW of leakage at TT.
+0.9 uW of leakage at TT (8.8 uW at SS).
+
+The spares are a departure from the requirements, which ask that every cell
+serve the function and for full scan throughout. Release 3.1 is asked for so
+that a late change can be made in metal alone, and the 855 cells, their area
+and leakage and the 57 flops off the chains are the price of that.
 
 Flow
 ~~~~
@@ -1574,20 +1587,29 @@ A metal-only change starts from the spare list of the hand-off (instance,
 cell, place and tie nets) and keeps every cell where it is.
 
 - A spare gate is used by taking its inputs off the tie nets and onto the new
-  logic, and its output onto the loads. Unused inputs stay on the ties.
+  logic, and its output onto the loads. An unused input of a used gate moves
+  to the tie that does not control it: high for NAND and AOI inputs, low for
+  NOR and OAI inputs. The group's ties are tied the other way while unused.
 - A used spare flop joins a chain of its own clock: chains 0 to 6 for a
-  ``clk`` bit, never chain 7, which runs on ``clk_ring``. Its SE goes to
-  ``scan_en``, its SI to the chain's previous flop and its QN to the next.
+  ``clk`` bit, never chain 7, and chain 7 for a ``clk_ring`` bit. Its SE goes
+  to ``scan_en``, and its chain neighbours are flops of the leaf that clocks
+  it, so that the shift path between them sees no skew between clock gates.
   Its clock comes from a leaf of the same clock whose gate enable covers
   every cycle in which the new bit must load, or from a free-running leaf
   with the enable built into D from the group's gates. A gated leaf that
   opens only on register writes, say, would load the bit on those cycles
   alone.
-- The scan flush and hold at FF are run again on any change that uses a
-  spare flop.
-- Sign-off judges the change against the routed release 3.1 with a
-  ``[frozen]`` check that keeps the base layers, pins and outline, beside
-  equivalence, timing, routing and the decks. The DRC deck judges a sample of
+- SDFHx1 has no reset pin, so D must take the domain's synchronized reset
+  from the group's gates. Every clock gate opens while its domain's reset is
+  asserted, so the clear is loaded on any leaf.
+- The scan flush, the four-state reset check and hold at FF in shift mode are
+  run again on any change that uses a spare flop.
+- A change of function is an ECO: its RTL patch stands in ``eco/``, the
+  patched copy is synthesized again for equivalence to compare with, and
+  sign-off runs whole on it, with a ``[frozen]`` check against the routed
+  release 3.1 that keeps the base layers, pins and outline. Only the changed
+  nets are routed, with every other net held as special wiring, and fill
+  stays where it is. The DRC deck judges a sample of
   the die's windows, so the change's record names the windows that hold the
   edit and whether the sample judged them, and further draws are run until
   each one is.
