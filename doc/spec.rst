@@ -1589,7 +1589,7 @@ cell, place and tie nets) and keeps every cell where it is.
 - A spare gate is used by taking its inputs off the tie nets and onto the new
   logic, and its output onto the loads. An unused input of a used gate moves
   to the tie that does not control it: high for NAND and AOI inputs, low for
-  NOR and OAI inputs. The group's ties are tied the other way while unused.
+  NOR and OAI inputs.
 - A used spare flop joins a chain of its own clock: chains 0 to 6 for a
   ``clk`` bit, never chain 7, and chain 7 for a ``clk_ring`` bit. Its SE goes
   to ``scan_en``, and its chain neighbours are flops of the leaf that clocks

@@ -194,13 +194,19 @@ proc new_instance {master name x y} {
 }
 
 # FLOPS BY CLOCK
+# Spare flops have their clock tied and stay off the chains until a metal change uses them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_flops {}
 set ring_flops {}
 set domain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     set source [clock_source [[$inst findITerm CLK] getNet]]
     dict set domain $inst $source
     switch -- $source {
@@ -311,6 +317,7 @@ foreach flops $chains {
     incr chain
 }
 puts "scan stitch: [llength $first_stages] synchronizer first stages kept off the chain ends"
+puts "scan stitch: $spare_flops spare flops left off the chains"
 
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate. Leaf buffers drive up to 24 pins within a 20 um

@@ -418,7 +418,10 @@ class Checker:
                     found.append((component, pin))
             return found
 
+        # Unused spare flops stay off the chains, and are counted apart by name.
         scan_flops = {name for name, data in design.components.items() if re.match(r"SDF[HL]x", data[0])}
+        spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+        scan_flops -= spare_flops
         if not scan_flops:
             self.miss("no scan flops: the design is not stitched")
             return
@@ -445,10 +448,12 @@ class Checker:
             if source(pin_of.get(("PIN", f"scan_out[{chain}]")), through_gates=False) != flops[-1]:
                 self.miss(f"chain {chain}: scan_out[{chain}] is not driven by its last flop {flops[-1]}")
             chains.append(flops)
-        if reached != scan_flops:
+        if scan_flops - reached:
             self.miss(f"{len(scan_flops - reached)} scan flops are on no chain")
+        if spare_flops:
+            self.notes.append(f"{len(spare_flops - reached)} spare flops off the chains, {len(spare_flops & reached)} on them")
         clocks = {}
-        for flop in scan_flops:
+        for flop in scan_flops | (spare_flops & reached):
             clocks[flop] = source(pin_of.get((flop, "CLK")))
         for chain, flops in enumerate(chains):
             expected = "clk" if chain < CLOCK_CHAINS else "clk_ring"

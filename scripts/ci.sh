@@ -21,9 +21,9 @@ run() {
 }
 
 # PATCHED COPIES
-# The release 1.1 copy and the copies of releases 2.0 and 3.0 are written once, ahead of the jobs
-# that read them.
-run sources make eco-sources 1g-sources compact-sources
+# The release 1.1 copy and the copies of releases 2.0, 3.0 and 3.1 are written once, ahead of the
+# jobs that read them.
+run sources make eco-sources 1g-sources compact-sources spare-sources
 
 # FUNCTION AND FLOW IN PARALLEL
 run bench make bench &
@@ -46,6 +46,10 @@ run compact-lock make compact-lock &
 c3_lock_job=$!
 run compact-flow make compact-place &
 c3_flow_job=$!
+run spare-lock make spare-lock &
+s31_lock_job=$!
+run spare-flow make spare-place &
+s31_flow_job=$!
 wait $flow_job
 
 # CHECKS ON THE PLACED DESIGN
@@ -94,11 +98,34 @@ else
     echo "FAIL $name (the compact outline's flow did not reach global placement)" >"$log/$name.status"
   done
 fi
-wait $bench_job $throughput_job $eco_bench_job $vt_lock_job $g1_lock_job $c3_lock_job $hit_job
+
+# CHECKS ON THE PLACED SPARE RELEASE
+# Release 3.1 must take release 3.0's netlist byte for byte, and its spare groups must pass the
+# spare check after the check has failed its four bad copies.
+wait $s31_flow_job
+if grep -q '^PASS' "$log/spare-flow.status"; then
+  run spare-netlist make spare-same-netlist &
+  s31_netlist_job=$!
+  run spare-equiv make spare-equiv &
+  s31_eq_job=$!
+  run spare-early make spare-early &
+  s31_early_job=$!
+  run spare-floorplan make spare-check-floorplan-cases &
+  s31_floorplan_job=$!
+  run spare-spares make spare-check-spares &
+  s31_spares_job=$!
+  wait $s31_netlist_job $s31_eq_job $s31_early_job $s31_floorplan_job $s31_spares_job
+else
+  for name in spare-netlist spare-equiv spare-early spare-floorplan spare-spares; do
+    echo "FAIL $name (release 3.1's flow did not reach global placement)" >"$log/$name.status"
+  done
+fi
+wait $bench_job $throughput_job $eco_bench_job $vt_lock_job $g1_lock_job $c3_lock_job $s31_lock_job $hit_job
 
 # TALLY
 checks="sources bench throughput eco-bench vt-lock 1g-lock hit-latency flow equiv early floorplan 1g-flow 1g-equiv 1g-early 1g-floorplan compact-lock
-  compact-flow compact-equiv compact-early compact-floorplan"
+  compact-flow compact-equiv compact-early compact-floorplan spare-lock spare-flow spare-netlist spare-equiv spare-early spare-floorplan
+  spare-spares"
 for name in $checks; do
   line=$(cat "$log/$name.status" 2>/dev/null || echo "FAIL $name (no status)")
   echo "$line"

@@ -56,7 +56,34 @@ def keepout_pin(text):
     return re.subn(r"(^  PIN VDD\n.*?^\s+LAYER M9 ;)", lambda match: match.group(1) + rect, text, count=1, flags=re.S | re.M)
 
 
-CASES = {"wide_die": wide_die, "keepout_strap": keepout_strap, "keepout_wire": keepout_wire, "swapped_pins": swapped_pins, "keepout_pin": keepout_pin}
+def unchained_flop(text):
+    # A functional scan flop taken out of its chain: its successor's SI moves to its own SI net,
+    # and its SI is left open. The first flop whose QN feeds exactly one SI is taken.
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    body = nets.group(1)
+    entries = re.split(r"(?=^\s*- )", body, flags=re.M)
+    pin_net = {}
+    for index, entry in enumerate(entries):
+        head = entry.split("+", 1)[0]
+        for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            pin_net[(component, pin)] = index
+    for (component, pin), index in pin_net.items():
+        if pin != "QN" or component.startswith("spare_") or (component, "SI") not in pin_net:
+            continue
+        head = entries[index].split("+", 1)[0]
+        successors = [name for name, load in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if load == "SI"]
+        if len(successors) != 1:
+            continue
+        before = pin_net[(component, "SI")]
+        successor = successors[0]
+        escaped = re.escape(component)
+        entries[before] = re.sub(rf"\( {escaped} SI \)", f"( {successor} SI )", entries[before], count=1)
+        entries[index] = re.sub(rf"\( {re.escape(successor)} SI \)", "", entries[index], count=1)
+        return text[:nets.start(1)] + "".join(entries) + text[nets.end(1):], 1
+    return text, 0
+
+
+CASES = {"unchained_flop": unchained_flop, "wide_die": wide_die, "keepout_strap": keepout_strap, "keepout_wire": keepout_wire, "swapped_pins": swapped_pins, "keepout_pin": keepout_pin}
 
 
 def main():

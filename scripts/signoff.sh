@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Builds and signs off the five releases, each with the project's own checks, one line per check
-# and a tally. Releases 2.0 and 3.0 build and sign off beside releases 1.0 to 1.2, whose files they
-# do not read. Every check runs, whatever the ones before gave. RUN_NAME names the run in release
-# 3.0's IR map.
+# Builds and signs off the six releases, each with the project's own checks, one line per check
+# and a tally. Releases 2.0 to 3.1 build and sign off beside releases 1.0 to 1.2, whose files they
+# do not read. Every check runs, whatever the ones before gave. RUN_NAME names the run in the IR
+# maps of releases 3.0 and 3.1.
 set -u
 
 cd "$(dirname "$0")/.."
@@ -58,21 +58,27 @@ checks() {
 # PATCHED COPIES
 # The release 1.1 copy and the copies of releases 2.0 and 3.0 are written once, ahead of the chains
 # that read them, since two chains writing one copy at once broke its patches.
-step 2.0 sources make --no-print-directory eco-sources 1g-sources compact-sources
+step 2.0 sources make --no-print-directory eco-sources 1g-sources compact-sources spare-sources
 
-# RELEASES 2.0 AND 3.0
-# The 1 GHz grade and the compact outline, each from synthesis to its GDS and hand-off views side by
-# side. Their sign-offs run one after the other beside those of releases 1.0 to 1.2, and each
-# one's own checks beside the next step.
+# RELEASES 2.0, 3.0 AND 3.1
+# The 1 GHz grade, the compact outline and its spare release, each from synthesis to its GDS and
+# hand-off views side by side. Their sign-offs run one after the other beside those of releases 1.0
+# to 1.2, and each one's own checks beside the next step. The metal-only dry run on release 3.1
+# comes last.
 (
   (
     step 2.0 2.0-build make --no-print-directory 1g-gds
     handoff 2.0 1g-handoff
   ) &
   first=$!
+  (
+    step 3.1 3.1-build make --no-print-directory spare-gds
+    handoff 3.1 spare-handoff
+  ) &
+  second=$!
   step 3.0 3.0-build make --no-print-directory compact-gds
   handoff 3.0 compact-handoff
-  wait $first
+  wait $first $second
   signoff_run 2.0 signoff/mysore_vlpi_1g.toml "$grade_jobs"
   checks 2.0 1g-check-floorplan 1g-check-floorplan-routed 1g-check-targets 1g-scan-flush 1g-four-state 1g-hit-latency \
     1g-clock-gating 1g-ir-map 1g-leakage &
@@ -80,8 +86,14 @@ step 2.0 sources make --no-print-directory eco-sources 1g-sources compact-source
   signoff_run 3.0 signoff/mysore_vlpi_compact.toml "$grade_jobs"
   checks 3.0 compact-check-floorplan compact-check-floorplan-cases compact-check-floorplan-routed compact-check-targets compact-check-targets-cases \
     compact-scan-flush compact-four-state compact-hit-latency compact-clock-gating compact-site-drop compact-sram-margin \
-    compact-ir-map
-  wait $first
+    compact-ir-map &
+  second=$!
+  signoff_run 3.1 signoff/mysore_vlpi_spare.toml "$grade_jobs"
+  checks 3.1 spare-same-netlist spare-check-floorplan spare-check-floorplan-cases spare-check-floorplan-routed \
+    spare-check-spares spare-check-spares-cts spare-check-spares-routed spare-check-targets spare-check-targets-cases \
+    spare-scan-flush spare-four-state spare-hit-latency spare-clock-gating spare-same-sources spare-site-drop \
+    spare-sram-margin spare-ir-map spare-views spare-dry-run spare-dry-run-signoff spare-dry-run-moved-cell
+  wait $first $second
 ) &
 grade=$!
 
@@ -111,8 +123,8 @@ wait $first $second $grade
 
 # TALLY
 echo
-cat "$log"/{1.0,1.1,1.2,2.0,3.0}.verdict 2>/dev/null
-cat "$log"/{1.0,1.1,1.2,2.0,3.0}.result
+cat "$log"/{1.0,1.1,1.2,2.0,3.0,3.1}.verdict 2>/dev/null
+cat "$log"/{1.0,1.1,1.2,2.0,3.0,3.1}.result
 passed=$(cat "$log"/*.result | grep -c '^PASS')
 failed=$(cat "$log"/*.result | grep -vc '^PASS')
 echo "$passed passed, $failed failed"

@@ -47,5 +47,6 @@ CONFIG          = signoff/mysore_vlpi_compact.toml
 EARLY_OUT       = build/signoff/compact_early
 
 # PICTURES
-PICTURE_DOC     = doc/layout.png
-IR_MAP          = doc/ir_map.png
+# The newest release's pictures are doc/layout.png and doc/ir_map.png.
+PICTURE_DOC     = doc/layout_3.0.png
+IR_MAP          = doc/ir_map_3.0.png
