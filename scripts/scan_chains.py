@@ -144,7 +144,9 @@ def main():
     # CHAINS
     chains = [netlist.trace(chain) for chain in range(CHAINS)]
     on_chains = [flop for flops, _ in chains for flop in flops]
-    scan_flops = netlist.scan_flops()
+    # Unused spare flops stay off the chains, and are counted apart by name.
+    scan_flops = [flop for flop in netlist.scan_flops() if not flop.startswith("spare_")]
+    spare_flops = [flop for flop in netlist.scan_flops() if flop.startswith("spare_") and flop not in on_chains]
     for chain, (flops, inversions) in enumerate(chains):
         if args.plusargs:
             print(f"chain {chain}: {len(flops)} flops, {inversions} inversions, stitched {stitched[chain]}")
@@ -153,6 +155,8 @@ def main():
     if len(set(on_chains)) != len(on_chains) or set(on_chains) != set(scan_flops):
         fail(f"{len(set(on_chains))} flops on the chains against {len(scan_flops)} scan flops")
     print(f"scan chains: {len(scan_flops)} scan flops, all on exactly one chain")
+    if spare_flops:
+        print(f"scan chains: {len(spare_flops)} spare flops off the chains")
 
     if args.describe:
         with open(args.describe, "w") as handle:
