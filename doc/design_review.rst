@@ -880,6 +880,67 @@ note, and to the run records.
        routed with no violation, the router reported no pin without an access point, and sign-off's
        DRC covers the pins.
      - Detailed route of run c3-02, sign-off drc (run signoff-09)
+   * - S1
+     - The plan set dont_touch on every spare cell, flops included, and a
+       dont_touch flop stops the clock tree builder.
+     - serious
+     - dont_touch is set on the combinational spares, the ties and the tie
+       nets only. The spare flops are left off the chains by name, and the
+       spare check finds every spare in its place, of its cell, with its
+       inputs on its ties, after placement, after the tree's repair and
+       after routing.
+     - The release 3.1 flow reaching the GDS (layout s31-01);
+       ``make spare-check-spares`` with its four bad copies,
+       ``make spare-check-spares-cts``, ``make spare-check-spares-routed``
+   * - S2
+     - The rule for using a spare flop put a ``clk`` bit on the nearest
+       chain, possibly chain 7 on ``clk_ring``, or on the nearest leaf,
+       possibly a register file's gated leaf, and left its SE tied.
+     - serious
+     - A used spare flop joins a chain of its own clock with SE on
+       ``scan_en``, and its clock comes from a leaf whose enable covers every
+       cycle in which it must load, or from a free-running leaf with the
+       enable in D. The scan flush and hold at FF are run again.
+     - Specification, section Release 3.1; the scan flush of any change that
+       uses a spare flop (the dry run uses none)
+   * - S3
+     - Splicing the changed nets from a rerouted copy leaves the neighbours
+       that the router moved at their old places, and a database written
+       after extraction loses the router's patches.
+     - serious
+     - The dry run routes the changed nets in a scratch session from the DEF
+       with the other nets held as special wiring, splices only the changed
+       nets into a copy of the routed DEF, writes the database and DEF
+       before extraction and streams the GDS again.
+     - ``make spare-dry-run``, ``make spare-dry-run-signoff`` (frozen base
+       layers, routing, decks and timing)
+   * - S4
+     - Sign-off's DRC judges about a fifth of the windows, so the windows of
+       an edit are judged only by chance.
+     - minor
+     - The dry run's record names the windows that hold the edit and
+       whether each draw judged them, and further draws run until each one
+       is judged.
+     - ``make spare-dry-run-windows`` and the dry run's record
+   * - S5
+     - A regular 20 um grid leaves about one channel in two without a group.
+     - minor
+     - Each channel and the strip take a line of groups on their centre line
+       at a pitch of at most 20 um (five in each channel, four in the
+       strip), laid out over two rows where the channel is narrow. The check
+       requires each column's line and measures every logic cell's distance
+       to a full group.
+     - ``make spare-check-spares`` (case ``no_column``; farthest logic cell
+       15.5 um in layout s31-01)
+   * - S6
+     - The Test section named the reset synchronizers as the only flops off
+       the chains, so the chain check would fail on the spare flops or pass
+       only by ignoring them.
+     - minor
+     - The Test section names the unused spare flops as the second
+       exception, and the chain check counts them apart by name.
+     - ``make spare-check-floorplan-cases`` (case ``unchained_flop``, a
+       functional flop off its chain, must fail)
    * - R31-1
      - The spare stage may put a group up to 2 um from its grid point, and
        the section's farthest figures (18.9 um south, 19.6 um in the strip and

@@ -1562,7 +1562,10 @@ tree, repair, routing, fill and the GDS.
 - Every spare is named ``spare_<group>_<role>``, so that a script finds it by
   query. Groups south of the band are ``s<column>_<line>``, counted from the
   southwest, and those of the band ``v``, ``a``, ``b``, ``c`` and ``strip``
-  with their index from the south (``spare_b3_nand2_0``).
+  with their index from the south (``spare_b3_nand2_0``). The tie cells'
+  roles are ``tiehi`` and ``tielo``, and they drive the nets
+  ``spare_<group>_tie_high`` and ``spare_<group>_tie_low``, since a netlist
+  can't give a net and an instance one name.
 - The combinational spares, the ties and the tie nets are set dont_touch, so
   that repair leaves them alone. The flops are not, because a dont_touch flop
   stops the clock tree builder; the stitch leaves them off the chains by

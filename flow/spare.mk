@@ -73,7 +73,7 @@ spare-check-spares: $(call built,spare-place)
 	mkdir -p $(S31_SPARES)/cases
 	$(call spare_case,joined_output,spare_s05_1: output Y of spare_s05_1_nand2_0 drives net)
 	$(call spare_case,missing_cell,spare_b2: no cell spare_b2_xnor2)
-	$(call spare_case,moved_group,spare_a3: spare_a3_tie_high is at)
+	$(call spare_case,moved_group,spare_a3: spare_a3_tiehi is at)
 	$(call spare_case,no_column,band column 105.942 to 126.030 um holds 0 full spare groups)
 	$(call spare_check,$(S31_SPARE_LIST)) --def $(S31_PLACE)/mysore_vlpi.def | tee $(S31_SPARES)/placed.txt
 

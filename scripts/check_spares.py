@@ -15,7 +15,7 @@ import sys
 # GROUP
 # Role, cell and the tie of its inputs, as the specification's section Release 3.1 gives them.
 GROUP = [
-    ("tie_high", "TIEHIx1", None), ("tie_low", "TIELOx1", None),
+    ("tiehi", "TIEHIx1", "tie_high"), ("tielo", "TIELOx1", "tie_low"),
     ("inv_0", "INVx1", "tie_low"), ("inv_1", "INVx1", "tie_low"), ("buf", "BUFx2", "tie_low"),
     ("nand2_0", "NAND2x1", "tie_low"), ("nand2_1", "NAND2x1", "tie_low"),
     ("nor2_0", "NOR2x1", "tie_high"), ("nor2_1", "NOR2x1", "tie_high"),
@@ -167,7 +167,11 @@ def main():
             boxes.append((place[0], place[1], place[0] + width, place[1] + height))
             for pin, direction in pins[found].items():
                 net = pin_net.get((instance, pin))
-                if direction == "OUTPUT" and tie is not None and net is not None:
+                if direction == "OUTPUT" and role.startswith("tie"):
+                    if net != f"spare_{group}_{tie}":
+                        misses.append(f"spare_{group}: {instance} drives {net}, not spare_{group}_{tie}")
+                        good = False
+                elif direction == "OUTPUT" and net is not None:
                     misses.append(f"spare_{group}: output {pin} of {instance} drives net {net}")
                     good = False
                 elif direction == "INPUT":

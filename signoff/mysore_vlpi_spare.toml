@@ -124,7 +124,7 @@ needs = ["build/spare/flow/route/mysore_vlpi.def", "build/spare/flow/place/spare
 name = "s31_spare_moved"
 build = "python3 scripts/spare_cases.py --def build/spare/flow/route/mysore_vlpi.def --list build/spare/flow/place/spare_list.txt --case moved_group --output-def build/spare/flow/route/mysore_vlpi.def --output-list build/spare/spares/list_copy.txt"
 command = "make BUILT_ONLY=1 spare-check-spares-routed"
-says = "MISS spare_a3: spare_a3_tie_high is at"
+says = "MISS spare_a3: spare_a3_tiehi is at"
 needs = ["build/spare/flow/route/mysore_vlpi.def", "build/spare/flow/place/spare_list.txt"]
 
 [[fault]]

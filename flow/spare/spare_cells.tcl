@@ -3,8 +3,8 @@
 # to the low tie, but those of the NOR and OAI gates, which go to the high tie. The mix is derived
 # in the specification, section Release 3.1.
 set ::spare_group {
-    tie_high TIEHIx1_ASAP7_75t_L
-    tie_low  TIELOx1_ASAP7_75t_L
+    tiehi    TIEHIx1_ASAP7_75t_L
+    tielo    TIELOx1_ASAP7_75t_L
     inv_0    INVx1_ASAP7_75t_L
     inv_1    INVx1_ASAP7_75t_L
     buf      BUFx2_ASAP7_75t_L
@@ -227,7 +227,8 @@ proc find_place {x y} {
 }
 
 # CREATE
-# Each cell is placed, fixed and named spare_<group>_<role>. Ties drive nets of their own, and
+# Each cell is placed, fixed and named spare_<group>_<role>. Ties drive nets of their own
+# (spare_<group>_tie_high and spare_<group>_tie_low), and
 # repair must leave the gates, the ties and those nets alone. The flop stays free of dont_touch,
 # because the clock tree builder stops on a dont_touch flop.
 proc create_group {name x y} {
@@ -250,11 +251,13 @@ proc create_group {name x y} {
         dict set ::spans $row [cut_spans $spans [lindex $place 1] $left]
     }
 
-    foreach {role pin} {tie_high H tie_low L} {
-        set net [odb::dbNet_create $block spare_${name}_$role]
+    # A net may not share its name with an instance in the netlist, so the tie cells and their
+    # nets are named apart.
+    foreach {role pin tie} {tiehi H tie_high tielo L tie_low} {
+        set net [odb::dbNet_create $block spare_${name}_$tie]
         $net setSigType SIGNAL
         [[dict get $cells $role] findITerm $pin] connect $net
-        dict set ties $role $net
+        dict set ties $tie $net
     }
     dict for {role inst} $cells {
         set master [$inst getMaster]
