@@ -793,9 +793,11 @@ note, and to the run records.
        carries 7/6 of its old current. The plan derived no figure for it.
      - serious
      - The drop at each site is measured on the placed grid before routing.
-       In run c3-02 the worst VDD site is (175, 75) at 10.48 mV (1.66%,
-       against 1.35% at release 2.0's worst VDD site), within 2.4%, so no
-       denser grid is needed. Sign-off judges the drop at the workload's
+       In run c3-02 the worst VDD site is (175, 75) at 9.90 mV (1.57%,
+       against 1.42% at release 2.0's worst VDD site), within 2.4%, so no
+       denser grid is needed. These figures were first given as 10.48 mV
+       and 1.35%, from a supply that the site script took from rounded
+       report figures; it now reads the supply as printed. Sign-off judges the drop at the workload's
        power.
      - ``make compact-site-drop`` (run c3-02), sign-off ir (run signoff-09)
    * - R3-2

@@ -186,7 +186,8 @@ another run.
      - signoff-09
    * - drop at each site on the placed grid (flow, default activity)
      - compared with release 2.0
-     - worst 1.66% VDD and 1.54% VSS, against 1.35% and 1.14%
+     - worst 1.57% VDD and 1.54% VSS, against 1.42% and 1.14% (VDD first
+       given as 1.66% against 1.35%, see below)
      - c3-02, ``make compact-site-drop``
    * - clock insertion, SS
      - at most 300 ps

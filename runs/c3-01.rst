@@ -180,6 +180,13 @@ and 9.69 mV (1.54%) on VSS, against 8.52 mV (1.35%) and 7.19 mV (1.14%),
 within the 2.4% limit, so the grid stays as designed. Sign-off judges the
 drop at the workload's power.
 
+Correction, made with release 3.1: the site script took the supply as the
+rounded worst drop over its rounded percentage (631 mV here), so every VDD
+figure above is too high by the error. Read as printed (630 mV), the same
+drop files of this layout give 9.90 mV (1.57%) at (175, 75) against 8.94 mV
+(1.42%) at release 2.0's worst VDD site (``make compact-site-drop`` on the
+same build). The VSS figures do not depend on the supply and stand.
+
 c3-02: clock tree and routing
 -----------------------------
 

@@ -3,7 +3,7 @@
 
 Each cell's supply pin is given to the nearest site of its rail, and a site's figure is the worst
 drop among its cells. The layouts' drop files come from the flow's own analysis (make
-drop-estimate), whose report gives the supply through its worst drop and percentage.
+drop-estimate), whose report gives the supply of each rail.
 """
 import argparse
 import csv
@@ -35,11 +35,12 @@ def read_supply(folder):
     path = os.path.join(folder, "drop_estimate.txt")
     with open(path) as handle:
         text = handle.read()
-    drops = [float(value) for value in re.findall(r"Worstcase IR drop:\s*([-\d.e+]+)\s*V", text)]
-    shares = [float(value) for value in re.findall(r"Percentage drop\s*:\s*([-\d.e+]+)\s*%", text)]
-    if len(drops) != 2 or len(shares) != 2 or not shares[0]:
-        raise DropError(f"{path}: no worst drop and percentage for both rails")
-    return drops[0] / shares[0] * 100.0
+    # The supply is read as printed. Taken from the rounded worst drop over its rounded percentage,
+    # it came out up to 3 mV low, and every VDD figure with it.
+    supplies = [float(value) for value in re.findall(r"Supply voltage\s*:\s*([-\d.e+]+)\s*V", text)]
+    if len(supplies) != 2 or not supplies[0]:
+        raise DropError(f"{path}: no supply voltage for both rails")
+    return supplies[0]
 
 
 def site_drops(folder, sources):
