@@ -75,19 +75,22 @@ spare-check-spares: $(call built,spare-place)
 	$(call spare_case,missing_cell,spare_b2: no cell spare_b2_xnor2)
 	$(call spare_case,moved_group,spare_a3: spare_a3_tiehi is at)
 	$(call spare_case,no_column,band column 105.942 to 126.030 um holds 0 full spare groups)
-	$(call spare_check,$(S31_SPARE_LIST)) --def $(S31_PLACE)/mysore_vlpi.def | tee $(S31_SPARES)/placed.txt
+	$(call spare_check,$(S31_SPARE_LIST)) --def $(S31_PLACE)/mysore_vlpi.def > $(S31_SPARES)/placed.txt; \
+	    status=$$?; cat $(S31_SPARES)/placed.txt; exit $$status
 
 # The repaired tree's database is written as a DEF for the check.
 spare-check-spares-cts: $(call built,spare-cts)
 	mkdir -p $(S31_SPARES)
 	STAGE_ODB=4_cts.odb STAGE_DEF=$(S31_CTS)/mysore_vlpi.def $(ORFS_SPARE) run RUN_SCRIPT=flow/write_stage_def.tcl \
 	    RUN_LOG_NAME_STEM=cts_def > $(S31_SPARES)/cts_def.log 2>&1 || { tail -20 $(S31_SPARES)/cts_def.log; exit 1; }
-	$(call spare_check,$(S31_SPARE_LIST)) --def $(S31_CTS)/mysore_vlpi.def | tee $(S31_SPARES)/cts.txt
+	$(call spare_check,$(S31_SPARE_LIST)) --def $(S31_CTS)/mysore_vlpi.def > $(S31_SPARES)/cts.txt; \
+	    status=$$?; cat $(S31_SPARES)/cts.txt; exit $$status
 
 # After routing the check also writes the spare list of the hand-off.
 spare-check-spares-routed: $(call built,spare-gds)
 	mkdir -p $(S31_SPARES)
-	$(call spare_check,$(S31_SPARE_LIST)) --def $(S31_DEF) --write-list $(S31_SPARES)/mysore_vlpi_spares.csv | tee $(S31_SPARES)/routed.txt
+	$(call spare_check,$(S31_SPARE_LIST)) --def $(S31_DEF) --write-list $(S31_SPARES)/mysore_vlpi_spares.csv > $(S31_SPARES)/routed.txt; \
+	    status=$$?; cat $(S31_SPARES)/routed.txt; exit $$status
 
 # FLOORPLAN CHECK
 # Release 3.0's bad copies of the placed layout, and one with a functional flop taken off its
