@@ -62,3 +62,6 @@ signoff-09-t1,18cbf6e,sign-off,,,,,,,,first try of make signoff --record on a cl
 signoff-09,92a9c6c,sign-off,0.0429,0.0,0.0092,0,0,10032.3,64846,make signoff --record on a clean clone: SIGNOFF PASS for release 3.0 (30 checks) 2.0 (30) 1.0 (30) and 1.1 (31); OPEN for 1.2 on its leakage goal as recorded; 50 of 50 steps and own checks pass in 96 minutes; releases 1.0 to 2.0 rebuilt byte for byte; power 41.11 mW; drop 1.24% VDD 1.41% VSS
 release-3.0,92a9c6c,sign-off,0.0429,0.0,0.0092,0,0,10032.3,64846,signoff run --release of the compact configuration on the signoff-09 build: SIGNOFF PASS with 31 checks; record holds 24 figures
 ci-final,9667021,ci,,,,,,,,make ci on a clean clone with an empty HOME: 20 of 20 in 8.9 minutes
+s31-01,980484b,route,0.0614,0.0,0.0096,0,0,10164.5,66306,first layout of release 3.1: 57 spare groups after global placement; routed with no violation; refused by sign-off's netlist reader because each tie cell shared its net's name
+s31-02,9e4cdbf,route,0.0614,0.0,0.0096,0,0,10164.5,66306,tie cells renamed tiehi and tielo; spare check passes after placement tree repair and routing (farthest logic cell 15.5 um); insertion 289.2 ps; kept
+s31-02-signoff,2230c7a,sign-off,0.0589,0.0,0.0093,0,0,10164.5,66306,working-build sign-off of layout s31-02: all checks but the record pass (faults after the tee fix); drop 1.11% VDD 1.02% VSS; power 41.12 mW
