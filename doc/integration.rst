@@ -689,6 +689,37 @@ release 3.0 run records.
   2.0. The netlist is release 2.0's synthesis result, with its own scan
   stitch, clock tree and repair.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with 57 groups of spare cells in its base layers,
+so that a late change of function can be made in metal and vias alone
+(design specification, Release 3.1). It replaces release 3.0 in place:
+
+- The outline, pins, bump sites, grid, keep-out and abstract are release
+  3.0's. The abstract is ``views/release-3.0/mysore_vlpi.lef``, and the flow
+  checks that the one built from release 3.1 equals it byte for byte.
+- The timing models are new (``views/release-3.1/``, six as before), because
+  placement, the tree and repair ran again around the fixed groups.
+- The function, the netlist from synthesis, the scan chains' ports, clocks,
+  resets and crossings are release 3.0's. The 57 spare flops are not on any
+  chain.
+- The spares add 855 cells, 98.9 um2 and about 0.9 uW of leakage at TT. They
+  are a departure from the requirements, which ask that every cell serve the
+  function.
+
+A metal-only change starts from the spare list,
+``views/release-3.1/mysore_vlpi_spares.csv``. Each row gives an instance, its
+cell, its place and orientation, its group and the group's two tie nets, so
+that a script can find the nearest group to a net by query. A group holds two
+inverters, a buffer, two NAND2, two NOR2, a NAND3, a NOR3, an AOI22, an
+OAI22, an XNOR2, a scan flop and two ties, LVT, within 20 um of every logic
+cell. The specification gives the rules for using them (ties, a used flop's
+clock, chain, scan enable and reset), and the dry run of a metal-only change
+in the verification notes gives the method and its script. A change keeps
+the abstract, so the top sees only new timing models and, where the change
+asks for it, new constraints.
+
 Typical-only SRAM views
 -----------------------
 

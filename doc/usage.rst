@@ -4,8 +4,9 @@ Using the repository
 Mysore-VLPI is built, checked and signed off with make from its own checkout.
 Release 1.0 is built from the RTL in ``rtl/``. Release 1.1 is an ECO on
 release 1.0's routed database and release 1.2 a swap on release 1.1's, while
-releases 2.0 and 3.0 are built from synthesis on a patched copy of the RTL,
-release 3.0 in an outline of its own. The test command is ``make ci``.
+releases 2.0, 3.0 and 3.1 are built from synthesis on a patched copy of the
+RTL, release 3.0 in an outline of its own and release 3.1 in release 3.0's
+with spare cells. The test command is ``make ci``.
 
 Building
 --------
@@ -27,11 +28,12 @@ Commands
    * - ``make ci``
      - the landing checks: bench, coverage and mutants through sign-off, the
        patched copy's bench, the locked files of the release 1.2 and 2.0
-       configurations, the lock check of release 3.0's, throughput at three
-       queue depths, the hit latency test, and for releases 1.0, 2.0 and 3.0
-       side by side the flow to global placement, equivalence, early sign-off
-       and the floorplan check (with release 3.0's bad cases); ends with a
-       tally
+       configurations, the lock checks of releases 3.0 and 3.1, throughput at
+       three queue depths, the hit latency test, and for releases 1.0, 2.0,
+       3.0 and 3.1 side by side the flow to global placement, equivalence,
+       early sign-off and the floorplan check (with release 3.0's and 3.1's
+       bad cases), and for release 3.1 the netlist held to release 3.0's and
+       the spare check with its bad copies; ends with a tally
    * - ``make place``
      - synthesis, floorplan, grid, scan and global placement into
        ``build/flow/``
@@ -143,6 +145,38 @@ Commands
    * - ``make compact-ir-map RUN_NAME=NAME``, ``make compact-picture``
      - release 3.0's IR map from its sign-off run, titled with the run's
        name, and its layout picture, into ``doc/``
+   * - ``make spare-place``, ``make spare-route``, ``make spare-gds``
+     - release 3.1's copy in ``build/spare``: release 3.0's synthesis and
+       settings with the spare stage after global placement
+       (``flow/spare/``), to the merged GDS; ``make spare-STAGE`` runs the
+       stages that ``flow/spare.mk`` lists
+   * - ``make spare-same-netlist``, ``make spare-same-sources``
+     - release 3.1's netlist from synthesis and its bump sources, each held to
+       release 3.0's
+   * - ``make spare-check-spares``, ``make spare-check-spares-cts``,
+       ``make spare-check-spares-routed``
+     - the spare check after placement (with its four bad copies), after the
+       tree's repair and after routing; the last one writes the spare list
+   * - ``make spare-check-floorplan``, ``make spare-check-floorplan-cases``,
+       ``make spare-check-floorplan-routed``, ``make spare-check-targets``,
+       ``make spare-scan-flush``, ``make spare-four-state``,
+       ``make spare-hit-latency``, ``make spare-clock-gating``,
+       ``make spare-sram-margin``, ``make spare-band``,
+       ``make spare-site-drop``
+     - release 3.0's own checks on release 3.1, with the chain check's
+       unchained-flop case
+   * - ``make spare-handoff``, ``make spare-views``
+     - release 3.1's hand-off views into ``build/spare/handoff/``, the abstract
+       compared with release 3.0's, and its timing models and spare list into
+       ``views/release-3.1/``
+   * - ``make spare-ir-map RUN_NAME=NAME``, ``make spare-picture``
+     - release 3.1's IR map from its sign-off run and its layout picture, into
+       ``doc/``
+   * - ``make spare-dry-run``, ``make spare-dry-run-signoff``,
+       ``make spare-dry-run-moved-cell``, ``make spare-dry-run-windows``
+     - the dry run of a metal-only change on a scratch copy of release 3.1,
+       its sign-off, the copy with a moved cell that must fail, and the DRC
+       windows of the edit
    * - ``make model``
      - the protocol models (outside CI, needs the Debian package rumur)
 
@@ -166,8 +200,9 @@ Layout of the repository
    * - ``release-2.0/``
      - release 2.0's RTL patch, applied after release 1.1's, and its copy's
        ``design.json``
-   * - ``release-3.0/``
-     - release 3.0's ``design.json`` (release 2.0's copy in its own folder)
+   * - ``release-3.0/``, ``release-3.1/``
+     - the ``design.json`` of releases 3.0 and 3.1 (release 2.0's copy in
+       their own folders)
    * - ``model/``
      - protocol models
    * - ``constraints/``
@@ -175,22 +210,26 @@ Layout of the repository
    * - ``flow/``
      - floorplan, grid, scan, clock tree, routing, report, ECO, swap and
        hand-off scripts and settings; release 2.0's settings and pin script in
-       ``1g/``, release 3.0's in ``compact/``
+       ``1g/``, release 3.0's in ``compact/``, release 3.1's spare stage and
+       dry run in ``spare/``
    * - ``tools/``
      - everything that names the tool set, with versions, hooks and log
        excerpts
    * - ``scripts/``
      - own checks and generators
    * - ``signoff/``
-     - sign-off configurations of the five releases, their shared parts, the
+     - sign-off configurations of the six releases and the dry run, their
+       shared parts, the
        ECO's frozen-layout exceptions and the locked limits of 800 MHz,
        1 GHz and the compact outline
    * - ``views/``
      - the abstract and release 1.0's timing models (``make handoff``),
        release 1.1's in ``release-1.1/`` (``make eco-handoff``), release 1.2's
        in ``release-1.2/`` (``make vt-handoff``), release 2.0's in
-       ``release-2.0/`` (``make 1g-handoff``) and release 3.0's abstract and
-       timing models in ``release-3.0/`` (``make compact-views``)
+       ``release-2.0/`` (``make 1g-handoff``), release 3.0's abstract and
+       timing models in ``release-3.0/`` (``make compact-views``), and release
+       3.1's timing models and spare list in ``release-3.1/``
+       (``make spare-views``)
    * - ``doc/``
      - specification, interface, review, verification, models, integration,
        releases, usage, known weaknesses, pictures
