@@ -287,10 +287,9 @@ The worst VDD point is the clock buffer of configuration bank 3's SRAM
 (187.7, 105.6 um), at the east end of the SRAM band, 33 um from the nearest
 VDD bump at (175, 75). The worst VSS point is a leaf buffer of the ``clk``
 tree at (46.5, 48.1 um).
-``doc/ir_map.png`` shows the drop over the die for each rail, with the bump
-feed points, and ``make ir-map`` draws it again from a sign-off run.
-
-.. image:: ir_map.png
+``make ir-map`` draws the drop over the die for each rail, with the bump
+feed points, from a sign-off run of release 1.0. The committed map,
+``doc/ir_map.png``, is the newest release's (section Release 3.1).
 
 What the block expects of its neighbours
 ----------------------------------------

@@ -129,7 +129,7 @@ an empty HOME.
 Release 3.0
 -----------
 
-.. figure:: layout.png
+.. figure:: layout_3.0.png
 
    Routed block of release 3.0 (run c3-02), drawn by ``make compact-picture``
    from the routed DEF. It shows the eleven SRAMs along the north edge
@@ -238,7 +238,7 @@ another run.
      - 56,949 after synthesis, 64,846 placed and routed
      - signoff-09
 
-The `IR map <ir_map.png>`_ of release 3.0 at the workload's peak, with the
+The `IR map <ir_map_3.0.png>`_ of release 3.0 at the workload's peak, with the
 power behind it, was drawn by ``make compact-ir-map`` from run signoff-09,
 whose name its title gives.
 

@@ -48,3 +48,10 @@ EARLY_OUT       = build/signoff/spare_early
 # PICTURES
 PICTURE_DOC     = doc/layout.png
 IR_MAP          = doc/ir_map.png
+
+# The picture marks each spare group at its flop.
+export MARK_CELLS = $(FLOW_DIR)/route/spare_marks.txt
+picture: $(MARK_CELLS)
+$(MARK_CELLS): $(FLOW_DIR)/route/mysore_vlpi.def
+	awk '$$1 ~ /^spare_.*_flop$$/ { print $$1 }' $(FLOW_DIR)/place/spare_list.txt > $@
+	test -s $@

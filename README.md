@@ -9,7 +9,7 @@ recounts a vPE's highest-priority pending interrupt when it is scheduled.
 Tables live in memory behind a 256-bit AXI4 master, and registers are reached
 over a byte-wide register ring.
 
-![Release 3.0 layout](doc/layout.png)
+![Release 3.0 layout](doc/layout_3.0.png)
 
 *Routed layout of release 3.0 (run c3-02): eleven SRAMs along the north edge, the M8 and M9 straps stopping at the northeast keep-out (red), pins on all four edges.*
 
@@ -42,7 +42,7 @@ locked limits and the project's own targets.
 | utilization | reported | 61.5% synthesized, 67.1% placed, 68.0% routed | c3-02 |
 | SRAM margin at 1.5 times the view | a report (release 2.0: -33.4 ps) | +4.6 ps | c3-02 |
 
-The [IR map](doc/ir_map.png) is from run signoff-09.
+The [IR map](doc/ir_map_3.0.png) is from run signoff-09.
 
 ## Releases
 
