@@ -23,6 +23,7 @@ include flow/vt.mk
 include flow/1g.mk
 include flow/compact.mk
 include flow/spare.mk
+include flow/spare_dry_run.mk
 include flow/hit_latency.mk
 include model/model.mk
 

@@ -92,7 +92,8 @@ step 2.0 sources make --no-print-directory eco-sources 1g-sources compact-source
   checks 3.1 spare-same-netlist spare-check-floorplan spare-check-floorplan-cases spare-check-floorplan-routed \
     spare-check-spares spare-check-spares-cts spare-check-spares-routed spare-check-targets spare-check-targets-cases \
     spare-scan-flush spare-four-state spare-hit-latency spare-clock-gating spare-same-sources spare-site-drop \
-    spare-sram-margin spare-ir-map spare-views spare-dry-run spare-dry-run-signoff spare-dry-run-moved-cell
+    spare-sram-margin spare-ir-map spare-views
+  DRY_THREADS=6 checks 3.1 spare-dry-run spare-dry-run-signoff spare-dry-run-moved-cell spare-dry-run-windows
   wait $first $second
 ) &
 grade=$!
