@@ -897,6 +897,56 @@ with insertion, port register offset and clock slew over their limits
 (``make compact-check-targets-cases``), and a layout with a pad over the
 keep-out, which the source generator must refuse (``make compact-power-sources``).
 
+Release 3.1's configuration plants these in the spare release's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - Line printed
+   * - chain 4 of the routed netlist cut in its middle
+     - ``make spare-scan-flush``
+     - ``scan_chains: chain 4: 0 scan paths leave net ...``
+   * - ``rd_db_valid`` without its reset in the copy of the output queue
+     - ``make spare-four-state``
+     - ``UNKNOWN rd_db_valid``
+   * - every LVT and RVT cell of the routed DEF changed to its SLVT twin
+     - ``make spare-check-targets``
+     - ``TARGETS FAIL (slvt_share``
+   * - the first SRAM of the placed DEF turned to S
+     - ``make spare-check-floorplan``
+     - ``... is S, not R0 (N) or MY (FN)``
+   * - a functional flop of the placed DEF taken off chain 0
+     - ``make spare-check-floorplan``
+     - ``MISS 1 scan flops are on no chain``
+   * - a VDD strap on M9 run through the keep-out of the routed DEF
+     - ``make spare-check-floorplan-routed``
+     - ``MISS supply wire on M9 in the keep-out``
+   * - the routed DEF's die widened to 230 x 134.72 um
+     - ``make spare-check-floorplan-routed``
+     - ``MISS die 230 x 134.72 um does not fit the slot``
+   * - a VDD shape on M9 in the keep-out of the hand-off LEF
+     - ``make spare-handoff`` (view check)
+     - ``MISS LEF: VDD has a shape on M9 in the keep-out``
+   * - the record's ``record_valid`` flop clocked straight from ``clk``
+     - ``make spare-clock-gating``
+     - ``GATING FAIL (u_mbist.record_*)``
+   * - the output of a spare NAND2 of group s05_1 joined to a functional net
+       of the routed DEF
+     - ``make spare-check-spares-routed``
+     - ``MISS spare_s05_1: output Y of spare_s05_1_nand2_0 drives net ...``
+   * - group a3 of the routed DEF moved off its place
+     - ``make spare-check-spares-routed``
+     - ``MISS spare_a3: spare_a3_tiehi is at ...``
+
+The spare check carries all four of its bad cases in ``make
+spare-check-spares`` (the two above, a group without its XNOR2 and a band
+column without groups). The dry run's targets carry theirs: a copy with one
+fill cell moved must fail the frozen base layers (``make
+spare-dry-run-moved-cell``), and the window listing must refuse a DEF cut
+before its nets end (``make spare-dry-run-windows``).
+
 The grade's IR map reads its own sign-off run folder, which holds no report
 while sign-off plants faults, so it has no fault item. ``make ir-map`` and its
 variants first refuse a run folder whose report has no drop figures. The hit
@@ -1119,6 +1169,48 @@ pipeline with two more register stages on the virtual interrupt. On release
 It does not cover a fill return in the slipping cycle, nor latencies under a
 resident stream, where credits and the recount's turn-back lengthen the wait
 as the bench's resident run shows.
+
+Dry run of a metal-only change
+------------------------------
+
+Before release 3.1 is released, one metal-only change is tried on a scratch
+copy of its routed layout and not released (``make spare-dry-run``, run
+s31-dry-run). The stage chooses a net with slack to spare beside a spare
+group, opens a scratch session from the routed DEF, holds every other net in
+the region of the edit as special wiring, cuts the group's two inverters from
+their tie, splits the net through them and routes the changed nets alone.
+Their wiring is spliced into a copy of the routed DEF, the database and DEF
+are written before any extraction, and the GDS is streamed again. The stage
+itself fails if any cell moved, appeared or went, byte for byte in the
+COMPONENTS section, or if a changed net's wiring leaves the region.
+
+Checks run on the dry run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Seen to fail on
+   * - sign-off's frozen (base layers, pins, outline, V3 to M9), equivalence
+       against release 3.1's synthesized netlist, timing, routing,
+       electrical, DRC and LVS
+     - ``make spare-dry-run-signoff``
+     - the frozen base layers: a copy with one fill cell moved two sites
+       (``make spare-dry-run-moved-cell``)
+   * - every DRC window that holds a changed shape judged clean by some draw
+     - ``make spare-dry-run-windows``
+     - a DEF cut before its nets end; the first draw alone, which left the
+       edited window out
+
+In run s31-dry-run all passed: no cell added, removed, resized or moved, four
+nets rerouted, 143 changed shapes on M1 to M3, V1 and V2, all in one window,
+which the draw of seed 1 judged clean. Sign-off's slack was that of release
+3.1 (+58.9 ps setup at SS, +9.3 ps hold at FF).
+
+Not covered by the dry run: a change that uses a spare flop, with its clock,
+chain, scan enable and reset, and a change long enough to leave the region of
+the held nets.
 
 Not checked
 -----------

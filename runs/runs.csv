@@ -65,3 +65,5 @@ ci-final,9667021,ci,,,,,,,,make ci on a clean clone with an empty HOME: 20 of 20
 s31-01,980484b,route,0.0614,0.0,0.0096,0,0,10164.5,66306,first layout of release 3.1: 57 spare groups after global placement; routed with no violation; refused by sign-off's netlist reader because each tie cell shared its net's name
 s31-02,9e4cdbf,route,0.0614,0.0,0.0096,0,0,10164.5,66306,tie cells renamed tiehi and tielo; spare check passes after placement tree repair and routing (farthest logic cell 15.5 um); insertion 289.2 ps; kept
 s31-02-signoff,2230c7a,sign-off,0.0589,0.0,0.0093,0,0,10164.5,66306,working-build sign-off of layout s31-02: all checks but the record pass (faults after the tee fix); drop 1.11% VDD 1.02% VSS; power 41.12 mW
+s31-dry-run,1c8f465,eco,0.0589,0.0,0.0093,0,0,10164.5,66306,dry run of a metal-only change on a scratch copy of layout s31-02: inverter pair of group s08_0 put into net _043915_ on M1-M3 V1 V2; no cell added removed or moved; 4 nets rerouted; frozen equiv timing routing electrical drc lvs pass; moved-cell copy fails base_layers
+s31-dry-run-seed1,1c8f465,sign-off,,,,,0,,,DRC draw of seed 1 on the dry run: judges the one edited window (16 1) clean; the first draw had left it out
