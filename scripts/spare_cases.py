@@ -7,6 +7,7 @@ moved_group    moves every cell of group a3 east by 56 sites
 no_column      removes the five groups of channel B, from the DEF and from the list
 """
 import argparse
+import os
 import re
 import sys
 
@@ -65,6 +66,9 @@ def main():
         listed = [line for line in listed if not line.startswith("spare_b")]
 
     text = count_section(count_section(text, "COMPONENTS"), "NETS")
+    # Sign-off's fault items write the copies before any spare check has made its folder.
+    for output in (args.output_def, args.output_list):
+        os.makedirs(os.path.dirname(output) or ".", exist_ok=True)
     with open(args.output_def, "w") as handle:
         handle.write(text)
     with open(args.output_list, "w") as handle:
