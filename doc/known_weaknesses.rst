@@ -1,9 +1,9 @@
 Known weaknesses
 ================
 
-Mysore-VLPI has five releases. Releases 1.0 and 1.1 are signed off at
-800 MHz and releases 2.0 and 3.0 at 1 GHz, while release 1.2 is open on its
-leakage goal. We list here what is closed for them and what stays open. Each open
+Mysore-VLPI has six releases. Releases 1.0 and 1.1 are signed off at
+800 MHz and releases 2.0, 3.0 and 3.1 at 1 GHz, while release 1.2 is open on
+its leakage goal. We list here what is closed for them and what stays open. Each open
 item has its cause in a run record or in the documents.
 
 Closed
@@ -46,8 +46,22 @@ Closed
   pin order, keep-out on every layer, targets, scan flush, four-state reset,
   hit latency, clock gating of the record, drop at each site, SRAM margin and
   the IR map.
-- Hand-off views of all five releases: GDS, abstract, netlists, SPEF per
-  corner, Liberty and standalone SDC per mode and corner, and the scan chains.
+- Release 3.1, release 3.0 with 57 spare groups, with its plan in the
+  specification and its reviews (S1 to S6, R31-1 to R31-10), the spare stage
+  after global placement and release 3.0's stages unchanged (run s31-02), the
+  spare check after placement, tree and routing with its four bad cases, the
+  chain check with the spare flops counted apart, the whole sign-off and the
+  release run (runs signoff-10 and release-3.1), release 3.0's own checks on
+  it, and the dry run of a metal-only change with its own sign-off (run
+  s31-dry-run).
+- Release 3.0's open questions, answered on its build and release 3.1's (run
+  s31-01): the worst drop comes from a gap in the grid over the tag SRAM, not
+  from channel V; nets from an SRAM pin to the south logic would have moved
+  every channel width by 0.16 to 0.76 um, and the routed widths stand; the
+  first select stage's worst bank is configuration bank 1.
+- Hand-off views of all six releases: GDS, abstract, netlists, SPEF per
+  corner, Liberty and standalone SDC per mode and corner, and the scan chains;
+  for release 3.1 also the spare list.
 
 Open
 ----
@@ -56,25 +70,42 @@ Open
   core), against the requirements' 53% at RTL freeze. The outline is set by
   the quadrant's slot and the area goal instead, a departure that the
   specification states (section Release 3.0).
-- Release 3.0's worst drop point lies in channel V, the narrowest channel,
-  on both rails (1.24% VDD and 1.41% VSS at the workload, run signoff-09),
-  against release 2.0's 0.79% and 0.82%. The likely cause, few logic straps
-  over the channel's rows, was not confirmed from the grid's shapes.
+- Release 3.0's worst drop (1.24% VDD and 1.41% VSS at the workload, run
+  signoff-09, against release 2.0's 0.79% and 0.82%) lies 1.3 um above the
+  tag SRAM, where one M5 strap a rail serves 8.9 um of rows and the logic
+  grid's M6 straps stop at the SRAM's halo (run s31-01). Release 3.1 shares
+  it on VSS (1.02%, 7.15 mV there); the gap stays, since the grid is release
+  3.0's.
 - The bump source generator takes every M9 strap whose centre line lies
   under a pad, so one of the three straps under each 16 um pad counts though
   it lies 0.8 um past the pad's edge (review case R3-7). The drop figures of
   every release rest on that.
-- The band report counts a net at a channel's mouth only where a cell in the
-  channel joins logic south of the band, so nets from an SRAM pin straight to
-  the south logic are counted in no channel (review case R3-2). Release 3.0's
-  channel widths rest on those counts and on the routed result.
-- Release 3.0's first select stage (family 2b) is its worst family at
-  +40.5 ps in the flow. It was not reported bank by bank (review case R3-6).
+- Release 3.0's channel widths were derived without the nets from an SRAM
+  pin straight to the south logic (review case R3-2). Counted now, they would
+  have moved every width by 0.16 to 0.76 um (channel B most, 23.004 against
+  22.248 um); the routed layouts of releases 3.0 and 3.1 have no violation,
+  so the widths stand.
+- Release 3.1's spare groups serve small control fixes. A stall on a
+  same-word compare in the pending read-modify-write needs about ten XNORs
+  from several groups inside a one-cycle loop, and would take a base-layer
+  change (review case R31-8). The dry run used no spare flop, so the rules
+  for a flop's clock, chain, scan enable and reset are written, not tried.
+- Release 3.1's spares cost 612 more hold buffers after the tree (1,461
+  against 849) and 20 ps of insertion delay (289.2 ps, 11 ps under the limit
+  of 300 ps, run s31-02). Its pending read-modify-write misses by 17.8 ps at
+  1.5 times the SRAM view, against release 3.0's +4.6 ps, a report and not a
+  limit.
+- In the clean-clone ``make signoff`` (run signoff-10), release 3.1's
+  sign-off failed on two fault items alone: their build wrote into
+  ``build/spare/spares``, which no spare check had yet made. Commit 7a42567
+  mends the generator, and the release run on the same build caught all 11
+  faults; a clean-clone ``make signoff`` of that commit was not run.
 - No bump of release 3.0 lies over the monitor's keep-out. The quadrant must
   feed the monitor from outside the block, and no check of the block can show
   that it does (review case R3-4); the integration notes say so.
-- Release 3.0's DRC sample covers 66 of the die's 330 windows, and the rest
-  are not judged.
+- The DRC samples of releases 3.0 and 3.1 cover 66 of the die's 330
+  windows, and the rest are not judged. The dry run's one edited window was
+  left out of its first draw and judged by the draw of seed 1.
 - Release 3.0's SRAM margin (+4.6 ps on the pending read-modify-write at 1.5
   times the view) rests on the same typical-only views as release 2.0's.
 - Release 2.0's SRAM paths rest on typical-only views with the 10% derate.

@@ -11,7 +11,9 @@ anew from synthesis on and signed off at 1.0 ns at SS 0.63 V 100 C, in
 release 1.0's outline and with its pin positions, so that it takes
 release 1.0's place in the quadrant. Release 3.0 is release 2.0 in a 3:2
 outline of 30,994 um2, 14% smaller, with its own pins, bump sites, grid and
-abstract.
+abstract. Release 3.1 is release 3.0 with 57 groups of spare cells in its
+base layers, so that a later change can be made in metal and vias alone; it
+replaces release 3.0 in place, with the same abstract.
 
 
 .. list-table::
@@ -51,8 +53,14 @@ abstract.
      - release 2.0 in the compact outline (214.164 x 144.72 um)
      - 92a9c6c
      - ``mysore_vlpi_compact``
-     - signed off and released at 1 GHz
-     - signoff-09, release-3.0
+     - signed off and released at 1 GHz, passed again
+     - signoff-09, release-3.0, signoff-10
+   * - 3.1
+     - release 3.0 with spare cells for metal-only changes
+     - 7a42567
+     - ``mysore_vlpi_spare``
+     - signed off and released at 1 GHz (see below for the fault items)
+     - signoff-10, release-3.1
 
 Sources
 -------
@@ -64,15 +72,52 @@ release 1.1 patches to a copy in ``build/1g``. It then runs release 1.0's
 stages on that copy with its own settings (``flow/1g/``) and constraints
 (``constraints/release-2.0/``). Release 3.0 takes release 2.0's copy into
 ``build/compact`` and runs the same stages with the compact outline's
-settings (``flow/compact/``) and release 2.0's constraints.
+settings (``flow/compact/``) and release 2.0's constraints. Release 3.1
+takes release 3.0's copy into ``build/spare`` and runs release 3.0's stages
+with the spare stage after global placement (``flow/spare/``).
 
 The specification (sections Release 2.0 and Release 3.0) gives the plans for
 releases 2.0 and 3.0, and the design review their cases (G1 to G4 and GR1 to
-GR10, C1 to C5 and R3-1 to R3-9). The integration notes are the integrator's
+GR10, C1 to C5 and R3-1 to R3-9); section Release 3.1 and cases S1 to S6
+and R31-1 to R31-10 do the same for release 3.1. The integration notes are the integrator's
 guide, with a section on what changes with each of them.
 
-Sign-off of all five releases
------------------------------
+Sign-off of all six releases
+----------------------------
+
+Release 3.1 is built from commit 1c8f465. We ran
+``make signoff RUN_NAME=signoff-10 SIGNOFF_ARGS=--record`` on a clean clone of
+that commit with an empty build folder and an empty HOME (run signoff-10). It
+wrote the patched copies once, built all six releases, releases 2.0, 3.0 and
+3.1 from synthesis beside releases 1.0 to 1.2, with the hand-off views of
+each, and ran the whole sign-off and the own checks of each, release 3.1's
+dry run of a metal-only change among them, in 209 minutes on 15
+cores. The outcome was as follows:
+
+- SIGNOFF PASS for release 3.0 (``mysore_vlpi_compact``, 30 checks), release
+  2.0 (30), release 1.0 (30) and release 1.1 (31)
+- SIGNOFF OPEN for release 1.2 on its leakage goal alone, as recorded
+- SIGNOFF FAIL for release 3.1 (``mysore_vlpi_spare``) on its fault items
+  alone: 29 checks passed, and 9 of its 11 planted faults were caught. The
+  two spare check faults could not be planted, because their build wrote its
+  list copy into ``build/spare/spares``, which no spare check had yet made
+  when sign-off ran. Commit 7a42567 makes the generator create its folders.
+- 75 of 76 builds, hand-offs, sign-offs and own checks passed, release 3.1's
+  sign-off the one failure; its dry run's four steps passed
+- the routed DEFs and netlists of releases 1.0 to 3.0 equal those of run
+  signoff-09 byte for byte, and sign-off wrote the same figures for them
+
+Then, with commit 7a42567 pulled into the same clone,
+``signoff run signoff/mysore_vlpi_spare.toml --release`` on that build (run
+release-3.1) gave SIGNOFF PASS with 31 checks, all 11 faults and the
+record of 24 figures among them, with nothing open. The record of run release-3.1 keeps the
+report lines, and the records of runs s31-01 and s31-dry-run the layout runs
+and the dry run that led there. A clean-clone ``make signoff`` of commit
+7a42567, which would show release 3.1's SIGNOFF PASS within that command, was
+not run: it takes three and a half hours.
+
+Sign-off of release 3.0
+-----------------------
 
 Release 3.0 is built from commit 92a9c6c. We ran
 ``make signoff RUN_NAME=signoff-09 SIGNOFF_ARGS=--record`` on a clean clone of
@@ -125,6 +170,141 @@ Of the commits after 7e6974c, those that record release 2.0 change only run
 records, the README and the IR map, which that run drew. The landing checks
 (``make ci``) passed 15 of 15 in 9.4 minutes on a clean clone of 7e6974c with
 an empty HOME.
+
+Release 3.1
+-----------
+
+.. figure:: layout.png
+
+   Routed block of release 3.1 (run s31-02), drawn by ``make spare-picture``
+   from the routed DEF, with each of the 57 spare groups marked at its flop.
+   Everything else is release 3.0's: SRAM band, grid, keep-out and pins.
+
+Limits are those of release 3.0, the locked compact limits included, and the
+project's own targets. Figures are from run signoff-10 (commit 1c8f465,
+layout s31-02) unless the last column names another run; release 3.0's are
+from signoff-09 and c3-02.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 3.0
+     - Release 3.1
+     - Run
+   * - die area, outline, pins, bump sites, abstract
+     - release 3.0's
+     - 30,994 um2, 214.164 x 144.72 um
+     - the same; abstract byte for byte, twelve bump sites site for site
+     - signoff-10, ``make spare-views``, ``make spare-same-sources``
+   * - setup, SS, func (1.0 ns) / shift
+     - 0 or better
+     - +42.9 / +466.1 ps
+     - +58.9 / +424.1 ps
+     - signoff-10
+   * - hold, FF / SS / TT, both modes
+     - 0 or better, at least +7.0 ps at FF
+     - +9.2 / +32.4 / +17.6 ps
+     - +9.3 / +27.8 / +17.2 ps
+     - signoff-10
+   * - power at the workload, TT
+     - none
+     - 41.11 mW
+     - 41.12 mW
+     - signoff-10
+   * - static IR drop at the workload's power
+     - at most 2.4%
+     - 1.24% VDD, 1.41% VSS
+     - 1.11% VDD (7.75 mV), 1.02% VSS (7.15 mV)
+     - signoff-10
+   * - drop at each site on the placed grid (flow)
+     - compared with release 3.0
+     - 9.90 / 9.69 mV
+     - 10.17 / 8.42 mV
+     - s31-02, ``make spare-site-drop``
+   * - hit latency, throughput
+     - at most 7 cycles; 1.0, 0.5, 1.0 a cycle
+     - 5 (6 with the slip); 1.0, 0.5, 1.0
+     - the same
+     - signoff-10
+   * - cells
+     - at most 96,000
+     - 56,949 synthesized, 64,846 routed
+     - 56,949 synthesized (the same netlist), 66,306 routed
+     - signoff-10
+   * - spare groups
+     - every group present, in place, tied, outputs open; a full group within
+       20 um of every logic cell; a column in every channel
+     - none
+     - 57 groups, 855 cells, 98.9 um2; farthest logic cell 15.5 um
+     - s31-02, ``make spare-check-spares`` (placed, tree, routed)
+   * - scan chains
+     - every functional flop on a chain; spare flops apart
+     - 8 chains
+     - 8 chains, 57 spare flops off them
+     - ``make spare-check-floorplan``, ``make spare-scan-flush``
+   * - clock insertion, SS
+     - at most 300 ps
+     - 269.4 ps
+     - 289.2 ps
+     - s31-02
+   * - clock slew, worst corner
+     - at most 60 ps
+     - 47.3 ps
+     - 46.1 ps
+     - s31-02
+   * - port registers from the mean arrival, SS / FF
+     - at most 50 ps
+     - 13.3 / 9.2 ps
+     - 13.8 / 8.9 ps
+     - s31-02
+   * - SLVT share
+     - at most 28%
+     - 3.8%
+     - 4.0%
+     - s31-02
+   * - keep-out, M1 to M9; slot; pin order; SRAM orientation; layers
+     - as release 3.0
+     - met
+     - met
+     - ``make spare-check-floorplan-routed``
+   * - clock gating of the failure record
+     - every record flop behind a gate
+     - all 18
+     - all 18
+     - ``make spare-clock-gating``
+   * - utilization
+     - reported
+     - 68.0% routed
+     - 68.4% routed
+     - s31-02
+   * - SRAM margin at 1.5 times the view
+     - a report
+     - +4.6 ps
+     - -17.8 ps
+     - s31-02, ``make spare-sram-margin``
+   * - router violations, DRC
+     - 0
+     - 0, 0 in 66 of 330 windows
+     - 0, 0 in 66 of 330 windows
+     - signoff-10
+
+The spares cost release 3.1 no setup (+58.9 ps against +42.9 ps, since the
+placement around the fixed groups came out better at SS), 0.1 ps of hold at
+FF in its favour, 20 ps of insertion delay and 612 more hold buffers after
+the tree (1,461 against 849). The pending read-modify-write reads -17.8 ps at
+1.5 times the SRAM view, a report and not a limit, as release 2.0's
+-33.4 ps. The worst VDD point moved from over the tag SRAM to a clock leaf
+buffer at the band's foot; the worst VSS point stays over the tag SRAM, where
+a gap in the grid gives release 3.0's worst drop too (run s31-01).
+
+The dry run of a metal-only change on a scratch copy of release 3.1 (run
+s31-dry-run) put one group's inverter pair into a net on M1 to M3 with every
+cell in its place, and passed its own frozen, equivalence, timing, routing,
+electrical and deck checks. The `IR map <ir_map.png>`_ of release 3.1 at the
+workload's peak was drawn by ``make spare-ir-map`` from run signoff-10, whose
+name its title gives.
 
 Release 3.0
 -----------

@@ -67,3 +67,6 @@ s31-02,9e4cdbf,route,0.0614,0.0,0.0096,0,0,10164.5,66306,tie cells renamed tiehi
 s31-02-signoff,2230c7a,sign-off,0.0589,0.0,0.0093,0,0,10164.5,66306,working-build sign-off of layout s31-02: all checks but the record pass (faults after the tee fix); drop 1.11% VDD 1.02% VSS; power 41.12 mW
 s31-dry-run,1c8f465,eco,0.0589,0.0,0.0093,0,0,10164.5,66306,dry run of a metal-only change on a scratch copy of layout s31-02: inverter pair of group s08_0 put into net _043915_ on M1-M3 V1 V2; no cell added removed or moved; 4 nets rerouted; frozen equiv timing routing electrical drc lvs pass; moved-cell copy fails base_layers
 s31-dry-run-seed1,1c8f465,sign-off,,,,,0,,,DRC draw of seed 1 on the dry run: judges the one edited window (16 1) clean; the first draw had left it out
+signoff-10,1c8f465,sign-off,0.0589,0.0,0.0093,0,0,10164.5,66306,make signoff --record on a clean clone: SIGNOFF PASS for releases 3.0 (30 checks) 2.0 (30) 1.0 (30) and 1.1 (31); OPEN for 1.2 on its leakage goal as recorded; FAIL for 3.1 on 2 of 11 fault items whose build wrote into a folder not yet made (29 checks pass); 75 of 76 steps pass in 209 minutes incl. the dry run; releases 1.0 to 3.0 rebuilt byte for byte
+signoff-11-t1,7a42567,sign-off,,,,,,,,clean-clone make signoff started beside signoff-10 and the release run; stopped after 20 minutes when free memory fell to 4 GB; not counted
+release-3.1,7a42567,sign-off,0.0589,0.0,0.0093,0,0,10164.5,66306,signoff run --release of the spare configuration on the signoff-10 build with the fault fix pulled: SIGNOFF PASS with 31 checks; faults 11 of 11; record holds 24 figures

@@ -87,6 +87,28 @@ mysore_vlpi_eco,setup_slack_ns,0.264016
 mysore_vlpi_eco,synth_cells,56384
 mysore_vlpi_eco,timed_endpoints,58230
 mysore_vlpi_eco,wire_length_um,570495
+mysore_vlpi_spare,bench_bank_events_per_cycle,0.5
+mysore_vlpi_spare,bench_cycles,16253
+mysore_vlpi_spare,bench_hit_latency_cycles,5
+mysore_vlpi_spare,bench_recount_words_per_cycle,1
+mysore_vlpi_spare,bench_resident_events_per_cycle,1
+mysore_vlpi_spare,bench_walk_events_per_cycle,0.889
+mysore_vlpi_spare,bench_workload_end_ns,13728.5
+mysore_vlpi_spare,bench_workload_overlap_cycles,1482
+mysore_vlpi_spare,bench_workload_start_ns,10602.5
+mysore_vlpi_spare,cell_area_um2,10164.5
+mysore_vlpi_spare,core_area_um2,29765.4
+mysore_vlpi_spare,die_area_um2,30993.8
+mysore_vlpi_spare,excepted_endpoints,576
+mysore_vlpi_spare,exceptions,10
+mysore_vlpi_spare,hold_slack_ns,0.009259
+mysore_vlpi_spare,max_delays_ns,1
+mysore_vlpi_spare,period_ns,1
+mysore_vlpi_spare,power_mw,41.1174
+mysore_vlpi_spare,setup_slack_ns,0.058924
+mysore_vlpi_spare,synth_cells,56949
+mysore_vlpi_spare,timed_endpoints,58308
+mysore_vlpi_spare,wire_length_um,559166
 mysore_vlpi_vt,bench_bank_events_per_cycle,0.5
 mysore_vlpi_vt,bench_cycles,15790
 mysore_vlpi_vt,bench_hit_latency_cycles,5
