@@ -109,4 +109,4 @@ too, which is the project's sign-off. A release counts as signed off only when
 - [Protocol models](doc/protocol_models.rst)
 - [Integration notes](doc/integration.rst)
 
-Figures from commit 92a9c6c (run signoff-09).
+Figures from commit 1c8f465 (runs s31-02, s31-dry-run and signoff-10) and commit 7a42567 (run release-3.1); release 3.0's from commit 92a9c6c (runs c3-02 and signoff-09).
