@@ -38,21 +38,18 @@ run 1g-lock make 1g-lock &
 g1_lock_job=$!
 run hit-latency make hit-latency &
 hit_job=$!
-run flow make place &
-flow_job=$!
-run 1g-flow make 1g-place &
-g1_flow_job=$!
 run compact-lock make compact-lock &
 c3_lock_job=$!
-run compact-flow make compact-place &
-c3_flow_job=$!
 run spare-lock make spare-lock &
 s31_lock_job=$!
-run spare-flow make spare-place &
-s31_flow_job=$!
-wait $flow_job
+
+# LAYOUTS AND THEIR CHECKS
+# Each layout runs through global placement and then its own checks, in a chain of its own, and
+# the four chains run side by side, since each check waits only for its own layout.
 
 # CHECKS ON THE PLACED DESIGN
+(
+run flow make place
 if grep -q '^PASS' "$log/flow.status"; then
   run equiv make equiv &
   eq_job=$!
@@ -66,9 +63,12 @@ else
     echo "FAIL $name (flow did not reach global placement)" >"$log/$name.status"
   done
 fi
+) &
+flow_chain=$!
 
 # CHECKS ON THE PLACED 1 GHZ GRADE
-wait $g1_flow_job
+(
+run 1g-flow make 1g-place
 if grep -q '^PASS' "$log/1g-flow.status"; then
   run 1g-equiv make 1g-equiv &
   g1_eq_job=$!
@@ -82,9 +82,12 @@ else
     echo "FAIL $name (the grade's flow did not reach global placement)" >"$log/$name.status"
   done
 fi
+) &
+g1_chain=$!
 
 # CHECKS ON THE PLACED COMPACT OUTLINE
-wait $c3_flow_job
+(
+run compact-flow make compact-place
 if grep -q '^PASS' "$log/compact-flow.status"; then
   run compact-equiv make compact-equiv &
   c3_eq_job=$!
@@ -98,11 +101,14 @@ else
     echo "FAIL $name (the compact outline's flow did not reach global placement)" >"$log/$name.status"
   done
 fi
+) &
+c3_chain=$!
 
 # CHECKS ON THE PLACED SPARE RELEASE
 # Release 3.1 must take release 3.0's netlist byte for byte, and its spare groups must pass the
 # spare check after the check has failed its four bad copies.
-wait $s31_flow_job
+(
+run spare-flow make spare-place
 if grep -q '^PASS' "$log/spare-flow.status"; then
   run spare-netlist make spare-same-netlist &
   s31_netlist_job=$!
@@ -120,6 +126,9 @@ else
     echo "FAIL $name (release 3.1's flow did not reach global placement)" >"$log/$name.status"
   done
 fi
+) &
+s31_chain=$!
+wait $flow_chain $g1_chain $c3_chain $s31_chain
 wait $bench_job $throughput_job $eco_bench_job $vt_lock_job $g1_lock_job $c3_lock_job $s31_lock_job $hit_job
 
 # TALLY
