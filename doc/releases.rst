@@ -116,6 +116,11 @@ and the dry run that led there. A clean-clone ``make signoff`` of commit
 7a42567, which would show release 3.1's SIGNOFF PASS within that command, was
 not run: it takes three and a half hours.
 
+The landing checks (``make ci``) passed 27 of 27 in 11.3 minutes on a clean
+clone of commit 2d8510c with an empty HOME, with release 3.1's lock check,
+placement, spare stage, equivalence, early sign-off, floorplan check and
+spare check among them.
+
 Sign-off of release 3.0
 -----------------------
 

@@ -70,3 +70,5 @@ s31-dry-run-seed1,1c8f465,sign-off,,,,,0,,,DRC draw of seed 1 on the dry run: ju
 signoff-10,1c8f465,sign-off,0.0589,0.0,0.0093,0,0,10164.5,66306,make signoff --record on a clean clone: SIGNOFF PASS for releases 3.0 (30 checks) 2.0 (30) 1.0 (30) and 1.1 (31); OPEN for 1.2 on its leakage goal as recorded; FAIL for 3.1 on 2 of 11 fault items whose build wrote into a folder not yet made (29 checks pass); 75 of 76 steps pass in 209 minutes incl. the dry run; releases 1.0 to 3.0 rebuilt byte for byte
 signoff-11-t1,7a42567,sign-off,,,,,,,,clean-clone make signoff started beside signoff-10 and the release run; stopped after 20 minutes when free memory fell to 4 GB; not counted
 release-3.1,7a42567,sign-off,0.0589,0.0,0.0093,0,0,10164.5,66306,signoff run --release of the spare configuration on the signoff-10 build with the fault fix pulled: SIGNOFF PASS with 31 checks; faults 11 of 11; record holds 24 figures
+ci-s31-t1,3bfe0cb,ci,,,,,,,,make ci on a clean clone with an empty HOME: 27 of 27 in 18.7 minutes; the four early sign-off runs waited for one another
+ci-s31,2d8510c,ci,,,,,,,,make ci on a clean clone with an empty HOME: 27 of 27 in 11.3 minutes with each layout's checks chained to its own placement
