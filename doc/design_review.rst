@@ -45,7 +45,7 @@ note, and to the run records.
        after acceptance against a limit of 7.
      - serious
      - Events read configuration after their vPE compare, ahead of the
-       recount (latency 6, or 7 after one starvation cycle). Every other
+       recount (latency 5, or 6 after one starvation cycle). Every other
        requester waits at most 8 cycles.
      - ``resident``, ``recount``, ``commands``: hit latency during a
        recount, limit 7
@@ -736,13 +736,13 @@ note, and to the run records.
      - Global-route gate; ``make 1g-check-targets`` (utilization)
    * - GR10
      - Found by the hit latency run: the bench counts edges from acceptance
-       (5, and 6 when slipped), and the cycle table counts the cycle in which
+       (5, and 6 when slipped), and the cycle table counted the cycle in which
        ``rd_virq_valid`` is high (6 and 7). Held to 7, the edge count would
        pass one added stage, and the bad case needed two stages to fail.
      - minor
-     - The specification states the bench's count as the figure held to the
-       limit, and the table's numbering beside it.
-     - ``make hit-latency`` (prints both counts)
+     - The specification and the interface use the bench's count alone, from
+       the accepting edge to the edge at which ``rd_virq_valid`` rises.
+     - ``make hit-latency``
 
    * - C1
      - No bump lies over the keep-out in the new outline (the pad at

@@ -152,7 +152,8 @@ of one or two beats. ``its_rsp_valid``, ``its_rsp_ready`` and
    * - 3
      - DESCHEDULE
      - 1
-     - Makes the vPE non-resident and writes its entry through to memory.
+     - Makes the vPE non-resident and writes its entry, with the resident bit
+       cleared and the other fields unchanged, through to memory.
    * - 4
      - INV_VPE
      - 1
@@ -168,8 +169,9 @@ of one or two beats. ``its_rsp_valid``, ``its_rsp_ready`` and
        left, every dirty pending line has been written back and every AXI
        write has its response.
 
-Any other opcode is answered with status 1 and has no effect. The second beat of
-a two-beat command is taken as it comes, whatever its bits 31:16 hold.
+Any other opcode is one beat, is answered with status 1 and has no effect.
+The second beat of a two-beat command is taken as it comes, whatever its bits
+31:16 hold.
 
 .. list-table:: Response word
    :header-rows: 1
@@ -304,7 +306,9 @@ time of the check. So the rules are these:
 - A doorbell is rung when it enters the doorbell output queue. Events count
   by the time they take effect, not by the time they are accepted.
 - A doorbell for a vPE is rung only while the vPE is non-resident and its page
-  holds an enabled pending ID that was set while it was non-resident.
+  holds an enabled pending ID that was set while it was non-resident. Pending
+  bits already in memory when a page is read count as set while the vPE was
+  non-resident.
 - After a set that newly sets an enabled ID of a non-resident vPE, at least one
   doorbell for that vPE is rung before the response of any later SYNC, unless
   before that the ID is cleared or the vPE is scheduled or recounted.
@@ -387,12 +391,27 @@ the data. Responses pass unchanged.
    * - 4
      - an earlier access is still crossing to the core; nothing was done
 
+With both clocks at their rated periods an access has crossed within 7
+``clk_ring`` cycles of the edge that takes its status byte (a read) or its
+last data byte (a write), so status 4 is seen only by a request whose status
+byte is taken within that time. The 7 cycles are 1 to raise the request and 3
+each for the acknowledge to rise and to fall (two synchronizer stages and the
+cycle that takes it), since the core side's part of each half ends within one
+``clk_ring`` period: at most 6 ``clk`` cycles (7.5 ns) up, for a missed
+capture, the request's two synchronizer stages, two cycles of register access
+and the acknowledge, and 4 (5 ns) down. A read has therefore crossed before
+the next request's status byte arrives, and status 4 is seen only by a request
+that follows a write after at most four idle bytes.
+
+Status 3 comes before status 4. A request answered with status 2, 3 or 4
+changes nothing and ends no read.
+
 A read is answered with status 1 the first time, and with the data (status 0)
 by a later read of the same address once the value has crossed. A read answered
 with its data ends that read, so the next read of the address starts a new one.
-A read of another address, or an accepted write, in between also ends a read
-whose data were not collected. A read of ``BIST_CTRL`` follows the same protocol
-and returns 0.
+A read of another readable register, or an accepted write, in between also
+ends a read whose data were not collected. A read of ``BIST_CTRL`` follows the
+same protocol and returns 0.
 
 A write is answered with status 0 when it is accepted for the crossing. Its
 data follow the status byte, so it is passed to the core clock domain after its
@@ -413,16 +432,20 @@ no other:
   2. A write accepted around such a reset can take effect after it, as if it
   had been made after the reset.
 - A read crossing at a core reset or a ring reset is dropped, and the next read
-  of the address is answered with status 1 again. The data of an old read are
-  never returned for a later one.
+  of the address is answered with status 1 again. A read whose data have
+  crossed but were not collected is dropped as well, unless the ring side
+  missed a core reset shorter than a ``clk_ring`` period. The data of an old
+  read are never returned for a later one.
 - Status 4 is not returned for a request that starts more than eight
   ``clk_ring`` cycles after either reset has ended, unless a newer access is
   crossing.
 
 ``ring_out_frame`` is low from the first ``clk_ring`` edge after ``rst_ring_n``
 falls, so ``clk_ring`` must run during the reset. The rest of a packet cut by
-the reset leaves unchanged, and a write already passed to the core may still
-take effect.
+the reset leaves unchanged from the third ``clk_ring`` edge after
+``rst_ring_n`` rises (the fourth when the rise comes too close to the first
+edge for the synchronizer to take it), and its bytes before that edge are
+dropped. A write already passed to the core may still take effect.
 
 Registers
 ---------
@@ -529,7 +552,8 @@ A command whose first beat was accepted before step 1 still has its second
 beat accepted. The march starts only when the AXI master is idle, reads
 included.
 
-A BIST start while BIST runs is ignored and clears nothing.
+A start clears done, pass and the failing-macro bits and sets busy, in one
+core cycle. A start while BIST runs is ignored and clears nothing.
 
 A core reset clears ``BIST_STATUS`` and ``BIST_FAIL``, so the result must be
 read before any core reset. A core reset during the march stops it, both
@@ -677,7 +701,8 @@ are accepted and dropped, and one that arrives after the reset ends can be taken
 for a new transfer with the same ID. The core stays in reset until ``rst_n`` is high and
 the drain has ended, so the first event is accepted only then. Cached state,
 registers and counters return to their reset values, and pending lines that were
-not written back are lost.
+not written back are lost. A core reset drops a two-beat command whose second
+beat has not been taken, and the ITS must not send that beat after the reset.
 
 The bound of 1,024 cycles counts from the first ``clk`` edge at which the
 synchronized ``rst_n`` is seen low. ``rst_n`` falling again while the drain

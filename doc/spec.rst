@@ -235,15 +235,15 @@ recount.
      - the tag and the one bank that holds the ID
    * - 5
      - tag compare and dispatch
-     - resident hit: virtual interrupt into the output skid buffer;
-       non-resident: pending bank request; miss: fill request and park
-   * - 6
-     - 
-     - ``rd_virq_valid`` is high
+     - resident hit: virtual interrupt into the output skid buffer, and
+       ``rd_virq_valid`` rises at the edge that ends the cycle; non-resident:
+       pending bank request; miss: fill request and park
 
-The hit latency is 6 cycles, and 7 when the event loses the one cycle that
-the starvation rule of the configuration arrays can take. Both are within the
-limit of 7.
+The hit latency is counted as in the interface specification (section
+Latency), from the edge that accepts the event to the edge at which
+``rd_virq_valid`` rises. It is 5 cycles, and 6 when the event loses the one
+cycle that the starvation rule of the configuration arrays can take. Both are
+within the limit of 7.
 
 A missed event parks in its queue entry until its fill is written and then
 issues again. Younger events issue past it (hit under miss). An event never
@@ -1033,21 +1033,18 @@ gains no cycle.
 Hit latency
 ~~~~~~~~~~~
 
-The hit path gains no cycle. The bench counts the latency in edges, from the
-edge that accepts an event to the edge at which ``rd_virq_valid`` rises for
-it, and its probes read 5, because they wait for the doorbell checks to drain.
-In the numbering of the cycle table (section Event pipeline and latency),
-which names the cycle in which ``rd_virq_valid`` is high, the same probe is at
-cycle 6.
+The hit path gains no cycle. The latency is counted as in section Event
+pipeline and latency, and the bench's probes read 5, because they wait for the
+doorbell checks to drain.
 
 The worst case is a resident hit whose claim on the configuration arrays,
 made in cycle 3 at the vPE compare, falls in the cycle that the starvation
 rule gives to a doorbell check (section Arbitration). The event waits one cycle
 in the stage-3 skid register and claims again in cycle 4. An override is never
 granted in two cycles running, so that claim always wins. The arrays are read
-in cycle 5, the event dispatches in cycle 6, and ``rd_virq_valid`` is high in
-cycle 7. The bench's count is then 6, one more than its probes show, and
-within the limit of 7. Two added cycles would make it 8.
+in cycle 5, the event dispatches in cycle 6, and ``rd_virq_valid`` rises at
+the edge that ends it. The latency is then 6, one more than the probes show,
+and within the limit of 7. Two added cycles would make it 8.
 
 ``make hit-latency`` shows the case on the RTL, since the locked bench cannot
 change. It holds doorbell checks pending behind a recount walk, which reads

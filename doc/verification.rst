@@ -1163,7 +1163,6 @@ pipeline with two more register stages on the virtual interrupt. On release
 
    doorbell check won 48 cycles under the starvation rule in the rounds
    hit probes 55, slipped 6, latency unslipped 5, slipped 6, limit 7
-   in the specification's cycles: unslipped 6, slipped 7
    HIT LATENCY PASS
 
 It does not cover a fill return in the slipping cycle, nor latencies under a

@@ -23,4 +23,4 @@ hit-latency: $(ECO_DIR)/sources
 	grep -qx "$(HIT_DIR)/case/event_pipe.sv" $(HIT_DIR)/case/rtl.f
 	$(call must_fail,$(HIT_DIR)/case/rtl.f,hit_latency_tb,$(HIT_DIR)/case/run.log,HIT LATENCY FAIL latency 8 above the limit of 7)
 	$(call must_pass,$(HIT_DIR)/rtl.f,hit_latency_tb,$(HIT_DIR)/run.log,HIT LATENCY PASS)
-	grep "^round \|^doorbell check \|^hit probes \|^in the specification\|^HIT LATENCY" $(HIT_DIR)/run.log
+	grep "^round \|^doorbell check \|^hit probes \|^HIT LATENCY" $(HIT_DIR)/run.log

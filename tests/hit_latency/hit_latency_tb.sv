@@ -529,12 +529,6 @@ module hit_latency_tb;
     $display("doorbell check won %0d cycles under the starvation rule in the rounds", check_starved_wins);
     $display("hit probes %0d, slipped %0d, latency unslipped %s, slipped %s, limit %0d", probes.size(), slipped,
              range_text(unslipped_low, unslipped_high), range_text(slipped_low, slipped_high), HIT_LATENCY_LIMIT);
-    // Latencies count clock edges from the accepting edge to the edge at which
-    // rd_virq_valid rises. The specification's cycle table numbers the cycle
-    // in which rd_virq_valid is high, which is one more.
-    if (unslipped_high >= 0)
-      $display("in the specification's cycles: unslipped %s, slipped %s", range_text(unslipped_low + 1, unslipped_high + 1),
-               range_text(slipped_low + 1, slipped_high + 1));
 
     if (worst > HIT_LATENCY_LIMIT)
       faults = {faults, $sformatf(", latency %0d above the limit of %0d", worst, HIT_LATENCY_LIMIT)};
