@@ -179,7 +179,7 @@ an empty HOME.
 Release 3.1
 -----------
 
-.. figure:: layout.png
+.. figure:: layout_3.1.png
 
    Routed block of release 3.1 (run s31-02), drawn by ``make spare-picture``
    from the routed DEF, with each of the 57 spare groups marked at its flop.
@@ -307,7 +307,7 @@ a gap in the grid gives release 3.0's worst drop too (run s31-01).
 The dry run of a metal-only change on a scratch copy of release 3.1 (run
 s31-dry-run) put one group's inverter pair into a net on M1 to M3 with every
 cell in its place, and passed its own frozen, equivalence, timing, routing,
-electrical and deck checks. The `IR map <ir_map.png>`_ of release 3.1 at the
+electrical and deck checks. The `IR map <ir_map_3.1.png>`_ of release 3.1 at the
 workload's peak was drawn by ``make spare-ir-map`` from run signoff-10, whose
 name its title gives.
 

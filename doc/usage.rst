@@ -4,9 +4,10 @@ Using the repository
 Mysore-VLPI is built, checked and signed off with make from its own checkout.
 Release 1.0 is built from the RTL in ``rtl/``. Release 1.1 is an ECO on
 release 1.0's routed database and release 1.2 a swap on release 1.1's, while
-releases 2.0, 3.0 and 3.1 are built from synthesis on a patched copy of the
-RTL, release 3.0 in an outline of its own and release 3.1 in release 3.0's
-with spare cells. The test command is ``make ci``.
+releases 2.0 to 3.2 are built from synthesis on a patched copy of the RTL,
+release 3.0 in an outline of its own, release 3.1 in release 3.0's with spare
+cells, and release 3.2 as a new run of release 3.1's with the function
+mended. The test command is ``make ci``.
 
 Building
 --------
@@ -27,13 +28,14 @@ Commands
      - What it does
    * - ``make ci``
      - the landing checks: bench, coverage and mutants through sign-off, the
-       patched copy's bench, the locked files of the release 1.2 and 2.0
-       configurations, the lock checks of releases 3.0 and 3.1, throughput at
-       three queue depths, the hit latency test, and for releases 1.0, 2.0,
-       3.0 and 3.1 side by side the flow to global placement, equivalence,
-       early sign-off and the floorplan check (with release 3.0's and 3.1's
-       bad cases), and for release 3.1 the netlist held to release 3.0's and
-       the spare check with its bad copies; ends with a tally
+       bench of the release 1.1 and 3.2 copies, the locked files of the
+       release 1.2 and 2.0 configurations, the lock checks of releases 3.0 to
+       3.2, throughput at three queue depths, the hit latency test, and for
+       releases 1.0, 2.0, 3.0, 3.1 and 3.2 side by side the flow to global
+       placement, equivalence, early sign-off and the floorplan check (with
+       the bad cases of releases 3.0 to 3.2), for release 3.1 the netlist
+       held to release 3.0's, and for releases 3.1 and 3.2 the spare check
+       with its bad copies; ends with a tally
    * - ``make place``
      - synthesis, floorplan, grid, scan and global placement into
        ``build/flow/``
@@ -46,10 +48,11 @@ Commands
        class at each stage
    * - ``make signoff``
      - release 1.0's layout to GDS, the release 1.1 ECO on it and the
-       release 1.2 swap on that, and beside them releases 2.0 and 3.0 from
-       synthesis to GDS; the hand-off views of all five, then the whole
+       release 1.2 swap on that, and beside them releases 2.0 to 3.2 from
+       synthesis to GDS; the hand-off views of all seven, then the whole
        sign-off and the own checks of each, with a tally. ``RUN_NAME`` names
-       the run in release 3.0's IR map, ``SIGNOFF_ARGS=--record`` renews
+       the run in the IR maps of releases 3.0 to 3.2,
+       ``SIGNOFF_ARGS=--record`` renews
        ``runs/signoff.csv``, and a release run is
        ``signoff run CONFIG --release`` on that build
    * - ``make handoff``
@@ -67,8 +70,8 @@ Commands
      - the check again on the files already built, remaking no stage before
        it
    * - ``make ir-map``, ``make picture``
-     - release 1.0's IR map and layout picture, written over release 3.0's in
-       ``doc/``
+     - release 1.0's IR map and layout picture, written over the newest
+       release's in ``doc/``
    * - ``make bench``
      - the testbench runs, coverage and mutants through sign-off
    * - ``make eco``
@@ -171,12 +174,40 @@ Commands
        ``views/release-3.1/``
    * - ``make spare-ir-map RUN_NAME=NAME``, ``make spare-picture``
      - release 3.1's IR map from its sign-off run and its layout picture, into
-       ``doc/``
+       ``doc/ir_map_3.1.png`` and ``doc/layout_3.1.png``
    * - ``make spare-dry-run``, ``make spare-dry-run-signoff``,
        ``make spare-dry-run-moved-cell``, ``make spare-dry-run-windows``
      - the dry run of a metal-only change on a scratch copy of release 3.1,
        its sign-off, the copy with a moved cell that must fail, and the DRC
        windows of the edit
+   * - ``make fix-place``, ``make fix-route``, ``make fix-gds``
+     - release 3.2's copy in ``build/fix``: release 3.0's copy with the
+       patches in ``release-3.2/``, synthesized and laid out with release
+       3.1's settings and spare stage (``flow/fix/``), to the merged GDS;
+       ``make fix-STAGE`` runs the stages that ``flow/fix.mk`` lists
+   * - ``make fix-bench``
+     - the bench of release 3.2's copy through sign-off
+   * - ``make fix-check-spares``, ``make fix-check-spares-cts``,
+       ``make fix-check-spares-routed``
+     - release 3.1's spare check on release 3.2, with its four bad copies;
+       the last one writes the spare list
+   * - ``make fix-check-floorplan``, ``make fix-check-floorplan-cases``,
+       ``make fix-check-floorplan-routed``, ``make fix-check-targets``,
+       ``make fix-check-targets-cases``, ``make fix-scan-flush``,
+       ``make fix-four-state``, ``make fix-hit-latency``,
+       ``make fix-clock-gating``, ``make fix-sram-margin``,
+       ``make fix-band``
+     - release 3.1's own checks on release 3.2
+   * - ``make fix-same-sources``, ``make fix-site-drop``
+     - release 3.2's bump sources held to release 3.1's, and the flow's drop
+       at each site against release 3.1's
+   * - ``make fix-handoff``, ``make fix-views``
+     - release 3.2's hand-off views into ``build/fix/handoff/``, the abstract
+       compared with release 3.0's, and its timing models and spare list into
+       ``views/release-3.2/``
+   * - ``make fix-ir-map RUN_NAME=NAME``, ``make fix-picture``
+     - release 3.2's IR map from its sign-off run and its layout picture, into
+       ``doc/ir_map.png`` and ``doc/layout.png``
    * - ``make model``
      - the protocol models (outside CI, needs the Debian package rumur)
 
@@ -203,6 +234,9 @@ Layout of the repository
    * - ``release-3.0/``, ``release-3.1/``
      - the ``design.json`` of releases 3.0 and 3.1 (release 2.0's copy in
        their own folders)
+   * - ``release-3.2/``
+     - release 3.2's patches to the RTL and testbench, applied in name order
+       to release 3.0's copy, and its copy's ``design.json``
    * - ``model/``
      - protocol models
    * - ``constraints/``
@@ -211,14 +245,14 @@ Layout of the repository
      - floorplan, grid, scan, clock tree, routing, report, ECO, swap and
        hand-off scripts and settings; release 2.0's settings and pin script in
        ``1g/``, release 3.0's in ``compact/``, release 3.1's spare stage and
-       dry run in ``spare/``
+       dry run in ``spare/``, release 3.2's settings in ``fix/``
    * - ``tools/``
      - everything that names the tool set, with versions, hooks and log
        excerpts
    * - ``scripts/``
      - own checks and generators
    * - ``signoff/``
-     - sign-off configurations of the six releases and the dry run, their
+     - sign-off configurations of the seven releases and the dry run, their
        shared parts, the
        ECO's frozen-layout exceptions and the locked limits of 800 MHz,
        1 GHz and the compact outline
@@ -227,9 +261,10 @@ Layout of the repository
        release 1.1's in ``release-1.1/`` (``make eco-handoff``), release 1.2's
        in ``release-1.2/`` (``make vt-handoff``), release 2.0's in
        ``release-2.0/`` (``make 1g-handoff``), release 3.0's abstract and
-       timing models in ``release-3.0/`` (``make compact-views``), and release
+       timing models in ``release-3.0/`` (``make compact-views``), release
        3.1's timing models and spare list in ``release-3.1/``
-       (``make spare-views``)
+       (``make spare-views``), and release 3.2's in ``release-3.2/``
+       (``make fix-views``)
    * - ``doc/``
      - specification, interface, review, verification, models, integration,
        releases, usage, known weaknesses, pictures

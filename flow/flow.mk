@@ -657,8 +657,10 @@ $(XCHECK_DIR)/passed: $(call built,$(SIM_DIR)/stamps/four-state)
 # for the kit's, as in sign-off's bench.
 RATES_DIR    = $(SIM_DIR)/throughput
 RATES_DEPTHS = 16 32 48
-RATES_BENCH  = tb/sram_fault_pkg.sv $(wildcard tb/fakeram*.sv) tb/tb_pkg.sv tb/axi_mem.sv tb/axi_monitor.sv \
-               tb/mysore_vlpi_tb.sv
+RATES_RTL   ?= rtl
+RATES_TB    ?= tb
+RATES_BENCH  = $(RATES_TB)/sram_fault_pkg.sv $(wildcard $(RATES_TB)/fakeram*.sv) $(RATES_TB)/tb_pkg.sv $(RATES_TB)/axi_mem.sv \
+               $(RATES_TB)/axi_monitor.sv $(RATES_TB)/mysore_vlpi_tb.sv
 RATES_CASE   = tests/cases/throughput/lost_bank_cycle.patch
 RATES_LIMITS = --least bank_events_per_cycle=0.5 --least resident_events_per_cycle=1.0
 
@@ -674,8 +676,8 @@ $(RATES_DIR)/passed: $(SIM_DIR)/stamps/throughput
 	mkdir -p $(RATES_DIR)/case
 	$(PYTHON) scripts/sim_models.py --platform $(FLOW_HOME)/platforms/asap7 --output $(RATES_DIR)/models
 	printf '%s\n' $$(cat $(RTL_LIST)) $(RATES_BENCH) $(RATES_DIR)/models/cells.v > $(RATES_DIR)/rtl.f
-	patch -s -o - rtl/pend_cache.sv $(RATES_CASE) > $(RATES_DIR)/case/pend_cache.sv
-	sed 's|^rtl/pend_cache.sv$$|$(RATES_DIR)/case/pend_cache.sv|' $(RATES_DIR)/rtl.f > $(RATES_DIR)/case/rtl.f
+	patch -s -o - $(RATES_RTL)/pend_cache.sv $(RATES_CASE) > $(RATES_DIR)/case/pend_cache.sv
+	sed 's|^$(RATES_RTL)/pend_cache.sv$$|$(RATES_DIR)/case/pend_cache.sv|' $(RATES_DIR)/rtl.f > $(RATES_DIR)/case/rtl.f
 	grep -qx "$(RATES_DIR)/case/pend_cache.sv" $(RATES_DIR)/case/rtl.f
 	printf '%s\n' +test=bank -DBENCH_INGRESS_DEPTH=16 > $(RATES_DIR)/case/run.f
 	$(call simulate,$(RATES_DIR)/case/rtl.f,mysore_vlpi_tb,$(RATES_DIR)/case/bank_16.log,$(RATES_DIR)/case/run.f)

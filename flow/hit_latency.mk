@@ -8,7 +8,7 @@ HIT_RTL_LIST ?= $(ECO_RTL_LIST)
 HIT_DIR      ?= $(SIM_DIR)/hit_latency
 HIT_BENCH     = tb/sram_fault_pkg.sv $(wildcard tb/fakeram*.sv) tb/tb_pkg.sv tb/axi_mem.sv \
                 tests/hit_latency/hit_latency_tb.sv
-HIT_CASE      = tests/cases/hit_latency/late_virq.patch
+HIT_CASE     ?= tests/cases/hit_latency/late_virq.patch
 HIT_CASE_RTL  = $(filter %/event_pipe.sv,$(shell cat $(HIT_RTL_LIST) 2>/dev/null))
 
 .PHONY: hit-latency

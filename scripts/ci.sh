@@ -21,9 +21,9 @@ run() {
 }
 
 # PATCHED COPIES
-# The release 1.1 copy and the copies of releases 2.0, 3.0 and 3.1 are written once, ahead of the
-# jobs that read them.
-run sources make eco-sources 1g-sources compact-sources spare-sources
+# The release 1.1 copy and the copies of releases 2.0 to 3.2 are written once, ahead of the jobs
+# that read them.
+run sources make eco-sources 1g-sources compact-sources spare-sources fix-sources
 
 # FUNCTION AND FLOW IN PARALLEL
 run bench make bench &
@@ -42,10 +42,20 @@ run compact-lock make compact-lock &
 c3_lock_job=$!
 run spare-lock make spare-lock &
 s31_lock_job=$!
+run fix-lock make fix-lock &
+s32_lock_job=$!
+run fix-bench make fix-bench &
+s32_bench_job=$!
+run fix-mended make fix-before-after &
+s32_mended_job=$!
+run fix-throughput make fix-throughput &
+s32_rates_job=$!
+run fix-hit-latency make fix-hit-latency &
+s32_hit_job=$!
 
 # LAYOUTS AND THEIR CHECKS
 # Each layout runs through global placement and then its own checks, in a chain of its own, and
-# the four chains run side by side, since each check waits only for its own layout.
+# the five chains run side by side, since each check waits only for its own layout.
 
 # CHECKS ON THE PLACED DESIGN
 (
@@ -128,13 +138,36 @@ else
 fi
 ) &
 s31_chain=$!
-wait $flow_chain $g1_chain $c3_chain $s31_chain
-wait $bench_job $throughput_job $eco_bench_job $vt_lock_job $g1_lock_job $c3_lock_job $s31_lock_job $hit_job
+
+# CHECKS ON THE PLACED MENDED RELEASE
+# As for release 3.1 but for the netlist comparison, since the mended RTL gives a netlist of its own.
+(
+run fix-flow make fix-place
+if grep -q '^PASS' "$log/fix-flow.status"; then
+  run fix-equiv make fix-equiv &
+  s32_eq_job=$!
+  run fix-early make fix-early &
+  s32_early_job=$!
+  run fix-floorplan make fix-check-floorplan-cases &
+  s32_floorplan_job=$!
+  run fix-spares make fix-check-spares &
+  s32_spares_job=$!
+  wait $s32_eq_job $s32_early_job $s32_floorplan_job $s32_spares_job
+else
+  for name in fix-equiv fix-early fix-floorplan fix-spares; do
+    echo "FAIL $name (release 3.2's flow did not reach global placement)" >"$log/$name.status"
+  done
+fi
+) &
+s32_chain=$!
+wait $flow_chain $g1_chain $c3_chain $s31_chain $s32_chain
+wait $bench_job $throughput_job $eco_bench_job $vt_lock_job $g1_lock_job $c3_lock_job $s31_lock_job $s32_lock_job \
+  $s32_bench_job $s32_mended_job $s32_rates_job $s32_hit_job $hit_job
 
 # TALLY
 checks="sources bench throughput eco-bench vt-lock 1g-lock hit-latency flow equiv early floorplan 1g-flow 1g-equiv 1g-early 1g-floorplan compact-lock
   compact-flow compact-equiv compact-early compact-floorplan spare-lock spare-flow spare-netlist spare-equiv spare-early spare-floorplan
-  spare-spares"
+  spare-spares fix-lock fix-bench fix-mended fix-throughput fix-hit-latency fix-flow fix-equiv fix-early fix-floorplan fix-spares"
 for name in $checks; do
   line=$(cat "$log/$name.status" 2>/dev/null || echo "FAIL $name (no status)")
   echo "$line"

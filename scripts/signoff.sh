@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Builds and signs off the six releases, each with the project's own checks, one line per check
-# and a tally. Releases 2.0 to 3.1 build and sign off beside releases 1.0 to 1.2, whose files they
+# Builds and signs off the seven releases, each with the project's own checks, one line per check
+# and a tally. Releases 2.0 to 3.2 build and sign off beside releases 1.0 to 1.2, whose files they
 # do not read. Every check runs, whatever the ones before gave. RUN_NAME names the run in the IR
-# maps of releases 3.0 and 3.1.
+# maps of releases 3.0 to 3.2.
 set -u
 
 cd "$(dirname "$0")/.."
@@ -56,15 +56,15 @@ checks() {
 }
 
 # PATCHED COPIES
-# The release 1.1 copy and the copies of releases 2.0 and 3.0 are written once, ahead of the chains
+# The release 1.1 copy and the copies of releases 2.0 to 3.2 are written once, ahead of the chains
 # that read them, since two chains writing one copy at once broke its patches.
-step 2.0 sources make --no-print-directory eco-sources 1g-sources compact-sources spare-sources
+step 2.0 sources make --no-print-directory eco-sources 1g-sources compact-sources spare-sources fix-sources
 
-# RELEASES 2.0, 3.0 AND 3.1
-# The 1 GHz grade, the compact outline and its spare release, each from synthesis to its GDS and
-# hand-off views side by side. Their sign-offs run one after the other beside those of releases 1.0
-# to 1.2, and each one's own checks beside the next step. The metal-only dry run on release 3.1
-# comes last.
+# RELEASES 2.0 TO 3.2
+# The 1 GHz grade, the compact outline, its spare release and the mended release, each from
+# synthesis to its GDS and hand-off views side by side. Their sign-offs run one after the other
+# beside those of releases 1.0 to 1.2, and each one's own checks beside the next step. The
+# metal-only dry run on release 3.1 comes last.
 (
   (
     step 2.0 2.0-build make --no-print-directory 1g-gds
@@ -76,9 +76,14 @@ step 2.0 sources make --no-print-directory eco-sources 1g-sources compact-source
     handoff 3.1 spare-handoff
   ) &
   second=$!
+  (
+    step 3.2 3.2-build make --no-print-directory fix-gds
+    handoff 3.2 fix-handoff
+  ) &
+  third=$!
   step 3.0 3.0-build make --no-print-directory compact-gds
   handoff 3.0 compact-handoff
-  wait $first $second
+  wait $first $second $third
   signoff_run 2.0 signoff/mysore_vlpi_1g.toml "$grade_jobs"
   checks 2.0 1g-check-floorplan 1g-check-floorplan-routed 1g-check-targets 1g-scan-flush 1g-four-state 1g-hit-latency \
     1g-clock-gating 1g-ir-map 1g-leakage &
@@ -92,9 +97,17 @@ step 2.0 sources make --no-print-directory eco-sources 1g-sources compact-source
   checks 3.1 spare-same-netlist spare-check-floorplan spare-check-floorplan-cases spare-check-floorplan-routed \
     spare-check-spares spare-check-spares-cts spare-check-spares-routed spare-check-targets spare-check-targets-cases \
     spare-scan-flush spare-four-state spare-hit-latency spare-clock-gating spare-same-sources spare-site-drop \
-    spare-sram-margin spare-ir-map spare-views
+    spare-sram-margin spare-ir-map spare-views &
+  third=$!
+  signoff_run 3.2 signoff/mysore_vlpi_fix.toml "$grade_jobs"
+  wait $third
+  checks 3.2 fix-check-floorplan fix-check-floorplan-cases fix-check-floorplan-routed \
+    fix-check-spares fix-check-spares-cts fix-check-spares-routed fix-check-targets fix-check-targets-cases \
+    fix-scan-flush fix-four-state fix-hit-latency fix-before-after fix-throughput fix-clock-gating fix-same-sources fix-site-drop \
+    fix-sram-margin fix-ir-map fix-views &
+  fourth=$!
   DRY_THREADS=6 checks 3.1 spare-dry-run spare-dry-run-signoff spare-dry-run-moved-cell spare-dry-run-windows
-  wait $first $second
+  wait $first $second $fourth
 ) &
 grade=$!
 
@@ -124,8 +137,8 @@ wait $first $second $grade
 
 # TALLY
 echo
-cat "$log"/{1.0,1.1,1.2,2.0,3.0,3.1}.verdict 2>/dev/null
-cat "$log"/{1.0,1.1,1.2,2.0,3.0,3.1}.result
+cat "$log"/{1.0,1.1,1.2,2.0,3.0,3.1,3.2}.verdict 2>/dev/null
+cat "$log"/{1.0,1.1,1.2,2.0,3.0,3.1,3.2}.result
 passed=$(cat "$log"/*.result | grep -c '^PASS')
 failed=$(cat "$log"/*.result | grep -vc '^PASS')
 echo "$passed passed, $failed failed"

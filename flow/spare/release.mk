@@ -46,8 +46,9 @@ CONFIG          = signoff/mysore_vlpi_spare.toml
 EARLY_OUT       = build/signoff/spare_early
 
 # PICTURES
-PICTURE_DOC     = doc/layout.png
-IR_MAP          = doc/ir_map.png
+# The newest release's pictures are doc/layout.png and doc/ir_map.png.
+PICTURE_DOC     = doc/layout_3.1.png
+IR_MAP          = doc/ir_map_3.1.png
 
 # The picture marks each spare group at its flop.
 export MARK_CELLS = $(FLOW_DIR)/route/spare_marks.txt

@@ -9,7 +9,7 @@ recounts a vPE's highest-priority pending interrupt when it is scheduled.
 Tables live in memory behind a 256-bit AXI4 master, and registers are reached
 over a byte-wide register ring.
 
-![Release 3.1 layout](doc/layout.png)
+![Release 3.1 layout](doc/layout_3.1.png)
 
 *Routed layout of release 3.1 (run s31-02): release 3.0's outline, SRAM band along the north edge, grid and pins, with each of the 57 spare groups marked at its flop.*
 
@@ -44,7 +44,7 @@ compact configuration's locked limits and the project's own targets.
 | SRAM margin at 1.5 times the view | a report | +4.6 ps | -17.8 ps | s31-02 |
 | dry run of a metal-only change | frozen, equivalence, timing, routing, decks | none | pass, M1 to M3 only, no cell moved | s31-dry-run |
 
-The [IR map](doc/ir_map.png) is from run signoff-10, and release 3.0's
+The [IR map](doc/ir_map_3.1.png) is from run signoff-10, and release 3.0's
 [IR map](doc/ir_map_3.0.png) and [layout](doc/layout_3.0.png) from run
 signoff-09.
 
