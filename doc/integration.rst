@@ -289,7 +289,7 @@ VDD bump at (175, 75). The worst VSS point is a leaf buffer of the ``clk``
 tree at (46.5, 48.1 um).
 ``make ir-map`` draws the drop over the die for each rail, with the bump
 feed points, from a sign-off run of release 1.0. The committed map,
-``doc/ir_map.png``, is the newest release's (section Release 3.1).
+``doc/ir_map.png``, is the newest release's (section Release 3.2).
 
 What the block expects of its neighbours
 ----------------------------------------
@@ -718,6 +718,27 @@ clock, chain, scan enable and reset), and the dry run of a metal-only change
 in the verification notes gives the method and its script. A change keeps
 the abstract, so the top sees only new timing models and, where the change
 asks for it, new constraints.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with six faults of the function mended (design
+specification, Release 3.2). It replaces release 3.1 in place:
+
+- The outline, pins, bump sites, grid, keep-out and abstract are release
+  3.0's, as for release 3.1, and the flow checks the built abstract against
+  ``views/release-3.0/mysore_vlpi.lef`` byte for byte.
+- The timing models and the spare list are new (``views/release-3.2/``),
+  since the netlist changed. The 57 spare groups stand on release 3.1's grid.
+- ``its_evt_ready`` and ``its_cmd_ready`` are low at the second ``clk`` edge
+  after ``rst_n`` falls. A transfer at the first edge is still dropped by the
+  reset, so the ITS stops sending when it asserts ``rst_n``.
+- INV_VPE of a vPE whose pending page the block holds reads the vPE entry
+  from memory before it is answered, so it takes one AXI read more.
+- A RECOUNT of a non-resident vPE waits for the doorbells already rung, as
+  SCHEDULE does, so a stalled ``rd_db`` port delays its response too.
+- Releases 1.0 to 3.1 carry the six faults (known weaknesses), and a part
+  built from them should be replaced by release 3.2.
 
 Typical-only SRAM views
 -----------------------

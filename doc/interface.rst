@@ -158,6 +158,9 @@ of one or two beats. ``its_rsp_valid``, ``its_rsp_ready`` and
      - INV_VPE
      - 1
      - Drops the cached copy of the vPE entry, so the next use reads memory.
+       When the block holds the vPE's pending page, the entry is read again
+       before the response, and later fills, write-backs and doorbells of the
+       page use its pending table base and doorbell INTID.
    * - 5
      - INV_CONFIG
      - 1
@@ -202,9 +205,10 @@ pending bit is cleared, and the command is answered with found set once the
 virtual interrupt has been transferred. With no candidate the command is
 answered with found clear and nothing is presented.
 
-SYNC, SCHEDULE and RECOUNT are answered only after every doorbell that is
-owed for older events has been transferred, so a stalled ``rd_db`` port delays
-those responses.
+SYNC, SCHEDULE and RECOUNT are answered only after every doorbell already
+rung for older events has been transferred, and a SYNC also after every
+doorbell check has been made, so a stalled ``rd_db`` port delays those
+responses.
 
 Virtual interrupt and doorbell ports (east)
 -------------------------------------------
@@ -691,9 +695,12 @@ order. An R beat or B response with an error response is counted in
 Reset
 -----
 
-While ``rst_n`` is low, and until the AXI master has drained, ``its_evt_ready``,
-``its_cmd_ready``, ``its_rsp_valid``, ``rd_virq_valid`` and ``rd_db_valid`` are
-low. The drain works as follows. On ``rst_n`` low the AXI master stops issuing,
+``its_evt_ready`` and ``its_cmd_ready`` are low at the second ``clk`` edge
+after ``rst_n`` falls, and ``its_rsp_valid``, ``rd_virq_valid`` and
+``rd_db_valid`` fall at that edge. All five stay low until ``rst_n`` is high
+and the AXI master has drained. An event or command beat taken at the first
+edge is dropped by the reset, because closing the west ports at that edge
+would need a path from ``rst_n`` to an output. The drain works as follows. On ``rst_n`` low the AXI master stops issuing,
 sends every W beat owed to an accepted AW, and accepts and drops R beats and B
 responses until nothing is outstanding, or until 1024 cycles have passed. Only
 then are its channels reset. If the drain ends on the limit, later responses

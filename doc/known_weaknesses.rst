@@ -1,9 +1,9 @@
 Known weaknesses
 ================
 
-Mysore-VLPI has six releases. Releases 1.0 and 1.1 are signed off at
-800 MHz and releases 2.0, 3.0 and 3.1 at 1 GHz, while release 1.2 is open on
-its leakage goal. We list here what is closed for them and what stays open. Each open
+Mysore-VLPI has seven releases. Releases 1.0 and 1.1 are signed off at
+800 MHz and releases 2.0, 3.0, 3.1 and 3.2 at 1 GHz, while release 1.2 is
+open on its leakage goal. We list here what is closed for them and what stays open. Each open
 item has its cause in a run record or in the documents.
 
 Closed
@@ -59,13 +59,42 @@ Closed
   from channel V; nets from an SRAM pin to the south logic would have moved
   every channel width by 0.16 to 0.76 um, and the routed widths stand; the
   first select stage's worst bank is configuration bank 1.
-- Hand-off views of all six releases: GDS, abstract, netlists, SPEF per
+- Release 3.2, release 3.1 with six faults of the function mended by RTL
+  patches, a test for each that fails on release 3.1's RTL and passes on
+  release 3.2's, the resident rate and hit latency figures widened to clears,
+  release 3.1's stages and own checks run anew (run s32-01), and the whole
+  sign-off and the release run on its working build (runs s32-01-signoff and
+  release-3.2).
+- Hand-off views of all seven releases: GDS, abstract, netlists, SPEF per
   corner, Liberty and standalone SDC per mode and corner, and the scan chains;
-  for release 3.1 also the spare list.
+  for releases 3.1 and 3.2 also the spare list.
 
 Open
 ----
 
+- Releases 1.0 to 3.1 carry the six faults that release 3.2 mends
+  (specification, section Release 3.2): a recount result can overflow the
+  virtual interrupt queue and lose a virtual interrupt, a cached page keeps
+  its old doorbell INTID and pending table base after INV_VPE, resident
+  clears to one pending bank run at 0.56 a cycle, a resident clear whose
+  pending line is not cached takes up to 46 cycles, a RECOUNT of a
+  non-resident vPE is answered while an older doorbell waits, and the west
+  ports take a transfer at the second edge after ``rst_n`` falls and drop it.
+  Releases 1.1 to 3.1 changed the RTL only for ``BIST_FAIL`` and its record,
+  so all of them hold the same logic. The tests were run on release 3.1's
+  RTL, where each fails (run s32-01).
+- A resident clear of a word that holds a pending bit still takes a pending
+  read-modify-write, so such clears to one bank run at one every two cycles.
+  This is reasoned from the design and not measured; the bench's clear
+  streams use words without pending bits.
+- A resident clear whose pending line is not cached issues a second time once
+  the line has been read, which takes one issue cycle. A stream of resident
+  hits that follows such clears without a SYNC loses a cycle for each (0.997
+  a cycle after two such clears, run s32-01).
+- The six tests of the mended faults run in ``make fix-before-after`` and not
+  in sign-off's bench, which takes at most 12 runs and has 12. Sign-off's
+  coverage and mutant figures of release 3.2 therefore come from the twelve
+  runs alone.
 - Release 3.0 starts at 61.5% utilization (cells and SRAM outlines over the
   core), against the requirements' 53% at RTL freeze. The outline is set by
   the quadrant's slot and the area goal instead, a departure that the
@@ -94,16 +123,21 @@ Open
   against 849) and 20 ps of insertion delay (289.2 ps, 11 ps under the limit
   of 300 ps, run s31-02). Its pending read-modify-write misses by 17.8 ps at
   1.5 times the SRAM view, against release 3.0's +4.6 ps, a report and not a
-  limit.
+  limit. Release 3.2's misses by 51.1 ps there (run s32-01), its worst path
+  now running from pending bank 0 to bank 2.
+- Release 3.2's setup at SS is +26.8 ps (run s32-01-signoff), 32 ps less than
+  release 3.1's, with the east input ``rd_virq_ready`` the worst end.
 - In the clean-clone ``make signoff`` (run signoff-10), release 3.1's
   sign-off failed on two fault items alone: their build wrote into
   ``build/spare/spares``, which no spare check had yet made. Commit 7a42567
   mends the generator, and the release run on the same build caught all 11
   faults; a clean-clone ``make signoff`` of that commit was not run.
+- Release 3.2 was signed off on its working build. A clean-clone
+  ``make signoff`` of the seven releases, about four hours, was not run.
 - No bump of release 3.0 lies over the monitor's keep-out. The quadrant must
   feed the monitor from outside the block, and no check of the block can show
   that it does (review case R3-4); the integration notes say so.
-- The DRC samples of releases 3.0 and 3.1 cover 66 of the die's 330
+- The DRC samples of releases 3.0 to 3.2 cover 66 of the die's 330
   windows, and the rest are not judged. The dry run's one edited window was
   left out of its first draw and judged by the draw of seed 1.
 - Release 3.0's SRAM margin (+4.6 ps on the pending read-modify-write at 1.5

@@ -13,7 +13,9 @@ release 1.0's place in the quadrant. Release 3.0 is release 2.0 in a 3:2
 outline of 30,994 um2, 14% smaller, with its own pins, bump sites, grid and
 abstract. Release 3.1 is release 3.0 with 57 groups of spare cells in its
 base layers, so that a later change can be made in metal and vias alone; it
-replaces release 3.0 in place, with the same abstract.
+replaces release 3.0 in place, with the same abstract. Release 3.2 is release
+3.1 with six faults of the function mended, built anew from synthesis, and
+replaces release 3.1 in place. Releases 1.0 to 3.1 carry those six faults.
 
 
 .. list-table::
@@ -61,6 +63,12 @@ replaces release 3.0 in place, with the same abstract.
      - ``mysore_vlpi_spare``
      - signed off and released at 1 GHz (see below for the fault items)
      - signoff-10, release-3.1
+   * - 3.2
+     - release 3.1 with six faults of the function mended
+     - 6323803
+     - ``mysore_vlpi_fix``
+     - signed off and released at 1 GHz
+     - s32-01-signoff, release-3.2
 
 Sources
 -------
@@ -74,13 +82,32 @@ stages on that copy with its own settings (``flow/1g/``) and constraints
 ``build/compact`` and runs the same stages with the compact outline's
 settings (``flow/compact/``) and release 2.0's constraints. Release 3.1
 takes release 3.0's copy into ``build/spare`` and runs release 3.0's stages
-with the spare stage after global placement (``flow/spare/``).
+with the spare stage after global placement (``flow/spare/``). Release 3.2
+applies the patches of ``release-3.2/`` to release 3.0's copy in
+``build/fix`` and runs release 3.1's stages on it (``flow/fix/``).
 
 The specification (sections Release 2.0 and Release 3.0) gives the plans for
 releases 2.0 and 3.0, and the design review their cases (G1 to G4 and GR1 to
 GR10, C1 to C5 and R3-1 to R3-9); section Release 3.1 and cases S1 to S6
 and R31-1 to R31-10 do the same for release 3.1. The integration notes are the integrator's
 guide, with a section on what changes with each of them.
+
+Sign-off of release 3.2
+-----------------------
+
+Release 3.2 is built from commit 6323803. On its working build (layout
+s32-01, with release 3.1 rebuilt beside it byte for byte),
+``signoff run signoff/mysore_vlpi_fix.toml --record`` gave SIGNOFF PASS with
+30 checks and wrote release 3.2's 22 figures into ``runs/signoff.csv`` (run
+s32-01-signoff). ``signoff run signoff/mysore_vlpi_fix.toml --release`` on
+the same build then gave SIGNOFF PASS with 31 checks, all 11 faults and the
+record among them (run release-3.2). Release 3.2's own checks passed on that
+build: floorplan, spares, targets, scan flush, four-state reset, hit latency,
+the tests of the mended faults before and after, throughput at three queue
+depths, clock gating, bump sources, drop at each site, SRAM margin, IR map
+and views. A clean-clone ``make signoff`` of the seven releases was not run:
+it takes about four hours. The landing checks (``make ci``) passed 37 of 37
+in 14.9 minutes on a clean clone of commit 6323803 with an empty HOME.
 
 Sign-off of all six releases
 ----------------------------
@@ -175,6 +202,143 @@ Of the commits after 7e6974c, those that record release 2.0 change only run
 records, the README and the IR map, which that run drew. The landing checks
 (``make ci``) passed 15 of 15 in 9.4 minutes on a clean clone of 7e6974c with
 an empty HOME.
+
+Release 3.2
+-----------
+
+.. figure:: layout.png
+
+   Routed block of release 3.2 (run s32-01), drawn by ``make fix-picture``
+   from the routed DEF, with each of the 57 spare groups marked at its flop.
+
+Limits are those of release 3.1, the locked compact limits included, and the
+project's own targets. Figures are from run s32-01-signoff (commit 6323803,
+layout s32-01) unless the last column names another run; release 3.1's are
+from signoff-10 and s31-02, and its function figures from release 3.2's
+testbench on release 3.1's RTL (run s32-01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 3.1
+     - Release 3.2
+     - Run
+   * - tests of the six faults (``make fix-before-after``)
+     - each fails before its mend and passes after
+     - all six fail
+     - all six pass
+     - s32-01
+   * - die area, outline, pins, bump sites, abstract
+     - release 3.0's
+     - 30,994 um2, 214.164 x 144.72 um
+     - the same; abstract byte for byte, twelve bump sites site for site
+     - s32-01-signoff, ``make fix-views``, ``make fix-same-sources``
+   * - setup, SS, func (1.0 ns) / shift
+     - 0 or better
+     - +58.9 / +424.1 ps
+     - +26.8 / +503.5 ps
+     - s32-01-signoff
+   * - hold, FF / SS / TT, both modes
+     - 0 or better, at least +7.0 ps at FF
+     - +9.3 / +27.8 / +17.2 ps
+     - +9.4 / +30.7 / +18.6 ps
+     - s32-01-signoff
+   * - power at the workload, TT
+     - none
+     - 41.12 mW
+     - 41.85 mW
+     - s32-01-signoff
+   * - static IR drop at the workload's power
+     - at most 2.4%
+     - 1.11% VDD (7.75 mV), 1.02% VSS (7.15 mV)
+     - 1.04% VDD (7.25 mV), 1.19% VSS (8.36 mV)
+     - s32-01-signoff
+   * - drop at each site on the placed grid (flow)
+     - compared with release 3.1
+     - 10.17 / 8.42 mV
+     - 7.62 / 9.21 mV
+     - s32-01, ``make fix-site-drop``
+   * - hit latency, sets and clears
+     - at most 7 cycles
+     - 5 for sets, 45 for a clear whose pending line is not cached
+     - 5 (6 with the slip)
+     - s32-01-signoff, s32-01
+   * - resident, bank and recount rates
+     - 1.0, 0.5 and 1.0 a cycle
+     - 0.565 with clears to one bank, 0.5, 1.0
+     - 1.0 with clears, 0.5, 1.0; the same at 16, 32 and 48 entries
+     - s32-01-signoff, ``make fix-throughput``
+   * - cells
+     - at most 96,000
+     - 56,949 synthesized, 66,306 routed
+     - 58,359 synthesized, 67,153 routed
+     - s32-01-signoff
+   * - coverage, lines / branches
+     - at least 90%
+     - 98.6 / 97.9%
+     - 99.0 / 98.3%
+     - s32-01-signoff
+   * - mutants caught, all / control
+     - 85% / 70%
+     - 27 of 30 / 18 of 20
+     - 27 of 30 / 18 of 20
+     - s32-01-signoff
+   * - spare groups
+     - as release 3.1
+     - 57 groups, farthest logic cell 15.5 um
+     - 57 groups, farthest logic cell 15.6 um
+     - s32-01, ``make fix-check-spares`` (placed, tree, routed)
+   * - clock insertion, SS / slew, worst corner
+     - at most 300 / 60 ps
+     - 289.2 / 46.1 ps
+     - 276.1 / 47.1 ps
+     - s32-01
+   * - port registers from the mean arrival, SS / FF
+     - at most 50 ps
+     - 13.8 / 8.9 ps
+     - 19.2 / 13.5 ps
+     - s32-01
+   * - SLVT share
+     - at most 28%
+     - 4.0%
+     - 3.8%
+     - s32-01
+   * - keep-out, slot, pin order, SRAM orientation, layers, chains
+     - as release 3.0
+     - met
+     - met
+     - ``make fix-check-floorplan-routed``
+   * - clock gating of the failure record
+     - every record flop behind a gate
+     - all 18
+     - all 18
+     - ``make fix-clock-gating``
+   * - utilization
+     - reported
+     - 68.4% routed
+     - 68.8% routed
+     - s32-01
+   * - SRAM margin at 1.5 times the view
+     - a report
+     - -17.8 ps
+     - -51.1 ps
+     - s32-01, ``make fix-sram-margin``
+   * - router violations, DRC
+     - 0
+     - 0, 0 in 66 of 330 windows
+     - 0, 0 in 66 of 330 windows
+     - s32-01-signoff
+
+The mends cost 32 ps of setup at SS. The worst path is the east input
+``rd_virq_ready`` into the virtual interrupt skid buffer, as in release 3.1,
+now with a hold buffer on it; the read of each slot's summary bit in the page
+lookup adds about 1,000 of the 1,410 cells and drew the summary registers
+away from the read-modify-write, whose worst path now runs from pending bank
+0 to bank 2 and loses most at 1.5 times the SRAM view. The
+`IR map <ir_map.png>`__ of release 3.2 at the workload's peak was drawn by
+``make fix-ir-map`` from run s32-01-signoff, whose name its title gives.
 
 Release 3.1
 -----------

@@ -86,7 +86,11 @@ drained. The mesh stop is not reset with the block and AXI write data carries
 no ID, so the master first sends every W beat owed to an accepted AW and
 drops R and B responses until nothing is outstanding. A bound of 1,024 cycles
 ends the drain. The ports stay closed until the core reset is released, so no
-port accepts a transfer while the logic behind it is in reset.
+port accepts a transfer while the logic behind it is in reset. The units take
+the core reset one edge after its register does, so ``its_evt_ready`` and
+``its_cmd_ready`` are also closed by a copy of that register, which keeps the
+reset tree off the port paths. Both are then low at the second edge after
+``rst_n`` falls.
 
 Every clock gate opens while its domain's synchronized reset is asserted, so
 each register behind it sees the reset. The test enable of every gate is
@@ -266,14 +270,27 @@ Arbitration
 Pending read-modify-write
 -------------------------
 
-A non-resident event, and every clear, reads its pending word in one cycle and
-merges and writes it in the next, so each bank takes one such event every two
-cycles. An event to the word written in the previous cycle takes the merged
+A non-resident event, and a resident clear whose word holds a pending bit,
+reads its pending word in one cycle and merges and writes it in the next, so
+each bank takes one such event every two cycles. An event to the word written in the previous cycle takes the merged
 word from a bypass register instead of the SRAM, so back-to-back events to one
 word need one bank cycle each. The summary bit of a word is updated with its
 write. This loop is one cycle long: the bit merge of a back-to-back pair must
 fit in the period. The address compare belongs to the grant, so the write
 stage only selects the bypass word.
+
+A resident clear is presented like a set. The page lookup in cycle 2 also
+reads the summary bit of the event's word in every slot. When the line is
+cached and its word holds no pending bit, the clear changes nothing in the
+page and takes no read-modify-write. For a resident vPE the summary can only
+fall, since its page takes no set while it is resident and commands wait for
+every read-modify-write, so the bit read a cycle early is safe.
+
+When the clear's pending line is not cached, its virtual interrupt is sent
+all the same and its queue entry stays, marked as presented. It issues again,
+parks until its line has been read, clears the bit and retires. It holds back
+no other event, and a fresh event may issue past it. Commands wait for it, so
+the bit is clear before any later recount.
 
 The protocol model of this pipeline settled the arbitration details:
 
@@ -309,7 +326,10 @@ and the running best breaks a tie of priority by the lower INTID.
 Each word read gives 64 candidates, pending and enabled. A 64-to-16, 16-to-4
 and 4-to-1 minimum of priority over three cycles feeds the running best.
 The result is presented as a virtual interrupt of kind recount, its pending
-bit is cleared and the command is answered. With every line present the walk
+bit is cleared and the command is answered. The result enters the output queue
+in a cycle in which stage 5 sends nothing and the queue has a place that no
+event from the skid register to stage 5 holds, and it takes a credit while it
+waits. With every line present the walk
 reads one word a cycle, so a full page takes 128 cycles plus the pipeline.
 Pending-line fills write only the pending banks, so the walk keeps reading
 configuration while they arrive.
@@ -329,7 +349,7 @@ checks are made. A merge into a word cancels a check of that word in flight,
 and the check runs again if its bit is still set. SCHEDULE and RECOUNT cancel
 a check of their vPE, and SYNC waits for a check in flight as well as for set
 bits. A RECOUNT of a non-resident vPE is answered without a walk and leaves
-the check bits alone. This keeps a doorbell storm flowing through the pending banks
+the check bits alone, once the doorbells already rung have been transferred. This keeps a doorbell storm flowing through the pending banks
 while a recount reads configuration and fills stream in, which is the peak
 workload.
 
@@ -1617,6 +1637,58 @@ cell, place and tie nets) and keeps every cell where it is.
 Before release, one such change is tried on a scratch copy of the routed
 release 3.1 and not released (the dry run in section Dry run of a metal-only
 change of the verification notes).
+
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with six faults of the function mended. It is
+built anew from synthesis on the patched copy, and everything else is
+release 3.1's: constraints, limits, outline, pins, bump sites, grid, SRAM
+band, keep-out and the 57 spare groups on their grid. It replaces release 3.1
+in place, with the same abstract and timing models of its own. Its patches
+stand in ``release-3.2/`` and go on in name order after release 2.0's, its
+settings in ``flow/fix/``, read when make runs with ``GRADE=fix``, and its
+build in ``build/fix``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Fault in releases 1.0 to 3.1
+     - Mend
+   * - ``1_recount_room``
+     - A recount result entered a full virtual interrupt queue, so one
+       virtual interrupt was lost.
+     - The result waits for a place that no event holds (section Recount).
+   * - ``2_page_copies``
+     - After INV_VPE a cached page kept the old entry's doorbell INTID and
+       pending table base for its doorbells, fills and write-backs.
+     - INV_VPE of a vPE whose page is cached reads the entry again, and the
+       page slot takes both fields before the response.
+   * - ``3_resident_clears``
+     - Every resident clear took a pending read-modify-write, so clears to
+       one bank ran at 0.56 a cycle, and a clear whose pending line was not
+       cached waited for its fill, up to 45 cycles.
+     - A resident clear is presented like a set. It takes a read-modify-write
+       only when its word holds a pending bit, and a clear whose line is not
+       cached clears the bit after it has been presented (section Pending
+       read-modify-write).
+   * - ``5_recount_doorbells``
+     - A RECOUNT of a non-resident vPE was answered while a doorbell for an
+       older event waited.
+     - It waits for the doorbell queue as SCHEDULE does.
+   * - ``6_reset_ports``
+     - ``its_evt_ready`` and ``its_cmd_ready`` were still high at the second
+       edge after ``rst_n`` fell, and what they took there was lost.
+     - A copy of the core reset register closes both (section Clocks, resets
+       and modes).
+
+The testbench patch ``tests_tb.patch`` adds a test for each fault and makes
+the resident rate and hit latency figures cover clears (verification notes,
+section Release 3.2). The mends add no cycle to the hit path. They add 1,410
+cells after synthesis (2.5%), about 1,000 of them for the read of each slot's
+summary bit in the page lookup.
 
 
 Timing budget

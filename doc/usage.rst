@@ -30,7 +30,9 @@ Commands
      - the landing checks: bench, coverage and mutants through sign-off, the
        bench of the release 1.1 and 3.2 copies, the locked files of the
        release 1.2 and 2.0 configurations, the lock checks of releases 3.0 to
-       3.2, throughput at three queue depths, the hit latency test, and for
+       3.2, throughput at three queue depths, the hit latency test, for
+       release 3.2 the tests of the mended faults before and after, its
+       throughput and its hit latency test, and for
        releases 1.0, 2.0, 3.0, 3.1 and 3.2 side by side the flow to global
        placement, equivalence, early sign-off and the floorplan check (with
        the bad cases of releases 3.0 to 3.2), for release 3.1 the netlist
@@ -187,6 +189,13 @@ Commands
        ``make fix-STAGE`` runs the stages that ``flow/fix.mk`` lists
    * - ``make fix-bench``
      - the bench of release 3.2's copy through sign-off
+   * - ``make fix-before-after``
+     - each test of the mended faults on release 3.1's RTL, where it must
+       fail, and on release 3.2's, where it must pass, and the resident run
+       on both
+   * - ``make fix-throughput``
+     - the bank and resident runs of release 3.2's bench at 16, 32 and 48
+       queue entries, after the check has failed a bad pending cache
    * - ``make fix-check-spares``, ``make fix-check-spares-cts``,
        ``make fix-check-spares-routed``
      - release 3.1's spare check on release 3.2, with its four bad copies;

@@ -1135,6 +1135,17 @@ The survivors and why no port test answers them:
      - The specification allows a write in flight at a ring reset to take
        effect, and the ring side drops the stale read as well.
 
+In release 3.2 the page lookup of stage 2 reads the summary too, so the
+inverted clock of slot 3's summary register changes one more thing: a
+resident clear looked up in the cycle whose falling edge writes an emptied
+word reads the bit already clear and takes no read-modify-write, where the
+design takes one that changes nothing. The pages stay the same, and only
+the use of one bank cycle differs, which no requirement fixes to the cycle.
+The survivors of release 3.2's draw (run s32-01-signoff) are this one, the
+doorbell check hold, the vPE fill lane, and in control the page slot victim
+and the ring write crossing, all in the table above; no survivor lies in the
+patched logic.
+
 Release 2.0
 -----------
 
@@ -1168,6 +1179,66 @@ pipeline with two more register stages on the virtual interrupt. On release
 It does not cover a fill return in the slipping cycle, nor latencies under a
 resident stream, where credits and the recount's turn-back lengthen the wait
 as the bench's resident run shows.
+
+Release 3.2
+-----------
+
+Release 3.2's testbench is the copy that make builds in ``build/fix/tb``,
+with ``release-3.2/tests_tb.patch`` applied after release 1.1's patch. The
+patch adds one directed test for each fault that release 3.2 mends, and it
+widens two figures of the ``resident`` run:
+
+- ``resident_events_per_cycle`` is the lowest of three streams, each started
+  after a SYNC: 600 resident sets, and 600 resident clears to words holding no
+  pending bit over one pending bank and over all four.
+- ``hit_latency_cycles`` also counts clear probes, one of them a clear of a
+  resident vPE whose pending line has not been read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Test
+     - Drives and checks
+     - On release 3.1's RTL
+   * - ``recount_full_queue``
+     - ``rd_virq_ready`` low for 300 and then 600 cycles while a SCHEDULE's
+       recount result and 40 resident sets meet a full queue; every virtual
+       interrupt presented once, in order for each vPE
+     - INTID 8815 presented where 8831 was due
+   * - ``inv_vpe_copies``
+     - doorbell INTID and pending table base changed after a SYNC, then
+       INV_VPE; every later doorbell carries the new INTID, no access touches
+       the old page, and memory at the new base matches the model
+     - doorbell with INTID 10769, where the entry holds 15138
+   * - ``clear_bank_rate``
+     - 1,200 resident clears to each pending bank in turn, then over all
+       four; accepted and presented at 1.000 a cycle
+     - 0.558 a cycle to bank 0
+   * - ``clear_latency``
+     - eight resident clears whose pending lines are not cached and eight to
+       the same words again, with memory reads of 2 to 30 cycles; each within
+       7 cycles, then a RECOUNT that finds the one surviving ID
+     - 46 cycles
+   * - ``recount_doorbell_wait``
+     - ``rd_db_ready`` low with a doorbell waiting, then RECOUNT of a
+       non-resident vPE; no response before the doorbell is transferred
+     - answered with status 2 while the doorbell waited
+   * - ``reset_ports``
+     - ``rst_n`` falling at six points of the period with an event and a
+       command beat valid at every edge; both readies low at the second edge
+       and after
+     - ``its_evt_ready`` high at the second edge
+
+Sign-off's bench takes at most 12 runs, and the bench has 12 already, so the
+six tests run in ``make fix-before-after`` instead, in the landing checks and
+in ``make signoff``. It runs each on release 3.1's RTL, where it must fail,
+and on release 3.2's, where it must pass, and the ``resident`` run on both:
+on release 3.1's RTL it reads 0.565 events a cycle and 45 cycles of hit
+latency, on release 3.2's 1.000 and 5. ``make fix-throughput`` holds the bank
+and resident runs to their rates at 16, 32 and 48 queue entries, and
+``make fix-hit-latency`` runs the hit latency test with its bad case written
+against the mended event pipeline.
 
 Dry run of a metal-only change
 ------------------------------

@@ -72,3 +72,9 @@ signoff-11-t1,7a42567,sign-off,,,,,,,,clean-clone make signoff started beside si
 release-3.1,7a42567,sign-off,0.0589,0.0,0.0093,0,0,10164.5,66306,signoff run --release of the spare configuration on the signoff-10 build with the fault fix pulled: SIGNOFF PASS with 31 checks; faults 11 of 11; record holds 24 figures
 ci-s31-t1,3bfe0cb,ci,,,,,,,,make ci on a clean clone with an empty HOME: 27 of 27 in 18.7 minutes; the four early sign-off runs waited for one another
 ci-s31,2d8510c,ci,,,,,,,,make ci on a clean clone with an empty HOME: 27 of 27 in 11.3 minutes with each layout's checks chained to its own placement
+s32-01,6323803,route,0.0249,0.0,0.0098,0,0,10280.3,67153,first layout of release 3.2 (six faults mended) in release 3.1's implementation: 58370 cells synthesized; placed -44.8 ps on the summary write; routed with no violation; release 3.1 rebuilt beside it byte for byte; every own check passes; SRAM margin -51.1 ps; kept
+s32-01-signoff-t1,74ec8e8+,sign-off,,,,,,,,first sign-off of layout s32-01: stopped after its timing groups failed to run for want of the SRAM timing views (make sram-views not yet run in the new build folder); not counted
+s32-01-signoff-t2,74ec8e8+,sign-off,,,,,,,,second try: the design check failed with 18 bench runs against sign-off's limit of 12 (the six new tests listed as runs); stopped; the tests moved to make fix-before-after; not counted
+s32-01-signoff,6323803,sign-off,0.0268,0.0,0.0094,0,0,10280.3,67153,signoff run --record of the release 3.2 configuration on the s32-01 build: SIGNOFF PASS with 30 checks; 22 figures recorded; power 41.85 mW; drop 1.04% VDD 1.19% VSS; mutants 27 of 30 and 18 of 20
+ci-s32,6323803,ci,,,,,,,,make ci on a clean clone with an empty HOME: 37 of 37 in 14.9 minutes beside a sign-off run
+release-3.2,6323803,sign-off,0.0268,0.0,0.0094,0,0,10280.3,67153,signoff run --release of the release 3.2 configuration on the s32-01 build: SIGNOFF PASS with 31 checks; faults 11 of 11; record 24 of 24

@@ -87,6 +87,28 @@ mysore_vlpi_eco,setup_slack_ns,0.264016
 mysore_vlpi_eco,synth_cells,56384
 mysore_vlpi_eco,timed_endpoints,58230
 mysore_vlpi_eco,wire_length_um,570495
+mysore_vlpi_fix,bench_bank_events_per_cycle,0.5
+mysore_vlpi_fix,bench_cycles,16253
+mysore_vlpi_fix,bench_hit_latency_cycles,5
+mysore_vlpi_fix,bench_recount_words_per_cycle,1
+mysore_vlpi_fix,bench_resident_events_per_cycle,1
+mysore_vlpi_fix,bench_walk_events_per_cycle,0.889
+mysore_vlpi_fix,bench_workload_end_ns,13728.5
+mysore_vlpi_fix,bench_workload_overlap_cycles,1482
+mysore_vlpi_fix,bench_workload_start_ns,10602.5
+mysore_vlpi_fix,cell_area_um2,10280.3
+mysore_vlpi_fix,core_area_um2,29765.4
+mysore_vlpi_fix,die_area_um2,30993.8
+mysore_vlpi_fix,excepted_endpoints,578
+mysore_vlpi_fix,exceptions,10
+mysore_vlpi_fix,hold_slack_ns,0.009353
+mysore_vlpi_fix,max_delays_ns,1
+mysore_vlpi_fix,period_ns,1
+mysore_vlpi_fix,power_mw,41.8516
+mysore_vlpi_fix,setup_slack_ns,0.026763
+mysore_vlpi_fix,synth_cells,58359
+mysore_vlpi_fix,timed_endpoints,58420
+mysore_vlpi_fix,wire_length_um,608340
 mysore_vlpi_spare,bench_bank_events_per_cycle,0.5
 mysore_vlpi_spare,bench_cycles,16253
 mysore_vlpi_spare,bench_hit_latency_cycles,5
