@@ -107,7 +107,8 @@ the tests of the mended faults before and after, throughput at three queue
 depths, clock gating, bump sources, drop at each site, SRAM margin, IR map
 and views. A clean-clone ``make signoff`` of the seven releases was not run:
 it takes about four hours. The landing checks (``make ci``) passed 37 of 37
-in 14.9 minutes on a clean clone of commit 6323803 with an empty HOME.
+on clean clones with an empty HOME, in 14.9 minutes for commit 6323803 beside
+the record run and in 11.4 minutes alone for commit 000ac5f.
 
 Sign-off of all six releases
 ----------------------------

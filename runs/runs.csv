@@ -78,3 +78,4 @@ s32-01-signoff-t2,74ec8e8+,sign-off,,,,,,,,second try: the design check failed w
 s32-01-signoff,6323803,sign-off,0.0268,0.0,0.0094,0,0,10280.3,67153,signoff run --record of the release 3.2 configuration on the s32-01 build: SIGNOFF PASS with 30 checks; 22 figures recorded; power 41.85 mW; drop 1.04% VDD 1.19% VSS; mutants 27 of 30 and 18 of 20
 ci-s32,6323803,ci,,,,,,,,make ci on a clean clone with an empty HOME: 37 of 37 in 14.9 minutes beside a sign-off run
 release-3.2,6323803,sign-off,0.0268,0.0,0.0094,0,0,10280.3,67153,signoff run --release of the release 3.2 configuration on the s32-01 build: SIGNOFF PASS with 31 checks; faults 11 of 11; record 24 of 24
+ci-s32-2,000ac5f,ci,,,,,,,,make ci on a clean clone with an empty HOME: 37 of 37 in 11.4 minutes alone on the machine
