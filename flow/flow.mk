@@ -257,7 +257,8 @@ $(ROUTED_GDS): $(ROUTED_DEF)
 # SRAM POWER VIEWS
 # Sign-off adds each SRAM's power when active from the limits, so it reads a copy of the SRAMs'
 # Liberty without internal power. Their leakage stays. The generator must first refuse a view
-# that it cannot read.
+# that it cannot read. Each recipe writes under a name of its own and moves the result in place,
+# since the layouts' checks may ask for the views side by side.
 VIEWS_DIR  = build/views
 SRAM_VIEWS = $(foreach sram,fakeram_256x64 fakeram_256x128 fakeram7_256x34,$(VIEWS_DIR)/$(sram).lib)
 VIEWS_CASE = tests/cases/views/unclosed_group.lib
@@ -267,14 +268,14 @@ sram-views: $(SRAM_VIEWS)
 
 $(VIEWS_DIR)/refused.txt: scripts/sram_power_views.py $(VIEWS_CASE)
 	mkdir -p $(@D)
-	rm -f $@ $(@D)/case.lib
-	$(PYTHON) scripts/sram_power_views.py $(VIEWS_CASE) $(@D)/case.lib 2> $@.tmp; test $$? -eq 1 \
-	    && grep -q "^sram_power_views: .*line [0-9]" $@.tmp && test ! -e $(@D)/case.lib \
-	    || { cat $@.tmp; echo "the view generator read a broken view"; exit 1; }
-	mv $@.tmp $@
+	tmp=$$(mktemp -d $(@D)/case.XXXXXX) || exit 1; \
+	$(PYTHON) scripts/sram_power_views.py $(VIEWS_CASE) $$tmp/case.lib 2> $$tmp/refused.txt; test $$? -eq 1 \
+	    && grep -q "^sram_power_views: .*line [0-9]" $$tmp/refused.txt && test ! -e $$tmp/case.lib \
+	    || { cat $$tmp/refused.txt; rm -rf $$tmp; echo "the view generator read a broken view"; exit 1; }; \
+	mv $$tmp/refused.txt $@ && rm -rf $$tmp
 
 $(VIEWS_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/sram_power_views.py $(VIEWS_DIR)/refused.txt
-	$(PYTHON) scripts/sram_power_views.py $< $@
+	$(PYTHON) scripts/sram_power_views.py $< $@.$$$$.tmp && mv $@.$$$$.tmp $@
 
 # OWN TARGET CHECKS
 # The Vt mix, utilization and clock tree targets of the routed block, which sign-off does not

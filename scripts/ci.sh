@@ -20,10 +20,10 @@ run() {
   fi
 }
 
-# PATCHED COPIES
-# The release 1.1 copy and the copies of releases 2.0 to 3.2 are written once, ahead of the jobs
-# that read them.
-run sources make eco-sources 1g-sources compact-sources spare-sources fix-sources
+# PATCHED COPIES AND SRAM VIEWS
+# The release 1.1 copy, the copies of releases 2.0 to 3.2 and the SRAM views are written once,
+# ahead of the jobs that read them.
+run sources make eco-sources 1g-sources compact-sources spare-sources fix-sources sram-views
 
 # FUNCTION AND FLOW IN PARALLEL
 run bench make bench &
