@@ -108,7 +108,12 @@ depths, clock gating, bump sources, drop at each site, SRAM margin, IR map
 and views. A clean-clone ``make signoff`` of the seven releases was not run:
 it takes about four hours. The landing checks (``make ci``) passed 37 of 37
 on clean clones with an empty HOME, in 14.9 minutes for commit 6323803 beside
-the record run and in 11.4 minutes alone for commit 000ac5f.
+the record run and in 11.4 minutes alone for commit 000ac5f. In the landing
+check of commit d26c6ae the check ``early`` failed, since the five layouts'
+checks wrote the SRAM views side by side and one read the generator's refusal
+half written. Commit b82736a writes the views once ahead of those checks and
+each under a name of its own, and ``make ci`` then passed 37 of 37 in 12.8
+minutes on a clean clone (run ci-s32-3).
 
 Sign-off of all six releases
 ----------------------------

@@ -79,3 +79,5 @@ s32-01-signoff,6323803,sign-off,0.0268,0.0,0.0094,0,0,10280.3,67153,signoff run 
 ci-s32,6323803,ci,,,,,,,,make ci on a clean clone with an empty HOME: 37 of 37 in 14.9 minutes beside a sign-off run
 release-3.2,6323803,sign-off,0.0268,0.0,0.0094,0,0,10280.3,67153,signoff run --release of the release 3.2 configuration on the s32-01 build: SIGNOFF PASS with 31 checks; faults 11 of 11; record 24 of 24
 ci-s32-2,000ac5f,ci,,,,,,,,make ci on a clean clone with an empty HOME: 37 of 37 in 11.4 minutes alone on the machine
+ci-landing-d26c6ae,d26c6ae,ci,,,,,,,,make ci in the landing check: 36 of 37 in 11.4 minutes; early failed: the layouts' checks wrote the SRAM views' refusal side by side and one read it half written; mended in b82736a
+ci-s32-3,b82736a,ci,,,,,,,,make ci on a clean clone with an empty HOME: 37 of 37 in 12.8 minutes alone on the machine; the SRAM views written once ahead of the layouts' checks
