@@ -670,6 +670,7 @@ part for release 1.0 or 2.0. For the top:
 At release 2.0's 41.0 mW each rail carries about 58.6 mA, or about 9.8 mA
 a site on average; the drop at each site on the placed grid is in the
 release 3.0 run records.
+
 - Keep-out: the northeast 25 x 25 um corner holds no cell and no shape of the
   block on any layer, M1 to M9. The block's M8 and M9 straps stop at its west
   and south edges. No bump of the block lies over the keep-out (the pad at

@@ -477,7 +477,7 @@ a gap in the grid gives release 3.0's worst drop too (run s31-01).
 The dry run of a metal-only change on a scratch copy of release 3.1 (run
 s31-dry-run) put one group's inverter pair into a net on M1 to M3 with every
 cell in its place, and passed its own frozen, equivalence, timing, routing,
-electrical and deck checks. The `IR map <ir_map_3.1.png>`_ of release 3.1 at the
+electrical and deck checks. The `IR map <ir_map_3.1.png>`__ of release 3.1 at the
 workload's peak was drawn by ``make spare-ir-map`` from run signoff-10, whose
 name its title gives.
 
@@ -593,7 +593,7 @@ another run.
      - 56,949 after synthesis, 64,846 placed and routed
      - signoff-09
 
-The `IR map <ir_map_3.0.png>`_ of release 3.0 at the workload's peak, with the
+The `IR map <ir_map_3.0.png>`__ of release 3.0 at the workload's peak, with the
 power behind it, was drawn by ``make compact-ir-map`` from run signoff-09,
 whose name its title gives.
 
@@ -717,7 +717,7 @@ layout 1g-05), unless the last column names another run.
      - 56,949 after synthesis, 64,989 placed and routed
      - signoff-08
 
-The `IR map <ir_map_2.0.png>`_ of release 2.0 at the workload's peak, with
+The `IR map <ir_map_2.0.png>`__ of release 2.0 at the workload's peak, with
 the power behind it, was drawn by ``make 1g-ir-map`` from run signoff-08. The
 block is flat, so timing across a hierarchy does not apply to it.
 

@@ -1,5 +1,5 @@
 release-1.0: signoff-05 and the release run on a clean clone, route-12
-=====================================================================
+======================================================================
 
 Release 1.0 was made on one clean clone with an empty build folder.
 
