@@ -65,6 +65,11 @@ Closed
   release 3.1's stages and own checks run anew (run s32-01), and the whole
   sign-off and the release run on its working build (runs s32-01-signoff and
   release-3.2).
+- A clean-clone ``make signoff`` of all seven releases (run signoff-11, commit
+  b82736a, 239 minutes): SIGNOFF PASS for releases 1.0, 1.1, 2.0, 3.0, 3.1
+  and 3.2, release 1.2 open on its leakage goal as recorded, 98 of 98 steps,
+  every recorded figure unchanged. Release 3.1's fault items, which failed in
+  run signoff-10 before commit 7a42567, passed inside the one command.
 - Hand-off views of all seven releases: GDS, abstract, netlists, SPEF per
   corner, Liberty and standalone SDC per mode and corner, and the scan chains;
   for releases 3.1 and 3.2 also the spare list.
@@ -127,13 +132,6 @@ Open
   now running from pending bank 0 to bank 2.
 - Release 3.2's setup at SS is +26.8 ps (run s32-01-signoff), 32 ps less than
   release 3.1's, with the east input ``rd_virq_ready`` the worst end.
-- In the clean-clone ``make signoff`` (run signoff-10), release 3.1's
-  sign-off failed on two fault items alone: their build wrote into
-  ``build/spare/spares``, which no spare check had yet made. Commit 7a42567
-  mends the generator, and the release run on the same build caught all 11
-  faults; a clean-clone ``make signoff`` of that commit was not run.
-- Release 3.2 was signed off on its working build. A clean-clone
-  ``make signoff`` of the seven releases, about four hours, was not run.
 - No bump of release 3.0 lies over the monitor's keep-out. The quadrant must
   feed the monitor from outside the block, and no check of the block can show
   that it does (review case R3-4); the integration notes say so.

@@ -105,8 +105,20 @@ record among them (run release-3.2). Release 3.2's own checks passed on that
 build: floorplan, spares, targets, scan flush, four-state reset, hit latency,
 the tests of the mended faults before and after, throughput at three queue
 depths, clock gating, bump sources, drop at each site, SRAM margin, IR map
-and views. A clean-clone ``make signoff`` of the seven releases was not run:
-it takes about four hours. The landing checks (``make ci``) passed 37 of 37
+and views.
+
+Commit b82736a was then signed off whole: ``make signoff RUN_NAME=signoff-11
+SIGNOFF_ARGS=--record`` on a clean clone with an empty build folder and an
+empty HOME (run signoff-11) built all seven releases with their hand-off
+views and ran the whole sign-off and the own checks of each in 239 minutes
+on 15 cores. It gave SIGNOFF PASS for releases 1.0, 1.1, 2.0, 3.0, 3.1 and
+3.2 and SIGNOFF OPEN for release 1.2 on its leakage goal alone, as recorded,
+and 98 of 98 steps passed, release 3.1's fault items and dry run and release
+3.2's tests of the mended faults among them. Every figure it recorded equals
+the one in ``runs/signoff.csv``, and releases 3.1 and 3.2 equal their working
+builds byte for byte but for the dates in the GDS headers.
+
+The landing checks (``make ci``) passed 37 of 37
 on clean clones with an empty HOME, in 14.9 minutes for commit 6323803 beside
 the record run and in 11.4 minutes alone for commit 000ac5f. In the landing
 check of commit d26c6ae the check ``early`` failed, since the five layouts'
@@ -145,9 +157,8 @@ Then, with commit 7a42567 pulled into the same clone,
 release-3.1) gave SIGNOFF PASS with 31 checks, all 11 faults and the
 record of 24 figures among them, with nothing open. The record of run release-3.1 keeps the
 report lines, and the records of runs s31-01 and s31-dry-run the layout runs
-and the dry run that led there. A clean-clone ``make signoff`` of commit
-7a42567, which would show release 3.1's SIGNOFF PASS within that command, was
-not run: it takes three and a half hours.
+and the dry run that led there. Release 3.1's SIGNOFF PASS within one
+clean-clone ``make signoff`` came with run signoff-11, of commit b82736a.
 
 The landing checks (``make ci``) passed 27 of 27 in 11.3 minutes on a clean
 clone of commit 2d8510c with an empty HOME, with release 3.1's lock check,

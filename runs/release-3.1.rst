@@ -99,7 +99,8 @@ signoff-10 wrote, which are committed unchanged:
 
 A clean-clone ``make signoff`` of commit 7a42567, which would give release
 3.1's SIGNOFF PASS inside that one command, was not run: it takes three and a
-half hours, more than was left.
+half hours, more than was left. Run signoff-11, of the later commit b82736a,
+gave it.
 
 Figures of release 3.1
 ----------------------
@@ -216,6 +217,7 @@ Not run, or not judged
 
 - Sign-off's DRC deck runs on 66 of the die's 330 windows; the others are not
   judged, but for the dry run's edited window, which a second draw judged.
-- A clean-clone ``make signoff`` of commit 7a42567.
+- A clean-clone ``make signoff`` of commit 7a42567 (given later by run
+  signoff-11, of commit b82736a).
 - The dry run uses no spare flop, so the rules for a flop's clock, chain,
   scan enable and reset were not tried on a layout.

@@ -113,6 +113,7 @@ Not run
 -------
 
 A clean-clone ``make signoff`` of the seven releases, which would show
-release 3.2's SIGNOFF PASS within that command, was not run: it takes about
-four hours. Release 3.2's own checks ran one by one on the same build and all
+release 3.2's SIGNOFF PASS within that command, was not run here: it takes
+about four hours. Run signoff-11 (commit b82736a) ran it later, with SIGNOFF
+PASS for release 3.2 and every figure above unchanged. Release 3.2's own checks ran one by one on the same build and all
 passed (run record s32-01).

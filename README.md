@@ -66,22 +66,21 @@ signoff-09.
 | 1.2 | release 1.1 with cells swapped to a higher threshold voltage | b3346e4 | `mysore_vlpi_vt` | SIGNOFF OPEN on its leakage goal alone, not released | signoff-07, signoff-08 |
 | 2.0 | the 1 GHz speed grade, release 1.1's function in release 1.0's outline | 7e6974c | `mysore_vlpi_1g` | signed off and released at 1 GHz | signoff-08, release-2.0 |
 | 3.0 | release 2.0 in a 3:2 outline of 30,994 um2 | 92a9c6c | `mysore_vlpi_compact` | signed off and released at 1 GHz, passed again | signoff-09, release-3.0, signoff-10 |
-| 3.1 | release 3.0 with spare cells for metal-only changes | 7a42567 | `mysore_vlpi_spare` | signed off and released at 1 GHz | signoff-10, release-3.1 |
-| 3.2 | release 3.1 with six faults of the function mended | 6323803 | `mysore_vlpi_fix` | signed off and released at 1 GHz | s32-01-signoff, release-3.2 |
+| 3.1 | release 3.0 with spare cells for metal-only changes | 7a42567 | `mysore_vlpi_spare` | signed off and released at 1 GHz | signoff-10, release-3.1, signoff-11 |
+| 3.2 | release 3.1 with six faults of the function mended | 6323803 | `mysore_vlpi_fix` | signed off and released at 1 GHz | s32-01-signoff, release-3.2, signoff-11 |
 
 Releases 1.0 to 3.1 carry the six faults that release 3.2 mends, since their
-RTL is the same in the logic concerned. The figures of each release, with its
-targets and results, are in [Releases](doc/releases.rst).
+RTL is the same in the logic concerned. A clean-clone `make signoff` of
+commit b82736a (run signoff-11) built all seven releases and gave SIGNOFF PASS
+for each but release 1.2, open on its leakage goal as recorded, with 98 of 98
+steps passing and every recorded figure unchanged. The figures of each
+release, with its targets and results, are in [Releases](doc/releases.rst).
 
 ## Open
 
 - Releases 1.0 to 3.1 carry six faults of the function, two of which lose or
   misdirect data (a lost virtual interrupt, stale doorbell INTID and pending
   table base after INV_VPE). Release 3.2 mends them.
-- Release 3.2 was signed off on its working build (runs s32-01-signoff and
-  release-3.2). A clean-clone `make signoff` of the seven releases was not
-  run, nor one of commit 7a42567, where release 3.1's fault items were mended
-  after run signoff-10: each takes about four hours.
 - A resident clear of a word that holds a pending bit still takes a pending
   read-modify-write, so such clears run at one every two cycles to one bank
   (by reasoning, not measured). A clear whose pending line is not cached
@@ -129,4 +128,4 @@ too, which is the project's sign-off. A release counts as signed off only when
 - [Protocol models](doc/protocol_models.rst)
 - [Integration notes](doc/integration.rst)
 
-Release 3.2's figures are from commit 6323803 (runs s32-01, s32-01-signoff and release-3.2), release 3.1's from commit 1c8f465 (runs s31-02, s31-dry-run and signoff-10) and commit 7a42567 (run release-3.1), and release 3.0's from commit 92a9c6c (runs c3-02 and signoff-09).
+Release 3.2's figures are from commit 6323803 (runs s32-01, s32-01-signoff and release-3.2) and were made again from commit b82736a (run signoff-11), release 3.1's from commit 1c8f465 (runs s31-02, s31-dry-run and signoff-10) and commit 7a42567 (run release-3.1), and release 3.0's from commit 92a9c6c (runs c3-02 and signoff-09).
