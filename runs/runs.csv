@@ -82,3 +82,4 @@ ci-s32-2,000ac5f,ci,,,,,,,,make ci on a clean clone with an empty HOME: 37 of 37
 ci-landing-d26c6ae,d26c6ae,ci,,,,,,,,make ci in the landing check: 36 of 37 in 11.4 minutes; early failed: the layouts' checks wrote the SRAM views' refusal side by side and one read it half written; mended in b82736a
 ci-s32-3,b82736a,ci,,,,,,,,make ci on a clean clone with an empty HOME: 37 of 37 in 12.8 minutes alone on the machine; the SRAM views written once ahead of the layouts' checks
 signoff-11,b82736a,sign-off,0.0268,0.0,0.0094,0,0,10280.3,67153,make signoff --record on a clean clone with an empty HOME: SIGNOFF PASS for releases 1.0 1.1 2.0 3.0 3.1 and 3.2; OPEN for 1.2 on its leakage goal as recorded; 98 of 98 steps pass in 239 minutes incl. the dry run and the tests of the mended faults; every recorded figure unchanged; releases 3.1 and 3.2 equal their working builds byte for byte but for the GDS dates
+ci-s32-4,4bbff9c,ci,,,,,,,,make ci on a clean clone with an empty HOME: 37 of 37 in 9.9 minutes alone on the machine
