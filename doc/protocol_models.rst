@@ -150,17 +150,28 @@ Pending read-modify-write model
 One rule is one clock cycle. An operation granted a bank reads it at the end of that cycle,
 and in the next cycle (stage 2) merges the SRAM output or the bypass register and writes the
 bank. The bypass register of a bank holds the word written in the previous cycle, and is valid
-for that one cycle. An event to the word being written in the current cycle needs no read, so
-it is granted in that cycle and takes the bypass. The summary bit of a word is written with
-the word. A fill writes a whole line, one word per bank, in one cycle, and sets the summary of
-its words from the data.
+for that one cycle. The summary bit of a word is written with the word. A fill writes a whole
+line, one word per bank, in one cycle, and sets the summary of its words from the data.
 
-Arbitration goes fills, then the recount, then events, then check reads. A fill or a recount
-read waits for a bank that stage 2 writes, and a waiting fill or recount blocks new event
-grants on the banks it needs. The recount walks the page with the skip-or-enter rule, counts a
-line that is not present as non-empty and waits for its fill, keeps a running best, presents
-it at the end of the walk, and then clears its pending bit with a read-modify-write. A check
-read stands for the doorbell check and clears the check bit of its word in stage 2.
+Events reach the banks through the read-modify-write queue of release 3.3. Each place holds
+the set bit, the word and a mask of IDs. A clear merges its bit into a queued clear of the
+same word, provided no set of that word is queued. When that place is granted in the same
+cycle, the bit also goes into the mask that stage 2 takes. Every other event takes a new place
+at the tail. Only the head is granted. It reads
+its bank, or, when stage 2 writes its word in that cycle, it needs no read and takes the
+bypass. A merged place writes its whole mask in one read-modify-write.
+
+Arbitration goes fills, then the recount, then the queue head, then check reads. A fill or a
+recount read waits for a bank that stage 2 writes, and a waiting fill or recount blocks new
+grants to the head on the banks it needs. The recount walks the page with the skip-or-enter
+rule, counts a line that is not present as non-empty and waits for its fill, keeps a running
+best, presents it at the end of the walk, and then clears its pending bit with a
+read-modify-write. A check read stands for the doorbell check and clears the check bit of its
+word in stage 2.
+
+The recount starts when its command reaches the head of the ingress order, and the command
+waits until no place is queued and stage 2 writes nothing (``rmw_idle``). Younger events
+wait behind the command.
 
 Sizes
 ~~~~~
@@ -183,17 +194,44 @@ Sizes
      - non-resident sets and clears beside the walk, with check bits
    * - IDs per word
      - 2
-     - two bits of one word merged in consecutive cycles
+     - two bits of one word merged in one place, or in consecutive cycles
+   * - queue places
+     - 2
+     - a clear arrives while a set of its word is queued and the clear queued ahead of that
+       set is granted
    * - events per run
-     - 4
-     - back-to-back pairs on one word and on one bank
+     - 3
+     - a clear, a set and a clear of one word, or back-to-back pairs on one bank
    * - start states
      - 64
      - each recounted word full or empty, each line present or absent
 
-The recounted page gets no events during the walk, because events of the recounted vPE wait
-for the result. After it, only clears reach it, since a resident set is forwarded. Its words
-start full or empty in every combination. Fills arrive at any cycle.
+An event arrives in any cycle in which it merges or a place is free once that cycle's grant
+has left. The issue credits of the design are stricter, because they keep a place for every
+event in stages 1 to 3, so the model sees every arrival order that the queue can.
+
+The model runs twice. In ``pending_rmw`` the recount starts at once. The recounted page gets
+no events during the walk, because events of the recounted vPE wait for the result, and after
+it only clears reach it, since a resident set is forwarded. Its words start full or empty in
+every combination. Fills arrive at any cycle. In ``pending_rmw_drain`` the events go to the
+recounted page, sets and clears alike because its vPE is not yet resident, and all of them
+come before the command. The walk then runs with no events beside it.
+
+Reference
+~~~~~~~~~
+
+The reference word applies every event when it arrives, in arrival order, and the recount's
+clear when it is written. A word whose operations are still queued differs from the
+reference, so the data check replays them. In every cycle, each present word, and the bypass
+register, with the stage-2 operation and then the queued places of that word applied in queue
+order, must equal the reference. Once nothing of a word is queued, this reduces to the bank
+word itself. The summary is compared with the reference only for such a word.
+
+Check bits are different. A check read can take the bank while an older set of its word waits
+behind the head, and the design then sets the check bit again when that set is written. A
+check bit worked out in arrival order would be cleared by the check read and never set
+again, so the reference check bit is updated at each write from the bank word ahead of it.
+The data check holds that word to the reference.
 
 Checks
 ~~~~~~
@@ -205,34 +243,91 @@ Checks
    * - Property
      - What it checks
    * - banks hold the reference words
-     - no update lost, every present word equals the reference at every cycle
+     - no update lost or reordered, every present word with its queued operations replayed
+       equals the reference at every cycle
    * - bypass register holds the reference word
-     - the bypass agrees with the reference
+     - the bypass agrees with the reference in the same way
    * - summary is word non-zero or line not present
-     - the summary rule
+     - the summary rule, for words with nothing queued
    * - check bits follow the reference
      - newly set and emptied words
    * - clean lines equal memory
      - the dirty bits
+   * - recount presents an ID cleared before it
+     - order, no clear older than the command is still queued when the walk reads its word
    * - recount result is not the best enabled pending ID, recount ends with an enabled ID
        pending
      - the recount result is the highest-priority enabled pending ID, lowest INTID on ties
+   * - one queued clear per word that gets only clears
+     - a word that has had no set holds at most one place, so a stream of clears over four
+       words of a bank never holds more than four places
    * - bank read and written in one cycle
      - the single port of each bank
-   * - an event takes the bypass register (cover)
-     - the bypass path is reached
    * - recount refused a bank at most three cycles running, fill waits at most one cycle, event
        waits at most seven cycles
-     - bounded waits, which stand for deadlock and starvation in a cycle model
+     - bounded waits, which stand for deadlock and starvation in a cycle model (the event wait
+       is that of the queue head)
+   * - 10 covers: a merge, a merged place granted, a clear that finds a set of its word
+       queued, one that merges into the clear granted in that cycle, a set and a granted clear
+       at once, the bypass, a walk read
+       in a cycle with no new event, and each wait bound reached
+     - cover, the windows above are reached and the bounds are tight
 
 Left out
 ~~~~~~~~
 
 - Four banks and 128 words per page. Two banks give the same and the other bank. The walk
   length scales the event wait, so seven cycles is a figure of the model, not of the design.
+- Eight queue places and the issue credits. Two places are enough for every collision of a
+  merge, a set and a grant, and the credits only hold events back.
+- A fourth event. A run with four events and otherwise this model passed with 7,013,789
+  states in 475 s, which is past the limit for ``make model``.
+- Events beside the walk in the drain run, whose states ran past five minutes.
+- The page slot of a place, since the model has one slot per page. The merge compares the
+  slot as well as the word.
 - The two stages of the 64-way select, which take one step here.
 - Configuration reads and their arbitration, the AXI side, allocation and eviction.
 - The doorbell decision, which is in the message model.
+
+Queue findings
+~~~~~~~~~~~~~~
+
+Each of these is kept as a seeded fault.
+
+- MERGE_PASSES_SET. A clear of ID 0 of a word is queued while a fill holds the banks, then a
+  set of ID 0, then a second clear of ID 0. If that clear merges into the first place, it takes
+  effect before the set and ID 0 stays pending. A clear must not merge while a set of its
+  word is queued.
+- MERGE_INTO_GRANTED. A set of ID 0, then a clear of ID 1, then a clear of ID 0, in
+  consecutive cycles to one word. The clear of ID 1 is granted on the bypass in the cycle the
+  clear of ID 0 arrives. If the clear merges into that place and nothing more, its bit is
+  lost, because the mask has already gone to stage 2. The design sends the bit to stage 2 as
+  well.
+- MERGE_SKIPS_HEAD. Never merging into the head would keep the grant out of the merge
+  decision. Two clears of one word arrive while a fill holds the head, and the second takes a
+  place of its own. A stream of clears over four words could then hold five places, and with
+  three events in stages 1 to 3 the credit (places and events in flight below 8) stops issue.
+  The merge therefore takes the head too, and the grant decides only whether the bit also
+  goes to stage 2, which keeps the grant out of the place and count logic.
+- RECOUNT_BEFORE_DRAIN. A set of ID 0 into an empty word of the recounted page is queued
+  when the command arrives, and the walk skips the word before the set writes it. The
+  recount ends with the ID pending. The command waits for ``rmw_idle`` as before.
+- RECOUNT_PASSES_CLEAR. Waiting only for queued sets is not enough either. A clear of ID 0 is
+  queued, and the walk, which takes the bank ahead of the queue head, reads the word first and
+  presents ID 0, cleared before it.
+
+We also decided the following.
+
+- The check for a queued set includes a set that leaves the queue in that cycle, as the
+  design does. A clear that arrives then takes a new place, so two clears of one word can be
+  queued, the older at the head. This costs a place only on a page that also gets sets, and a
+  resident page gets none.
+- The guard of the clock rule allowed no cycle without an event while the walk ran, so the
+  walk advanced only on cycles with an event, and one whose events ran out stopped with no
+  error, since deadlock detection is off. The guard now allows every idle cycle, and a cover
+  requires a walk read in a cycle with no new event. With that change alone the single
+  request register of release 3.2 passes as well (5,582,653 states in 275 s), so no earlier
+  result changes.
 
 Runs
 ----
@@ -247,17 +342,20 @@ rumur 2025.02.02, verifiers compiled with ``-O2 -mcx16`` and run with two thread
      - Time
    * - ``messages``
      - 1,458,982
-     - 79 s
+     - 59 s
    * - ``messages_modes``
      - 1,589,904
-     - 92 s
+     - 71 s
    * - ``pending_rmw``
-     - 879,336
-     - 42 s
+     - 1,734,821
+     - 88 s
+   * - ``pending_rmw_drain``
+     - 2,812,865
+     - 129 s
 
-With the C compiles, ``make model`` takes about four and a half minutes. About two thirds of
-each message run is the liveness pass. ``make model-bad`` builds the 22 faults and runs them
-two at a time with one thread each, in about eight minutes, and every one fails on its named
+With the C compiles, ``make model`` takes about six minutes. About two thirds of
+each message run is the liveness pass. ``make model-bad`` builds the 27 faults and runs them
+two at a time with one thread each, in about six minutes, and every one fails on its named
 property.
 
 Findings
@@ -478,3 +576,24 @@ configuration table in memory.
      - Non-resident A with only x (enabled) pending in its word. Clear of x, then set of x, in
        consecutive cycles.
      - A doorbell for A after the set.
+   * - MERGE_PASSES_SET
+     - Test ``clear_pending_bank_rate``. Non-resident vPEs, 400 groups of three events to one
+       word, one a cycle: a clear of x, then a set and a clear of y in either order.
+     - Memory after a SYNC matches the model, and no SCHEDULE presents an ID whose last event
+       was a clear.
+   * - MERGE_INTO_GRANTED
+     - Test ``clear_pending_bank_rate``. Four resident vPEs, 2,200 clears one a cycle to bits 0
+       to 62 of one word each, so clears merge into places granted in the same cycle. Then
+       each of bits 1 to 62 of a refilled word cleared exactly once.
+     - RECOUNTs step through exactly the bits not cleared, and memory matches the model.
+   * - MERGE_SKIPS_HEAD
+     - The stream of the row above.
+     - Accepted and presented at 1.000 a cycle.
+   * - RECOUNT_PASSES_CLEAR
+     - Test ``clear_pending_bank_rate``. A RECOUNT of each vPE right behind the last clear of
+       the stream, with no SYNC between.
+     - No recount presents a cleared ID.
+   * - RECOUNT_BEFORE_DRAIN
+     - Test ``clear_pending_bank_rate``. DESCHEDULE, 64 non-resident sets to one word, then
+       SCHEDULE, for each vPE back to back.
+     - The recount presents bit 0 of the filled word.

@@ -10,7 +10,7 @@ MODEL_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # RUNS
 # Each run is a model file with some of its constants set (NAME=VALUE).
-MODEL_RUNS := messages messages_modes pending_rmw
+MODEL_RUNS := messages messages_modes pending_rmw pending_rmw_drain
 
 model_source_messages := model/messages.m
 model_settings_messages :=
@@ -18,6 +18,8 @@ model_source_messages_modes := model/messages.m
 model_settings_messages_modes := REQUESTS=3 MODES=true STALLS=true
 model_source_pending_rmw := model/pending_rmw.m
 model_settings_pending_rmw :=
+model_source_pending_rmw_drain := model/pending_rmw.m
+model_settings_pending_rmw_drain := DRAIN=true
 
 # SEEDED FAULTS
 # Each entry is run:FAULT, and the property named below must fail on it.
@@ -43,7 +45,12 @@ MODEL_FAULTS := \
   pending_rmw:WALK_SKIPS_ABSENT_LINE \
   pending_rmw:BYPASS_PASSES_RECOUNT \
   pending_rmw:NEWLY_SET_FROM_SRAM \
-  pending_rmw:EVENT_PASSES_FILL
+  pending_rmw:EVENT_PASSES_FILL \
+  pending_rmw:MERGE_PASSES_SET \
+  pending_rmw:MERGE_INTO_GRANTED \
+  pending_rmw:MERGE_SKIPS_HEAD \
+  pending_rmw_drain:RECOUNT_BEFORE_DRAIN \
+  pending_rmw_drain:RECOUNT_PASSES_CLEAR
 
 model_expect_messages_READ_PASSES_WRITE := residency in the vPE entry follows the commands
 model_expect_messages_MISS_KEEPS_YOUNGER := event retired ahead of an older event of its vPE
@@ -67,6 +74,11 @@ model_expect_pending_rmw_WALK_SKIPS_ABSENT_LINE := recount ends with an enabled 
 model_expect_pending_rmw_BYPASS_PASSES_RECOUNT := recount is refused a bank at most three cycles running
 model_expect_pending_rmw_NEWLY_SET_FROM_SRAM := check bits follow the reference
 model_expect_pending_rmw_EVENT_PASSES_FILL := a fill waits at most one cycle
+model_expect_pending_rmw_MERGE_PASSES_SET := banks hold the reference words
+model_expect_pending_rmw_MERGE_INTO_GRANTED := banks hold the reference words
+model_expect_pending_rmw_MERGE_SKIPS_HEAD := one queued clear per word that gets only clears
+model_expect_pending_rmw_drain_RECOUNT_BEFORE_DRAIN := recount ends with an enabled ID pending
+model_expect_pending_rmw_drain_RECOUNT_PASSES_CLEAR := recount presents an ID cleared before it
 
 # TARGETS
 # Runs go one after another with two verifier threads. The seeded faults run two

@@ -8,6 +8,11 @@ const
   BYPASS_PASSES_RECOUNT : 6;
   NEWLY_SET_FROM_SRAM : 7;
   EVENT_PASSES_FILL : 8;
+  MERGE_PASSES_SET : 9;
+  MERGE_INTO_GRANTED : 10;
+  MERGE_SKIPS_HEAD : 11;
+  RECOUNT_BEFORE_DRAIN : 12;
+  RECOUNT_PASSES_CLEAR : 13;
   FAULT : 0;              -- one of the above for make model-bad, 0 is the design
 
   -- SIZE
@@ -18,8 +23,10 @@ const
   BITS : 2;               -- IDs per word
   RECOUNT_WAIT : 3;       -- cycles the recount may be refused a bank
   FILL_WAIT : 1;
-  EVENTS : 4;             -- events sent in one run
+  EVENTS : 3;             -- events sent in one run
   EVENT_WAIT : 7;
+  QUEUE : 2;              -- read-modify-write places
+  DRAIN : false;          -- events only ahead of the recount command, which waits for them
 
 type
   bank_t : 0..BANKS-1;
@@ -30,15 +37,17 @@ type
   bit_t : 0..BITS-1;
   check_t : 0..WORDS-WALK_WORDS-1;
   prio_t : 0..3;
+  place_t : 0..QUEUE-1;
+  count_t : 0..QUEUE;
   data_t : array [bit_t] of boolean;
   kind_t : enum { EVENT, WALK_READ, RESULT, CHECK };
-  recount_t : enum { WALKING, RESULT_READ, RESULT_WRITE, FINISHED };
+  recount_t : enum { BEFORE, DRAINING, WALKING, RESULT_READ, RESULT_WRITE, FINISHED };
 
   op_t : record
     valid : boolean;
     kind : kind_t;
     word : word_t;
-    bit : bit_t;          -- EVENT and RESULT
+    mask : data_t;        -- EVENT and RESULT
     set : boolean;        -- EVENT
   end;
 
@@ -48,10 +57,10 @@ type
     data : data_t;
   end;
 
-  request_t : record
+  rmw_t : record
     valid : boolean;
     word : word_t;
-    bit : bit_t;
+    mask : data_t;
     set : boolean;
   end;
 
@@ -78,7 +87,7 @@ var
   -- PIPELINE
   stage2 : array [bank_t] of op_t;
   bypass : array [bank_t] of bypass_t;
-  request : request_t;
+  queue : array [place_t] of rmw_t;  -- oldest first
   fill : fill_t;
   fill_sent : array [line_t] of boolean;
   events : 0..EVENTS;
@@ -97,6 +106,7 @@ var
   memory : array [word_t] of data_t;
   word_ref : array [word_t] of data_t;
   check_ref : array [check_t] of boolean;
+  set_seen : array [word_t] of boolean;   -- a set of the word has arrived
 
 -- LAYOUT AND CONFIGURATION
 
@@ -145,6 +155,57 @@ begin
   return exists i : bit_t do d[i] end;
 end;
 
+function apply(d : data_t; mask : data_t; value : boolean) : data_t;
+var result : data_t;
+begin
+  for j : bit_t do
+    if mask[j] then result[j] := value; else result[j] := d[j]; end;
+  end;
+  return result;
+end;
+
+function places() : count_t;
+var n : count_t;
+begin
+  n := 0;
+  for k : place_t do
+    if queue[k].valid then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function set_queued(w : word_t) : boolean;
+begin
+  return exists k : place_t do queue[k].valid & queue[k].set & queue[k].word = w end;
+end;
+
+function writing(w : word_t) : boolean;
+begin
+  return stage2[bank_of(w)].valid & stage2[bank_of(w)].word = w
+         & (stage2[bank_of(w)].kind = EVENT | stage2[bank_of(w)].kind = RESULT);
+end;
+
+function settled(w : word_t) : boolean;
+begin
+  return !writing(w) & !exists k : place_t do queue[k].valid & queue[k].word = w end;
+end;
+
+-- the word equals the reference once stage 2 and the queued places have written it
+function replays_to_reference(w : word_t; d : data_t) : boolean;
+var result : data_t;
+begin
+  result := d;
+  if writing(w) & stage2[bank_of(w)].kind = EVENT then
+    result := apply(result, stage2[bank_of(w)].mask, stage2[bank_of(w)].set);
+  end;
+  for k : place_t do
+    if queue[k].valid & queue[k].word = w then
+      result := apply(result, queue[k].mask, queue[k].set);
+    end;
+  end;
+  return result = word_ref[w];
+end;
+
 function walk_pending(w : word_t) : boolean;
 begin
   if FAULT = WALK_SKIPS_ABSENT_LINE then return summary[w]; end;
@@ -171,7 +232,7 @@ end;
 
 -- Clears cut the recounted page down to any subset, so its words start full or empty.
 ruleset d0 : boolean; d1 : boolean; d2 : boolean; d3 : boolean; p0 : boolean; p1 : boolean do
-  startstate "page slot allocated, recount starts"
+  startstate "page slot allocated"
   begin
     for w : word_t do
       for j : bit_t do
@@ -184,6 +245,7 @@ ruleset d0 : boolean; d1 : boolean; d2 : boolean; d3 : boolean; p0 : boolean; p1
         end;
       end;
       word_ref[w] := memory[w];
+      set_seen[w] := false;
     end;
     present[0] := p0;
     present[1] := p1;
@@ -210,13 +272,15 @@ ruleset d0 : boolean; d1 : boolean; d2 : boolean; d3 : boolean; p0 : boolean; p1
       undefine bypass[b];
       bypass[b].valid := false;
     end;
-    undefine request;
-    request.valid := false;
+    for k : place_t do
+      undefine queue[k];
+      queue[k].valid := false;
+    end;
     undefine fill;
     fill.valid := false;
     for l : line_t do fill_sent[l] := false; end;
 
-    recount := WALKING;
+    recount := DRAIN ? BEFORE : WALKING;
     next_word := 0;
     undefine best;
     best.valid := false;
@@ -229,12 +293,13 @@ end;
 
 -- ONE CLOCK CYCLE
 
--- a new request from the event pipe (word, bit and set) and an AXI fill beat (line)
+-- a new event from the event pipe (word, bit and set) and an AXI fill beat (line)
 ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boolean;
         fill_valid : boolean; fill_line : line_t do
   rule "clock"
-    (new_valid & events > 0 & recount != FINISHED | !new_valid & new_word = 0 & new_bit = 0 & !new_set)
-    & (new_word < WALK_WORDS -> !new_set & recount != WALKING)
+    (new_valid & events > 0 & (DRAIN ? recount = BEFORE & new_word < WALK_WORDS : recount != FINISHED)
+     | !new_valid & new_word = 0 & new_bit = 0 & !new_set)
+    & (new_valid & new_word < WALK_WORDS & recount != BEFORE -> !new_set & recount != WALKING)
     & (fill_valid | fill_line = 0)
     & (fill_valid -> !present[fill_line] & !fill_sent[fill_line])
   ==>
@@ -246,17 +311,21 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
   var written : array [bank_t] of bypass_t;
   var data_in : data_t;
   var merged : data_t;
+  var before : data_t;                      -- bank word ahead of the write
   var newly : boolean;
   var fill_go : boolean;
   var fill_waits : boolean;
   var event_go : boolean;
+  var popped : boolean;
   var blocked : boolean;
   var checking : boolean;
   var walk_word : walk_t;
+  var target : count_t;
+  var tail : count_t;
+  var accepted : boolean;
   var b : bank_t;
   var a : addr_t;
   var w : word_t;
-  var i : bit_t;
   begin
     for x : bank_t do
       writer[x] := stage2[x].valid & (stage2[x].kind = EVENT | stage2[x].kind = RESULT);
@@ -289,13 +358,17 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
 
         switch stage2[x].kind
         case EVENT:
-          i := stage2[x].bit;
-          merged := data_in;
-          merged[i] := stage2[x].set;
-          if FAULT = NEWLY_SET_FROM_SRAM then
-            newly := stage2[x].set & !dout[x][i];
-          else
-            newly := stage2[x].set & !data_in[i];
+          before := bank[x][a];
+          merged := apply(data_in, stage2[x].mask, stage2[x].set);
+          newly := false;
+          for j : bit_t do
+            if stage2[x].mask[j] then
+              if FAULT = NEWLY_SET_FROM_SRAM then
+                newly := newly | stage2[x].set & !dout[x][j];
+              else
+                newly := newly | stage2[x].set & !data_in[j];
+              end;
+            end;
           end;
           if !fill_go then bank[x][a] := merged; end;
           writes[x] := true;
@@ -307,15 +380,16 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
           if w >= WALK_WORDS then
             if newly then check[w - WALK_WORDS] := true; end;
             if !nonzero(merged) then check[w - WALK_WORDS] := false; end;
-          end;
 
-          -- reference
-          if w >= WALK_WORDS then
-            if stage2[x].set & !word_ref[w][i] then check_ref[w - WALK_WORDS] := true; end;
-          end;
-          word_ref[w][i] := stage2[x].set;
-          if w >= WALK_WORDS then
-            if !nonzero(word_ref[w]) then check_ref[w - WALK_WORDS] := false; end;
+            -- reference, from the bank word before this write
+            for j : bit_t do
+              if stage2[x].mask[j] & stage2[x].set & !before[j] then
+                check_ref[w - WALK_WORDS] := true;
+              end;
+            end;
+            if !nonzero(apply(before, stage2[x].mask, stage2[x].set)) then
+              check_ref[w - WALK_WORDS] := false;
+            end;
           end;
 
         case WALK_READ:
@@ -333,9 +407,7 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
           end;
 
         case RESULT:
-          i := stage2[x].bit;
-          merged := data_in;
-          merged[i] := false;
+          merged := apply(data_in, stage2[x].mask, false);
           if !fill_go then bank[x][a] := merged; end;
           writes[x] := true;
           written[x].valid := true;
@@ -343,7 +415,7 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
           written[x].data := merged;
           dirty[a] := true;
           if FAULT != SUMMARY_ON_FILLS_ONLY then summary[w] := nonzero(merged); end;
-          word_ref[w][i] := false;
+          word_ref[w] := apply(word_ref[w], stage2[x].mask, false);
           recount := FINISHED;
           undefine best;
           best.valid := false;
@@ -370,6 +442,17 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
       undefine fill.line;
     end;
 
+    -- RECOUNT START
+    -- The command waits until no event is queued or in stage 2, so the walk sees every
+    -- older clear.
+    if recount = DRAINING then
+      if places() = 0 & !writer[0] & !writer[1]
+         | FAULT = RECOUNT_BEFORE_DRAIN
+         | FAULT = RECOUNT_PASSES_CLEAR & !exists k : place_t do queue[k].valid & queue[k].set end then
+        recount := WALKING;
+      end;
+    end;
+
     -- RECOUNT READ
     walk_word := WALK_WORDS;
     if recount = WALKING then
@@ -381,6 +464,7 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
       -- the result is presented here, and events of its vPE may follow
       if walk_word = WALK_WORDS then
         if best.valid then
+          assert word_ref[best.word][best.bit] "recount presents an ID cleared before it";
           assert is_best_ref(best.word, best.bit) "recount result is not the best enabled pending ID";
           recount := RESULT_READ;
         else
@@ -394,6 +478,7 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
       if line_present(walk_word) then
         b := bank_of(walk_word);
         if !writes[b] & !fill_waits then
+          cover "the walk reads in a cycle with no new event" !new_valid;
           reads[b] := true;
           granted[b].valid := true;
           granted[b].kind := WALK_READ;
@@ -410,7 +495,7 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
         granted[b].valid := true;
         granted[b].kind := RESULT;
         granted[b].word := best.word;
-        granted[b].bit := best.bit;
+        for j : bit_t do granted[b].mask[j] := j = best.bit; end;
         recount := RESULT_WRITE;
       else
         recount_wants[b] := true;
@@ -423,10 +508,10 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
     end;
 
     -- EVENT GRANT
-    -- An event to the word written in this cycle needs no read and takes the bypass.
+    -- The queue head to the word written in this cycle needs no read and takes the bypass.
     event_go := false;
-    if request.valid then
-      b := bank_of(request.word);
+    if queue[0].valid then
+      b := bank_of(queue[0].word);
       blocked := reads[b] | fill_go | fill_waits & FAULT != EVENT_PASSES_FILL
                | recount_wants[b] & !(FAULT = BYPASS_PASSES_RECOUNT & writes[b]);
       if !blocked then
@@ -434,7 +519,7 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
           reads[b] := true;
           event_go := true;
         elsif written[b].valid then
-          if written[b].word = request.word | FAULT = BYPASS_ON_BANK_MATCH then
+          if written[b].word = queue[0].word | FAULT = BYPASS_ON_BANK_MATCH then
             event_go := true;
             cover "an event takes the bypass register" true;
           end;
@@ -443,13 +528,13 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
       if event_go then
         granted[b].valid := true;
         granted[b].kind := EVENT;
-        granted[b].word := request.word;
-        granted[b].bit := request.bit;
-        granted[b].set := request.set;
-        undefine request;
-        request.valid := false;
+        granted[b].word := queue[0].word;
+        granted[b].mask := queue[0].mask;
+        granted[b].set := queue[0].set;
+        cover "a merged clear is granted" queue[0].mask[0] & queue[0].mask[1] & !queue[0].set;
       end;
     end;
+    popped := event_go;
 
     -- DOORBELL CHECK READ
     checking := false;
@@ -467,10 +552,14 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
     end;
 
     -- SRAM READS
+    -- The output holds until the next read, but only three faults use a held output,
+    -- so the other runs drop it after one cycle to keep the state count down.
     for x : bank_t do
       if reads[x] then
         assert !writes[x] "bank read and written in one cycle";
         dout[x] := bank[x][addr_of(granted[x].word)];
+      elsif FAULT != NO_BYPASS & FAULT != BYPASS_ON_BANK_MATCH & FAULT != NEWLY_SET_FROM_SRAM then
+        undefine dout[x];
       end;
     end;
 
@@ -484,22 +573,67 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
     else
       fill_wait := 0;
     end;
-    if request.valid then
+    if queue[0].valid & !popped then
       event_wait := event_wait + 1;
     else
       event_wait := 0;
     end;
 
-    -- INPUTS
-    if new_valid & !request.valid then
-      if line_present(new_word) then
-        events := events - 1;
-        request.valid := true;
-        request.word := new_word;
-        request.bit := new_bit;
-        request.set := new_set;
+    -- QUEUE MERGE
+    -- A clear joins a queued clear of its word unless a set of that word is queued, which
+    -- it would pass. When that place is granted in this cycle, its mask is already in
+    -- stage 2, so the bit goes there too.
+    target := QUEUE;
+    if new_valid & !new_set & line_present(new_word) then
+      for k : place_t do
+        if target = QUEUE & queue[k].valid & !queue[k].set & queue[k].word = new_word
+           & (k != 0 | FAULT != MERGE_SKIPS_HEAD) then
+          target := k;
+        end;
+      end;
+      if set_queued(new_word) then
+        cover "a clear finds a set of its word queued" true;
+        cover "a clear finds a set of its word queued and its clear granted"
+          popped & queue[0].word = new_word & !queue[0].set;
+        if FAULT != MERGE_PASSES_SET then target := QUEUE; end;
+      end;
+      cover "a clear merges into the clear granted in this cycle"
+        target = 0 & popped;
+    end;
+
+    -- QUEUE POP AND PUSH
+    -- A merging clear needs no place. Any other event needs a place that is free once
+    -- this cycle's grant has left.
+    tail := places() - (popped ? 1 : 0);
+    accepted := new_valid & line_present(new_word) & (target < QUEUE | tail < QUEUE);
+    if accepted & target < QUEUE then
+      cover "a clear merges into a queued clear" true;
+      queue[target].mask[new_bit] := true;
+      if popped & target = 0 & FAULT != MERGE_INTO_GRANTED then
+        stage2[bank_of(new_word)].mask[new_bit] := true;
       end;
     end;
+    if popped then
+      for k : place_t do
+        if k < QUEUE - 1 then queue[k] := queue[k + 1]; end;
+      end;
+      undefine queue[QUEUE - 1];
+      queue[QUEUE - 1].valid := false;
+    end;
+    if accepted & target = QUEUE then
+      queue[tail].valid := true;
+      queue[tail].word := new_word;
+      for j : bit_t do queue[tail].mask[j] := j = new_bit; end;
+      queue[tail].set := new_set;
+    end;
+
+    -- reference, in arrival order
+    if accepted then
+      events := events - 1;
+      word_ref[new_word][new_bit] := new_set;
+      if new_set then set_seen[new_word] := true; end;
+    end;
+
     if fill_valid & !fill.valid then
       fill.valid := true;
       fill.line := fill_line;
@@ -508,21 +642,32 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
   end;
 end;
 
+-- RECOUNT COMMAND
+-- The command reaches the head of the ingress order between two cycles, and younger
+-- events wait behind it.
+rule "recount command"
+  recount = BEFORE
+==>
+begin
+  recount := DRAINING;
+end;
+
 -- PROPERTIES
 
 invariant "banks hold the reference words"
   forall w : word_t do
-    line_present(w) -> bank[bank_of(w)][addr_of(w)] = word_ref[w]
+    line_present(w) -> replays_to_reference(w, bank[bank_of(w)][addr_of(w)])
   end;
 
 invariant "bypass register holds the reference word"
   forall x : bank_t do
-    bypass[x].valid -> bypass[x].data = word_ref[bypass[x].word]
+    bypass[x].valid -> replays_to_reference(bypass[x].word, bypass[x].data)
   end;
 
 invariant "summary is word non-zero or line not present"
   forall w : word_t do
-    (summary[w] | !line_present(w)) = (nonzero(word_ref[w]) | !line_present(w))
+    settled(w) ->
+      (summary[w] | !line_present(w)) = (nonzero(word_ref[w]) | !line_present(w))
   end;
 
 invariant "check bits follow the reference"
@@ -533,6 +678,12 @@ invariant "clean lines equal memory"
     line_present(w) & !dirty[addr_of(w)] -> bank[bank_of(w)][addr_of(w)] = memory[w]
   end;
 
+invariant "one queued clear per word that gets only clears"
+  forall k : place_t do forall l : place_t do
+    k < l & queue[k].valid & queue[l].valid & !set_seen[queue[k].word]
+    -> queue[k].word != queue[l].word
+  end end;
+
 invariant "recount is refused a bank at most three cycles running"
   recount_wait <= RECOUNT_WAIT;
 
@@ -541,3 +692,14 @@ invariant "a fill waits at most one cycle"
 
 invariant "an event waits at most seven cycles"
   event_wait <= EVENT_WAIT;
+
+-- The bounds are reached. The drain run sends no event during the walk, so it reaches
+-- neither of the first two.
+cover "the recount is refused a bank three cycles running"
+  recount_wait = RECOUNT_WAIT | DRAIN;
+
+cover "an event waits seven cycles"
+  event_wait = EVENT_WAIT | DRAIN;
+
+cover "a fill waits one cycle"
+  fill_wait = FILL_WAIT;
