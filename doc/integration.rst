@@ -288,8 +288,8 @@ The worst VDD point is the clock buffer of configuration bank 3's SRAM
 VDD bump at (175, 75). The worst VSS point is a leaf buffer of the ``clk``
 tree at (46.5, 48.1 um).
 ``make ir-map`` draws the drop over the die for each rail, with the bump
-feed points, from a sign-off run of release 1.0. The committed map,
-``doc/ir_map.png``, is the newest release's (section Release 3.2).
+feed points, from a sign-off run of release 1.0. The newest committed map,
+``doc/ir_map_3.2.png``, is release 3.2's (section Release 3.2).
 
 What the block expects of its neighbours
 ----------------------------------------

@@ -223,7 +223,7 @@ an empty HOME.
 Release 3.2
 -----------
 
-.. figure:: layout.png
+.. figure:: layout_3.2.png
 
    Routed block of release 3.2 (run s32-01), drawn by ``make fix-picture``
    from the routed DEF, with each of the 57 spare groups marked at its flop.
@@ -354,7 +354,7 @@ now with a hold buffer on it; the read of each slot's summary bit in the page
 lookup adds about 1,000 of the 1,410 cells and drew the summary registers
 away from the read-modify-write, whose worst path now runs from pending bank
 0 to bank 2 and loses most at 1.5 times the SRAM view. The
-`IR map <ir_map.png>`__ of release 3.2 at the workload's peak was drawn by
+`IR map <ir_map_3.2.png>`__ of release 3.2 at the workload's peak was drawn by
 ``make fix-ir-map`` from run s32-01-signoff, whose name its title gives.
 
 Release 3.1

@@ -286,6 +286,20 @@ page and takes no read-modify-write. For a resident vPE the summary can only
 fall, since its page takes no set while it is resident and commands wait for
 every read-modify-write, so the bit read a cycle early is safe.
 
+Operations wait for their bank in a queue of eight places, and each place
+holds a page slot, a word and a mask of the bits to set or clear. A clear
+whose word already has a queued clear ORs its bit into that place's mask and
+takes no place of its own. It takes a new place when a set of the same word
+is queued, because merging past the set would reorder the two, or when the
+matching place is granted to its bank in that cycle, because its mask has
+already gone to the write stage. Issue stops while the places in use and the
+events in stages 1 to 3 could fill the queue. Resident clears to words that
+hold pending bits therefore run at one a cycle over one bank as long as they
+fall on at most four words of that bank at a time, since four places and
+three events in flight stay below eight. Clears spread over more words of one
+bank than that are bounded by the bank's rate of one read-modify-write every
+two cycles, because each word needs its own read.
+
 When the clear's pending line is not cached, its virtual interrupt is sent
 all the same and its queue entry stays, marked as presented. It issues again,
 parks until its line has been read, clears the bit and retires. It holds back
@@ -1689,6 +1703,34 @@ the resident rate and hit latency figures cover clears (verification notes,
 section Release 3.2). The mends add no cycle to the hit path. They add 1,410
 cells after synthesis (2.5%), about 1,000 of them for the read of each slot's
 summary bit in the page lookup.
+
+
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2 with resident clears to words that hold pending
+bits brought to one a cycle. In releases 1.0 to 3.2 every such clear took a
+place of its own in the read-modify-write queue of four places. A bank takes
+one every two cycles, so a stream of them to one bank filled the queue, and
+issue stopped for every event until it drained (0.56 events a cycle with
+clears from four vPEs to one word index). It is built anew from synthesis on
+the patched copy in release 3.1's implementation, like release 3.2, and
+replaces release 3.2 in place with the same abstract. Its patches stand in
+``release-3.3/`` and go on in name order after release 3.2's, its settings in
+``flow/clear/``, read when make runs with ``GRADE=clear``, and its build in
+``build/clear``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+   * - ``1_clear_merge``
+     - The queue has eight places, each with a bit mask, and a clear merges
+       into a queued clear of its word (section Pending read-modify-write).
+   * - ``tests_tb``
+     - Adds the test ``clear_pending_bank_rate`` and makes the resident rate
+       take its stream (verification notes, section Release 3.3).
 
 
 Timing budget

@@ -4,10 +4,11 @@ Using the repository
 Mysore-VLPI is built, checked and signed off with make from its own checkout.
 Release 1.0 is built from the RTL in ``rtl/``. Release 1.1 is an ECO on
 release 1.0's routed database and release 1.2 a swap on release 1.1's, while
-releases 2.0 to 3.2 are built from synthesis on a patched copy of the RTL,
+releases 2.0 to 3.3 are built from synthesis on a patched copy of the RTL,
 release 3.0 in an outline of its own, release 3.1 in release 3.0's with spare
-cells, and release 3.2 as a new run of release 3.1's with the function
-mended. The test command is ``make ci``.
+cells, release 3.2 as a new run of release 3.1's with the function mended,
+and release 3.3 as another with resident clears merged in the pending
+queue. The test command is ``make ci``.
 
 Building
 --------
@@ -28,16 +29,16 @@ Commands
      - What it does
    * - ``make ci``
      - the landing checks: bench, coverage and mutants through sign-off, the
-       bench of the release 1.1 and 3.2 copies, the locked files of the
+       bench of the release 1.1, 3.2 and 3.3 copies, the locked files of the
        release 1.2 and 2.0 configurations, the lock checks of releases 3.0 to
-       3.2, throughput at three queue depths, the hit latency test, for
-       release 3.2 the tests of the mended faults before and after, its
-       throughput and its hit latency test, and for
-       releases 1.0, 2.0, 3.0, 3.1 and 3.2 side by side the flow to global
-       placement, equivalence, early sign-off and the floorplan check (with
-       the bad cases of releases 3.0 to 3.2), for release 3.1 the netlist
-       held to release 3.0's, and for releases 3.1 and 3.2 the spare check
-       with its bad copies; ends with a tally
+       3.3, throughput at three queue depths, the hit latency test, for
+       releases 3.2 and 3.3 the tests of the mended faults before and after,
+       their throughput and their hit latency tests, and for
+       releases 1.0, 2.0, 3.0, 3.1, 3.2 and 3.3 side by side the flow to
+       global placement, equivalence, early sign-off and the floorplan check
+       (with the bad cases of releases 3.0 to 3.3), for release 3.1 the
+       netlist held to release 3.0's, and for releases 3.1 to 3.3 the spare
+       check with its bad copies; ends with a tally
    * - ``make place``
      - synthesis, floorplan, grid, scan and global placement into
        ``build/flow/``
@@ -50,10 +51,10 @@ Commands
        class at each stage
    * - ``make signoff``
      - release 1.0's layout to GDS, the release 1.1 ECO on it and the
-       release 1.2 swap on that, and beside them releases 2.0 to 3.2 from
-       synthesis to GDS; the hand-off views of all seven, then the whole
+       release 1.2 swap on that, and beside them releases 2.0 to 3.3 from
+       synthesis to GDS; the hand-off views of all eight, then the whole
        sign-off and the own checks of each, with a tally. ``RUN_NAME`` names
-       the run in the IR maps of releases 3.0 to 3.2,
+       the run in the IR maps of releases 3.0 to 3.3,
        ``SIGNOFF_ARGS=--record`` renews
        ``runs/signoff.csv``, and a release run is
        ``signoff run CONFIG --release`` on that build
@@ -216,6 +217,42 @@ Commands
        ``views/release-3.2/``
    * - ``make fix-ir-map RUN_NAME=NAME``, ``make fix-picture``
      - release 3.2's IR map from its sign-off run and its layout picture, into
+       ``doc/ir_map_3.2.png`` and ``doc/layout_3.2.png``
+   * - ``make clear-place``, ``make clear-route``, ``make clear-gds``
+     - release 3.3's copy in ``build/clear``: release 3.2's copy with the
+       patches in ``release-3.3/``, synthesized and laid out with release
+       3.1's settings and spare stage (``flow/clear/``), to the merged GDS;
+       ``make clear-STAGE`` runs the stages that ``flow/clear.mk`` lists
+   * - ``make clear-bench``, ``make clear-lock``
+     - the bench of release 3.3's copy through sign-off, and its lock check
+   * - ``make clear-before-after``
+     - each test that the patches add, and the resident run, on release
+       3.2's RTL, where the test must fail and the resident rate stay below
+       one event a cycle, and on release 3.3's, where the test must pass and
+       the rate reach one, both with release 3.3's testbench
+   * - ``make clear-throughput``
+     - the bank and resident runs of release 3.3's bench at 16, 32 and 48
+       queue entries, after the check has failed a bad pending cache
+   * - ``make clear-check-spares``, ``make clear-check-spares-cts``,
+       ``make clear-check-spares-routed``
+     - release 3.1's spare check on release 3.3, with its four bad copies;
+       the last one writes the spare list
+   * - ``make clear-check-floorplan``, ``make clear-check-floorplan-cases``,
+       ``make clear-check-floorplan-routed``, ``make clear-check-targets``,
+       ``make clear-check-targets-cases``, ``make clear-scan-flush``,
+       ``make clear-four-state``, ``make clear-hit-latency``,
+       ``make clear-clock-gating``, ``make clear-sram-margin``,
+       ``make clear-band``
+     - release 3.1's own checks on release 3.3
+   * - ``make clear-same-sources``, ``make clear-site-drop``
+     - release 3.3's bump sources held to release 3.2's, and the flow's drop
+       at each site against release 3.2's
+   * - ``make clear-handoff``, ``make clear-views``
+     - release 3.3's hand-off views into ``build/clear/handoff/``, the
+       abstract compared with release 3.0's, and its timing models and spare
+       list into ``views/release-3.3/``
+   * - ``make clear-ir-map RUN_NAME=NAME``, ``make clear-picture``
+     - release 3.3's IR map from its sign-off run and its layout picture, into
        ``doc/ir_map.png`` and ``doc/layout.png``
    * - ``make model``
      - the protocol models (outside CI, needs the Debian package rumur)
@@ -246,6 +283,9 @@ Layout of the repository
    * - ``release-3.2/``
      - release 3.2's patches to the RTL and testbench, applied in name order
        to release 3.0's copy, and its copy's ``design.json``
+   * - ``release-3.3/``
+     - release 3.3's patches to the RTL and testbench, applied in name order
+       to release 3.2's copy, and its copy's ``design.json``
    * - ``model/``
      - protocol models
    * - ``constraints/``
@@ -254,14 +294,15 @@ Layout of the repository
      - floorplan, grid, scan, clock tree, routing, report, ECO, swap and
        hand-off scripts and settings; release 2.0's settings and pin script in
        ``1g/``, release 3.0's in ``compact/``, release 3.1's spare stage and
-       dry run in ``spare/``, release 3.2's settings in ``fix/``
+       dry run in ``spare/``, release 3.2's settings in ``fix/`` and release
+       3.3's in ``clear/``
    * - ``tools/``
      - everything that names the tool set, with versions, hooks and log
        excerpts
    * - ``scripts/``
      - own checks and generators
    * - ``signoff/``
-     - sign-off configurations of the seven releases and the dry run, their
+     - sign-off configurations of the eight releases and the dry run, their
        shared parts, the
        ECO's frozen-layout exceptions and the locked limits of 800 MHz,
        1 GHz and the compact outline
@@ -272,8 +313,9 @@ Layout of the repository
        ``release-2.0/`` (``make 1g-handoff``), release 3.0's abstract and
        timing models in ``release-3.0/`` (``make compact-views``), release
        3.1's timing models and spare list in ``release-3.1/``
-       (``make spare-views``), and release 3.2's in ``release-3.2/``
-       (``make fix-views``)
+       (``make spare-views``), release 3.2's in ``release-3.2/``
+       (``make fix-views``), and release 3.3's in ``release-3.3/``
+       (``make clear-views``)
    * - ``doc/``
      - specification, interface, review, verification, models, integration,
        releases, usage, known weaknesses, pictures

@@ -1240,6 +1240,60 @@ and resident runs to their rates at 16, 32 and 48 queue entries, and
 ``make fix-hit-latency`` runs the hit latency test with its bad case written
 against the mended event pipeline.
 
+Release 3.3
+-----------
+
+Release 3.3's testbench is the copy that make builds in ``build/clear/tb``,
+with ``release-3.3/tests_tb.patch`` applied after release 3.2's patches. The
+patch adds the test ``clear_pending_bank_rate`` and gives the ``resident``
+run a fourth stream, so that ``resident_events_per_cycle`` is the lowest of
+resident sets, clears to words without pending bits over one bank and over
+four, and the stream below.
+
+The test makes four non-resident vPEs whose pages hold every ID pending, with
+every ID of one word w enabled at priority 0 and no other ID at priority 0.
+A SCHEDULE of each presents one ID, a clear to each word of w's line and a
+SYNC leave the lines cached, and the bank is ``seed % 4``. It then drives:
+
+- 2,200 resident clears, one a cycle, each to a random one of the four vPEs
+  and a random bit from 0 to 62 of w, so bit 63 keeps every word pending and
+  every clear needs a read-modify-write on one bank. Accepted and presented
+  rates over 2,000 cycles from 50 cycles after the first acceptance must be
+  1.000. A RECOUNT of each vPE follows the last clear with no SYNC between,
+  and a chain of RECOUNTs must step through the bits left in w, lowest
+  first. Memory after a SYNC must match the model.
+- The word filled again by non-resident sets, and each of bits 1 to 62 of
+  each vPE cleared exactly once in random order, with the same checks. The
+  random stream clears most bits many times, which can hide a lost clear.
+- 400 groups of three non-resident events to w: a clear of one bit, then a
+  set and a clear of another in either order. Memory must match the model,
+  and no SCHEDULE may present an ID whose last event was a clear.
+
+On release 3.2's RTL it fails with 0.558 events a cycle (bank 1, seed 1) and
+0.557 to 0.562 on seeds 1 to 12, and the ``resident`` figure reads 0.565.
+On release 3.3's RTL both pass, at 1.000. The test does not fit in sign-off's
+bench of 12 runs, so ``make clear-before-after`` runs it and the ``resident``
+run on both RTLs, in the landing checks and in ``make signoff``. Sign-off sees
+the stream through the ``resident`` figure.
+
+The rate holds while the clears fall on at most four words of one bank at a
+time, by the credit rule (section Pending read-modify-write of the
+specification). A copy of the test with more vPEs, seed 1, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - vPEs, one word each, one bank
+     - Accepted / presented a cycle
+   * - 4
+     - 1.000 / 1.000
+   * - 5
+     - 1.000 / 1.000
+   * - 6
+     - 0.985 / 0.981
+   * - 8
+     - 0.906 / 0.902
+
 Dry run of a metal-only change
 ------------------------------
 

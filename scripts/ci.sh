@@ -21,9 +21,9 @@ run() {
 }
 
 # PATCHED COPIES AND SRAM VIEWS
-# The release 1.1 copy, the copies of releases 2.0 to 3.2 and the SRAM views are written once,
+# The release 1.1 copy, the copies of releases 2.0 to 3.3 and the SRAM views are written once,
 # ahead of the jobs that read them.
-run sources make eco-sources 1g-sources compact-sources spare-sources fix-sources sram-views
+run sources make eco-sources 1g-sources compact-sources spare-sources fix-sources clear-sources sram-views
 
 # FUNCTION AND FLOW IN PARALLEL
 run bench make bench &
@@ -52,10 +52,20 @@ run fix-throughput make fix-throughput &
 s32_rates_job=$!
 run fix-hit-latency make fix-hit-latency &
 s32_hit_job=$!
+run clear-lock make clear-lock &
+s33_lock_job=$!
+run clear-bench make clear-bench &
+s33_bench_job=$!
+run clear-mended make clear-before-after &
+s33_mended_job=$!
+run clear-throughput make clear-throughput &
+s33_rates_job=$!
+run clear-hit-latency make clear-hit-latency &
+s33_hit_job=$!
 
 # LAYOUTS AND THEIR CHECKS
 # Each layout runs through global placement and then its own checks, in a chain of its own, and
-# the five chains run side by side, since each check waits only for its own layout.
+# the six chains run side by side, since each check waits only for its own layout.
 
 # CHECKS ON THE PLACED DESIGN
 (
@@ -160,14 +170,39 @@ else
 fi
 ) &
 s32_chain=$!
-wait $flow_chain $g1_chain $c3_chain $s31_chain $s32_chain
+
+# CHECKS ON THE PLACED RELEASE 3.3
+# As for release 3.2.
+(
+run clear-flow make clear-place
+if grep -q '^PASS' "$log/clear-flow.status"; then
+  run clear-equiv make clear-equiv &
+  s33_eq_job=$!
+  run clear-early make clear-early &
+  s33_early_job=$!
+  run clear-floorplan make clear-check-floorplan-cases &
+  s33_floorplan_job=$!
+  run clear-spares make clear-check-spares &
+  s33_spares_job=$!
+  wait $s33_eq_job $s33_early_job $s33_floorplan_job $s33_spares_job
+else
+  for name in clear-equiv clear-early clear-floorplan clear-spares; do
+    echo "FAIL $name (release 3.3's flow did not reach global placement)" >"$log/$name.status"
+  done
+fi
+) &
+s33_chain=$!
+wait $flow_chain $g1_chain $c3_chain $s31_chain $s32_chain $s33_chain
 wait $bench_job $throughput_job $eco_bench_job $vt_lock_job $g1_lock_job $c3_lock_job $s31_lock_job $s32_lock_job \
-  $s32_bench_job $s32_mended_job $s32_rates_job $s32_hit_job $hit_job
+  $s32_bench_job $s32_mended_job $s32_rates_job $s32_hit_job $s33_lock_job $s33_bench_job $s33_mended_job $s33_rates_job \
+  $s33_hit_job $hit_job
 
 # TALLY
 checks="sources bench throughput eco-bench vt-lock 1g-lock hit-latency flow equiv early floorplan 1g-flow 1g-equiv 1g-early 1g-floorplan compact-lock
   compact-flow compact-equiv compact-early compact-floorplan spare-lock spare-flow spare-netlist spare-equiv spare-early spare-floorplan
-  spare-spares fix-lock fix-bench fix-mended fix-throughput fix-hit-latency fix-flow fix-equiv fix-early fix-floorplan fix-spares"
+  spare-spares fix-lock fix-bench fix-mended fix-throughput fix-hit-latency fix-flow fix-equiv fix-early fix-floorplan fix-spares
+  clear-lock clear-bench clear-mended clear-throughput clear-hit-latency clear-flow clear-equiv clear-early clear-floorplan
+  clear-spares"
 for name in $checks; do
   line=$(cat "$log/$name.status" 2>/dev/null || echo "FAIL $name (no status)")
   echo "$line"

@@ -54,8 +54,9 @@ CONFIG          = signoff/mysore_vlpi_fix.toml
 EARLY_OUT       = build/signoff/fix_early
 
 # PICTURES
-PICTURE_DOC     = doc/layout.png
-IR_MAP          = doc/ir_map.png
+# The newest release's pictures are doc/layout.png and doc/ir_map.png.
+PICTURE_DOC     = doc/layout_3.2.png
+IR_MAP          = doc/ir_map_3.2.png
 
 # The picture marks each spare group at its flop.
 export MARK_CELLS = $(FLOW_DIR)/route/spare_marks.txt

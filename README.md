@@ -9,7 +9,7 @@ recounts a vPE's highest-priority pending interrupt when it is scheduled.
 Tables live in memory behind a 256-bit AXI4 master, and registers are reached
 over a byte-wide register ring.
 
-![Release 3.2 layout](doc/layout.png)
+![Release 3.2 layout](doc/layout_3.2.png)
 
 *Routed layout of release 3.2 (run s32-01): release 3.0's outline, SRAM band along the north edge, grid and pins, with each of the 57 spare groups marked at its flop.*
 
@@ -51,7 +51,7 @@ locked limits and the project's own targets.
 
 Release 3.1's column is from runs signoff-10, s31-02 and release-3.1, except
 the function figures, which are release 3.2's testbench on release 3.1's RTL
-(run s32-01). The [IR map](doc/ir_map.png) is from run s32-01-signoff;
+(run s32-01). The [IR map](doc/ir_map_3.2.png) is from run s32-01-signoff;
 release 3.1's [IR map](doc/ir_map_3.1.png) and [layout](doc/layout_3.1.png)
 are from runs signoff-10 and s31-02, and release 3.0's
 [IR map](doc/ir_map_3.0.png) and [layout](doc/layout_3.0.png) from run
