@@ -123,7 +123,7 @@ clear-check-spares-routed: $(call built,clear-gds)
 # FLOORPLAN CHECK
 # Release 3.1's bad copies of the placed layout, then the routed check with its bad case.
 S33_CASES = $(S33_DIR)/flow/check/cases
-S33_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/clear/config.mk
+S33_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/clear/floorplan.mk
 
 define s33_case
 	$(PYTHON) scripts/floorplan_cases.py --def $(S33_PLACE)/mysore_vlpi.def --case $(1) --output $(S33_CASES)/$(1).def

@@ -8,7 +8,7 @@ CONSTRAINTS     = constraints/common.sdc $(wildcard constraints/release-2.0/*.sd
 FLOW_CONFIG     = flow/clear/config.mk
 ROUTE_CONFIG    = flow/clear/config_route.mk
 HANDOFF_CONFIG  = flow/clear/config_handoff.mk
-FLOORPLAN_CONFIG = flow/clear/config.mk
+FLOORPLAN_CONFIG = flow/clear/floorplan.mk
 FLOW_SETTINGS   = flow/config.mk flow/compact/settings.mk flow/compact/config.mk flow/compact/pins.tcl views/mysore_vlpi.lef \
                   flow/clear/settings.mk flow/clear/config.mk flow/spare/place_hook.tcl flow/spare/spare_cells.tcl
 ROUTE_SETTINGS  = flow/config_route.mk flow/compact/config_route.mk flow/clear/config_route.mk
