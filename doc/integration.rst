@@ -289,7 +289,7 @@ VDD bump at (175, 75). The worst VSS point is a leaf buffer of the ``clk``
 tree at (46.5, 48.1 um).
 ``make ir-map`` draws the drop over the die for each rail, with the bump
 feed points, from a sign-off run of release 1.0. The newest committed map,
-``doc/ir_map_3.2.png``, is release 3.2's (section Release 3.2).
+``doc/ir_map.png``, is release 3.3's (section Release 3.3).
 
 What the block expects of its neighbours
 ----------------------------------------
@@ -740,6 +740,26 @@ specification, Release 3.2). It replaces release 3.1 in place:
   SCHEDULE does, so a stalled ``rd_db`` port delays its response too.
 - Releases 1.0 to 3.1 carry the six faults (known weaknesses), and a part
   built from them should be replaced by release 3.2.
+
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2 with resident clears to words that hold pending
+bits at one a cycle (design specification, Release 3.3). It replaces release
+3.2 in place:
+
+- The outline, pins, bump sites, grid, keep-out and abstract are release
+  3.0's, and the flow checks the built abstract against
+  ``views/release-3.0/mysore_vlpi.lef`` byte for byte.
+- The timing models and the spare list are new (``views/release-3.3/``),
+  since the netlist changed. The 57 spare groups stand on release 3.1's grid.
+- The ports, their timing budgets and the order of events are unchanged.
+  Only the rate of resident clears to words with pending bits changes, and a
+  non-resident stream to one bank can queue more operations than before,
+  which lengthens the wait of an event behind it but not the bank's rate.
+- Releases 1.0 to 3.2 run a stream of such clears to one pending bank at
+  0.56 events a cycle (known weaknesses), and a part that relies on the
+  resident rate should take release 3.3.
 
 Typical-only SRAM views
 -----------------------

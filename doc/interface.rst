@@ -325,7 +325,10 @@ Latency
 An event that finds the ingress queue empty, the vPE entry and the configuration
 line cached and ``rd_virq_ready`` high is presented at most 7 cycles after the
 edge that accepts it, whether or not a recount runs. Resident events are
-accepted and presented at one a cycle.
+accepted and presented at one a cycle. Resident clears to words that hold
+pending bits keep that rate while those going to one pending bank fall on at
+most four of its words at a time. Clears spread over more words of one bank
+are bounded by that bank's rate of one word every two cycles.
 
 Order and collisions
 --------------------

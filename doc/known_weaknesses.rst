@@ -1,9 +1,9 @@
 Known weaknesses
 ================
 
-Mysore-VLPI has seven releases. Releases 1.0 and 1.1 are signed off at
-800 MHz and releases 2.0, 3.0, 3.1 and 3.2 at 1 GHz, while release 1.2 is
-open on its leakage goal. We list here what is closed for them and what stays open. Each open
+Mysore-VLPI has eight releases. Releases 1.0 and 1.1 are signed off at
+800 MHz and releases 2.0, 3.0, 3.1, 3.2 and 3.3 at 1 GHz, while release 1.2
+is open on its leakage goal. We list here what is closed for them and what stays open. Each open
 item has its cause in a run record or in the documents.
 
 Closed
@@ -65,14 +65,22 @@ Closed
   release 3.1's stages and own checks run anew (run s32-01), and the whole
   sign-off and the release run on its working build (runs s32-01-signoff and
   release-3.2).
+- Release 3.3, release 3.2 with the read-modify-write queue at eight places
+  with bit masks, so that resident clears to words with pending bits run at
+  one a cycle over one bank, the pipeline model of the merging queue with
+  five seeded faults, a test that fails on release 3.2's RTL at 0.558 a cycle
+  and passes on release 3.3's, the resident figure taking that stream,
+  release 3.2's stages and own checks run anew (run s33-01), and the whole
+  sign-off and the release run on its working build (runs s33-01-signoff and
+  release-3.3).
 - A clean-clone ``make signoff`` of all seven releases (run signoff-11, commit
   b82736a, 239 minutes): SIGNOFF PASS for releases 1.0, 1.1, 2.0, 3.0, 3.1
   and 3.2, release 1.2 open on its leakage goal as recorded, 98 of 98 steps,
   every recorded figure unchanged. Release 3.1's fault items, which failed in
   run signoff-10 before commit 7a42567, passed inside the one command.
-- Hand-off views of all seven releases: GDS, abstract, netlists, SPEF per
+- Hand-off views of all eight releases: GDS, abstract, netlists, SPEF per
   corner, Liberty and standalone SDC per mode and corner, and the scan chains;
-  for releases 3.1 and 3.2 also the spare list.
+  for releases 3.1 to 3.3 also the spare list.
 
 Open
 ----
@@ -88,18 +96,38 @@ Open
   Releases 1.1 to 3.1 changed the RTL only for ``BIST_FAIL`` and its record,
   so all of them hold the same logic. The tests were run on release 3.1's
   RTL, where each fails (run s32-01).
-- A resident clear of a word that holds a pending bit still takes a pending
-  read-modify-write, so such clears to one bank run at one every two cycles.
-  This is reasoned from the design and not measured; the bench's clear
-  streams use words without pending bits.
+- Releases 1.0 to 3.2 give every resident clear of a word that holds a
+  pending bit a place of its own in the read-modify-write queue of four. A
+  stream of such clears to one pending bank fills the queue, and issue stops
+  for every event until it drains: 0.558 events a cycle on release 3.2's RTL
+  (run s33-01). Release 3.3 mends it.
+- Release 3.3 keeps such clears at one a cycle while the clears to one bank
+  fall on at most four of its words at a time, since four places and three
+  events in flight stay below the eight places that issue waits for. A copy
+  of the test with five, six and eight vPEs read 1.000, 0.985 and 0.906 a
+  cycle (run s33-01). Beyond that the single-port bank bounds them, one
+  word's read-modify-write every two cycles, because each word needs its own
+  read. The requirements' one event a cycle on resident hits is therefore met
+  only within that bound.
 - A resident clear whose pending line is not cached issues a second time once
   the line has been read, which takes one issue cycle. A stream of resident
   hits that follows such clears without a SYNC loses a cycle for each (0.997
   a cycle after two such clears, run s32-01).
-- The six tests of the mended faults run in ``make fix-before-after`` and not
-  in sign-off's bench, which takes at most 12 runs and has 12. Sign-off's
-  coverage and mutant figures of release 3.2 therefore come from the twelve
-  runs alone.
+- The six tests of the mended faults run in ``make fix-before-after``, and
+  release 3.3's test in ``make clear-before-after``, not in sign-off's bench,
+  which takes at most 12 runs and has 12. Sign-off's coverage and mutant
+  figures of releases 3.2 and 3.3 therefore come from the twelve runs alone,
+  and sign-off sees release 3.3's stream only through the resident figure.
+- The test ``clear_pending_bank_rate`` passes at 0.9995 a cycle and above,
+  as ``clear_bank_rate`` does, so one lost cycle in its window of 2,000 is
+  not seen.
+- Release 3.2's six directed tests build their failure messages from a
+  concatenation inside ``$sformatf``, which the sign-off bench's simulator
+  prints garbled. Their verdicts are right, and the messages print in full
+  under ``make fix-before-after``.
+- Release 3.3 places at 69.2% of its core, 1.2 points above release 3.2 in
+  the same outline. The floorplan check holds it to 68.2%, derived from its
+  netlist as release 3.0's 66.6% was, within 2 points.
 - Release 3.0 starts at 61.5% utilization (cells and SRAM outlines over the
   core), against the requirements' 53% at RTL freeze. The outline is set by
   the quadrant's slot and the area goal instead, a departure that the
@@ -128,14 +156,16 @@ Open
   against 849) and 20 ps of insertion delay (289.2 ps, 11 ps under the limit
   of 300 ps, run s31-02). Its pending read-modify-write misses by 17.8 ps at
   1.5 times the SRAM view, against release 3.0's +4.6 ps, a report and not a
-  limit. Release 3.2's misses by 51.1 ps there (run s32-01), its worst path
-  now running from pending bank 0 to bank 2.
+  limit. Release 3.2's misses by 51.1 ps there (run s32-01) and release
+  3.3's by 1.6 ps (run s33-01), both worst from pending bank 0 to bank 2.
 - Release 3.2's setup at SS is +26.8 ps (run s32-01-signoff), 32 ps less than
   release 3.1's, with the east input ``rd_virq_ready`` the worst end.
+  Release 3.3's is +40.4 ps, and its hold at FF +8.3 ps, 1.1 ps less than
+  release 3.2's (run s33-01-signoff).
 - No bump of release 3.0 lies over the monitor's keep-out. The quadrant must
   feed the monitor from outside the block, and no check of the block can show
   that it does (review case R3-4); the integration notes say so.
-- The DRC samples of releases 3.0 to 3.2 cover 66 of the die's 330
+- The DRC samples of releases 3.0 to 3.3 cover 66 of the die's 330
   windows, and the rest are not judged. The dry run's one edited window was
   left out of its first draw and judged by the draw of seed 1.
 - Release 3.0's SRAM margin (+4.6 ps on the pending read-modify-write at 1.5

@@ -220,6 +220,116 @@ records, the README and the IR map, which that run drew. The landing checks
 (``make ci``) passed 15 of 15 in 9.4 minutes on a clean clone of 7e6974c with
 an empty HOME.
 
+Release 3.3
+-----------
+
+.. figure:: layout.png
+
+   Routed block of release 3.3 (run s33-01), drawn by ``make clear-picture``
+   from the routed DEF, with each of the 57 spare groups marked at its flop.
+
+Limits are those of release 3.2, the locked compact limits included, and the
+project's own targets. Figures are from run s33-01-signoff (commit
+252b391, layout s33-01) unless the last column names another run;
+release 3.2's are from s32-01-signoff and s32-01, and the figures of the new
+stream from release 3.3's testbench on release 3.2's RTL (run s33-01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 3.2
+     - Release 3.3
+     - Run
+   * - resident clears to pending words over one bank (``make
+       clear-before-after``)
+     - one a cycle, the test failing before the mend and passing after
+     - 0.558 a cycle, the test fails
+     - 1.000, the test passes
+     - s33-01
+   * - die area, outline, pins, bump sites, abstract
+     - release 3.0's
+     - 30,994 um2, 214.164 x 144.72 um
+     - the same; abstract byte for byte, twelve bump sites site for site
+     - s33-01-signoff, ``make clear-views``, ``make clear-same-sources``
+   * - setup, SS, func (1.0 ns) / shift
+     - 0 or better
+     - +26.8 / +503.5 ps
+     - +40.4 / +537.9 ps
+     - s33-01-signoff
+   * - hold, FF / SS / TT, both modes
+     - 0 or better, at least +7.0 ps at FF
+     - +9.4 / +30.7 / +18.6 ps
+     - +8.3 / +28.0 / +14.5 ps
+     - s33-01-signoff
+   * - power at the workload, TT
+     - none
+     - 41.85 mW
+     - 42.32 mW
+     - s33-01-signoff
+   * - static IR drop at the workload's power
+     - at most 2.4%
+     - 1.04% VDD (7.25 mV), 1.19% VSS (8.36 mV)
+     - 1.16% VDD (8.12 mV), 1.29% VSS (9.00 mV)
+     - s33-01-signoff
+   * - drop at each site on the placed grid (flow)
+     - compared with release 3.2
+     - 7.62 / 9.21 mV
+     - 8.66 / 8.63 mV
+     - s33-01, ``make clear-site-drop``
+   * - hit latency, sets and clears
+     - at most 7 cycles
+     - 5 (6 with the slip)
+     - 5 (6 with the slip)
+     - s33-01-signoff, s33-01
+   * - resident, bank and recount rates
+     - 1.0, 0.5 and 1.0 a cycle
+     - 0.565 with the new stream, 0.5, 1.0
+     - 1.0 with the new stream, 0.5, 1.0; the same at 16, 32 and 48 entries
+     - s33-01-signoff, ``make clear-throughput``
+   * - cells
+     - at most 96,000
+     - 58,359 synthesized, 67,153 routed
+     - 60,689 synthesized, 69,918 routed
+     - s33-01-signoff
+   * - placed utilization
+     - release 3.0's 66.6% with the added cells (68.2%), within 2 points
+     - 68.0%
+     - 69.2%
+     - s33-01
+   * - coverage, lines / branches
+     - at least 90%
+     - 99.0 / 98.3%
+     - 98.9 / 98.2%
+     - s33-01-signoff
+   * - mutants caught, all / control
+     - at least 85% / 70%
+     - 27 of 30 / 18 of 20
+     - 27 of 30 / 18 of 20
+     - s33-01-signoff
+   * - clock insertion SS, clock slew, port registers, SLVT share
+     - 300 ps, 60 ps, 50 ps, 28%
+     - 276.1 ps, 47.1 ps, 19.2 ps, 3.8%
+     - 264.1 ps, 38.1 ps, 16.7 ps, 4.4%
+     - s33-01
+   * - spare groups, farthest logic cell
+     - all in place, within 20 um
+     - 57, 15.6 um
+     - 57, 15.4 um
+     - s33-01
+   * - SRAM margin at 1.5 times the view
+     - a report
+     - -51.1 ps
+     - -1.6 ps
+     - s33-01
+
+The `IR map <ir_map.png>`__ of release 3.3 at the workload's peak was drawn by
+``make clear-ir-map`` from run s33-01-signoff, whose name its title gives.
+Releases 1.0 to 3.2 carry the slow resident clears that release 3.3 mends.
+The run records s33-01 and release-3.3 hold the layout, the test's lines on
+both RTLs and the sign-off report lines.
+
 Release 3.2
 -----------
 

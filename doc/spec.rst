@@ -1732,6 +1732,15 @@ replaces release 3.2 in place with the same abstract. Its patches stand in
      - Adds the test ``clear_pending_bank_rate`` and makes the resident rate
        take its stream (verification notes, section Release 3.3).
 
+The queue's masks add 539 registers, and synthesis gives 2,330 cells more
+than release 3.2 (60,700 cells, 8,558 um2 of cells against 8,219). The grant
+does not feed the merge decision. A clear that merges into the place granted
+in the same cycle also sets its bit in the mask that the write stage takes,
+which keeps the grant out of the place and count logic. The placed figure
+that the floorplan check holds is derived as release 3.0's was: 8,558 um2
+against the plan's 8,095 adds 1.6 points over the 29,765 um2 core, so the
+check holds release 3.3 to 68.2%, within 2 points.
+
 
 Timing budget
 -------------

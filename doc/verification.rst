@@ -1146,6 +1146,14 @@ doorbell check hold, the vPE fill lane, and in control the page slot victim
 and the ring write crossing, all in the table above; no survivor lies in the
 patched logic.
 
+Release 3.3's draw (run s33-01-signoff) has the same five survivors. In the
+first sign-off of its layout a sixth survived, in the merge compare of the
+read-modify-write queue: bit 0 of one place's word inverted, so that a clear
+merged into a queued clear of the neighbouring word. The ``resident`` run
+sent its pending-word clears to one word of each vPE only, so no such place
+was ever queued. Its clears to two neighbouring words (section Release 3.3)
+were added for it and catch it in both simulators.
+
 Release 2.0
 -----------
 
@@ -1268,6 +1276,13 @@ SYNC leave the lines cached, and the bank is ``seed % 4``. It then drives:
 - 400 groups of three non-resident events to w: a clear of one bit, then a
   set and a clear of another in either order. Memory must match the model,
   and no SCHEDULE may present an ID whose last event was a clear.
+
+After its figure the ``resident`` run sends 252 more clears, one a cycle,
+from the same four vPEs to the two other words of the cached line, which lie
+in neighbouring banks. Each vPE's clears alternate between the two words, one
+takes the even bits and the other the odd bits, each once, and bit 63 stays
+pending. Memory after a SYNC must match the model, so a clear merged into the
+place of the other word fails the run. This part is not in the figure.
 
 On release 3.2's RTL it fails with 0.558 events a cycle (bank 1, seed 1) and
 0.557 to 0.562 on seeds 1 to 12, and the ``resident`` figure reads 0.565.

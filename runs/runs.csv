@@ -83,3 +83,7 @@ ci-landing-d26c6ae,d26c6ae,ci,,,,,,,,make ci in the landing check: 36 of 37 in 1
 ci-s32-3,b82736a,ci,,,,,,,,make ci on a clean clone with an empty HOME: 37 of 37 in 12.8 minutes alone on the machine; the SRAM views written once ahead of the layouts' checks
 signoff-11,b82736a,sign-off,0.0268,0.0,0.0094,0,0,10280.3,67153,make signoff --record on a clean clone with an empty HOME: SIGNOFF PASS for releases 1.0 1.1 2.0 3.0 3.1 and 3.2; OPEN for 1.2 on its leakage goal as recorded; 98 of 98 steps pass in 239 minutes incl. the dry run and the tests of the mended faults; every recorded figure unchanged; releases 3.1 and 3.2 equal their working builds byte for byte but for the GDS dates
 ci-s32-4,4bbff9c,ci,,,,,,,,make ci on a clean clone with an empty HOME: 37 of 37 in 9.9 minutes alone on the machine
+s33-01,252b391,route,0.0328,0.0,0.0072,0,0,10647.3,69918,first layout of release 3.3 (clears merged in a queue of eight places) in release 3.2's implementation: 60700 cells synthesized; placed -58.9 ps at a clock gate enable; placed utilization 69.2% against the derived 68.2%; routed with no violation; release 3.2 rebuilt beside it byte for byte with no patch; every own check passes; SRAM margin -1.6 ps; kept
+s33-01-signoff-t1,802b8f5+,sign-off,0.0404,0.0,0.0083,0,0,10647.3,69918,first sign-off of layout s33-01 without --record: every check passed but the record (no row yet); mutants 26 of 30 and 18 of 20 with one survivor in the merge's word compare; the resident run then got clears to two neighbouring words; not counted
+s33-01-signoff,252b391,sign-off,0.0404,0.0,0.0083,0,0,10647.3,69918,signoff run --record of the release 3.3 configuration on the s33-01 build: SIGNOFF PASS with 30 checks; 22 figures recorded; power 42.32 mW; drop 1.16% VDD 1.29% VSS; coverage 98.9 and 98.2%; mutants 27 of 30 and 18 of 20
+release-3.3,252b391,sign-off,0.0404,0.0,0.0083,0,0,10647.3,69918,signoff run --release of the release 3.3 configuration on the s33-01 build: SIGNOFF PASS with 31 checks; faults 11 of 11; record 24 of 24

@@ -43,6 +43,28 @@ mysore_vlpi_1g,setup_slack_ns,0.048323
 mysore_vlpi_1g,synth_cells,56949
 mysore_vlpi_1g,timed_endpoints,58308
 mysore_vlpi_1g,wire_length_um,547825
+mysore_vlpi_clear,bench_bank_events_per_cycle,0.5
+mysore_vlpi_clear,bench_cycles,16023
+mysore_vlpi_clear,bench_hit_latency_cycles,5
+mysore_vlpi_clear,bench_recount_words_per_cycle,1
+mysore_vlpi_clear,bench_resident_events_per_cycle,1
+mysore_vlpi_clear,bench_walk_events_per_cycle,0.889
+mysore_vlpi_clear,bench_workload_end_ns,13440.5
+mysore_vlpi_clear,bench_workload_overlap_cycles,1687
+mysore_vlpi_clear,bench_workload_start_ns,10389.5
+mysore_vlpi_clear,cell_area_um2,10647.3
+mysore_vlpi_clear,core_area_um2,29765.4
+mysore_vlpi_clear,die_area_um2,30993.8
+mysore_vlpi_clear,excepted_endpoints,578
+mysore_vlpi_clear,exceptions,10
+mysore_vlpi_clear,hold_slack_ns,0.008252
+mysore_vlpi_clear,max_delays_ns,1
+mysore_vlpi_clear,period_ns,1
+mysore_vlpi_clear,power_mw,42.3215
+mysore_vlpi_clear,setup_slack_ns,0.040406
+mysore_vlpi_clear,synth_cells,60689
+mysore_vlpi_clear,timed_endpoints,60746
+mysore_vlpi_clear,wire_length_um,607377
 mysore_vlpi_compact,bench_bank_events_per_cycle,0.5
 mysore_vlpi_compact,bench_cycles,16253
 mysore_vlpi_compact,bench_hit_latency_cycles,5
