@@ -87,3 +87,4 @@ s33-01,252b391,route,0.0328,0.0,0.0072,0,0,10647.3,69918,first layout of release
 s33-01-signoff-t1,802b8f5+,sign-off,0.0404,0.0,0.0083,0,0,10647.3,69918,first sign-off of layout s33-01 without --record: every check passed but the record (no row yet); mutants 26 of 30 and 18 of 20 with one survivor in the merge's word compare; the resident run then got clears to two neighbouring words; not counted
 s33-01-signoff,252b391,sign-off,0.0404,0.0,0.0083,0,0,10647.3,69918,signoff run --record of the release 3.3 configuration on the s33-01 build: SIGNOFF PASS with 30 checks; 22 figures recorded; power 42.32 mW; drop 1.16% VDD 1.29% VSS; coverage 98.9 and 98.2%; mutants 27 of 30 and 18 of 20
 release-3.3,252b391,sign-off,0.0404,0.0,0.0083,0,0,10647.3,69918,signoff run --release of the release 3.3 configuration on the s33-01 build: SIGNOFF PASS with 31 checks; faults 11 of 11; record 24 of 24
+ci-s33-1,52d5977,ci,,,,,,,,make ci on a clean clone with an empty HOME: 47 of 47 in 12.1 minutes alone on the machine, release 3.3's lock bench mended test throughput hit latency flow equivalence early floorplan and spare checks among them
