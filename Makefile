@@ -23,6 +23,9 @@ endif
 ifeq ($(GRADE),clear)
 include flow/clear/release.mk
 endif
+ifeq ($(GRADE),banks)
+include flow/banks/release.mk
+endif
 include flow/flow.mk
 include flow/eco.mk
 include flow/vt.mk
@@ -32,6 +35,7 @@ include flow/spare.mk
 include flow/spare_dry_run.mk
 include flow/fix.mk
 include flow/clear.mk
+include flow/banks.mk
 include flow/hit_latency.mk
 include model/model.mk
 
@@ -52,13 +56,14 @@ ci:
 # From a clean checkout this builds every stage of release 1.0 to the merged GDS, the release 1.1
 # ECO on its routed database and the release 1.2 swap on that one, and beside them release 2.0,
 # the 1 GHz grade, release 3.0, the compact outline, release 3.1, the compact outline with spare
-# cells, release 3.2, release 3.1 with the function mended, and release 3.3, release 3.2 with
-# resident clears merged, each from synthesis to its merged GDS. It then runs the whole sign-off of
-# all eight and the project's own checks on each: floorplan, targets, scan flush, four-state
-# reset, hand-off views and the IR map, leakage at three corners for releases 1.2 and 2.0, for
-# releases 2.0 to 3.3 the hit latency under doorbell checks and the clock gating of the failure
-# record, for releases 3.1 to 3.3 the spare check, and for release 3.1 the dry run of a metal-only
-# change. RUN_NAME names the run in the IR maps of releases 3.0 to 3.3.
+# cells, release 3.2, release 3.1 with the function mended, release 3.3, release 3.2 with
+# resident clears merged, and release 3.4, release 3.3 with its pending banks served apart, each
+# from synthesis to its merged GDS. It then runs the whole sign-off of all nine and the project's
+# own checks on each: floorplan, targets, scan flush, four-state reset, hand-off views and the IR
+# map, leakage at three corners for releases 1.2 and 2.0, for releases 2.0 to 3.4 the hit latency
+# under doorbell checks and the clock gating of the failure record, for releases 3.1 to 3.4 the
+# spare check, and for release 3.1 the dry run of a metal-only change. RUN_NAME names the run in
+# the IR maps of releases 3.0 to 3.4.
 signoff: sram-views
-	test -n "$(RUN_NAME)" || { echo "make signoff: name the run with RUN_NAME, for the IR maps of releases 3.0 to 3.3"; exit 1; }
+	test -n "$(RUN_NAME)" || { echo "make signoff: name the run with RUN_NAME, for the IR maps of releases 3.0 to 3.4"; exit 1; }
 	SIGNOFF=$(SIGNOFF) CONFIG=$(CONFIG) JOBS=$(JOBS) RUN_NAME=$(RUN_NAME) scripts/signoff.sh

@@ -4,11 +4,11 @@ Using the repository
 Mysore-VLPI is built, checked and signed off with make from its own checkout.
 Release 1.0 is built from the RTL in ``rtl/``. Release 1.1 is an ECO on
 release 1.0's routed database and release 1.2 a swap on release 1.1's, while
-releases 2.0 to 3.3 are built from synthesis on a patched copy of the RTL,
+releases 2.0 to 3.4 are built from synthesis on a patched copy of the RTL,
 release 3.0 in an outline of its own, release 3.1 in release 3.0's with spare
 cells, release 3.2 as a new run of release 3.1's with the function mended,
-and release 3.3 as another with resident clears merged in the pending
-queue. The test command is ``make ci``.
+release 3.3 as another with resident clears merged in the pending queue, and
+release 3.4 as another with the pending banks served apart. The test command is ``make ci``.
 
 Building
 --------
@@ -29,15 +29,15 @@ Commands
      - What it does
    * - ``make ci``
      - the landing checks: bench, coverage and mutants through sign-off, the
-       bench of the release 1.1, 3.2 and 3.3 copies, the locked files of the
-       release 1.2 and 2.0 configurations, the lock checks of releases 3.0 to
-       3.3, throughput at three queue depths, the hit latency test, for
-       releases 3.2 and 3.3 the tests of the mended faults before and after,
+       bench of the release 1.1, 3.2, 3.3 and 3.4 copies, the locked files of
+       the release 1.2 and 2.0 configurations, the lock checks of releases 3.0
+       to 3.4, throughput at three queue depths, the hit latency test, for
+       releases 3.2 to 3.4 the tests of the mended faults before and after,
        their throughput and their hit latency tests, and for
-       releases 1.0, 2.0, 3.0, 3.1, 3.2 and 3.3 side by side the flow to
+       releases 1.0, 2.0 and 3.0 to 3.4 side by side the flow to
        global placement, equivalence, early sign-off and the floorplan check
-       (with the bad cases of releases 3.0 to 3.3), for release 3.1 the
-       netlist held to release 3.0's, and for releases 3.1 to 3.3 the spare
+       (with the bad cases of releases 3.0 to 3.4), for release 3.1 the
+       netlist held to release 3.0's, and for releases 3.1 to 3.4 the spare
        check with its bad copies; ends with a tally
    * - ``make place``
      - synthesis, floorplan, grid, scan and global placement into
@@ -51,10 +51,10 @@ Commands
        class at each stage
    * - ``make signoff``
      - release 1.0's layout to GDS, the release 1.1 ECO on it and the
-       release 1.2 swap on that, and beside them releases 2.0 to 3.3 from
-       synthesis to GDS; the hand-off views of all eight, then the whole
+       release 1.2 swap on that, and beside them releases 2.0 to 3.4 from
+       synthesis to GDS; the hand-off views of all nine, then the whole
        sign-off and the own checks of each, with a tally. ``RUN_NAME`` names
-       the run in the IR maps of releases 3.0 to 3.3,
+       the run in the IR maps of releases 3.0 to 3.4,
        ``SIGNOFF_ARGS=--record`` renews
        ``runs/signoff.csv``, and a release run is
        ``signoff run CONFIG --release`` on that build
@@ -253,6 +253,43 @@ Commands
        list into ``views/release-3.3/``
    * - ``make clear-ir-map RUN_NAME=NAME``, ``make clear-picture``
      - release 3.3's IR map from its sign-off run and its layout picture, into
+       ``doc/ir_map_3.3.png`` and ``doc/layout_3.3.png``
+   * - ``make banks-place``, ``make banks-route``, ``make banks-gds``
+     - release 3.4's copy in ``build/banks``: release 3.3's copy with the
+       patches in ``release-3.4/``, synthesized and laid out with release
+       3.1's settings and spare stage (``flow/banks/``), to the merged GDS;
+       ``make banks-STAGE`` runs the stages that ``flow/banks.mk`` lists
+   * - ``make banks-bench``, ``make banks-lock``
+     - the bench of release 3.4's copy through sign-off, and its lock check
+   * - ``make banks-before-after``
+     - each test that the patches add, and the resident run, on release
+       3.3's RTL, where every test must fail and the resident rate stay below
+       one event a cycle, and on release 3.4's, where the tests must pass and
+       the rate reach one, both with release 3.4's testbench; the tests of
+       the two listed misses must fail on both, and their figures are printed
+   * - ``make banks-throughput``
+     - the bank and resident runs of release 3.4's bench at 16, 32 and 48
+       queue entries, after the check has failed a bad pending cache
+   * - ``make banks-check-spares``, ``make banks-check-spares-cts``,
+       ``make banks-check-spares-routed``
+     - release 3.1's spare check on release 3.4, with its four bad copies;
+       the last one writes the spare list
+   * - ``make banks-check-floorplan``, ``make banks-check-floorplan-cases``,
+       ``make banks-check-floorplan-routed``, ``make banks-check-targets``,
+       ``make banks-check-targets-cases``, ``make banks-scan-flush``,
+       ``make banks-four-state``, ``make banks-hit-latency``,
+       ``make banks-clock-gating``, ``make banks-sram-margin``,
+       ``make banks-band``
+     - release 3.1's own checks on release 3.4
+   * - ``make banks-same-sources``, ``make banks-site-drop``
+     - release 3.4's bump sources held to release 3.3's, and the flow's drop
+       at each site against release 3.3's
+   * - ``make banks-handoff``, ``make banks-views``
+     - release 3.4's hand-off views into ``build/banks/handoff/``, the
+       abstract compared with release 3.0's, and its timing models and spare
+       list into ``views/release-3.4/``
+   * - ``make banks-ir-map RUN_NAME=NAME``, ``make banks-picture``
+     - release 3.4's IR map from its sign-off run and its layout picture, into
        ``doc/ir_map.png`` and ``doc/layout.png``
    * - ``make model``
      - the protocol models (outside CI, needs the Debian package rumur)
@@ -286,6 +323,9 @@ Layout of the repository
    * - ``release-3.3/``
      - release 3.3's patches to the RTL and testbench, applied in name order
        to release 3.2's copy, and its copy's ``design.json``
+   * - ``release-3.4/``
+     - release 3.4's patches to the RTL and testbench, applied in name order
+       to release 3.3's copy, and its copy's ``design.json``
    * - ``model/``
      - protocol models
    * - ``constraints/``
@@ -294,8 +334,8 @@ Layout of the repository
      - floorplan, grid, scan, clock tree, routing, report, ECO, swap and
        hand-off scripts and settings; release 2.0's settings and pin script in
        ``1g/``, release 3.0's in ``compact/``, release 3.1's spare stage and
-       dry run in ``spare/``, release 3.2's settings in ``fix/`` and release
-       3.3's in ``clear/``
+       dry run in ``spare/``, release 3.2's settings in ``fix/``, release
+       3.3's in ``clear/`` and release 3.4's in ``banks/``
    * - ``tools/``
      - everything that names the tool set, with versions, hooks and log
        excerpts

@@ -403,6 +403,13 @@ class Checker:
         if load is None or not flat:
             raise ValueError(f"{path}: no load or no port times")
         exempt = set(self.args.exempt)
+        allowed = {}
+        for entry in self.args.pessimistic:
+            fields = entry.split(":")
+            if len(fields) != 4:
+                raise ValueError(f"--pessimistic {entry}: expected MODE:KIND:PORT:PS")
+            if fields[0] == self.args.mode:
+                allowed[(fields[2], fields[1])] = float(fields[3])
         compared = 0
         worst = (0.0, "")
         misses = []
@@ -429,7 +436,13 @@ class Checker:
                 difference = model - measured
                 if abs(difference) > abs(worst[0]):
                     worst = (difference, f"{kind} of {pin} ({edge})")
-                if abs(difference) > max(ARC_PS, ARC_SHARE * abs(measured)):
+                within = abs(difference) <= max(ARC_PS, ARC_SHARE * abs(measured))
+                if not within and (pin, kind) in allowed and 0 < difference <= allowed[(pin, kind)]:
+                    self.notes.append(f"arcs {self.args.mode} {corner}: {kind} of {pin} from {clock} ({edge}) is "
+                                      f"{model:.1f} ps in the model and {measured:.1f} ps flat, within the "
+                                      f"{allowed[(pin, kind)]:g} ps allowed above it")
+                    continue
+                if not within:
                     misses.append(f"{kind} of {pin} from {clock} ({edge}) is {model:.1f} ps in the model "
                                   f"and {measured:.1f} ps flat")
         for text in misses[:10]:
@@ -532,6 +545,8 @@ def main():
     parser.add_argument("--mode", default="func", help="mode of the models, for the messages")
     parser.add_argument("--flat", nargs="+", default=[], help="CORNER=FILE, the flat port timing of the model's session")
     parser.add_argument("--exempt", nargs="*", default=[], help="ports whose arcs are not compared")
+    parser.add_argument("--pessimistic", nargs="*", default=[],
+                        help="MODE:KIND:PORT:PS, an arc the model may exceed its flat time by up to PS, and never fall below")
     parser.add_argument("--slack", nargs="+", default=[],
                         help="CORNER=COMMITTED,STANDALONE, slack files of the committed and the standalone constraints")
     parser.add_argument("--example", default="", help="output whose clock-to-output is printed")

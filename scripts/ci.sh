@@ -21,9 +21,9 @@ run() {
 }
 
 # PATCHED COPIES AND SRAM VIEWS
-# The release 1.1 copy, the copies of releases 2.0 to 3.3 and the SRAM views are written once,
+# The release 1.1 copy, the copies of releases 2.0 to 3.4 and the SRAM views are written once,
 # ahead of the jobs that read them.
-run sources make eco-sources 1g-sources compact-sources spare-sources fix-sources clear-sources sram-views
+run sources make eco-sources 1g-sources compact-sources spare-sources fix-sources clear-sources banks-sources sram-views
 
 # FUNCTION AND FLOW IN PARALLEL
 run bench make bench &
@@ -62,10 +62,20 @@ run clear-throughput make clear-throughput &
 s33_rates_job=$!
 run clear-hit-latency make clear-hit-latency &
 s33_hit_job=$!
+run banks-lock make banks-lock &
+s34_lock_job=$!
+run banks-bench make banks-bench &
+s34_bench_job=$!
+run banks-mended make banks-before-after &
+s34_mended_job=$!
+run banks-throughput make banks-throughput &
+s34_rates_job=$!
+run banks-hit-latency make banks-hit-latency &
+s34_hit_job=$!
 
 # LAYOUTS AND THEIR CHECKS
 # Each layout runs through global placement and then its own checks, in a chain of its own, and
-# the six chains run side by side, since each check waits only for its own layout.
+# the seven chains run side by side, since each check waits only for its own layout.
 
 # CHECKS ON THE PLACED DESIGN
 (
@@ -192,17 +202,40 @@ else
 fi
 ) &
 s33_chain=$!
-wait $flow_chain $g1_chain $c3_chain $s31_chain $s32_chain $s33_chain
+
+# CHECKS ON THE PLACED RELEASE 3.4
+# As for release 3.2.
+(
+run banks-flow make banks-place
+if grep -q '^PASS' "$log/banks-flow.status"; then
+  run banks-equiv make banks-equiv &
+  s34_eq_job=$!
+  run banks-early make banks-early &
+  s34_early_job=$!
+  run banks-floorplan make banks-check-floorplan-cases &
+  s34_floorplan_job=$!
+  run banks-spares make banks-check-spares &
+  s34_spares_job=$!
+  wait $s34_eq_job $s34_early_job $s34_floorplan_job $s34_spares_job
+else
+  for name in banks-equiv banks-early banks-floorplan banks-spares; do
+    echo "FAIL $name (release 3.4's flow did not reach global placement)" >"$log/$name.status"
+  done
+fi
+) &
+s34_chain=$!
+wait $flow_chain $g1_chain $c3_chain $s31_chain $s32_chain $s33_chain $s34_chain
 wait $bench_job $throughput_job $eco_bench_job $vt_lock_job $g1_lock_job $c3_lock_job $s31_lock_job $s32_lock_job \
   $s32_bench_job $s32_mended_job $s32_rates_job $s32_hit_job $s33_lock_job $s33_bench_job $s33_mended_job $s33_rates_job \
-  $s33_hit_job $hit_job
+  $s33_hit_job $s34_lock_job $s34_bench_job $s34_mended_job $s34_rates_job $s34_hit_job $hit_job
 
 # TALLY
 checks="sources bench throughput eco-bench vt-lock 1g-lock hit-latency flow equiv early floorplan 1g-flow 1g-equiv 1g-early 1g-floorplan compact-lock
   compact-flow compact-equiv compact-early compact-floorplan spare-lock spare-flow spare-netlist spare-equiv spare-early spare-floorplan
   spare-spares fix-lock fix-bench fix-mended fix-throughput fix-hit-latency fix-flow fix-equiv fix-early fix-floorplan fix-spares
   clear-lock clear-bench clear-mended clear-throughput clear-hit-latency clear-flow clear-equiv clear-early clear-floorplan
-  clear-spares"
+  clear-spares banks-lock banks-bench banks-mended banks-throughput banks-hit-latency banks-flow banks-equiv banks-early
+  banks-floorplan banks-spares"
 for name in $checks; do
   line=$(cat "$log/$name.status" 2>/dev/null || echo "FAIL $name (no status)")
   echo "$line"

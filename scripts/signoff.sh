@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Builds and signs off the eight releases, each with the project's own checks, one line per check
-# and a tally. Releases 2.0 to 3.3 build and sign off beside releases 1.0 to 1.2, whose files they
+# Builds and signs off the nine releases, each with the project's own checks, one line per check
+# and a tally. Releases 2.0 to 3.4 build and sign off beside releases 1.0 to 1.2, whose files they
 # do not read. Every check runs, whatever the ones before gave. RUN_NAME names the run in the IR
-# maps of releases 3.0 to 3.3.
+# maps of releases 3.0 to 3.4.
 set -u
 
 cd "$(dirname "$0")/.."
@@ -56,12 +56,12 @@ checks() {
 }
 
 # PATCHED COPIES
-# The release 1.1 copy and the copies of releases 2.0 to 3.3 are written once, ahead of the chains
+# The release 1.1 copy and the copies of releases 2.0 to 3.4 are written once, ahead of the chains
 # that read them, since two chains writing one copy at once broke its patches.
-step 2.0 sources make --no-print-directory eco-sources 1g-sources compact-sources spare-sources fix-sources clear-sources
+step 2.0 sources make --no-print-directory eco-sources 1g-sources compact-sources spare-sources fix-sources clear-sources banks-sources
 
-# RELEASES 2.0 TO 3.3
-# The 1 GHz grade, the compact outline, its spare release and the two mended releases, each from
+# RELEASES 2.0 TO 3.4
+# The 1 GHz grade, the compact outline, its spare release and the three mended releases, each from
 # synthesis to its GDS and hand-off views side by side. Their sign-offs run one after the other
 # beside those of releases 1.0 to 1.2, and each one's own checks beside the next step. The
 # metal-only dry run on release 3.1 comes last.
@@ -86,9 +86,14 @@ step 2.0 sources make --no-print-directory eco-sources 1g-sources compact-source
     handoff 3.3 clear-handoff
   ) &
   fourth=$!
+  (
+    step 3.4 3.4-build make --no-print-directory banks-gds
+    handoff 3.4 banks-handoff
+  ) &
+  sixth=$!
   step 3.0 3.0-build make --no-print-directory compact-gds
   handoff 3.0 compact-handoff
-  wait $first $second $third $fourth
+  wait $first $second $third $fourth $sixth
   signoff_run 2.0 signoff/mysore_vlpi_1g.toml "$grade_jobs"
   checks 2.0 1g-check-floorplan 1g-check-floorplan-routed 1g-check-targets 1g-scan-flush 1g-four-state 1g-hit-latency \
     1g-clock-gating 1g-ir-map 1g-leakage &
@@ -117,6 +122,13 @@ step 2.0 sources make --no-print-directory eco-sources 1g-sources compact-source
     clear-check-spares clear-check-spares-cts clear-check-spares-routed clear-check-targets clear-check-targets-cases \
     clear-scan-flush clear-four-state clear-hit-latency clear-before-after clear-throughput clear-clock-gating clear-same-sources \
     clear-site-drop clear-sram-margin clear-ir-map clear-views &
+  fifth=$!
+  signoff_run 3.4 signoff/mysore_vlpi_banks.toml "$grade_jobs"
+  wait $fifth
+  checks 3.4 banks-check-floorplan banks-check-floorplan-cases banks-check-floorplan-routed \
+    banks-check-spares banks-check-spares-cts banks-check-spares-routed banks-check-targets banks-check-targets-cases \
+    banks-scan-flush banks-four-state banks-hit-latency banks-before-after banks-throughput banks-clock-gating banks-same-sources \
+    banks-site-drop banks-sram-margin banks-ir-map banks-views &
   fifth=$!
   DRY_THREADS=6 checks 3.1 spare-dry-run spare-dry-run-signoff spare-dry-run-moved-cell spare-dry-run-windows
   wait $first $second $fifth
@@ -149,8 +161,8 @@ wait $first $second $grade
 
 # TALLY
 echo
-cat "$log"/{1.0,1.1,1.2,2.0,3.0,3.1,3.2,3.3}.verdict 2>/dev/null
-cat "$log"/{1.0,1.1,1.2,2.0,3.0,3.1,3.2,3.3}.result
+cat "$log"/{1.0,1.1,1.2,2.0,3.0,3.1,3.2,3.3,3.4}.verdict 2>/dev/null
+cat "$log"/{1.0,1.1,1.2,2.0,3.0,3.1,3.2,3.3,3.4}.result
 passed=$(cat "$log"/*.result | grep -c '^PASS')
 failed=$(cat "$log"/*.result | grep -vc '^PASS')
 echo "$passed passed, $failed failed"

@@ -52,8 +52,8 @@ CONFIG          = signoff/mysore_vlpi_clear.toml
 EARLY_OUT       = build/signoff/clear_early
 
 # PICTURES
-PICTURE_DOC     = doc/layout.png
-IR_MAP          = doc/ir_map.png
+PICTURE_DOC     = doc/layout_3.3.png
+IR_MAP          = doc/ir_map_3.3.png
 
 # The picture marks each spare group at its flop.
 export MARK_CELLS = $(FLOW_DIR)/route/spare_marks.txt

@@ -1,0 +1,2 @@
+include flow/compact/config.mk
+include flow/banks/settings.mk

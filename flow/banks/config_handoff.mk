@@ -1,0 +1,2 @@
+include flow/compact/config_handoff.mk
+include flow/banks/settings.mk
