@@ -149,25 +149,32 @@ Pending read-modify-write model
 
 One rule is one clock cycle. An operation granted a bank reads it at the end of that cycle,
 and in the next cycle (stage 2) merges the SRAM output or the bypass register and writes the
-bank. The bypass register of a bank holds the word written in the previous cycle, and is valid
-for that one cycle. The summary bit of a word is written with the word. A fill writes a whole
-line, one word per bank, in one cycle, and sets the summary of its words from the data.
+bank. Each bank has its own stage 2 and bypass register. The bypass register holds the word
+that its bank wrote in the previous cycle, and is valid for that one cycle. The summary bit of
+a word is written with the word. A fill writes a whole line, one word per bank, in one cycle,
+and sets the summary of its words from the data.
 
-Events reach the banks through the read-modify-write queue of release 3.3. Each place holds
-the set bit, the word and a mask of IDs. A clear merges its bit into a queued clear of the
-same word, provided no set of that word is queued. When that place is granted in the same
-cycle, the bit also goes into the mask that stage 2 takes. Every other event takes a new place
-at the tail. Only the head is granted. It reads
-its bank, or, when stage 2 writes its word in that cycle, it needs no read and takes the
-bypass. A merged place writes its whole mask in one read-modify-write.
+Events reach the banks through the read-modify-write queue, a pool of places. Each place holds
+the set bit, the word, a mask of IDs and the places that arrived before it, which give the
+places their age order (``queue_older``). A new place takes the lowest place that was free at
+the start of the cycle, so place numbers do not follow age. Each bank takes its oldest place,
+and both banks may grant in the same cycle. A granted place reads its bank, or, when the stage
+2 of its bank writes its word in that cycle, it needs no read and takes the bypass. A merged
+place writes its whole mask in one read-modify-write.
 
-Arbitration goes fills, then the recount, then the queue head, then check reads. A fill or a
-recount read waits for a bank that stage 2 writes, and a waiting fill or recount blocks new
-grants to the head on the banks it needs. The recount walks the page with the skip-or-enter
-rule, counts a line that is not present as non-empty and waits for its fill, keeps a running
-best, presents it at the end of the walk, and then clears its pending bit with a
-read-modify-write. A check read stands for the doorbell check and clears the check bit of its
-word in stage 2.
+A clear merges its bit into every queued clear of the same word, provided no set of that word
+is queued. When one of those places is granted in the same cycle, the bit also goes into the
+mask that the stage 2 of its bank takes. Every other event takes a new place. Places of one
+word share a bank and therefore leave in arrival order, while a younger place of one bank can
+leave ahead of an older place of the other.
+
+Arbitration on each bank goes fills, then the recount, then the oldest place of the bank, then
+check reads. A fill or a recount read waits for a bank that stage 2 writes. A waiting fill
+blocks new grants on every bank, and a waiting recount read or recount clear blocks them on
+its own bank only. The recount walks the page with the skip-or-enter rule, counts a line that
+is not present as non-empty and waits for its fill, keeps a running best, presents it at the
+end of the walk, and then clears its pending bit with a read-modify-write. A check read stands
+for the doorbell check and clears the check bit of its word in stage 2.
 
 The recount starts when its command reaches the head of the ingress order, and the command
 waits until no place is queued and stage 2 writes nothing (``rmw_idle``). Younger events
@@ -185,7 +192,8 @@ Sizes
      - Why requests collide
    * - banks
      - 2
-     - events on the same and on different words of one bank
+     - events on the same and on different words of one bank, and both banks granting in one
+       cycle
    * - recounted page
      - 2 lines of 2 words
      - one line can be absent while the walk is on the other
@@ -198,7 +206,8 @@ Sizes
    * - queue places
      - 2
      - a clear arrives while a set of its word is queued and the clear queued ahead of that
-       set is granted
+       set is granted, a younger place holds the lower place number, and each bank holds a
+       place
    * - events per run
      - 3
      - a clear, a set and a clear of one word, or back-to-back pairs on one bank
@@ -206,9 +215,10 @@ Sizes
      - 64
      - each recounted word full or empty, each line present or absent
 
-An event arrives in any cycle in which it merges or a place is free once that cycle's grant
-has left. The issue credits of the design are stricter, because they keep a place for every
-event in stages 1 to 3, so the model sees every arrival order that the queue can.
+An event arrives in any cycle in which it merges or in which a place was free at the start of
+the cycle. As in the design, a place granted in a cycle is free only in the next. The issue
+credits of the design are stricter, because they keep a place for every event in stages 1 to
+3, so the model sees every arrival order that the queue can.
 
 The model runs twice. In ``pending_rmw`` the recount starts at once. The recounted page gets
 no events during the walk, because events of the recounted vPE wait for the result, and after
@@ -222,13 +232,13 @@ Reference
 
 The reference word applies every event when it arrives, in arrival order, and the recount's
 clear when it is written. A word whose operations are still queued differs from the
-reference, so the data check replays them. In every cycle, each present word, and the bypass
-register, with the stage-2 operation and then the queued places of that word applied in queue
+reference, so the data check replays them. In every cycle, each present word, and each bypass
+register, with the stage-2 operation and then the queued places of that word applied in age
 order, must equal the reference. Once nothing of a word is queued, this reduces to the bank
 word itself. The summary is compared with the reference only for such a word.
 
-Check bits are different. A check read can take the bank while an older set of its word waits
-behind the head, and the design then sets the check bit again when that set is written. A
+Check bits are different. A check read can take the bank while an older set of its word is
+still queued, and the design then sets the check bit again when that set is written. A
 check bit worked out in arrival order would be cleared by the check read and never set
 again, so the reference check bit is updated at each write from the bank word ahead of it.
 The data check holds that word to the reference.
@@ -263,26 +273,38 @@ Checks
        words of a bank never holds more than four places
    * - bank read and written in one cycle
      - the single port of each bank
+   * - a bank with a place grants unless a fill, the recount or a write holds it
+     - rate, each bank is served on its own, and nothing of the other bank holds it
    * - recount refused a bank at most three cycles running, fill waits at most one cycle, event
-       waits at most seven cycles
+       waits at most eight cycles
      - bounded waits, which stand for deadlock and starvation in a cycle model (the event wait
-       is that of the queue head)
-   * - 10 covers: a merge, a merged place granted, a clear that finds a set of its word
+       is that of the oldest place of each bank)
+   * - 13 covers: a merge, a merged place granted, a clear that finds a set of its word
        queued, one that merges into the clear granted in that cycle, a set and a granted clear
-       at once, the bypass, a walk read
-       in a cycle with no new event, and each wait bound reached
+       at once, the bypass, a walk read in a cycle with no new event, both banks granting in
+       one cycle, a younger place of one bank leaving before an older place of the other, a
+       grant beside a waiting recount clear, and each wait bound reached
      - cover, the windows above are reached and the bounds are tight
 
 Left out
 ~~~~~~~~
 
 - Four banks and 128 words per page. Two banks give the same and the other bank. The walk
-  length scales the event wait, so seven cycles is a figure of the model, not of the design.
-- Eight queue places and the issue credits. Two places are enough for every collision of a
-  merge, a set and a grant, and the credits only hold events back.
-- A fourth event. A run with four events and otherwise this model passed with 7,013,789
-  states in 475 s, which is past the limit for ``make model``.
-- Events beside the walk in the drain run, whose states ran past five minutes.
+  length scales the event wait, so eight cycles is a figure of the model, not of the design.
+- Sixteen queue places and the issue credits. Two places are enough for every collision of a
+  merge, a set and a grant, and for place numbers that differ from age. Three places passed
+  as well (2,355,642 states in 139 s, and 3,357,809 in 191 s for the drain run), but
+  BYPASS_PASSES_RECOUNT then ran for 211 s with one thread, too close to the time-out. The
+  credits only hold events back.
+- A fourth event. A run with four events and otherwise this model passed with 8,391,676
+  states in 661 s, which is past the limit for ``make model``.
+- Events beside the walk in the drain run, whose state count is already the larger of the
+  two.
+- Walk and check reads beside a waiting fill. The design lets them take a bank that stage 2
+  does not write while a fill waits, because they write nothing. The model holds them until
+  the fill is written, so its recount refusals include cycles that the design grants.
+- The bypass grant of the recount clear. No place of the result's word can be granted ahead
+  of the clear here, so the window does not arise.
 - The page slot of a place, since the model has one slot per page. The merge compares the
   slot as well as the word.
 - The two stages of the 64-way select, which take one step here.
@@ -303,31 +325,51 @@ Each of these is kept as a seeded fault.
   clear of ID 0 arrives. If the clear merges into that place and nothing more, its bit is
   lost, because the mask has already gone to stage 2. The design sends the bit to stage 2 as
   well.
-- MERGE_SKIPS_HEAD. Never merging into the head would keep the grant out of the merge
-  decision. Two clears of one word arrive while a fill holds the head, and the second takes a
-  place of its own. A stream of clears over four words could then hold five places, and with
-  three events in stages 1 to 3 the credit (places and events in flight below 8) stops issue.
-  The merge therefore takes the head too, and the grant decides only whether the bit also
-  goes to stage 2, which keeps the grant out of the place and count logic.
+- MERGE_SKIPS_HEAD. Never merging into the oldest place of a bank would keep the grant out of
+  the merge decision. Two clears of one word arrive while a fill holds the bank, and the
+  second takes a place of its own. A stream of clears over a few words then holds more places
+  than words, and the issue credit, which counts places, stops issue sooner. The merge
+  therefore takes the oldest place too, and the grant decides only whether the bit also goes
+  to stage 2, which keeps the grant out of the place and count logic.
+- IGNORES_AGE. A clear of ID 0 of a word of bank 1 waits in place 1 while the recount clear
+  holds the bank. A set of ID 0 of the same word then takes place 0, which a clear of bank 0
+  has just left. A bank that takes its lowest-numbered place writes the set first, and the
+  older clear then leaves ID 0 clear although the set came last. Each bank must take its
+  oldest place by the age order, not by place number.
+- OLDEST_ANY_BANK. A set of ID 0 of a word of bank 1 waits behind a fill, and then a clear of a
+  word of bank 0 is queued. If each bank takes the oldest place of the whole queue, bank 0
+  takes the set while the walk reads bank 1. The set never reaches its word, and bank 0
+  writes it into its own word at the same address. Each bank must choose among its own places
+  only.
+- MERGE_INTO_EVERY_STAGE. A clear of ID 0 of a word of bank 0 and a set of ID 0 of a word of
+  bank 1 are queued while a fill holds the banks. Both banks grant them in one cycle, in which
+  a clear of ID 1 of the first word arrives and merges. If the bit goes to every stage 2 that
+  took a place in that cycle, the set also sets ID 1 of its word. The bit goes only to the
+  stage of the bank that granted the place it merged into.
+- RECOUNT_CLEAR_HOLDS_BANKS. A recount clear that holds both banks while it waits for its own
+  leaves a place of the other bank waiting with nothing on that bank. This breaks the rate
+  property and loses no data, and the longest event wait stays at eight cycles with it too.
 - RECOUNT_BEFORE_DRAIN. A set of ID 0 into an empty word of the recounted page is queued
   when the command arrives, and the walk skips the word before the set writes it. The
-  recount ends with the ID pending. The command waits for ``rmw_idle`` as before.
+  recount ends with the ID pending. The command waits for ``rmw_idle``.
 - RECOUNT_PASSES_CLEAR. Waiting only for queued sets is not enough either. A clear of ID 0 is
-  queued, and the walk, which takes the bank ahead of the queue head, reads the word first and
-  presents ID 0, cleared before it.
+  queued, and the walk, which takes the bank ahead of the queued places, reads the word first
+  and presents ID 0, cleared before it.
 
 We also decided the following.
 
 - The check for a queued set includes a set that leaves the queue in that cycle, as the
   design does. A clear that arrives then takes a new place, so two clears of one word can be
-  queued, the older at the head. This costs a place only on a page that also gets sets, and a
-  resident page gets none.
-- The guard of the clock rule allowed no cycle without an event while the walk ran, so the
-  walk advanced only on cycles with an event, and one whose events ran out stopped with no
-  error, since deadlock detection is off. The guard now allows every idle cycle, and a cover
-  requires a walk read in a cycle with no new event. With that change alone the single
-  request register of release 3.2 passes as well (5,582,653 states in 275 s), so no earlier
-  result changes.
+  queued, and a later clear merges into both. This costs a place only on a page that also
+  gets sets, and a resident page gets none.
+- The oldest place of a bank can wait eight cycles. A grant on the other bank can make a
+  waiting fill wait a cycle, and a waiting fill holds both banks. In the longest wait, a clear
+  of a word of bank 1 waits through two fills, each delayed a cycle by a write on bank 0, two
+  walk reads of bank 1, and the read and write of the recount clear.
+- The guard of the clock rule allows every idle cycle, and a cover requires a walk read in a
+  cycle with no new event. With a guard that allowed no idle cycle during the walk, the walk
+  advanced only on cycles with an event, and a run whose events ran out stopped with no
+  error, since deadlock detection is off.
 
 Runs
 ----
@@ -342,21 +384,21 @@ rumur 2025.02.02, verifiers compiled with ``-O2 -mcx16`` and run with two thread
      - Time
    * - ``messages``
      - 1,458,982
-     - 59 s
+     - 79 s
    * - ``messages_modes``
      - 1,589,904
-     - 71 s
+     - 73 s
    * - ``pending_rmw``
-     - 1,734,821
-     - 88 s
+     - 2,041,792
+     - 118 s
    * - ``pending_rmw_drain``
-     - 2,812,865
-     - 129 s
+     - 3,030,257
+     - 170 s
 
-With the C compiles, ``make model`` takes about six minutes. About two thirds of
-each message run is the liveness pass. ``make model-bad`` builds the 27 faults and runs them
-two at a time with one thread each, in about six minutes, and every one fails on its named
-property.
+With the C compiles, ``make model`` takes about eight minutes. About two thirds of
+each message run is the liveness pass. ``make model-bad`` builds the 31 faults and runs them
+two at a time with one thread each, in about nine minutes, and every one fails on its named
+property. The slowest, BYPASS_PASSES_RECOUNT, runs for 178 s.
 
 Findings
 --------
@@ -472,6 +514,8 @@ These were needed to write the models and must be stated in the specification.
 - The pending-bank arbitration rules above (write-cycle reservation, full-address bypass grant,
   waiting fills and recount block events), and check reads take a bank last. The recount is
   refused a bank at most three cycles running and a fill at most one.
+- Each pending bank takes the oldest queued operation on its own words, and the banks grant
+  apart, several in one cycle. Operations on one word share a bank, so they keep their order.
 - SCHEDULE and DESCHEDULE write the whole vPE entry. Software must not change a vPE entry in
   memory while a SCHEDULE or DESCHEDULE of that vPE may still write it, that is before a SYNC
   that follows them. This was not modelled.
@@ -597,3 +641,20 @@ configuration table in memory.
      - Test ``clear_pending_bank_rate``. DESCHEDULE, 64 non-resident sets to one word, then
        SCHEDULE, for each vPE back to back.
      - The recount presents bit 0 of the filled word.
+   * - IGNORES_AGE
+     - Test ``clear_pending_bank_rate``, the 400 groups of three events to one word above, so a
+       set and a clear of one word are queued together.
+     - Memory after a SYNC matches the model.
+   * - OLDEST_ANY_BANK
+     - Test ``event_random_banks``. Non-resident sets and clears from four vPEs, one a cycle,
+       to random words of all four banks.
+     - Memory after a SYNC matches the model, and the SCHEDULE behind the stream presents no
+       cleared ID.
+   * - MERGE_INTO_EVERY_STAGE
+     - Test ``clear_random_banks``. Resident clears from four vPEs, one a cycle, to random
+       words of all four banks, so clears merge into places granted beside other banks' grants.
+     - The RECOUNTs behind the stream present no cleared ID, and memory matches the model.
+   * - RECOUNT_CLEAR_HOLDS_BANKS
+     - None. The fault loses no data, and no stream of the bench measures its rate while a
+       recount clears a presented ID.
+     - Only the model's grant property sees it.

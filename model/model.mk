@@ -49,6 +49,10 @@ MODEL_FAULTS := \
   pending_rmw:MERGE_PASSES_SET \
   pending_rmw:MERGE_INTO_GRANTED \
   pending_rmw:MERGE_SKIPS_HEAD \
+  pending_rmw:IGNORES_AGE \
+  pending_rmw:OLDEST_ANY_BANK \
+  pending_rmw:MERGE_INTO_EVERY_STAGE \
+  pending_rmw:RECOUNT_CLEAR_HOLDS_BANKS \
   pending_rmw_drain:RECOUNT_BEFORE_DRAIN \
   pending_rmw_drain:RECOUNT_PASSES_CLEAR
 
@@ -77,6 +81,10 @@ model_expect_pending_rmw_EVENT_PASSES_FILL := a fill waits at most one cycle
 model_expect_pending_rmw_MERGE_PASSES_SET := banks hold the reference words
 model_expect_pending_rmw_MERGE_INTO_GRANTED := banks hold the reference words
 model_expect_pending_rmw_MERGE_SKIPS_HEAD := one queued clear per word that gets only clears
+model_expect_pending_rmw_IGNORES_AGE := banks hold the reference words
+model_expect_pending_rmw_OLDEST_ANY_BANK := banks hold the reference words
+model_expect_pending_rmw_MERGE_INTO_EVERY_STAGE := banks hold the reference words
+model_expect_pending_rmw_RECOUNT_CLEAR_HOLDS_BANKS := a bank with a place grants unless a fill, the recount or a write holds it
 model_expect_pending_rmw_drain_RECOUNT_BEFORE_DRAIN := recount ends with an enabled ID pending
 model_expect_pending_rmw_drain_RECOUNT_PASSES_CLEAR := recount presents an ID cleared before it
 

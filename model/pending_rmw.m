@@ -13,6 +13,10 @@ const
   MERGE_SKIPS_HEAD : 11;
   RECOUNT_BEFORE_DRAIN : 12;
   RECOUNT_PASSES_CLEAR : 13;
+  IGNORES_AGE : 14;
+  OLDEST_ANY_BANK : 15;
+  MERGE_INTO_EVERY_STAGE : 16;
+  RECOUNT_CLEAR_HOLDS_BANKS : 17;
   FAULT : 0;              -- one of the above for make model-bad, 0 is the design
 
   -- SIZE
@@ -24,7 +28,7 @@ const
   RECOUNT_WAIT : 3;       -- cycles the recount may be refused a bank
   FILL_WAIT : 1;
   EVENTS : 3;             -- events sent in one run
-  EVENT_WAIT : 7;
+  EVENT_WAIT : 8;
   QUEUE : 2;              -- read-modify-write places
   DRAIN : false;          -- events only ahead of the recount command, which waits for them
 
@@ -62,6 +66,7 @@ type
     word : word_t;
     mask : data_t;
     set : boolean;
+    older : array [place_t] of boolean;   -- places that arrived before this one
   end;
 
   fill_t : record
@@ -87,7 +92,7 @@ var
   -- PIPELINE
   stage2 : array [bank_t] of op_t;
   bypass : array [bank_t] of bypass_t;
-  queue : array [place_t] of rmw_t;  -- oldest first
+  queue : array [place_t] of rmw_t;
   fill : fill_t;
   fill_sent : array [line_t] of boolean;
   events : 0..EVENTS;
@@ -99,7 +104,7 @@ var
 
   -- WAITS
   recount_wait : 0..RECOUNT_WAIT + 1;
-  event_wait : 0..EVENT_WAIT + 1;
+  event_wait : array [bank_t] of 0..EVENT_WAIT + 1;
   fill_wait : 0..FILL_WAIT + 1;
 
   -- REFERENCE
@@ -190,6 +195,17 @@ begin
   return !writing(w) & !exists k : place_t do queue[k].valid & queue[k].word = w end;
 end;
 
+-- places of the word that arrived before place k
+function ahead_of(k : place_t) : count_t;
+var n : count_t;
+begin
+  n := 0;
+  for l : place_t do
+    if queue[l].valid & queue[l].word = queue[k].word & queue[k].older[l] then n := n + 1; end;
+  end;
+  return n;
+end;
+
 -- the word equals the reference once stage 2 and the queued places have written it
 function replays_to_reference(w : word_t; d : data_t) : boolean;
 var result : data_t;
@@ -198,12 +214,43 @@ begin
   if writing(w) & stage2[bank_of(w)].kind = EVENT then
     result := apply(result, stage2[bank_of(w)].mask, stage2[bank_of(w)].set);
   end;
-  for k : place_t do
-    if queue[k].valid & queue[k].word = w then
-      result := apply(result, queue[k].mask, queue[k].set);
+  for position : place_t do
+    for k : place_t do
+      if queue[k].valid & queue[k].word = w then
+        if ahead_of(k) = position then
+          result := apply(result, queue[k].mask, queue[k].set);
+        end;
+      end;
     end;
   end;
   return result = word_ref[w];
+end;
+
+function has_place(x : bank_t) : boolean;
+begin
+  return exists k : place_t do queue[k].valid & bank_of(queue[k].word) = x end;
+end;
+
+-- the place that bank x takes next, QUEUE when it has none
+function head_of(x : bank_t) : count_t;
+var pick : count_t;
+begin
+  pick := QUEUE;
+  if !has_place(x) then return pick; end;
+  for k : place_t do
+    if pick = QUEUE & queue[k].valid then
+      if FAULT = OLDEST_ANY_BANK then
+        if !exists l : place_t do queue[l].valid & queue[k].older[l] end then pick := k; end;
+      elsif bank_of(queue[k].word) = x then
+        if FAULT = IGNORES_AGE
+           | !exists l : place_t do
+               queue[l].valid & bank_of(queue[l].word) = x & queue[k].older[l] end then
+          pick := k;
+        end;
+      end;
+    end;
+  end;
+  return pick;
 end;
 
 function walk_pending(w : word_t) : boolean;
@@ -286,7 +333,7 @@ ruleset d0 : boolean; d1 : boolean; d2 : boolean; d3 : boolean; p0 : boolean; p1
     best.valid := false;
     events := EVENTS;
     recount_wait := 0;
-    event_wait := 0;
+    for x : bank_t do event_wait[x] := 0; end;
     fill_wait := 0;
   end;
 end;
@@ -315,13 +362,19 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
   var newly : boolean;
   var fill_go : boolean;
   var fill_waits : boolean;
-  var event_go : boolean;
-  var popped : boolean;
+  var head : array [bank_t] of count_t;   -- the place each bank takes next
+  var taken : array [bank_t] of boolean;
+  var held : array [bank_t] of boolean;   -- the bank has a reason of its own to wait
+  var into : array [place_t] of boolean;  -- places the new clear merges into
+  var clearing : boolean;                 -- the recount clear asks for its bank
+  var beside_clear : boolean;
+  var passed : boolean;                   -- a bank grants past an older place of another
   var blocked : boolean;
   var checking : boolean;
   var walk_word : walk_t;
-  var target : count_t;
-  var tail : count_t;
+  var merging : boolean;
+  var forwarded : boolean;
+  var free : count_t;
   var accepted : boolean;
   var b : bank_t;
   var a : addr_t;
@@ -454,6 +507,7 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
     end;
 
     -- RECOUNT READ
+    clearing := false;
     walk_word := WALK_WORDS;
     if recount = WALKING then
       for v : word_t do
@@ -489,6 +543,7 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
         end;
       end;
     elsif recount = RESULT_READ then
+      clearing := true;
       b := bank_of(best.word);
       if !writes[b] & !fill_waits then
         reads[b] := true;
@@ -507,34 +562,62 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
       recount_wait := 0;
     end;
 
-    -- EVENT GRANT
-    -- The queue head to the word written in this cycle needs no read and takes the bypass.
-    event_go := false;
-    if queue[0].valid then
-      b := bank_of(queue[0].word);
-      blocked := reads[b] | fill_go | fill_waits & FAULT != EVENT_PASSES_FILL
-               | recount_wants[b] & !(FAULT = BYPASS_PASSES_RECOUNT & writes[b]);
-      if !blocked then
-        if !writes[b] then
-          reads[b] := true;
-          event_go := true;
-        elsif written[b].valid then
-          if written[b].word = queue[0].word | FAULT = BYPASS_ON_BANK_MATCH then
-            event_go := true;
-            cover "an event takes the bypass register" true;
+    -- EVENT GRANTS
+    -- Every bank takes its oldest place. A place of the word that its stage 2 writes in
+    -- this cycle needs no read and takes the bypass. The recount clear holds only its own
+    -- bank, through recount_wants and reads.
+    for x : bank_t do
+      held[x] := fill_go | fill_waits | reads[x] | recount_wants[x] | writer[x];
+      head[x] := head_of(x);
+      taken[x] := false;
+      if head[x] < QUEUE then
+        blocked := reads[x] | fill_go | fill_waits & FAULT != EVENT_PASSES_FILL
+                 | recount_wants[x] & !(FAULT = BYPASS_PASSES_RECOUNT & writes[x])
+                 | clearing & FAULT = RECOUNT_CLEAR_HOLDS_BANKS;
+        if !blocked then
+          if !writes[x] then
+            reads[x] := true;
+            taken[x] := true;
+          elsif written[x].valid then
+            if written[x].word = queue[head[x]].word | FAULT = BYPASS_ON_BANK_MATCH then
+              taken[x] := true;
+              cover "an event takes the bypass register" true;
+            end;
           end;
         end;
-      end;
-      if event_go then
-        granted[b].valid := true;
-        granted[b].kind := EVENT;
-        granted[b].word := queue[0].word;
-        granted[b].mask := queue[0].mask;
-        granted[b].set := queue[0].set;
-        cover "a merged clear is granted" queue[0].mask[0] & queue[0].mask[1] & !queue[0].set;
+        if taken[x] then
+          granted[x].valid := true;
+          granted[x].kind := EVENT;
+          granted[x].word := queue[head[x]].word;
+          granted[x].mask := queue[head[x]].mask;
+          granted[x].set := queue[head[x]].set;
+          cover "a merged clear is granted"
+            queue[head[x]].mask[0] & queue[head[x]].mask[1] & !queue[head[x]].set;
+        end;
       end;
     end;
-    popped := event_go;
+
+    for x : bank_t do
+      assert taken[x] | held[x] | !has_place(x)
+        "a bank with a place grants unless a fill, the recount or a write holds it";
+    end;
+    cover "two banks grant places in one cycle" taken[0] & taken[1];
+    passed := false;
+    for x : bank_t do
+      for y : bank_t do
+        if x != y & taken[x] & head[y] < QUEUE & !taken[y] then
+          passed := passed | queue[head[x]].older[head[y]];
+        end;
+      end;
+    end;
+    cover "a younger place of one bank leaves before an older place of the other"
+      passed | DRAIN;
+    beside_clear := false;
+    if clearing & !reads[bank_of(best.word)] then
+      beside_clear := exists x : bank_t do taken[x] end;
+    end;
+    cover "a bank grants a place while the recount clear waits for the other"
+      beside_clear | DRAIN;
 
     -- DOORBELL CHECK READ
     checking := false;
@@ -573,58 +656,82 @@ ruleset new_valid : boolean; new_word : word_t; new_bit : bit_t; new_set : boole
     else
       fill_wait := 0;
     end;
-    if queue[0].valid & !popped then
-      event_wait := event_wait + 1;
-    else
-      event_wait := 0;
+    for x : bank_t do
+      if head[x] < QUEUE & !taken[x] then
+        event_wait[x] := event_wait[x] + 1;
+      else
+        event_wait[x] := 0;
+      end;
     end;
 
     -- QUEUE MERGE
-    -- A clear joins a queued clear of its word unless a set of that word is queued, which
-    -- it would pass. When that place is granted in this cycle, its mask is already in
-    -- stage 2, so the bit goes there too.
-    target := QUEUE;
+    -- A clear joins every queued clear of its word unless a set of that word is queued,
+    -- which it would pass. When such a place is granted in this cycle, its mask is
+    -- already in stage 2 of its bank, so the bit goes there too.
+    merging := false;
+    forwarded := false;
+    for k : place_t do into[k] := false; end;
     if new_valid & !new_set & line_present(new_word) then
+      b := bank_of(new_word);
       for k : place_t do
-        if target = QUEUE & queue[k].valid & !queue[k].set & queue[k].word = new_word
-           & (k != 0 | FAULT != MERGE_SKIPS_HEAD) then
-          target := k;
+        if queue[k].valid & !queue[k].set & queue[k].word = new_word
+           & (head[b] != k | FAULT != MERGE_SKIPS_HEAD) then
+          into[k] := true;
         end;
       end;
       if set_queued(new_word) then
         cover "a clear finds a set of its word queued" true;
-        cover "a clear finds a set of its word queued and its clear granted"
-          popped & queue[0].word = new_word & !queue[0].set;
-        if FAULT != MERGE_PASSES_SET then target := QUEUE; end;
+        if head[b] < QUEUE then
+          cover "a clear finds a set of its word queued and its clear granted"
+            taken[b] & queue[head[b]].word = new_word & !queue[head[b]].set;
+        end;
+        if FAULT != MERGE_PASSES_SET then
+          for k : place_t do into[k] := false; end;
+        end;
       end;
-      cover "a clear merges into the clear granted in this cycle"
-        target = 0 & popped;
+      merging := exists k : place_t do into[k] end;
+      if head[b] < QUEUE then
+        forwarded := merging & taken[b] & into[head[b]];
+      end;
+      cover "a clear merges into the clear granted in this cycle" forwarded;
     end;
 
     -- QUEUE POP AND PUSH
-    -- A merging clear needs no place. Any other event needs a place that is free once
-    -- this cycle's grant has left.
-    tail := places() - (popped ? 1 : 0);
-    accepted := new_valid & line_present(new_word) & (target < QUEUE | tail < QUEUE);
-    if accepted & target < QUEUE then
+    -- A merging clear needs no place. Any other event takes the lowest place that was
+    -- free at the start of the cycle, so a place granted now is free only in the next.
+    free := QUEUE;
+    for k : place_t do
+      if free = QUEUE & !queue[k].valid then free := k; end;
+    end;
+    accepted := new_valid & line_present(new_word) & (merging | free < QUEUE);
+    if accepted & merging then
       cover "a clear merges into a queued clear" true;
-      queue[target].mask[new_bit] := true;
-      if popped & target = 0 & FAULT != MERGE_INTO_GRANTED then
-        stage2[bank_of(new_word)].mask[new_bit] := true;
-      end;
-    end;
-    if popped then
       for k : place_t do
-        if k < QUEUE - 1 then queue[k] := queue[k + 1]; end;
+        if into[k] then queue[k].mask[new_bit] := true; end;
       end;
-      undefine queue[QUEUE - 1];
-      queue[QUEUE - 1].valid := false;
+      if forwarded & FAULT != MERGE_INTO_GRANTED then
+        for x : bank_t do
+          if x = bank_of(new_word) | FAULT = MERGE_INTO_EVERY_STAGE & taken[x] then
+            stage2[x].mask[new_bit] := true;
+          end;
+        end;
+      end;
     end;
-    if accepted & target = QUEUE then
-      queue[tail].valid := true;
-      queue[tail].word := new_word;
-      for j : bit_t do queue[tail].mask[j] := j = new_bit; end;
-      queue[tail].set := new_set;
+    for x : bank_t do
+      if taken[x] & queue[head[x]].valid then
+        undefine queue[head[x]];
+        queue[head[x]].valid := false;
+        for k : place_t do
+          if queue[k].valid then queue[k].older[head[x]] := false; end;
+        end;
+      end;
+    end;
+    if accepted & !merging then
+      queue[free].valid := true;
+      queue[free].word := new_word;
+      for j : bit_t do queue[free].mask[j] := j = new_bit; end;
+      queue[free].set := new_set;
+      for k : place_t do queue[free].older[k] := queue[k].valid & k != free; end;
     end;
 
     -- reference, in arrival order
@@ -690,16 +797,16 @@ invariant "recount is refused a bank at most three cycles running"
 invariant "a fill waits at most one cycle"
   fill_wait <= FILL_WAIT;
 
-invariant "an event waits at most seven cycles"
-  event_wait <= EVENT_WAIT;
+invariant "an event waits at most eight cycles"
+  forall x : bank_t do event_wait[x] <= EVENT_WAIT end;
 
 -- The bounds are reached. The drain run sends no event during the walk, so it reaches
 -- neither of the first two.
 cover "the recount is refused a bank three cycles running"
   recount_wait = RECOUNT_WAIT | DRAIN;
 
-cover "an event waits seven cycles"
-  event_wait = EVENT_WAIT | DRAIN;
+cover "an event waits eight cycles"
+  DRAIN | exists x : bank_t do event_wait[x] = EVENT_WAIT end;
 
 cover "a fill waits one cycle"
   fill_wait = FILL_WAIT;
