@@ -88,7 +88,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/clear/config.mk",
+    "config": "flow/banks/config.mk",
     "sdc": [
       "constraints/release-2.0/func.sdc"
     ]
