@@ -43,6 +43,28 @@ mysore_vlpi_1g,setup_slack_ns,0.048323
 mysore_vlpi_1g,synth_cells,56949
 mysore_vlpi_1g,timed_endpoints,58308
 mysore_vlpi_1g,wire_length_um,547825
+mysore_vlpi_banks,bench_bank_events_per_cycle,0.5
+mysore_vlpi_banks,bench_cycles,16044
+mysore_vlpi_banks,bench_hit_latency_cycles,5
+mysore_vlpi_banks,bench_recount_words_per_cycle,1
+mysore_vlpi_banks,bench_resident_events_per_cycle,1
+mysore_vlpi_banks,bench_walk_events_per_cycle,0.889
+mysore_vlpi_banks,bench_workload_end_ns,13396.5
+mysore_vlpi_banks,bench_workload_overlap_cycles,2150
+mysore_vlpi_banks,bench_workload_start_ns,10389.5
+mysore_vlpi_banks,cell_area_um2,12231
+mysore_vlpi_banks,core_area_um2,29765.4
+mysore_vlpi_banks,die_area_um2,30993.8
+mysore_vlpi_banks,excepted_endpoints,578
+mysore_vlpi_banks,exceptions,10
+mysore_vlpi_banks,hold_slack_ns,0.009118
+mysore_vlpi_banks,max_delays_ns,1
+mysore_vlpi_banks,period_ns,1
+mysore_vlpi_banks,power_mw,44.3414
+mysore_vlpi_banks,setup_slack_ns,0.040928
+mysore_vlpi_banks,synth_cells,70394
+mysore_vlpi_banks,timed_endpoints,66488
+mysore_vlpi_banks,wire_length_um,747036
 mysore_vlpi_clear,bench_bank_events_per_cycle,0.5
 mysore_vlpi_clear,bench_cycles,16023
 mysore_vlpi_clear,bench_hit_latency_cycles,5
