@@ -289,7 +289,7 @@ VDD bump at (175, 75). The worst VSS point is a leaf buffer of the ``clk``
 tree at (46.5, 48.1 um).
 ``make ir-map`` draws the drop over the die for each rail, with the bump
 feed points, from a sign-off run of release 1.0. The newest committed map,
-``doc/ir_map.png``, is release 3.3's (section Release 3.3).
+``doc/ir_map.png``, is release 3.4's (section Release 3.4).
 
 What the block expects of its neighbours
 ----------------------------------------
@@ -477,6 +477,11 @@ reference and requires the following of each mode's views:
   clock slew and 10 fF. The three reset inputs are left out, because their
   paths are bounded by ``set_max_delay`` from the pin, which the model does
   not carry.
+- In release 3.4 the shift-mode setup arcs of ``its_evt_valid``,
+  ``its_evt_data[13]`` and ``its_evt_data[47]`` may lie up to 10 ps above the
+  flat timing, never below it (section Release 3.4). Before release 3.4's
+  views pass, a slow shift model with the setup of ``its_evt_valid`` moved
+  5 ps further out must fail.
 - The worst setup and hold slack, over all paths and over the port paths, of
   each standalone file read with the routed netlist and the corner's SPEF in
   a plain OpenSTA session, is within 2% of the clock period of the flow's
@@ -760,6 +765,33 @@ bits at one a cycle (design specification, Release 3.3). It replaces release
 - Releases 1.0 to 3.2 run a stream of such clears to one pending bank at
   0.56 events a cycle (known weaknesses), and a part that relies on the
   resident rate should take release 3.3.
+
+Release 3.4
+-----------
+
+Release 3.4 is release 3.3 with the pending banks served apart (design
+specification, Release 3.4). It replaces release 3.3 in place:
+
+- The outline, pins, bump sites, grid, keep-out and abstract are release
+  3.0's, and the flow checks the built abstract against
+  ``views/release-3.0/mysore_vlpi.lef`` byte for byte.
+- The timing models and the spare list are new (``views/release-3.4/``),
+  since the netlist changed. The 57 spare groups stand on release 3.1's grid.
+- In the shift-mode models the setup arcs of ``its_evt_valid``,
+  ``its_evt_data[13]`` and ``its_evt_data[47]`` are 5.0 to 8.7 ps later than
+  the block's own timing, which makes them pessimistic. The functional-mode
+  models hold every arc within the view check's 1 ps or 1%.
+- The ports, their timing budgets and the order of events of one vPE are
+  unchanged. Events now run at one a cycle with the pending banks in any
+  order, and read-modify-writes of different banks complete out of their
+  arrival order, which no port shows.
+- Doorbell checks still take bank cycles only when no event needs them, so
+  during a long non-resident stream the doorbells wait for the stream to end
+  and each answers more sets.
+- Releases 1.0 to 3.3 run events with the banks in random order at about 0.8
+  a cycle (known weaknesses), and a part that relies on the resident rate
+  should take release 3.4. Two streams miss the rates in release 3.4 too,
+  which the interface notes (section Latency) give with their figures.
 
 Typical-only SRAM views
 -----------------------

@@ -325,10 +325,14 @@ Latency
 An event that finds the ingress queue empty, the vPE entry and the configuration
 line cached and ``rd_virq_ready`` high is presented at most 7 cycles after the
 edge that accepts it, whether or not a recount runs. Resident events are
-accepted and presented at one a cycle. Resident clears to words that hold
-pending bits keep that rate while those going to one pending bank fall on at
-most four of its words at a time. Clears spread over more words of one bank
-are bounded by that bank's rate of one word every two cycles.
+accepted and presented at one a cycle with the pending banks in any order,
+and non-resident events at one every two cycles on each pending bank, up to
+one a cycle. Two streams miss these rates. Resident clears to words that
+hold pending bits fall below one a cycle when more than half of those going
+to one pending bank find no queued clear of their word, down to 0.559 a
+cycle with clears to random words of one bank. Non-resident events spread
+at random over two banks run at 0.964 a cycle. A pending bank takes one
+word's read-modify-write every two cycles.
 
 Order and collisions
 --------------------

@@ -1,9 +1,9 @@
 Known weaknesses
 ================
 
-Mysore-VLPI has eight releases. Releases 1.0 and 1.1 are signed off at
-800 MHz and releases 2.0, 3.0, 3.1, 3.2 and 3.3 at 1 GHz, while release 1.2
-is open on its leakage goal. We list here what is closed for them and what stays open. Each open
+Mysore-VLPI has nine releases. Releases 1.0 and 1.1 are signed off at
+800 MHz and releases 2.0 and 3.0 to 3.4 at 1 GHz, while release 1.2 is open
+on its leakage goal. We list here what is closed for them and what stays open. Each open
 item has its cause in a run record or in the documents.
 
 Closed
@@ -73,14 +73,22 @@ Closed
   release 3.2's stages and own checks run anew (run s33-01), and the whole
   sign-off and the release run on its working build (runs s33-01-signoff and
   release-3.3).
+- Release 3.4, release 3.3 with the read-modify-write queue as a pool of
+  sixteen places from which each pending bank takes its own oldest into a
+  write stage of its own, the pipeline model of the per-bank grants with its
+  seeded faults, five tests that fail on release 3.3's RTL, three of which
+  pass on release 3.4's, the resident figure taking a stream over the banks in
+  random order, release 3.3's stages and own checks run anew (run s34-01),
+  and the whole sign-off and the release run on its working build (runs
+  s34-01-signoff and release-3.4).
 - A clean-clone ``make signoff`` of all seven releases (run signoff-11, commit
   b82736a, 239 minutes): SIGNOFF PASS for releases 1.0, 1.1, 2.0, 3.0, 3.1
   and 3.2, release 1.2 open on its leakage goal as recorded, 98 of 98 steps,
   every recorded figure unchanged. Release 3.1's fault items, which failed in
   run signoff-10 before commit 7a42567, passed inside the one command.
-- Hand-off views of all eight releases: GDS, abstract, netlists, SPEF per
+- Hand-off views of all nine releases: GDS, abstract, netlists, SPEF per
   corner, Liberty and standalone SDC per mode and corner, and the scan chains;
-  for releases 3.1 to 3.3 also the spare list.
+  for releases 3.1 to 3.4 also the spare list.
 
 Open
 ----
@@ -101,23 +109,67 @@ Open
   stream of such clears to one pending bank fills the queue, and issue stops
   for every event until it drains: 0.558 events a cycle on release 3.2's RTL
   (run s33-01). Release 3.3 mends it.
-- Release 3.3 keeps such clears at one a cycle while the clears to one bank
-  fall on at most four of its words at a time, since four places and three
-  events in flight stay below the eight places that issue waits for. A copy
-  of the test with five, six and eight vPEs read 1.000, 0.985 and 0.906 a
-  cycle (run s33-01). Beyond that the single-port bank bounds them, one
-  word's read-modify-write every two cycles, because each word needs its own
-  read. The requirements' one event a cycle on resident hits is therefore met
-  only within that bound.
+- Releases 1.0 to 3.3 take the next read-modify-write from the head of the
+  queue alone and hold it while its bank is being written, so every place
+  behind it waits, whatever bank it needs. With the banks in random order
+  events run at about 0.8 a cycle (0.803 resident clears and 0.807
+  non-resident events on release 3.3's RTL, run s34-01), and clears to more
+  words of one bank than the queue holds stop issue too (0.901 with eight
+  vPEs on one word index). Release 3.4 mends both.
+- Release 3.4 misses the requirements' rates on two streams. Resident clears
+  to random words of one pending bank run at 0.559 a cycle (test
+  ``clear_one_bank_words``, seed 1, and 0.546 to 0.560 on seeds 1 to 4)
+  against one event a cycle on resident hits. Non-resident events spread at
+  random over two banks run at 0.964 a cycle (``event_two_banks``, 0.961 to
+  0.975) against the one a cycle that one every two cycles per bank gives.
+  A single-port bank without bit writes takes one word's read-modify-write
+  every two cycles. A clear that finds a queued clear of its word joins it,
+  but each other word needs its own read and write, and clears from four
+  vPEs ran at 1.000 a cycle on 16 words of one bank, 0.989 on 20 and 0.821
+  on 32 (a copy of the test, seed 1, run s34-01). Two banks at random are
+  each asked their full rate, and a bank left idle while the other's backlog
+  fills the pool loses cycles that no finite queue can win back. Both tests
+  stay in and fail, and ``make banks-before-after`` requires them to.
+- No clean-clone ``make signoff`` has run since release 3.3 was added, since
+  it takes over four hours. Releases 3.3 and 3.4 were each signed off on
+  their working builds (runs s33-01-signoff, release-3.3, s34-01-signoff and
+  release-3.4), and their own checks ran there.
 - A resident clear whose pending line is not cached issues a second time once
   the line has been read, which takes one issue cycle. A stream of resident
   hits that follows such clears without a SYNC loses a cycle for each (0.997
   a cycle after two such clears, run s32-01).
-- The six tests of the mended faults run in ``make fix-before-after``, and
-  release 3.3's test in ``make clear-before-after``, not in sign-off's bench,
-  which takes at most 12 runs and has 12. Sign-off's coverage and mutant
-  figures of releases 3.2 and 3.3 therefore come from the twelve runs alone,
-  and sign-off sees release 3.3's stream only through the resident figure.
+- The six tests of the mended faults run in ``make fix-before-after``,
+  release 3.3's test in ``make clear-before-after`` and release 3.4's five in
+  ``make banks-before-after``, not in sign-off's bench, which takes at most
+  12 runs and has 12. Sign-off's coverage and mutant figures of releases 3.2
+  to 3.4 therefore come from the twelve runs alone, and sign-off sees the
+  streams of releases 3.3 and 3.4 only through the resident figure.
+- No test of release 3.4 catches a command that stops waiting for the
+  read-modify-write queue on its own, nor does release 3.3's: the queue
+  drains before a recount reaches the words concerned. With the queue also
+  slowed to one issue in eight cycles, four of the five tests caught it.
+- Release 3.4's bench reaches places 0 to 14 of the pool with the sweeps of
+  the ``bank`` run, and place 15 only in the ``models`` run while a recount
+  holds a bank, so a fault of place 15 in the bypass compare would go unseen.
+  The one-word streams that check the bypass's rate use places 0 and 1
+  alone. The sweeps rely on a bank granting at once and on the two sets of a
+  pair staying back to back.
+- The bench's steady-rate measure of the bank figure reads 0.500 on release
+  3.4 with one bank cycle in 63 lost, so ``make banks-throughput`` takes one
+  cycle in seven for its bad case (0.429).
+- In release 3.4 a doorbell check gets a bank cycle only when no event needs
+  it, as before, but events now keep the banks busier. During a long
+  non-resident stream that keeps its banks full the doorbells wait for its
+  end, and each answers more sets: the first stream of ``event_two_banks``
+  rang 21 doorbells against 201 on release 3.3's RTL, and that of
+  ``event_random_banks`` 169 against 217 (seed 1, run s34-01). No
+  requirement sets a doorbell latency.
+- Release 3.4's shift-mode timing models give ``its_evt_valid``,
+  ``its_evt_data[13]`` and ``its_evt_data[47]`` setup arcs 5.0 to 8.7 ps
+  above the block's own timing in the same session. The model writer does so
+  only with ``scan_en`` held at 1, and the block's timing finds no path that
+  long, so the models are pessimistic there. The views check allows these
+  arcs up to 10 ps above the flat times and refuses them below.
 - The test ``clear_pending_bank_rate`` passes at 0.9995 a cycle and above,
   as ``clear_bank_rate`` does, so one lost cycle in its window of 2,000 is
   not seen.
@@ -127,7 +179,8 @@ Open
   under ``make fix-before-after``.
 - Release 3.3 places at 69.2% of its core, 1.2 points above release 3.2 in
   the same outline. The floorplan check holds it to 68.2%, derived from its
-  netlist as release 3.0's 66.6% was, within 2 points.
+  netlist as release 3.0's 66.6% was, within 2 points. Release 3.4 places at
+  74.3% and routes at 75.4%, held to 72.6% derived the same way.
 - Release 3.0 starts at 61.5% utilization (cells and SRAM outlines over the
   core), against the requirements' 53% at RTL freeze. The outline is set by
   the quadrant's slot and the area goal instead, a departure that the
@@ -158,6 +211,8 @@ Open
   1.5 times the SRAM view, against release 3.0's +4.6 ps, a report and not a
   limit. Release 3.2's misses by 51.1 ps there (run s32-01) and release
   3.3's by 1.6 ps (run s33-01), both worst from pending bank 0 to bank 2.
+  Release 3.4's holds by 23.0 ps, worst from a queue place to pending bank
+  0's address (run s34-01).
 - Release 3.2's setup at SS is +26.8 ps (run s32-01-signoff), 32 ps less than
   release 3.1's, with the east input ``rd_virq_ready`` the worst end.
   Release 3.3's is +40.4 ps, and its hold at FF +8.3 ps, 1.1 ps less than
@@ -165,7 +220,7 @@ Open
 - No bump of release 3.0 lies over the monitor's keep-out. The quadrant must
   feed the monitor from outside the block, and no check of the block can show
   that it does (review case R3-4); the integration notes say so.
-- The DRC samples of releases 3.0 to 3.3 cover 66 of the die's 330
+- The DRC samples of releases 3.0 to 3.4 cover 66 of the die's 330
   windows, and the rest are not judged. The dry run's one edited window was
   left out of its first draw and judged by the draw of seed 1.
 - Release 3.0's SRAM margin (+4.6 ps on the pending read-modify-write at 1.5

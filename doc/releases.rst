@@ -16,6 +16,15 @@ base layers, so that a later change can be made in metal and vias alone; it
 replaces release 3.0 in place, with the same abstract. Release 3.2 is release
 3.1 with six faults of the function mended, built anew from synthesis, and
 replaces release 3.1 in place. Releases 1.0 to 3.1 carry those six faults.
+Release 3.3 is release 3.2 with resident clears to words that hold pending
+bits merged in the pending read-modify-write queue, so that a stream of them
+to one bank runs at one a cycle. Release 3.4 is release 3.3 with the pending
+banks served apart, so that events run at one a cycle with the banks in any
+order. Both are built anew from synthesis and replace the release before
+them in place. Releases 1.0 to 3.2 carry the slow clears that release 3.3
+mends, and releases 1.0 to 3.3 the head-of-queue wait that release 3.4
+mends. Release 3.4 still misses the requirements' rates on two streams
+(section Release 3.4).
 
 
 .. list-table::
@@ -69,6 +78,18 @@ replaces release 3.1 in place. Releases 1.0 to 3.1 carry those six faults.
      - ``mysore_vlpi_fix``
      - signed off and released at 1 GHz
      - s32-01-signoff, release-3.2
+   * - 3.3
+     - release 3.2 with resident clears to pending words at one a cycle
+     - 252b391
+     - ``mysore_vlpi_clear``
+     - signed off and released at 1 GHz
+     - s33-01-signoff, release-3.3
+   * - 3.4
+     - release 3.3 with the pending banks served apart
+     - 2f8a9db
+     - ``mysore_vlpi_banks``
+     - signed off and released at 1 GHz
+     - s34-01-signoff, release-3.4
 
 Sources
 -------
@@ -84,13 +105,36 @@ settings (``flow/compact/``) and release 2.0's constraints. Release 3.1
 takes release 3.0's copy into ``build/spare`` and runs release 3.0's stages
 with the spare stage after global placement (``flow/spare/``). Release 3.2
 applies the patches of ``release-3.2/`` to release 3.0's copy in
-``build/fix`` and runs release 3.1's stages on it (``flow/fix/``).
+``build/fix`` and runs release 3.1's stages on it (``flow/fix/``). Release
+3.3 applies the patches of ``release-3.3/`` to release 3.2's copy in
+``build/clear`` (``flow/clear/``), and release 3.4 those of ``release-3.4/``
+to release 3.3's copy in ``build/banks`` (``flow/banks/``), each with release
+3.1's stages.
 
 The specification (sections Release 2.0 and Release 3.0) gives the plans for
 releases 2.0 and 3.0, and the design review their cases (G1 to G4 and GR1 to
 GR10, C1 to C5 and R3-1 to R3-9); section Release 3.1 and cases S1 to S6
-and R31-1 to R31-10 do the same for release 3.1. The integration notes are the integrator's
+and R31-1 to R31-10 do the same for release 3.1. Sections Release 3.2 to
+Release 3.4 of the specification give the patches of the three mended
+releases. The integration notes are the integrator's
 guide, with a section on what changes with each of them.
+
+Sign-off of releases 3.3 and 3.4
+--------------------------------
+
+Release 3.3 is built from commit 252b391 and release 3.4 from commit
+2f8a9db, each as a new run of release 3.1's implementation on its patched
+copy (runs s33-01 and s34-01). On each working build,
+``signoff run CONFIG --record`` gave SIGNOFF PASS with 30 checks and wrote
+the release's 22 figures into ``runs/signoff.csv`` (runs s33-01-signoff and
+s34-01-signoff), and ``signoff run CONFIG --release`` then gave SIGNOFF PASS
+with 31 checks, all 11 faults and the record of 24 figures among them (runs
+release-3.3 and release-3.4). Each release's own checks passed on that
+build: floorplan, spares, targets, equivalence, early sign-off, scan flush,
+four-state reset, hit latency, the tests before and after, throughput at
+three queue depths, clock gating, bump sources, drop at each site, SRAM
+margin, IR map and views. The landing checks passed on clean clones (runs
+ci-s33-1 and ci-s34-1).
 
 Sign-off of release 3.2
 -----------------------
@@ -220,10 +264,141 @@ records, the README and the IR map, which that run drew. The landing checks
 (``make ci``) passed 15 of 15 in 9.4 minutes on a clean clone of 7e6974c with
 an empty HOME.
 
-Release 3.3
+Release 3.4
 -----------
 
 .. figure:: layout.png
+
+   Routed block of release 3.4 (run s34-01), drawn by ``make banks-picture``
+   from the routed DEF, with each of the 57 spare groups marked at its flop.
+
+Limits are those of release 3.3, the locked compact limits included, the
+requirements' rates and the project's own targets. Figures are from run
+s34-01-signoff (commit 2f8a9db, layout s34-01) unless the last column names
+another run; release 3.3's are from s33-01-signoff and s33-01, and the
+figures of the new streams from release 3.4's testbench on release 3.3's RTL
+(run s34-01, seed 1). Two streams miss the requirements' rates, and their
+rows say so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 3.3
+     - Release 3.4
+     - Run
+   * - resident clears, banks in random order (``make banks-before-after``)
+     - one a cycle, the test failing before the mend and passing after
+     - 0.803 a cycle, the test fails
+     - 1.000, the test passes
+     - s34-01
+   * - non-resident events, four banks in random order
+     - one every two cycles a bank, up to one a cycle
+     - 0.807, the test fails
+     - 1.000, the test passes
+     - s34-01
+   * - resident clears from eight vPEs to one word index
+     - one a cycle
+     - 0.901, the test fails
+     - 1.000, the test passes
+     - s34-01
+   * - resident clears to random words of one bank
+     - one a cycle
+     - 0.518, the test fails
+     - missed: 0.559, the test fails
+     - s34-01
+   * - non-resident events, two banks in random order
+     - one every two cycles a bank, so one a cycle
+     - 0.671, the test fails
+     - missed: 0.964, the test fails
+     - s34-01
+   * - die area, outline, pins, bump sites, abstract
+     - release 3.0's
+     - 30,994 um2, 214.164 x 144.72 um
+     - the same; abstract byte for byte, twelve bump sites site for site
+     - s34-01-signoff, ``make banks-views``, ``make banks-same-sources``
+   * - setup, SS, func (1.0 ns) / shift
+     - 0 or better
+     - +40.4 / +537.9 ps
+     - +40.9 / +522.0 ps
+     - s34-01-signoff
+   * - hold, FF / SS / TT, both modes
+     - 0 or better, at least +7.0 ps at FF
+     - +8.3 / +28.0 / +14.5 ps
+     - +9.1 / +26.3 / +16.7 ps
+     - s34-01-signoff
+   * - power at the workload, TT
+     - none
+     - 42.32 mW
+     - 44.34 mW
+     - s34-01-signoff
+   * - static IR drop at the workload's power
+     - at most 2.4%
+     - 1.16% VDD (8.12 mV), 1.29% VSS (9.00 mV)
+     - 1.16% VDD (8.10 mV), 0.96% VSS (6.72 mV)
+     - s34-01-signoff
+   * - drop at each site on the placed grid (flow)
+     - compared with release 3.3
+     - 8.66 / 8.63 mV
+     - 7.79 / 10.34 mV
+     - s34-01, ``make banks-site-drop``
+   * - hit latency, sets and clears
+     - at most 7 cycles
+     - 5 (6 with the slip)
+     - 5 (6 with the slip)
+     - s34-01-signoff, s34-01
+   * - resident, bank and recount rates
+     - 1.0, 0.5 and 1.0 a cycle
+     - 0.833 with the new stream, 0.5, 1.0
+     - 1.0 with the new stream, 0.5, 1.0; the same at 16, 32 and 48 entries
+     - s34-01-signoff, ``make banks-throughput``
+   * - cells
+     - at most 96,000
+     - 60,689 synthesized, 69,918 routed
+     - 70,394 synthesized, 81,654 routed
+     - s34-01-signoff
+   * - placed utilization
+     - release 3.0's 66.6% with the added cells (72.6%), within 2 points
+     - 69.2%
+     - 74.3%
+     - s34-01
+   * - coverage, lines / branches
+     - at least 90%
+     - 98.9 / 98.2%
+     - 98.9 / 98.3%
+     - s34-01-signoff
+   * - mutants caught, all / control
+     - at least 85% / 70%
+     - 27 of 30 / 18 of 20
+     - 28 of 30 / 19 of 20
+     - s34-01-signoff
+   * - clock insertion SS, clock slew, port registers, SLVT share
+     - 300 ps, 60 ps, 50 ps, 28%
+     - 264.1 ps, 38.1 ps, 16.7 ps, 4.4%
+     - 288.9 ps, 39.2 ps, 10.4 ps, 4.7%
+     - s34-01
+   * - spare groups, farthest logic cell
+     - all in place, within 20 um
+     - 57, 15.4 um
+     - 57, 15.6 um
+     - s34-01
+   * - SRAM margin at 1.5 times the view
+     - a report
+     - -1.6 ps
+     - +23.0 ps
+     - s34-01
+
+The `IR map <ir_map.png>`__ of release 3.4 at the workload's peak was drawn by
+``make banks-ir-map`` from run s34-01-signoff, whose name its title gives.
+Releases 1.0 to 3.3 carry the wait behind the queue's head that release 3.4
+mends. The run records s34-01 and release-3.4 hold the layout, the tests'
+lines on both RTLs and the sign-off report lines.
+
+Release 3.3
+-----------
+
+.. figure:: layout_3.3.png
 
    Routed block of release 3.3 (run s33-01), drawn by ``make clear-picture``
    from the routed DEF, with each of the 57 spare groups marked at its flop.
@@ -324,7 +499,7 @@ stream from release 3.3's testbench on release 3.2's RTL (run s33-01).
      - -1.6 ps
      - s33-01
 
-The `IR map <ir_map.png>`__ of release 3.3 at the workload's peak was drawn by
+The `IR map <ir_map_3.3.png>`__ of release 3.3 at the workload's peak was drawn by
 ``make clear-ir-map`` from run s33-01-signoff, whose name its title gives.
 Releases 1.0 to 3.2 carry the slow resident clears that release 3.3 mends.
 The run records s33-01 and release-3.3 hold the layout, the test's lines on

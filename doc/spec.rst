@@ -286,19 +286,37 @@ page and takes no read-modify-write. For a resident vPE the summary can only
 fall, since its page takes no set while it is resident and commands wait for
 every read-modify-write, so the bit read a cycle early is safe.
 
-Operations wait for their bank in a queue of eight places, and each place
-holds a page slot, a word and a mask of the bits to set or clear. A clear
-whose word already has a queued clear ORs its bit into that place's mask and
-takes no place of its own. It takes a new place when a set of the same word
-is queued, because merging past the set would reorder the two, or when the
-matching place is granted to its bank in that cycle, because its mask has
-already gone to the write stage. Issue stops while the places in use and the
-events in stages 1 to 3 could fill the queue. Resident clears to words that
-hold pending bits therefore run at one a cycle over one bank as long as they
-fall on at most four words of that bank at a time, since four places and
-three events in flight stay below eight. Clears spread over more words of one
-bank than that are bounded by the bank's rate of one read-modify-write every
-two cycles, because each word needs its own read.
+Operations wait in a pool of sixteen places. Each place holds a page slot, a
+word, a mask of the bits to set or clear, and a record of the places that
+arrived before it. Each bank takes the oldest place among its own words, so
+the four banks are served apart and a bank being written holds up no other.
+Every bank can start a read-modify-write in the same cycle, each into a write
+stage of its own, and each bank returns its own result to the summary and
+the doorbell check bits, whose bits for a word belong to that word's bank
+alone. Places of one word share a bank, so they leave in the order they
+arrived. A recount clear goes ahead of the places of its own bank.
+
+A clear whose word already has a queued clear ORs its bit into that place's
+mask and takes no place of its own. It takes a new place when a set of the
+same word is queued, because merging past the set would reorder the two. A
+clear that merges into the place its bank takes in that cycle also sets its
+bit in that bank's write-stage mask. Issue stops while the places in use and
+the events in stages 1 to 3 could fill the pool.
+
+Resident events therefore run at one a cycle with the banks in any order,
+and non-resident events at one every two cycles on each bank, up to the
+port's one a cycle. A bank needs a new place for every clear that finds no
+queued clear of its word, and it frees one every two cycles. Resident clears
+to words that hold pending bits keep one a cycle while at least half of
+those going to one bank find their word queued. Clears from four vPEs to
+four words each of one bank (16 words) run at 1.000 a cycle, and clears to
+more words of one bank run below it, down to 0.559 a cycle with clears to
+random words of one bank (128 words), because each word needs its own read
+and write. That stream misses the requirements' rate of one event a cycle on
+resident hits, as does a random spread of non-resident events over two
+banks, which asks each of them for its full rate (0.964 a cycle). No queue
+lifts either: a single-port bank without bit writes takes one word's
+read-modify-write every two cycles.
 
 When the clear's pending line is not cached, its virtual interrupt is sent
 all the same and its queue entry stays, marked as presented. It issues again,
@@ -1740,6 +1758,46 @@ which keeps the grant out of the place and count logic. The placed figure
 that the floorplan check holds is derived as release 3.0's was: 8,558 um2
 against the plan's 8,095 adds 1.6 points over the 29,765 um2 core, so the
 check holds release 3.3 to 68.2%, within 2 points.
+
+
+Release 3.4
+-----------
+
+Release 3.4 is release 3.3 with the pending banks served apart. In releases
+1.0 to 3.3 the next read-modify-write came from the head of the queue alone
+and waited while its bank was being written, so every place behind it
+waited too, whatever bank it needed. With the banks in random order one
+operation in four follows one for its own bank, which held events to 0.80
+to 0.83 a cycle, and more words of one bank than release 3.3's eight places
+could hold stopped issue for every event. It is built anew from synthesis
+on the patched copy in release 3.1's implementation, like releases 3.2 and
+3.3, and replaces release 3.3 in place with the same abstract. Its patches
+stand in ``release-3.4/`` and go on in name order after release 3.3's, its
+settings in ``flow/banks/``, read when make runs with ``GRADE=banks``, and
+its build in ``build/banks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+   * - ``1_bank_engines``
+     - The queue becomes a pool of sixteen places with an age record, each
+       bank takes its own oldest place into a write stage of its own, and
+       results come back by bank (section Pending read-modify-write).
+   * - ``tests_tb``
+     - Adds five tests of the bank streams, makes the resident rate take a
+       stream over the banks in random order and the ``resident`` run fail
+       below one event a cycle, and adds streams to the ``bank`` run that
+       reach every place of the pool (verification notes, section Release
+       3.4).
+
+The pool, its age record and the four write stages add 1,352 registers, and
+synthesis gives 9,705 cells more than release 3.3 (70,405 cells, 9,869 um2
+of cells against 8,558). The placed figure that the floorplan check holds is
+derived as release 3.0's was: 9,869 um2 against the plan's 8,095 adds 6.0
+points over the 29,765 um2 core, so the check holds release 3.4 to 72.6%,
+within 2 points.
 
 
 Timing budget

@@ -1309,6 +1309,136 @@ specification). A copy of the test with more vPEs, seed 1, read:
    * - 8
      - 0.906 / 0.902
 
+Release 3.4
+-----------
+
+Release 3.4's testbench is the copy that make builds in ``build/banks/tb``,
+with ``release-3.4/tests_tb.patch`` applied after release 3.3's patches. The
+patch adds five tests and gives the ``resident`` run a fifth stream, 2,200
+resident clears from the eight vPEs of the run to random words of eight of
+their lines, so that ``resident_events_per_cycle`` also covers the banks in
+random order. The part is placed so that the random stream of the rest of
+the run stays as it was.
+
+Every test drives one event a cycle, 2,200 in all, and counts the accepted
+rate, and for resident streams the presented rate too, over 2,000 cycles
+from 50 cycles after the first acceptance. Each expects 1.000, the
+requirements' rate, and passes at 0.9995 and above. The pages hold every ID
+in memory, the vPE entries, configuration lines and pending lines are cached
+before the stream, and a SCHEDULE of each resident vPE has presented one ID.
+Each stream ends with clears of 16 closing IDs of each vPE (8 in the eight-vPE
+test), in random order. These are the only IDs at priority 0 and lie in the
+first words that a recount walks. A RECOUNT or SCHEDULE of each vPE follows
+with no SYNC between, the vPE of the last event first, so a clear lost or
+still queued when the recount walks is presented and fails the test. Memory
+after a SYNC must match the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stream
+   * - ``clear_random_banks``
+     - resident clears from four vPEs to random words of their pages, every
+       bank in random order, bit 63 of each word left pending
+   * - ``event_random_banks``
+     - non-resident sets and clears from four vPEs to random words, then a
+       second stream whose sets each take a bit that is clear
+   * - ``event_two_banks``
+     - as ``event_random_banks``, with the words of two banks (``seed % 4``
+       and one other) in random order
+   * - ``clear_eight_vpes_one_word``
+     - resident clears from eight vPEs, all page slots, to one word index w,
+       followed by release 3.3's recount and memory checks
+   * - ``clear_one_bank_words``
+     - as ``clear_random_banks``, with the 32 words of bank ``seed % 4``
+
+``make banks-before-after`` runs the five tests and the ``resident`` run on
+release 3.3's RTL and on release 3.4's, with release 3.4's testbench, in the
+landing checks and in ``make signoff``. Seed 1 is the make target's, and
+seeds 2 to 4 come from runs of the same copies outside make (run s34-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test, accepted a cycle
+     - Release 3.3, seeds 1 / 2 / 3 / 4
+     - Release 3.4, seeds 1 / 2 / 3 / 4
+   * - ``clear_random_banks``
+     - 0.803 / 0.805 / 0.804 / 0.810
+     - 1.000 on each
+   * - ``event_random_banks``
+     - 0.807 / 0.805 / 0.805 / 0.803
+     - 1.000 on each
+   * - ``clear_eight_vpes_one_word``
+     - 0.901 / 0.896 / 0.914 / 0.917
+     - 1.000 on each
+   * - ``event_two_banks``
+     - 0.669 / 0.674 / 0.672 / 0.655
+     - 0.964 / 0.972 / 0.961 / 0.975
+   * - ``clear_one_bank_words``
+     - 0.518 / 0.517 / 0.521 / 0.515
+     - 0.559 / 0.560 / 0.557 / 0.546
+   * - ``resident`` figure
+     - 0.833
+     - 1.000
+
+The first three tests fail on release 3.3's RTL and pass on release 3.4's.
+``event_two_banks`` and ``clear_one_bank_words`` fail on both. They stand as
+listed misses of the requirement, and ``make banks-before-after`` requires
+them to fail and prints their figures. The tests run outside sign-off's
+bench, which takes 12 runs and has 12, so sign-off sees the new streams only
+through the ``resident`` figure.
+
+Sign-off's bench gained two things as well. The ``resident`` run now fails
+when ``resident_events_per_cycle`` falls below 0.9995, so a stream that
+slows is a failing run and not only a figure. The ``bank`` run, after its
+figure and with the random state put back, adds three parts, each ending in
+a memory compare:
+
+- 2,200 back-to-back non-resident sets to one word of each bank in turn,
+  which must be accepted at one a cycle through the same-word bypass.
+- For n from 0 to 30, n sets to distinct words of bank 0 and then sets to
+  words 3 and 1 of one line back to back, so the second set waits in every
+  place from 0 to 14 while bank 3 writes its line.
+- Two new vPEs take one page slot in turn, the other seven pages touched so
+  that the slot's vPE is the least recently used, and the line refilled from
+  memory; then n sets to bank 0, n from 0 to 30, go ahead of a set to a
+  word of bank 1 that the slot's previous vPE last wrote.
+
+The ``bank`` run grew from 6,296 to 29,569 cycles, and the twelve runs under
+sign-off's bench simulator from 7.4 to 9.7 seconds in all.
+
+Two planted faults on release 3.3's RTL, outside the project, showed what the
+tests catch. Merged clears dropped were caught by every new test and by
+``resident``. Commands that no longer wait for the queue, with the queue
+slowed to one issue in eight cycles, were caught by ``clear_random_banks``,
+``event_random_banks``, ``event_two_banks`` and ``clear_one_bank_words`` and
+by ``clear_eight_vpes_one_word`` in three of six seeds. The missing wait
+alone is caught by none of them, nor by release 3.3's
+``clear_pending_bank_rate``, since the queue drains before a recount reaches
+the words concerned.
+
+The first sign-off of release 3.4's layout left four mutants alive in the
+new queue logic, each at one place of the pool. Mutant 22 compared place 10
+with bank 3's write stage, so that an operation on bank 1 took a bypass
+grant while bank 3 wrote the same line, and wrote a stale word. Mutant 26
+kept place 1 from the same-word bypass on bank 2, which costs a cycle.
+Mutant 105 inverted place 9's set test, so that clears practically never
+merged. Mutant 109 held bank 1's write stage on for place 5, which writes a
+stale word only when the word was refilled since bank 1 last wrote it. The
+bench's streams kept the pool short, so the high places were never used, and
+no run failed on a rate. With the parts above, the ``bank`` run fails on
+mutants 22, 26 and 109 and the ``resident`` run on 105, in both simulators
+and in sign-off's mutant check. Copies of mutants 22 and 109 at every place
+fail the ``bank`` run for places 0 to 14; place 15 is never reached, since
+the issue credits keep it free while bank 0 frees a place every other
+cycle. The one-word streams use places 0 and 1 only.
+Release 3.4's draw (run s34-01-signoff) then left three survivors, the
+vPE fill lane, slot 3's summary clock and the ring write crossing, all of
+them kinds in the table above.
+
+
 Dry run of a metal-only change
 ------------------------------
 

@@ -88,3 +88,8 @@ s33-01-signoff-t1,802b8f5+,sign-off,0.0404,0.0,0.0083,0,0,10647.3,69918,first si
 s33-01-signoff,252b391,sign-off,0.0404,0.0,0.0083,0,0,10647.3,69918,signoff run --record of the release 3.3 configuration on the s33-01 build: SIGNOFF PASS with 30 checks; 22 figures recorded; power 42.32 mW; drop 1.16% VDD 1.29% VSS; coverage 98.9 and 98.2%; mutants 27 of 30 and 18 of 20
 release-3.3,252b391,sign-off,0.0404,0.0,0.0083,0,0,10647.3,69918,signoff run --release of the release 3.3 configuration on the s33-01 build: SIGNOFF PASS with 31 checks; faults 11 of 11; record 24 of 24
 ci-s33-1,52d5977,ci,,,,,,,,make ci on a clean clone with an empty HOME: 47 of 47 in 12.1 minutes alone on the machine, release 3.3's lock bench mended test throughput hit latency flow equivalence early floorplan and spare checks among them
+s34-01,734792f,route,0.0360,0.0,0.0096,0,0,12231.0,81654,first layout of release 3.4 (the pending banks served apart: a pool of sixteen places and a write stage per bank) in release 3.3's implementation: 70405 cells and 15126 registers synthesized; placed -37.8 ps at the place count; placed utilization 74.3% against the derived 72.6%; global route 90 gcell edges over adjusted capacity with free tracks; routed with no violation; release 3.3 rebuilt beside it byte for byte with no patch; views check first failed on 12 shift-mode arcs of three west inputs (model 5.0 to 8.7 ps above the flat timing) and passes with a bounded allowance; every own check passes; SRAM margin +23.0 ps; kept
+s34-01-signoff-t1,734792f+,sign-off,0.0409,0.0,0.0091,0,0,12231.0,81654,first sign-off of layout s34-01 without --record: every check passed but the record (no row yet); power 44.34 mW; drop 1.16% VDD 0.96% VSS; coverage 98.9 and 98.3%; mutants 26 of 30 and 17 of 20 with four survivors in the new queue logic (places 10 1 9 and 5); the bench then got tests for them; not counted
+s34-01-signoff,2f8a9db,sign-off,0.0409,0.0,0.0091,0,0,12231.0,81654,signoff run --record of the release 3.4 configuration on the s34-01 build with the bench that catches the four mutants: SIGNOFF PASS with 30 checks; 22 figures recorded; power 44.34 mW; drop 1.16% VDD 0.96% VSS; coverage 98.9 and 98.3%; mutants 28 of 30 and 19 of 20
+release-3.4,2f8a9db,sign-off,0.0409,0.0,0.0091,0,0,12231.0,81654,signoff run --release of the release 3.4 configuration on the s34-01 build: SIGNOFF PASS with 31 checks; faults 11 of 11; record 24 of 24
+ci-s34-1,92d1cd7,ci,,,,,,,,make ci on a clean clone with an empty HOME: 57 of 57 in 28.4 minutes at low priority beside the release-3.4 sign-off run; release 3.4's lock bench tests before and after throughput hit latency flow equivalence early floorplan and spare checks among them
