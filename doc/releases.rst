@@ -134,7 +134,7 @@ build: floorplan, spares, targets, equivalence, early sign-off, scan flush,
 four-state reset, hit latency, the tests before and after, throughput at
 three queue depths, clock gating, bump sources, drop at each site, SRAM
 margin, IR map and views. The landing checks passed on clean clones (runs
-ci-s33-1 and ci-s34-1).
+ci-s33-1 and ci-s34-2, 57 of 57 in 13.4 minutes for release 3.4).
 
 Sign-off of release 3.2
 -----------------------

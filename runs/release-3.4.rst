@@ -118,7 +118,8 @@ build/signoff/release-3.4`` ran every check again with the release bars in
    SIGNOFF PASS mysore_vlpi_banks: 31 passed; not applicable: frozen, antenna, levels
 
 The landing checks ran on a clean clone of commit 92d1cd7 beside this run
-(run ci-s34-1).
+(run ci-s34-1, 57 of 57 in 28.4 minutes at low priority) and alone on a
+clean clone of commit 41ab17c (run ci-s34-2, 57 of 57 in 13.4 minutes).
 
 Not run
 -------

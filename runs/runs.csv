@@ -93,3 +93,4 @@ s34-01-signoff-t1,734792f+,sign-off,0.0409,0.0,0.0091,0,0,12231.0,81654,first si
 s34-01-signoff,2f8a9db,sign-off,0.0409,0.0,0.0091,0,0,12231.0,81654,signoff run --record of the release 3.4 configuration on the s34-01 build with the bench that catches the four mutants: SIGNOFF PASS with 30 checks; 22 figures recorded; power 44.34 mW; drop 1.16% VDD 0.96% VSS; coverage 98.9 and 98.3%; mutants 28 of 30 and 19 of 20
 release-3.4,2f8a9db,sign-off,0.0409,0.0,0.0091,0,0,12231.0,81654,signoff run --release of the release 3.4 configuration on the s34-01 build: SIGNOFF PASS with 31 checks; faults 11 of 11; record 24 of 24
 ci-s34-1,92d1cd7,ci,,,,,,,,make ci on a clean clone with an empty HOME: 57 of 57 in 28.4 minutes at low priority beside the release-3.4 sign-off run; release 3.4's lock bench tests before and after throughput hit latency flow equivalence early floorplan and spare checks among them
+ci-s34-2,41ab17c,ci,,,,,,,,make ci on a clean clone with an empty HOME: 57 of 57 in 13.4 minutes alone on the machine
