@@ -3,6 +3,9 @@
 SIGNOFF ?= signoff
 CONFIG := signoff/mysore_vlpi.toml
 JOBS ?= 8
+# The sign-off run's name in the titles of the IR maps of releases 3.0 to 3.4: by default the commit
+# it was made from, or "signoff-local" outside a git checkout.
+RUN_NAME ?= signoff-$(or $(shell git rev-parse --short=7 HEAD 2>/dev/null),local)
 
 .PHONY: all ci bench early signoff model clean-signoff
 all: place
@@ -63,7 +66,7 @@ ci:
 # map, leakage at three corners for releases 1.2 and 2.0, for releases 2.0 to 3.4 the hit latency
 # under doorbell checks and the clock gating of the failure record, for releases 3.1 to 3.4 the
 # spare check, and for release 3.1 the dry run of a metal-only change. RUN_NAME names the run in
-# the IR maps of releases 3.0 to 3.4.
+# the IR maps of releases 3.0 to 3.4; it defaults to the commit's.
 signoff: sram-views
 	test -n "$(RUN_NAME)" || { echo "make signoff: name the run with RUN_NAME, for the IR maps of releases 3.0 to 3.4"; exit 1; }
 	SIGNOFF=$(SIGNOFF) CONFIG=$(CONFIG) JOBS=$(JOBS) RUN_NAME=$(RUN_NAME) scripts/signoff.sh

@@ -54,7 +54,8 @@ Commands
        release 1.2 swap on that, and beside them releases 2.0 to 3.4 from
        synthesis to GDS; the hand-off views of all nine, then the whole
        sign-off and the own checks of each, with a tally. ``RUN_NAME`` names
-       the run in the IR maps of releases 3.0 to 3.4,
+       the run in the IR maps of releases 3.0 to 3.4 (by default
+       ``signoff-`` and the commit's short hash),
        ``SIGNOFF_ARGS=--record`` renews
        ``runs/signoff.csv``, and a release run is
        ``signoff run CONFIG --release`` on that build
