@@ -3,9 +3,15 @@
 SIGNOFF ?= signoff
 CONFIG := signoff/mysore_vlpi.toml
 JOBS ?= 8
-# The sign-off run's name in the titles of the IR maps of releases 3.0 to 3.4: by default the commit
-# it was made from, or "signoff-local" outside a git checkout.
-RUN_NAME ?= signoff-$(or $(shell git rev-parse --short=7 HEAD 2>/dev/null),local)
+# The name of a make signoff run in the titles of the IR maps of releases 3.0 to 3.4: RUN_NAME where
+# it is given, else the commit it was made from, or "signoff-local" outside a git checkout. The
+# default holds for make signoff alone: the IR map targets of each release still need RUN_NAME, the
+# name of the sign-off run whose report they read.
+ifeq ($(origin RUN_NAME),undefined)
+SIGNOFF_RUN_NAME := signoff-$(or $(shell git rev-parse --short=7 HEAD 2>/dev/null),local)
+else
+SIGNOFF_RUN_NAME := $(RUN_NAME)
+endif
 
 .PHONY: all ci bench early signoff model clean-signoff
 all: place
@@ -68,5 +74,21 @@ ci:
 # spare check, and for release 3.1 the dry run of a metal-only change. RUN_NAME names the run in
 # the IR maps of releases 3.0 to 3.4; it defaults to the commit's.
 signoff: sram-views
-	test -n "$(RUN_NAME)" || { echo "make signoff: name the run with RUN_NAME, for the IR maps of releases 3.0 to 3.4"; exit 1; }
-	SIGNOFF=$(SIGNOFF) CONFIG=$(CONFIG) JOBS=$(JOBS) RUN_NAME=$(RUN_NAME) scripts/signoff.sh
+	test -n "$(SIGNOFF_RUN_NAME)" || { echo "make signoff: name the run with RUN_NAME, for the IR maps of releases 3.0 to 3.4"; exit 1; }
+	SIGNOFF=$(SIGNOFF) CONFIG=$(CONFIG) JOBS=$(JOBS) RUN_NAME=$(SIGNOFF_RUN_NAME) scripts/signoff.sh
+
+# How make signoff and the IR map targets take RUN_NAME, checked on this makefile and on two bad
+# copies that must fail: one without the default (make signoff stops unless given RUN_NAME) and one
+# whose default reaches the IR map targets too (they title a map with a run that did not make it).
+.PHONY: check-signoff-name
+check-signoff-name:
+	scripts/check_signoff_name.sh Makefile
+	mkdir -p build/signoff_name
+	sed 's/^SIGNOFF_RUN_NAME := signoff-.*/SIGNOFF_RUN_NAME :=/' Makefile > build/signoff_name/no_default.mk
+	! scripts/check_signoff_name.sh build/signoff_name/no_default.mk > build/signoff_name/no_default.txt \
+	    && grep -q "^FAIL signoff without RUN_NAME" build/signoff_name/no_default.txt \
+	    || { cat build/signoff_name/no_default.txt; echo "the name check passed a makefile without the default"; exit 1; }
+	{ echo 'RUN_NAME ?= signoff-default'; cat Makefile; } > build/signoff_name/leaked_default.mk
+	! scripts/check_signoff_name.sh build/signoff_name/leaked_default.mk > build/signoff_name/leaked_default.txt \
+	    && grep -q "^FAIL banks-ir-map without RUN_NAME stops" build/signoff_name/leaked_default.txt \
+	    || { cat build/signoff_name/leaked_default.txt; echo "the name check passed a makefile whose default reaches the IR map targets"; exit 1; }

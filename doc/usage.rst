@@ -28,7 +28,8 @@ Commands
    * - Command
      - What it does
    * - ``make ci``
-     - the landing checks: bench, coverage and mutants through sign-off, the
+     - the landing checks: the run name of ``make signoff``, bench, coverage
+       and mutants through sign-off, the
        bench of the release 1.1, 3.2, 3.3 and 3.4 copies, the locked files of
        the release 1.2 and 2.0 configurations, the lock checks of releases 3.0
        to 3.4, throughput at three queue depths, the hit latency test, for
@@ -39,6 +40,13 @@ Commands
        (with the bad cases of releases 3.0 to 3.4), for release 3.1 the
        netlist held to release 3.0's, and for releases 3.1 to 3.4 the spare
        check with its bad copies; ends with a tally
+   * - ``make check-signoff-name``
+     - from the commands that make prints without running them: that
+       ``make signoff`` runs as ``signoff-`` and the commit's short hash
+       without ``RUN_NAME``, under the name given with it and not at all
+       with it empty, and that the IR map targets of releases 3.0 to 3.4
+       stop without ``RUN_NAME``; then the same check on two bad copies of
+       the makefile, which must fail
    * - ``make place``
      - synthesis, floorplan, grid, scan and global placement into
        ``build/flow/``

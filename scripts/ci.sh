@@ -25,6 +25,10 @@ run() {
 # ahead of the jobs that read them.
 run sources make eco-sources 1g-sources compact-sources spare-sources fix-sources clear-sources banks-sources sram-views
 
+# RUN NAME OF THE FULL SIGN-OFF
+# make signoff's default name and the IR map targets' guards, from the commands make prints.
+run signoff-name make check-signoff-name
+
 # FUNCTION AND FLOW IN PARALLEL
 run bench make bench &
 bench_job=$!
@@ -230,7 +234,7 @@ wait $bench_job $throughput_job $eco_bench_job $vt_lock_job $g1_lock_job $c3_loc
   $s33_hit_job $s34_lock_job $s34_bench_job $s34_mended_job $s34_rates_job $s34_hit_job $hit_job
 
 # TALLY
-checks="sources bench throughput eco-bench vt-lock 1g-lock hit-latency flow equiv early floorplan 1g-flow 1g-equiv 1g-early 1g-floorplan compact-lock
+checks="sources signoff-name bench throughput eco-bench vt-lock 1g-lock hit-latency flow equiv early floorplan 1g-flow 1g-equiv 1g-early 1g-floorplan compact-lock
   compact-flow compact-equiv compact-early compact-floorplan spare-lock spare-flow spare-netlist spare-equiv spare-early spare-floorplan
   spare-spares fix-lock fix-bench fix-mended fix-throughput fix-hit-latency fix-flow fix-equiv fix-early fix-floorplan fix-spares
   clear-lock clear-bench clear-mended clear-throughput clear-hit-latency clear-flow clear-equiv clear-early clear-floorplan
