@@ -86,6 +86,13 @@ Closed
   and 3.2, release 1.2 open on its leakage goal as recorded, 98 of 98 steps,
   every recorded figure unchanged. Release 3.1's fault items, which failed in
   run signoff-10 before commit 7a42567, passed inside the one command.
+- A plain ``make signoff``, with no arguments, of all nine releases on a
+  clean clone (run signoff-12, commit 7e32d4e, 244 minutes): SIGNOFF PASS for
+  releases 1.0, 1.1, 2.0 and 3.0 to 3.4, release 1.2 open on its leakage goal
+  as recorded, 142 of 142 steps, and the record check passed with every
+  recorded figure matched in each of the nine sign-offs. Commit 483ddcb
+  then kept the default run name to ``make signoff`` alone and added its
+  landing check; the whole command was not run again for it.
 - Hand-off views of all nine releases: GDS, abstract, netlists, SPEF per
   corner, Liberty and standalone SDC per mode and corner, and the scan chains;
   for releases 3.1 to 3.4 also the spare list.
@@ -130,10 +137,6 @@ Open
   each asked their full rate, and a bank left idle while the other's backlog
   fills the pool loses cycles that no finite queue can win back. Both tests
   stay in and fail, and ``make banks-before-after`` requires them to.
-- No clean-clone ``make signoff`` has run since release 3.3 was added, since
-  it takes over four hours. Releases 3.3 and 3.4 were each signed off on
-  their working builds (runs s33-01-signoff, release-3.3, s34-01-signoff and
-  release-3.4), and their own checks ran there.
 - A resident clear whose pending line is not cached issues a second time once
   the line has been read, which takes one issue cycle. A stream of resident
   hits that follows such clears without a SYNC loses a cycle for each (0.997

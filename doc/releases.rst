@@ -82,14 +82,14 @@ mends. Release 3.4 still misses the requirements' rates on two streams
      - release 3.2 with resident clears to pending words at one a cycle
      - 252b391
      - ``mysore_vlpi_clear``
-     - signed off and released at 1 GHz
-     - s33-01-signoff, release-3.3
+     - signed off and released at 1 GHz, passed again
+     - s33-01-signoff, release-3.3, signoff-12
    * - 3.4
      - release 3.3 with the pending banks served apart
      - 2f8a9db
      - ``mysore_vlpi_banks``
-     - signed off and released at 1 GHz
-     - s34-01-signoff, release-3.4
+     - signed off and released at 1 GHz, passed again
+     - s34-01-signoff, release-3.4, signoff-12
 
 Sources
 -------
@@ -135,6 +135,24 @@ four-state reset, hit latency, the tests before and after, throughput at
 three queue depths, clock gating, bump sources, drop at each site, SRAM
 margin, IR map and views. The landing checks passed on clean clones (runs
 ci-s33-1 and ci-s34-2, 57 of 57 in 13.4 minutes for release 3.4).
+
+Commit 7e32d4e was then signed off whole with a plain ``make signoff``, with
+no arguments, on a clean clone with an empty build folder and an empty HOME
+(run signoff-12). The run is named in the IR maps of releases 3.0 to 3.4 by
+``RUN_NAME``, which defaults to ``signoff-`` and the commit's short hash. It
+built all nine releases with their hand-off views and ran the whole sign-off
+and the own checks of each in 244 minutes on 15 cores. It gave SIGNOFF PASS
+for releases 1.0, 1.1, 2.0 and 3.0 to 3.4 and SIGNOFF OPEN for release 1.2
+on its leakage goal alone, as recorded, and 142 of 142 steps passed, the
+tests before and after of releases 3.2 to 3.4 and release 3.1's dry run
+among them. In each of the nine sign-offs the record check passed, 24 of 24,
+with every figure equal to the one in ``runs/signoff.csv``. Release 3.4's two
+listed misses failed in its tests before and after as that check requires
+(0.559 and 0.964 a cycle against one). Commit 483ddcb then kept the
+default name to ``make signoff`` alone, so that the IR map targets of
+releases 3.0 to 3.4 still stop without ``RUN_NAME``, and added
+``make check-signoff-name`` to the landing checks; the whole command was not
+run again for it.
 
 Sign-off of release 3.2
 -----------------------

@@ -100,4 +100,7 @@ Not run
 A clean-clone ``make signoff`` of the eight releases, which would show
 release 3.3's SIGNOFF PASS within that command, was not run: it takes over
 four hours. Release 3.3's own checks ran one by one on the same build and all
-passed (run record s33-01).
+passed (run record s33-01). Run signoff-12 (commit 7e32d4e) later ran a plain
+``make signoff`` of all nine releases on a clean clone, with
+SIGNOFF PASS for release 3.3 and its record check matching every recorded
+figure.

@@ -78,16 +78,20 @@ signoff-09.
 | 3.0 | release 2.0 in a 3:2 outline of 30,994 um2 | 92a9c6c | `mysore_vlpi_compact` | signed off and released at 1 GHz, passed again | signoff-09, release-3.0, signoff-10 |
 | 3.1 | release 3.0 with spare cells for metal-only changes | 7a42567 | `mysore_vlpi_spare` | signed off and released at 1 GHz | signoff-10, release-3.1, signoff-11 |
 | 3.2 | release 3.1 with six faults of the function mended | 6323803 | `mysore_vlpi_fix` | signed off and released at 1 GHz | s32-01-signoff, release-3.2, signoff-11 |
-| 3.3 | release 3.2 with resident clears to pending words at one a cycle | 252b391 | `mysore_vlpi_clear` | signed off and released at 1 GHz | s33-01-signoff, release-3.3 |
-| 3.4 | release 3.3 with the pending banks served apart | 2f8a9db | `mysore_vlpi_banks` | signed off and released at 1 GHz | s34-01-signoff, release-3.4 |
+| 3.3 | release 3.2 with resident clears to pending words at one a cycle | 252b391 | `mysore_vlpi_clear` | signed off and released at 1 GHz, passed again | s33-01-signoff, release-3.3, signoff-12 |
+| 3.4 | release 3.3 with the pending banks served apart | 2f8a9db | `mysore_vlpi_banks` | signed off and released at 1 GHz, passed again | s34-01-signoff, release-3.4, signoff-12 |
 
 Releases 1.0 to 3.1 carry the six faults that release 3.2 mends, since their
 RTL is the same in the logic concerned, releases 1.0 to 3.2 carry the
 slow resident clears to pending words that release 3.3 mends, and releases
-1.0 to 3.3 the wait behind the queue's head that release 3.4 mends. A clean-clone `make signoff` of
-commit b82736a (run signoff-11) built all seven releases and gave SIGNOFF PASS
-for each but release 1.2, open on its leakage goal as recorded, with 98 of 98
-steps passing and every recorded figure unchanged. The figures of each
+1.0 to 3.3 the wait behind the queue's head that release 3.4 mends. A plain
+`make signoff` on a clean clone of commit 7e32d4e (run signoff-12, 244
+minutes) built all nine releases and gave SIGNOFF PASS for each but release
+1.2, open on its leakage goal as recorded, with 142 of 142 steps passing and
+every recorded figure matched by the record check. Commit 483ddcb then kept
+that run's default name to `make signoff` alone, so that each release's IR
+map target still needs `RUN_NAME`; the whole command was not run again for
+it. The figures of each
 release, with its targets and results, are in [Releases](doc/releases.rst).
 
 ## Open
@@ -130,9 +134,6 @@ release, with its targets and results, are in [Releases](doc/releases.rst).
 - The spares of releases 3.1 to 3.4 serve small control fixes: a wide
   compare inside the pending read-modify-write loop would need a base-layer
   change. The dry run used no spare flop.
-- A clean-clone `make signoff` of all nine releases (over four hours) has
-  not been run since release 3.3 was added; releases 3.3 and 3.4 were
-  signed off on their working builds.
 - Release 1.2 misses its leakage goal with 1.539 mW at TT against 0.792 mW
   (run signoff-07), so it is not released.
 - Release 1.1's ECO relies on equivalence alone to show that its list of
@@ -164,4 +165,4 @@ too, which is the project's sign-off. A release counts as signed off only when
 - [Protocol models](doc/protocol_models.rst)
 - [Integration notes](doc/integration.rst)
 
-Release 3.4's figures are from commit 2f8a9db (runs s34-01, s34-01-signoff and release-3.4), release 3.3's from commit 252b391 (runs s33-01, s33-01-signoff and release-3.3), release 3.2's from commit 6323803 (runs s32-01, s32-01-signoff and release-3.2) and were made again from commit b82736a (run signoff-11), release 3.1's from commit 1c8f465 (runs s31-02, s31-dry-run and signoff-10) and commit 7a42567 (run release-3.1), and release 3.0's from commit 92a9c6c (runs c3-02 and signoff-09).
+Release 3.4's figures are from commit 2f8a9db (runs s34-01, s34-01-signoff and release-3.4), release 3.3's from commit 252b391 (runs s33-01, s33-01-signoff and release-3.3), release 3.2's from commit 6323803 (runs s32-01, s32-01-signoff and release-3.2) and were made again from commit b82736a (run signoff-11), release 3.1's from commit 1c8f465 (runs s31-02, s31-dry-run and signoff-10) and commit 7a42567 (run release-3.1), and release 3.0's from commit 92a9c6c (runs c3-02 and signoff-09). The recorded figures of all nine releases were made again, each equal to its record, from commit 7e32d4e (run signoff-12).
