@@ -95,3 +95,4 @@ release-3.4,2f8a9db,sign-off,0.0409,0.0,0.0091,0,0,12231.0,81654,signoff run --r
 ci-s34-1,92d1cd7,ci,,,,,,,,make ci on a clean clone with an empty HOME: 57 of 57 in 28.4 minutes at low priority beside the release-3.4 sign-off run; release 3.4's lock bench tests before and after throughput hit latency flow equivalence early floorplan and spare checks among them
 ci-s34-2,41ab17c,ci,,,,,,,,make ci on a clean clone with an empty HOME: 57 of 57 in 13.4 minutes alone on the machine
 signoff-12,7e32d4e,sign-off,0.0409,0.0,0.0091,0,0,12231.0,81654,plain make signoff on a clean clone with an empty HOME (no arguments; the IR maps titled signoff-7e32d4e): SIGNOFF PASS for releases 1.0 1.1 2.0 3.0 3.1 3.2 3.3 and 3.4; OPEN for 1.2 on its leakage goal as recorded; 142 of 142 steps pass in 244 minutes incl. the dry run and the tests before and after of releases 3.2 to 3.4; the record check passed 24 of 24 in each of the nine sign-offs; figures are release 3.4's
+ci-41-1,ec08d67,ci,,,,,,,,make ci on a clean clone with an empty HOME: 58 of 58 in 9.8 minutes alone on the machine; the new check signoff-name among them
