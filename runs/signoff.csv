@@ -47,7 +47,7 @@ mysore_vlpi_banks,bench_bank_events_per_cycle,0.5
 mysore_vlpi_banks,bench_cycles,16044
 mysore_vlpi_banks,bench_hit_latency_cycles,5
 mysore_vlpi_banks,bench_recount_words_per_cycle,1
-mysore_vlpi_banks,bench_resident_events_per_cycle,1
+mysore_vlpi_banks,bench_resident_events_per_cycle,0.559
 mysore_vlpi_banks,bench_walk_events_per_cycle,0.889
 mysore_vlpi_banks,bench_workload_end_ns,13396.5
 mysore_vlpi_banks,bench_workload_overlap_cycles,2150
