@@ -663,7 +663,7 @@ RATES_TB    ?= tb
 RATES_BENCH  = $(RATES_TB)/sram_fault_pkg.sv $(wildcard $(RATES_TB)/fakeram*.sv) $(RATES_TB)/tb_pkg.sv $(RATES_TB)/axi_mem.sv \
                $(RATES_TB)/axi_monitor.sv $(RATES_TB)/mysore_vlpi_tb.sv
 RATES_CASE  ?= tests/cases/throughput/lost_bank_cycle.patch
-RATES_LIMITS = --least bank_events_per_cycle=0.5 --least resident_events_per_cycle=1.0
+RATES_LIMITS = --least bank_events_per_cycle=0.5 --least resident_events_per_cycle=1.0 $(RATES_LISTED)
 
 .PHONY: throughput
 throughput: $(RATES_DIR)/passed

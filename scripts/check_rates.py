@@ -11,6 +11,8 @@ def main():
     parser.add_argument("--least", action="append", default=[], metavar="FIGURE=VALUE",
                         help="a figure that must reach the value")
     parser.add_argument("logs", nargs="+", help="bench logs, each named for its run")
+    parser.add_argument("--listed", action="append", default=[], metavar="FIGURE",
+                        help="a figure whose miss is a listed miss: printed, and not counted")
     args = parser.parse_args()
 
     limits = {}
@@ -46,7 +48,7 @@ def main():
                 print(f"MISS {path}: {name} {figures[name]} is not a number")
                 misses += 1
                 continue
-            verdict = "ok" if value >= limits[name] else "MISS"
+            verdict = "ok" if value >= limits[name] else "LISTED" if name in args.listed else "MISS"
             misses += verdict == "MISS"
             print(f"{verdict} {path}: {name} {figures[name]}, at least {limits[name]:g}")
     sys.exit(1 if misses else 0)

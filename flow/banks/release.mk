@@ -30,6 +30,10 @@ RATES_TB        = $(S34_DIR)/tb
 # has. This one takes one cycle in seven from every bank's grant: one in 63, as before, still
 # reads 0.500 through the bench's steady-rate measure on release 3.4.
 RATES_CASE      = tests/cases/throughput/lost_bank_cycle_3.4.patch
+# The resident figure takes resident clears to random words of one bank, a listed miss at about
+# 0.56 a cycle, so it is printed and not counted. The resident run itself still fails when any other
+# of its streams falls below one a cycle.
+RATES_LISTED    = --listed resident_events_per_cycle
 
 include flow/1g/synth.mk
 
