@@ -792,6 +792,9 @@ specification, Release 3.4). It replaces release 3.3 in place:
   a cycle (known weaknesses), and a part that relies on the resident rate
   should take release 3.4. Two streams miss the rates in release 3.4 too,
   which the interface notes (section Latency) give with their figures.
+  Sign-off's resident figure takes one of them, resident clears to random
+  words of one pending bank, so release 3.4's sign-off stands open on that
+  goal and the release is not signed off.
 
 Typical-only SRAM views
 -----------------------

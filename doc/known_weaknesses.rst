@@ -2,8 +2,9 @@ Known weaknesses
 ================
 
 Mysore-VLPI has nine releases. Releases 1.0 and 1.1 are signed off at
-800 MHz and releases 2.0 and 3.0 to 3.4 at 1 GHz, while release 1.2 is open
-on its leakage goal. We list here what is closed for them and what stays open. Each open
+800 MHz and releases 2.0 and 3.0 to 3.3 at 1 GHz, while release 1.2 is open
+on its leakage goal and release 3.4 on its goal of one resident event a
+cycle. We list here what is closed for them and what stays open. Each open
 item has its cause in a run record or in the documents.
 
 Closed
@@ -79,8 +80,9 @@ Closed
   seeded faults, five tests that fail on release 3.3's RTL, three of which
   pass on release 3.4's, the resident figure taking a stream over the banks in
   random order, release 3.3's stages and own checks run anew (run s34-01),
-  and the whole sign-off and the release run on its working build (runs
-  s34-01-signoff and release-3.4).
+  and the whole sign-off on its working build, which stands open on the
+  resident goal since that figure takes the one-bank stream too (runs
+  s34-01-signoff-2 and s34-01-signoff-3).
 - A clean-clone ``make signoff`` of all seven releases (run signoff-11, commit
   b82736a, 239 minutes): SIGNOFF PASS for releases 1.0, 1.1, 2.0, 3.0, 3.1
   and 3.2, release 1.2 open on its leakage goal as recorded, 98 of 98 steps,
@@ -88,7 +90,8 @@ Closed
   run signoff-10 before commit 7a42567, passed inside the one command.
 - A plain ``make signoff``, with no arguments, of all nine releases on a
   clean clone (run signoff-12, commit 7e32d4e, 244 minutes): SIGNOFF PASS for
-  releases 1.0, 1.1, 2.0 and 3.0 to 3.4, release 1.2 open on its leakage goal
+  releases 1.0, 1.1, 2.0 and 3.0 to 3.4, release 3.4 with the bench of that
+  commit, release 1.2 open on its leakage goal
   as recorded, 142 of 142 steps, and the record check passed with every
   recorded figure matched in each of the nine sign-offs. Commit 483ddcb
   then kept the default run name to ``make signoff`` alone and added its
@@ -130,13 +133,21 @@ Open
   random over two banks run at 0.964 a cycle (``event_two_banks``, 0.961 to
   0.975) against the one a cycle that one every two cycles per bank gives.
   A single-port bank without bit writes takes one word's read-modify-write
-  every two cycles. A clear that finds a queued clear of its word joins it,
-  but each other word needs its own read and write, and clears from four
-  vPEs ran at 1.000 a cycle on 16 words of one bank, 0.989 on 20 and 0.821
-  on 32 (a copy of the test, seed 1, run s34-01). Two banks at random are
-  each asked their full rate, and a bank left idle while the other's backlog
-  fills the pool loses cycles that no finite queue can win back. Both tests
-  stay in and fail, and ``make banks-before-after`` requires them to.
+  every two cycles. Resident clears to random words of one bank run at 0.559
+  because the sixteen places hold too few of the bank's words for clears to
+  merge into: a clear that finds a queued clear of its word joins it at no
+  cost to the bank, and one a cycle needs such a clear queued in at least
+  half of the bank's words in use, 64 for four pages and 128 for eight.
+  Clears from four vPEs ran at 1.000 a cycle on 16 words of one bank, 0.989
+  on 20 and 0.821 on 32 (a copy of the test, seed 1, run s34-01). Two banks
+  at random are each asked their full rate, and a bank left idle while the
+  other's backlog fills the pool loses cycles that no finite queue can win
+  back.
+  Both tests stay in and fail, and ``make banks-before-after`` requires them
+  to. Sign-off's resident figure takes the one-bank stream (0.559, run
+  s34-01-signoff-2), so its goal of one a cycle fails and stands on the
+  pending list, and release 3.4 is not signed off. ``make banks-throughput``
+  prints that figure as a listed miss and does not count it.
 - A resident clear whose pending line is not cached issues a second time once
   the line has been read, which takes one issue cycle. A stream of resident
   hits that follows such clears without a SYNC loses a cycle for each (0.997

@@ -23,8 +23,9 @@ banks served apart, so that events run at one a cycle with the banks in any
 order. Both are built anew from synthesis and replace the release before
 them in place. Releases 1.0 to 3.2 carry the slow clears that release 3.3
 mends, and releases 1.0 to 3.3 the head-of-queue wait that release 3.4
-mends. Release 3.4 still misses the requirements' rates on two streams
-(section Release 3.4).
+mends. Release 3.4 still misses the requirements' rates on two streams, and
+its sign-off stands open on the goal of one resident event a cycle (section
+Release 3.4).
 
 
 .. list-table::
@@ -86,10 +87,10 @@ mends. Release 3.4 still misses the requirements' rates on two streams
      - s33-01-signoff, release-3.3, signoff-12
    * - 3.4
      - release 3.3 with the pending banks served apart
-     - 2f8a9db
+     - cd14c3a
      - ``mysore_vlpi_banks``
-     - signed off and released at 1 GHz, passed again
-     - s34-01-signoff, release-3.4, signoff-12
+     - SIGNOFF OPEN on its resident rate goal alone, not signed off
+     - s34-01-signoff-2, s34-01-signoff-3
 
 Sources
 -------
@@ -136,14 +137,25 @@ three queue depths, clock gating, bump sources, drop at each site, SRAM
 margin, IR map and views. The landing checks passed on clean clones (runs
 ci-s33-1 and ci-s34-2, 57 of 57 in 13.4 minutes for release 3.4).
 
-Commit 7e32d4e was then signed off whole with a plain ``make signoff``, with
+Commit cd14c3a makes release 3.4's resident figure the lowest over every
+resident stream of its bench, resident clears to random words of one pending
+bank included. On the rebuilt s34-01 layout, byte for byte the same,
+``signoff run signoff/mysore_vlpi_banks.toml --record`` gave SIGNOFF OPEN
+with 29 checks passed and the goal of one resident event a cycle failing at
+0.559, as the pending list holds (run s34-01-signoff-2), and a plain
+``signoff run`` gave SIGNOFF OPEN with 30 checks passed, the record 24 of 24
+and faults 11 of 11 among them (run s34-01-signoff-3). Release 3.4 is
+therefore not signed off.
+
+Commit 7e32d4e was signed off whole with a plain ``make signoff``, with
 no arguments, on a clean clone with an empty build folder and an empty HOME
 (run signoff-12). The run is named in the IR maps of releases 3.0 to 3.4 by
 ``RUN_NAME``, which defaults to ``signoff-`` and the commit's short hash. It
 built all nine releases with their hand-off views and ran the whole sign-off
 and the own checks of each in 244 minutes on 15 cores. It gave SIGNOFF PASS
 for releases 1.0, 1.1, 2.0 and 3.0 to 3.4 and SIGNOFF OPEN for release 1.2
-on its leakage goal alone, as recorded, and 142 of 142 steps passed, the
+on its leakage goal alone, as recorded, with release 3.4's bench of that
+commit, and 142 of 142 steps passed, the
 tests before and after of releases 3.2 to 3.4 and release 3.1's dry run
 among them. In each of the nine sign-offs the record check passed, 24 of 24,
 with every figure equal to the one in ``runs/signoff.csv``. Release 3.4's two
@@ -294,7 +306,9 @@ Release 3.4
 Limits are those of release 3.3, the locked compact limits included, the
 requirements' rates and the project's own targets. Figures are from run
 s34-01-signoff (commit 2f8a9db, layout s34-01) unless the last column names
-another run; release 3.3's are from s33-01-signoff and s33-01, and the
+another run; runs s34-01-signoff-2 and s34-01-signoff-3 (commit cd14c3a)
+made them again on the same layout, with the resident figure now taking the
+one-bank stream; release 3.3's are from s33-01-signoff and s33-01, and the
 figures of the new streams from release 3.4's testbench on release 3.3's RTL
 (run s34-01, seed 1). Two streams miss the requirements' rates, and their
 rows say so.
@@ -369,9 +383,11 @@ rows say so.
      - s34-01-signoff, s34-01
    * - resident, bank and recount rates
      - 1.0, 0.5 and 1.0 a cycle
-     - 0.833 with the new stream, 0.5, 1.0
-     - 1.0 with the new stream, 0.5, 1.0; the same at 16, 32 and 48 entries
-     - s34-01-signoff, ``make banks-throughput``
+     - 0.521 with the one-bank stream (0.833 without it), 0.5, 1.0
+     - missed: 0.559 with the one-bank stream (1.0 without it), 0.5, 1.0;
+       bank 0.500 at 16, 32 and 48 entries, resident 0.554, 0.564 and 0.564
+       as a listed miss
+     - s34-01-signoff-2, s34-01-checks-2, ``make banks-throughput``
    * - cells
      - at most 96,000
      - 60,689 synthesized, 69,918 routed

@@ -311,12 +311,14 @@ to words that hold pending bits keep one a cycle while at least half of
 those going to one bank find their word queued. Clears from four vPEs to
 four words each of one bank (16 words) run at 1.000 a cycle, and clears to
 more words of one bank run below it, down to 0.559 a cycle with clears to
-random words of one bank (128 words), because each word needs its own read
-and write. That stream misses the requirements' rate of one event a cycle on
-resident hits, as does a random spread of non-resident events over two
-banks, which asks each of them for its full rate (0.964 a cycle). No queue
-lifts either: a single-port bank without bit writes takes one word's
-read-modify-write every two cycles.
+random words of one bank (128 words). That stream misses the requirements'
+rate of one event a cycle on resident hits, because the sixteen places hold
+too few of the bank's words for clears to merge into. One a cycle needs a
+queued clear in at least half of the bank's words in use, 64 for four pages
+and 128 for eight. A random spread of non-resident events over two banks
+misses the rate too (0.964 a cycle), since it asks each bank for its full
+rate, and no queue lifts that: a single-port bank without bit writes takes
+one word's read-modify-write every two cycles.
 
 When the clear's pending line is not cached, its virtual interrupt is sent
 all the same and its queue entry stays, marked as presented. It issues again,
@@ -1787,10 +1789,11 @@ its build in ``build/banks``.
        results come back by bank (section Pending read-modify-write).
    * - ``tests_tb``
      - Adds five tests of the bank streams, makes the resident rate take a
-       stream over the banks in random order and the ``resident`` run fail
-       below one event a cycle, and adds streams to the ``bank`` run that
-       reach every place of the pool (verification notes, section Release
-       3.4).
+       stream over the banks in random order and one over random words of
+       one bank, makes the ``resident`` run fail when any other of its
+       streams falls below one event a cycle, and adds streams to the
+       ``bank`` run that reach every place of the pool (verification notes,
+       section Release 3.4).
 
 The pool, its age record and the four write stages add 1,352 registers, and
 synthesis gives 9,705 cells more than release 3.3 (70,405 cells, 9,869 um2

@@ -272,13 +272,16 @@ Commands
      - the bench of release 3.4's copy through sign-off, and its lock check
    * - ``make banks-before-after``
      - each test that the patches add, and the resident run, on release
-       3.3's RTL, where every test must fail and the resident rate stay below
-       one event a cycle, and on release 3.4's, where the tests must pass and
-       the rate reach one, both with release 3.4's testbench; the tests of
-       the two listed misses must fail on both, and their figures are printed
+       3.3's RTL, where every test must fail and the resident streams but the
+       one-bank stream stay below one event a cycle, and on release 3.4's,
+       where the tests and the resident run must pass, both with release
+       3.4's testbench; the tests of the two listed misses must fail on both,
+       and their figures are printed
    * - ``make banks-throughput``
      - the bank and resident runs of release 3.4's bench at 16, 32 and 48
-       queue entries, after the check has failed a bad pending cache
+       queue entries, after the check has failed a bad pending cache; the
+       resident figure, a listed miss, is printed and not counted, and the
+       resident run must pass
    * - ``make banks-check-spares``, ``make banks-check-spares-cts``,
        ``make banks-check-spares-routed``
      - release 3.1's spare check on release 3.4, with its four bad copies;

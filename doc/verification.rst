@@ -1314,11 +1314,16 @@ Release 3.4
 
 Release 3.4's testbench is the copy that make builds in ``build/banks/tb``,
 with ``release-3.4/tests_tb.patch`` applied after release 3.3's patches. The
-patch adds five tests and gives the ``resident`` run a fifth stream, 2,200
-resident clears from the eight vPEs of the run to random words of eight of
-their lines, so that ``resident_events_per_cycle`` also covers the banks in
-random order. The part is placed so that the random stream of the rest of
-the run stays as it was.
+patch adds five tests and gives the ``resident`` run two more streams, each
+of 2,200 resident clears from four vPEs whose pages hold every ID: one to
+random words of eight of their lines, so that ``resident_events_per_cycle``
+also covers the banks in random order, and one to random words of pending
+bank ``seed % 4`` (bank 1 in sign-off's run), the stream of
+``clear_one_bank_words``. The figure is the lowest rate of all the run's
+streams, while the run fails only when a stream other than the one-bank
+stream falls below 0.9995, since the mutant check needs every run to pass
+without a mutant. The two parts are placed so that the random stream of the
+rest of the run stays as it was.
 
 Every test drives one event a cycle, 2,200 in all, and counts the accepted
 rate, and for resident streams the presented rate too, over 2,000 cycles
@@ -1379,20 +1384,25 @@ seeds 2 to 4 come from runs of the same copies outside make (run s34-01):
    * - ``clear_one_bank_words``
      - 0.518 / 0.517 / 0.521 / 0.515
      - 0.559 / 0.560 / 0.557 / 0.546
-   * - ``resident`` figure
-     - 0.833
-     - 1.000
+   * - ``resident`` figure, all streams / without the one-bank stream
+     - 0.521 / 0.833
+     - 0.554 / 1.000
 
 The first three tests fail on release 3.3's RTL and pass on release 3.4's.
 ``event_two_banks`` and ``clear_one_bank_words`` fail on both. They stand as
 listed misses of the requirement, and ``make banks-before-after`` requires
 them to fail and prints their figures. The tests run outside sign-off's
 bench, which takes 12 runs and has 12, so sign-off sees the new streams only
-through the ``resident`` figure.
+through the ``resident`` figure. That figure takes the one-bank stream, so
+sign-off's goal of one resident event a cycle fails on release 3.4 (0.559
+under sign-off's bench simulator, run s34-01-signoff-2) and stands on the
+pending list. The ``resident`` figure in the table above is from ``make
+banks-before-after`` (run s34-01-checks-2), whose simulator gives 0.554 for
+the same seed.
 
-Sign-off's bench gained two things as well. The ``resident`` run now fails
-when ``resident_events_per_cycle`` falls below 0.9995, so a stream that
-slows is a failing run and not only a figure. The ``bank`` run, after its
+Sign-off's bench gained two things as well. The ``resident`` run fails when
+any of its streams but the one-bank stream falls below 0.9995, so a stream
+that slows is a failing run and not only a figure. The ``bank`` run, after its
 figure and with the random state put back, adds three parts, each ending in
 a memory compare:
 

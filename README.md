@@ -24,10 +24,13 @@ bank was written, so with the banks in random order events ran at about 0.8
 a cycle. Release 3.4's queue is a pool of sixteen places from which each
 bank takes its own oldest, each into a write stage of its own. It is built
 anew from synthesis in release 3.3's implementation and replaces it in
-place, with the same abstract and timing models of its own. It is signed off (runs s34-01-signoff and release-3.4). Limits
-are the compact configuration's locked limits, the requirements' rates and
-the project's own targets. Two streams miss the requirements' rates, with
-the required single-port banks, and stay listed as misses.
+place, with the same abstract and timing models of its own. It is not
+signed off: its sign-off stands SIGNOFF OPEN on the goal of one resident
+event a cycle alone, since the resident figure takes resident clears to
+random words of one pending bank, 0.559 a cycle (run s34-01-signoff-2).
+Limits are the compact configuration's locked limits, the requirements'
+rates and the project's own targets. Two streams miss the requirements'
+rates and stay listed as misses.
 
 | Target | Limit | Release 3.3 | Release 3.4 | Run |
 |---|---|---|---|---|
@@ -36,7 +39,7 @@ the required single-port banks, and stay listed as misses.
 | resident clears from eight vPEs to one word index | one a cycle | 0.901 | 1.000 | s34-01 |
 | resident clears to random words of one bank | one a cycle | 0.518 | **missed: 0.559** | s34-01 |
 | non-resident events, two banks in random order | one every two cycles a bank, so one a cycle | 0.671 | **missed: 0.964** | s34-01 |
-| resident, bank, recount rates (sign-off's figures) | 1.0, 0.5, 1.0 a cycle | 0.833 with the random-bank stream, 0.5, 1.0 | 1.0, 0.5, 1.0 | s34-01-signoff, s34-01 |
+| resident, bank, recount rates (sign-off's figures) | 1.0, 0.5, 1.0 a cycle | 0.521 with the one-bank stream, 0.5, 1.0 | **missed: 0.559** with the one-bank stream, 0.5, 1.0 | s34-01-signoff-2, s34-01-checks-2 |
 | hit latency | at most 7 cycles | 5 (6 with the slip) | 5 (6 with the slip) | s34-01-signoff, s34-01 |
 | die area | at most 31,000 um2, in the slot | 30,994 um2 | the same, abstract byte for byte | s34-01-signoff |
 | setup, SS, func (1.0 ns) / shift | 0 or better | +40.4 / +537.9 ps | +40.9 / +522.0 ps | s34-01-signoff |
@@ -47,7 +50,7 @@ the required single-port banks, and stay listed as misses.
 | cells | at most 96,000 | 60,689 synthesized, 69,918 routed | 70,394, 81,654 | s34-01-signoff |
 | placed utilization | release 3.0's 66.6%, with the added cells, within 2 points | 69.2% against 68.2% | 74.3% against 72.6% | s34-01 |
 | DRC, router violations | 0 | 0 (66 of 330 windows), 0 | 0 (66 of 330 windows), 0 | s34-01-signoff |
-| coverage, lines / branches; mutants, all / control | at least 90%; 85% / 70% | 98.9 / 98.2%; 27 of 30 / 18 of 20 | 98.9 / 98.3%; 28 of 30 / 19 of 20 | s34-01-signoff |
+| coverage, lines / branches; mutants, all / control | at least 90%; 85% / 70% | 98.9 / 98.2%; 27 of 30 / 18 of 20 | 98.9 / 98.3%; 28 of 30 / 19 of 20 | s34-01-signoff-2 |
 | spare groups | all in place, tied, open; a full group within 20 um of every logic cell | 57 groups, farthest cell 15.4 um | 57 groups, farthest cell 15.6 um | s34-01 |
 | clock insertion, SS | at most 300 ps | 264.1 ps | 288.9 ps | s34-01 |
 | clock slew, worst corner | at most 60 ps | 38.1 ps | 39.2 ps | s34-01 |
@@ -58,7 +61,7 @@ the required single-port banks, and stay listed as misses.
 
 Release 3.3's column is from runs s33-01-signoff, s33-01 and release-3.3,
 except the figures of the new streams, which are release 3.4's testbench on
-release 3.3's RTL (run s34-01, seed 1). The [IR map](doc/ir_map.png) is from
+release 3.3's RTL (runs s34-01 and s34-01-checks-2, seed 1). The [IR map](doc/ir_map.png) is from
 run s34-01-signoff; release 3.3's [IR map](doc/ir_map_3.3.png) and
 [layout](doc/layout_3.3.png) are from runs s33-01-signoff and s33-01, release
 3.2's [IR map](doc/ir_map_3.2.png) and [layout](doc/layout_3.2.png) from runs
@@ -79,19 +82,19 @@ signoff-09.
 | 3.1 | release 3.0 with spare cells for metal-only changes | 7a42567 | `mysore_vlpi_spare` | signed off and released at 1 GHz | signoff-10, release-3.1, signoff-11 |
 | 3.2 | release 3.1 with six faults of the function mended | 6323803 | `mysore_vlpi_fix` | signed off and released at 1 GHz | s32-01-signoff, release-3.2, signoff-11 |
 | 3.3 | release 3.2 with resident clears to pending words at one a cycle | 252b391 | `mysore_vlpi_clear` | signed off and released at 1 GHz, passed again | s33-01-signoff, release-3.3, signoff-12 |
-| 3.4 | release 3.3 with the pending banks served apart | 2f8a9db | `mysore_vlpi_banks` | signed off and released at 1 GHz, passed again | s34-01-signoff, release-3.4, signoff-12 |
+| 3.4 | release 3.3 with the pending banks served apart | cd14c3a | `mysore_vlpi_banks` | SIGNOFF OPEN on its resident rate goal alone, not signed off | s34-01-signoff-2, s34-01-signoff-3 |
 
 Releases 1.0 to 3.1 carry the six faults that release 3.2 mends, since their
 RTL is the same in the logic concerned, releases 1.0 to 3.2 carry the
 slow resident clears to pending words that release 3.3 mends, and releases
 1.0 to 3.3 the wait behind the queue's head that release 3.4 mends. A plain
 `make signoff` on a clean clone of commit 7e32d4e (run signoff-12, 244
-minutes) built all nine releases and gave SIGNOFF PASS for each but release
-1.2, open on its leakage goal as recorded, with 142 of 142 steps passing and
-every recorded figure matched by the record check. Commit 483ddcb then kept
-that run's default name to `make signoff` alone, so that each release's IR
-map target still needs `RUN_NAME`; the whole command was not run again for
-it. The figures of each
+minutes) built all nine releases, with 142 of 142 steps passing and every
+recorded figure matched by the record check. Its verdicts still stand for
+releases 1.0 to 3.3: SIGNOFF PASS, and SIGNOFF OPEN for release 1.2 on its
+leakage goal. Release 3.4's verdict is that of runs s34-01-signoff-2 and
+s34-01-signoff-3 on its rebuilt layout, with the bench of commit cd14c3a.
+The whole command was not run again on commit 483ddcb or later. The figures of each
 release, with its targets and results, are in [Releases](doc/releases.rst).
 
 ## Open
@@ -106,9 +109,16 @@ release, with its targets and results, are in [Releases](doc/releases.rst).
   at 0.90. Release 3.4 mends both.
 - Release 3.4 misses the requirements' rates on two streams: resident clears
   to random words of one pending bank run at 0.559 a cycle, and non-resident
-  events spread at random over two banks at 0.964 (run s34-01). A single-port
-  bank without bit writes takes one word's read-modify-write every two
-  cycles, so no queue lifts either. Their tests stay in as failing tests.
+  events spread at random over two banks at 0.964 (run s34-01). Resident
+  clears to random words of one bank run at 0.559 because the sixteen places
+  hold too few of the bank's words for clears to merge into: one a cycle
+  needs a queued clear in at least half of the bank's words in use, 64 for
+  four pages and 128 for eight. Non-resident events over two banks ask each
+  bank for its full rate, and a single-port bank without bit writes takes
+  one word's read-modify-write every two cycles, so no queue lifts that
+  stream. Their tests stay in as failing tests. Sign-off's resident figure
+  takes the one-bank stream, so release 3.4 stands SIGNOFF OPEN on the goal
+  of one resident event a cycle (run s34-01-signoff-2).
 - A resident clear whose pending line is not cached issues a second time,
   which costs a stream behind it one cycle.
 - The tests of the mended faults run in `make fix-before-after`,
@@ -165,4 +175,4 @@ too, which is the project's sign-off. A release counts as signed off only when
 - [Protocol models](doc/protocol_models.rst)
 - [Integration notes](doc/integration.rst)
 
-Release 3.4's figures are from commit 2f8a9db (runs s34-01, s34-01-signoff and release-3.4), release 3.3's from commit 252b391 (runs s33-01, s33-01-signoff and release-3.3), release 3.2's from commit 6323803 (runs s32-01, s32-01-signoff and release-3.2) and were made again from commit b82736a (run signoff-11), release 3.1's from commit 1c8f465 (runs s31-02, s31-dry-run and signoff-10) and commit 7a42567 (run release-3.1), and release 3.0's from commit 92a9c6c (runs c3-02 and signoff-09). The recorded figures of all nine releases were made again, each equal to its record, from commit 7e32d4e (run signoff-12).
+Release 3.4's figures are from commit 2f8a9db (runs s34-01, s34-01-signoff and release-3.4), its resident figure and coverage and mutant figures from commit cd14c3a on the same layout rebuilt byte for byte (runs s34-01-signoff-2, s34-01-signoff-3 and s34-01-checks-2), release 3.3's from commit 252b391 (runs s33-01, s33-01-signoff and release-3.3), release 3.2's from commit 6323803 (runs s32-01, s32-01-signoff and release-3.2) and were made again from commit b82736a (run signoff-11), release 3.1's from commit 1c8f465 (runs s31-02, s31-dry-run and signoff-10) and commit 7a42567 (run release-3.1), and release 3.0's from commit 92a9c6c (runs c3-02 and signoff-09). The recorded figures of all nine releases were made again, each equal to its record, from commit 7e32d4e (run signoff-12), before release 3.4's resident figure took the one-bank stream.
