@@ -99,3 +99,4 @@ ci-41-1,ec08d67,ci,,,,,,,,make ci on a clean clone with an empty HOME: 58 of 58 
 s34-01-signoff-2,cd14c3a,sign-off,0.0409,0.0,0.0091,0,0,12231.0,81654,signoff run --record of the release 3.4 configuration on layout s34-01 rebuilt byte for byte (timing models equal to the committed ones) with the bench whose resident figure takes resident clears to random words of one pending bank: SIGNOFF OPEN with 29 checks passed and goals open on bench_min_resident_events_per_cycle 0.559 against 1.0; only that figure changed in the record; coverage 98.9 and 98.3%; mutants 28 of 30 and 19 of 20 with survivors 8 18 and 97 as before
 s34-01-signoff-3,cd14c3a,sign-off,0.0409,0.0,0.0091,0,0,12231.0,81654,plain signoff run of the release 3.4 configuration on the same build after the record: SIGNOFF OPEN with 30 checks passed; record 24 of 24; faults 11 of 11; goals open on the resident figure 0.559 alone
 s34-01-checks-2,cd14c3a+,checks,,,,,,,,make banks-before-after and make banks-throughput on the same build: the three mended tests fail on release 3.3's RTL and pass on release 3.4's; event_two_banks 0.964 and clear_one_bank_words 0.559 fail on both as listed misses; resident run on release 3.3's RTL 0.833 without the one-bank stream and 0.521 with it; on release 3.4's it passes with 1.000 without and 0.554 with it; throughput bank 0.500 at 16 32 and 48 entries and resident 0.554 0.564 0.564 printed as a listed miss; the lost-bank-cycle case fails at 0.429
+ci-45-1,1a58e9a,ci,,,,,,,,make ci on a clean clone with an empty HOME: 58 of 58 in 8.5 minutes alone on the machine; release 3.4's bench with the one-bank stream in the resident figure and its before-after and throughput checks among them
